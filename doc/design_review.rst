@@ -1,0 +1,133 @@
+Svishtov-TL1 design review
+==========================
+
+The plan was reviewed by readers who had no part in it. They worked concrete cases through it step
+by step and reported only faults that they could show with a failing case. Findings 1 to 10 come
+from the review of the first plan, and findings 11 to 16 from a second review of the changed plan.
+The plan was changed for every finding, and the specification holds the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Misses to five lines of one set pend all four ways and the fifth lookup stalls at e2. Fills
+       could land only through a bubble that never passes the stall, and a full miss tracker
+       stalled e2 the same way, so the bank deadlocked.
+     - serious
+     - A fill has priority for the data SRAMs in every cycle and never waits for the lookup. A held
+       lookup repeats its SRAM reads. Misses that the tracker cannot take wait in the bank's slot
+       table, so e2 never waits for the tracker.
+     - ``model/pipeline.m``, ``model/messages.m``, run misses
+   * - 2
+     - Beat 0 of a line lands and a request for chunk 1 reaches e2 before beat 1 and is queued as
+       waiting. Beat 1 frees the slot with the entry still waiting, so the queue head hangs or
+       takes another line's data. A lookup at e2 in the cycle of a beat is missed the same way.
+     - serious
+     - The line is written whole in one cycle from both staging SRAMs, and the fill also serves the
+       entry written at e3 in its cycle.
+     - ``model/pipeline.m``, run fill_race
+   * - 3
+     - After split traffic the flush cleared only the valid bits. Banks 0 and 2 kept different
+       pseudo-LRU bits and slot pointers, picked different victims on the first lockstep miss and
+       raised ``fault_lockstep`` on healthy traffic.
+     - serious
+     - The flush returns every bank register to its reset value.
+     - run flush
+   * - 4
+     - L2 answers beat 0 with SLVERR. The entries it served left with the error bit clear, and the
+       error branch neither cleared the pending bit nor freed the slot, so four errors in a set
+       blocked it for good.
+     - serious
+     - The line's status is the OR of both beats' responses and goes to every entry it serves. The
+       fill clears pending and frees the slot in both outcomes and sets valid only without error.
+     - ``model/messages.m``, run axi_error
+   * - 5
+     - ``core_rst_n`` falls between edges while a request valid and ready (or ``axi_arvalid`` and
+       ``axi_arready``) are high. The synchronously reset registers keep ready or arvalid high to
+       the next edge, so the neighbour sees a transfer taken by logic that is being reset.
+     - serious
+     - Request ready, ``axi_arvalid``, ``axi_rready``, ``ret_XP_valid`` and ``ring_out_valid`` are
+       gated by their domain's asynchronously asserted reset.
+     - runs reset_core, reset_ring, reset_both
+   * - 6
+     - A mismatched return lasts one core cycle. A sticky bit in the 100 MHz ring domain caught it
+       about one time in ten, late, and a ring reset alone cleared it. ``fault_axi`` had the same
+       fault.
+     - serious
+     - The sticky fault bits live in the core domain, are set at the edge of the mismatch register
+       and drive the pins. The ring reads them through synchronizers and clears them by command.
+     - runs lockstep, axi_error
+   * - 7
+     - The kit's model of ``fakeram_256x128`` ORs a write into the old word and the other two
+       models are empty, so every refill reads back wrong in simulation.
+     - minor
+     - Own models that replace the word on a write, and no stage relies on an SRAM output past the
+       cycle after its read.
+     - runs misses and fill_race on RTL and netlist
+   * - 8
+     - The hit latency was counted as 5, but a separate bypass register returned a request of cycle
+       n in cycle n + 6, with no stage left in reserve.
+     - minor
+     - The rotation loads the bank return register directly when the queue is empty, so a hit
+       returns in cycle n + 5.
+     - run workload, figure ``hit_latency_cycles``
+   * - 9
+     - The bank area was summed as 8,950 um2 where it is about 9,120 um2, and hold buffers on the 696
+       SRAM inputs add about 100 um2, so a 103 x 168 um outline was over 52 %.
+     - minor
+     - First outline about 105.5 x 168 um and top about 462 x 231 um, re-derived from the counted
+       netlist.
+     - utilization of the placed bank
+   * - 10
+     - An ECO round may touch 4 % of a level's instances, so a base held at 20 % SLVT could never
+       use the rest of the 32 % cap.
+     - minor
+     - The base may use SLVT up to about 28 % and repairs setup with a margin toward 1.0 GHz.
+     - 1.0 GHz slack from the first placement, SLVT share report
+   * - 11
+     - A fill that fails lands in a full set whose victim way held another valid line. If the failed
+       line were made valid, the next request to it would hit on bad data.
+     - serious
+     - A failed fill leaves the way invalid with its new tag, so the next request misses, reads the
+       line again and returns good data with ``ret_err`` low.
+     - run axi_error
+   * - 12
+     - In lockstep only bank 0's miss offer is taken, so a divergence in bank 2's slot table or miss
+       offer was seen by no comparator.
+     - serious
+     - The miss offers of each pair are compared as well.
+     - ``tests/fault_inject_tb.sv``
+   * - 13
+     - In lockstep, bank 2 misses where bank 0 hits. Bank 2's miss is never granted, bank 2 never
+       becomes idle and the flush waits for ever, so no mode command or FLUSH completes.
+     - serious
+     - With the lockstep fault set, the flush waits only for the reads already made and discards
+       the requests still inside the banks.
+     - run flush, ``model/messages.m``
+   * - 14
+     - A core reset alone while the ring's MODE register says lockstep. MODE kept reading lockstep
+       while the core had returned to split.
+     - serious
+     - MODE bit 0 reads the core's mode through a synchronizer, and bit 1 keeps the last requested
+       mode.
+     - run reset_core
+   * - 15
+     - A request is held on ``a0`` while ``b0`` is idle and a switch to lockstep is commanded. After
+       the release bank 0 takes the request alone and ``fault_lockstep`` rises on healthy cores.
+     - minor
+     - The switch to lockstep is refused while a request valid is high, the mode stays split and
+       STATUS bit 2 is set.
+     - run flush
+   * - 16
+     - The 4 % ECO touch limit was read as a limit per round, so several rounds together could touch
+       more and raise SLVT by more than 4 points.
+     - minor
+     - The limit covers all rounds together, counted against the base database after every round.
+       The timing plan was changed to match.
+     - touch count of every ECO round

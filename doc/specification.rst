@@ -1,0 +1,663 @@
+Svishtov-TL1 specification
+==========================
+
+Function
+--------
+
+Svishtov-TL1 is the texture L1 cache of one shader-core pair. Four bank partitions
+(``tl1_bank``, instances ``u_bank0`` to ``u_bank3``) each hold 16 KB as a four-way cache
+of 64 sets with 64-byte lines. The top (``tl1_top``) holds the port registers, the miss
+tracker, the AXI4 read master to L2, the fill staging memories and crossbar, the lockstep
+comparators, the flush sequencer and the node of the chip's register ring.
+
+Core A uses ports ``a0`` and ``a1``, which are wired to banks 0 and 1. Core B uses ports
+``b0`` and ``b1``, wired to banks 2 and 3. Each bank is a separate cache over the whole
+address space, so one line can be held in several banks at once. On hits every bank takes
+one request and returns one 16-byte chunk a cycle.
+
+The block runs in one of two modes, selected through the ring.
+
+* In split mode the four banks hold independent lines (64 KB in all) and return up to four
+  chunks a cycle.
+* In lockstep mode both cores send identical request streams in the same cycles. Banks 2
+  and 3 mirror banks 0 and 1 (32 KB of distinct lines), only banks 0 and 1 send misses,
+  every fill is written to both banks of the pair in the same cycle, and the top compares
+  the two banks of each pair every cycle.
+
+The mode resets to split. The shared parameters (queue depth, widths, register addresses,
+command numbers) are held in the package ``tl1_pkg``. Every memory, clock gate and
+synchronizer sits behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Contains
+     - Where
+   * - ``tl1_sram_data``
+     - ``fakeram_256x128`` data SRAM
+     - four in each bank
+   * - ``tl1_sram_tag``
+     - ``fakeram7_64x28`` tag SRAM
+     - four in each bank
+   * - ``tl1_sram_stage``
+     - ``fakeram7_64x256`` staging SRAM
+     - two in the top
+   * - ``tl1_clock_gate``
+     - ASAP7 integrated clock gate, test enable on ``scan_en``
+     - wide enabled registers
+   * - ``tl1_sync``
+     - two-flop synchronizer
+     - every crossing between the clocks
+   * - ``tl1_reset_sync``
+     - reset synchronizer, asynchronous assertion
+     - one per clock
+
+The simulation models of the three macros in ``models/`` replace the word on a write and give
+X on ``rd_out`` after a cycle in which the macro was not read (``ce_in`` low or ``we_in``
+high), as the kit's model does. No stage may use an SRAM output later than the cycle after
+its read.
+
+Address mapping and way rotation
+--------------------------------
+
+A request carries a 36-bit chunk address ``A`` (the byte address is ``{A, 4'b0}``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Use
+   * - chunk ``c``
+     - ``A[1:0]``
+     - 16-byte chunk within the line
+   * - set ``s``
+     - ``A[7:2]``
+     - 64 sets
+   * - tag ``t``
+     - ``A[35:8]``
+     - 28 bits, the width of the tag SRAM
+   * - line ``L``
+     - ``A[35:2]``
+     - 34 bits, equal to ``{t, s}``
+   * - AXI address
+     - ``{L, 6'b0}``
+     - 40-bit byte address of the line
+
+Tag SRAM ``w`` holds the tag of way ``w`` at address ``s``. The data is rotated across the
+four data SRAMs so that one read gives the same chunk of all four ways. Data SRAM ``k`` holds,
+at address ``{s, c}``, chunk ``c`` of way ``(k - c) mod 4``. The chunk of way ``w`` is
+therefore found in SRAM ``(w + c) mod 4``. A fill writes a whole line in one cycle, with SRAM
+``k`` written at ``{s, (k - w) mod 4}`` with chunk ``(k - w) mod 4`` of the line. The valid
+bits (64 x 4), pending bits (64 x 4) and pseudo-LRU bits (64 x 3) are flops.
+
+As an example, take ``A = 36'h1_2345_6789``. Then ``c = 1``, ``s = 6'h22``,
+``t = 28'h123_4567``, ``L = 34'h0_48D1_59E2`` and the AXI address is ``40'h12_3456_7880``.
+A lookup reads every data SRAM at ``{s, c} = 8'h89``, where SRAM 0 holds way 3, SRAM 1
+way 0, SRAM 2 way 1 and SRAM 3 way 2. If the line hits in way 2, the chunk is taken from
+SRAM 3. When that line was filled into way 2, SRAM 0 was written at ``8'h8A`` with chunk 2,
+SRAM 1 at ``8'h8B`` with chunk 3, SRAM 2 at ``8'h88`` with chunk 0 and SRAM 3 at ``8'h89``
+with chunk 1.
+
+Bank pipeline
+-------------
+
+Edges are counted from e0, the edge at which the top's port register takes the request
+(valid and ready both high in the cycle before it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Action
+   * - e0
+     - top
+     - The port register captures ``{addr, id}``.
+   * - e1
+     - bank
+     - The four tag SRAMs are read at ``s`` (straight from the port register when the bank
+       is flowing) and the request enters stage S2.
+   * - e2
+     - bank
+     - S2 compares the four tags with the valid and pending bits, updates the pseudo-LRU,
+       allocates on a miss and registers its result into S3 and the lookup outputs. The
+       data SRAMs are read at ``{s, c}``.
+   * - e3
+     - bank
+     - S3 selects the hit way's chunk from SRAM ``(w + c) mod 4`` and loads it into the bank
+       return register if the queue is empty, or else writes a queue entry. An allocation
+       writes its tag into the tag SRAM at this edge.
+   * - e4
+     - top
+     - The return port register and the lockstep return compare register are loaded.
+
+A hit that is on its port in cycle n returns on its port in cycle n + 5 when its bank is
+empty and nothing holds it. The limit is 6, so one stage is kept in reserve. The rotation
+select is computed from registered values, so no tag compare is in series with the data
+SRAM output.
+
+S2 is held when any of the following holds. A held S2 commits nothing and is evaluated again
+in the next cycle.
+
+1. Its tag read is not fresh, because the tag SRAMs did not read its set in the previous
+   cycle.
+2. A fill writes the data SRAMs in this cycle (fill priority).
+3. No fill slot is free.
+4. All four ways of its set are pending.
+5. S3 holds an allocation to the same set, whose tag write lands at the end of this cycle.
+
+Every condition comes from flops, none from the tag SRAM output, so the hold is known early
+in the cycle. Conditions 3 and 4 also hold a hit, which costs little and keeps the hold
+early. While S2 is held the tag SRAMs read its set again. If they write a tag in that cycle
+instead, S2 is not fresh in the next cycle and stays held. The data SRAMs are read only in a
+cycle in which S2 advances and no fill writes. S3 never stalls, because the credit ready
+guarantees it room in the queue.
+
+Input skid and credit ready
+---------------------------
+
+The request in the port register enters S2 at e1 only when the tag SRAMs read its set in that
+cycle, S2 is empty or advancing, and no older request waits in the bank's two-entry input
+skid. Otherwise it goes into the skid. The tag SRAM address in each cycle is chosen in this
+order of priority:
+
+1. the tag write of S3,
+2. the set of S2 while S2 is held,
+3. the head of the skid,
+4. the port register.
+
+The bank's ``req_ready`` is registered and is high in cycle n + 1 only when two conditions
+hold. First, the requests in the port register, skid, S2, S3 and queue must number at most
+``QUEUE_DEPTH`` when every request that may have been accepted up to the end of cycle n is
+counted (each cycle of high ready counts as one) together with one more at the end of cycle
+n + 1. Second, the skid must be empty. The skid thus never holds more than two requests. The top drives
+``req_XP_ready`` as the bank's ready, cleared while the flush sequencer holds the ports and
+while the synchronized core reset is asserted.
+
+In-order queue
+--------------
+
+Each bank returns its requests in the order it accepted them. The queue has ``QUEUE_DEPTH``
+entries (16 planned, 12 to 24 allowed, set in the package). An entry holds the request ID
+(6 bits), the chunk (128 bits), an error bit, the state (PRESENT or WAITING), a fill slot
+number (4 bits) and the chunk number (2 bits).
+
+At e3, S3 loads a valid hit straight into the bank return register when the queue is empty.
+Otherwise it writes a new entry at the tail, PRESENT with its chunk for a valid hit, or
+WAITING on the slot for a miss or for a hit on a pending line. A fill for slot n sets every
+entry that waits on slot n to PRESENT with its chunk of the line and the fill's error bit.
+This includes the entry that S3 writes in the same cycle. The head leaves when it is PRESENT,
+one entry a cycle, into the bank return register, which holds each return for exactly one
+cycle.
+
+Fill slots and pseudo-LRU
+-------------------------
+
+The pseudo-LRU of a set is a tree of three bits. The root ``plru[0]`` names the side from which
+the victim is taken (0 for ways 0 and 1, 1 for ways 2 and 3), ``plru[1]`` names the way within
+ways 0 and 1 (0 for way 0), and ``plru[2]`` names the way within ways 2 and 3 (0 for way 2).
+The bits reset to 0.
+
+A touch of way ``w`` happens on a valid hit, on a hit on a pending line and on an allocation.
+It sets the root to 1 if ``w`` is 0 or 1 and to 0 otherwise. For ``w`` of 0 or 1 it sets
+``plru[1]`` to 1 if ``w`` is 0 and to 0 if ``w`` is 1. For ``w`` of 2 or 3 it sets ``plru[2]``
+to 1 if ``w`` is 2 and to 0 if ``w`` is 3. The other bit of the lower level is kept.
+
+The victim is chosen among the eligible ways, which are those whose pending bit is clear. The
+side is the one the root names, or the other side if no way of that side is eligible. Within
+the side the victim is the way that the side's bit names, or the other way if that one is not
+eligible. With all four ways pending there is no victim and S2 is held. As an example, a set
+fresh from reset picks way 0. After way 0 is touched it picks way 2, and after way 2 is then
+touched it picks way 1 (or way 0 if way 1 is pending).
+
+An allocation clears the victim's valid bit and sets its pending bit at e2, writes the new tag
+into tag SRAM ``victim`` at ``s`` at e3, and takes the lowest-numbered free fill slot. Each bank
+has 16 fill slots. A slot holds its state (FREE, TO_SEND or SENT), set, way and tag. It is
+allocated as TO_SEND. The bank offers the lowest-numbered TO_SEND slot to the miss tracker
+through a registered offer (``miss_valid``, ``miss_line``, ``miss_slot``), and the slot becomes
+SENT when the tracker takes it (``miss_grant`` high while the slot is offered). The offer
+register is loaded with the next candidate without the slot being taken, so a taken slot is
+never offered again. A miss that the tracker cannot take yet waits as TO_SEND, so a full
+tracker never holds the lookup.
+
+The bank registers the fill bus at its pins (``fill_valid``, ``fill_slot``, ``fill_err``,
+``fill_data``). In the next cycle, the fill cycle, it writes the whole line into the four data
+SRAMs, frees the slot, clears the pending bit of the slot's set and way, serves the waiting
+queue entries, and sets the valid bit only when the fill has no error. After a failed fill the
+line's tag is in the tag SRAM but the way is not valid, so the next request to that line misses
+and reads it again.
+
+Miss tracker and grant
+----------------------
+
+The miss tracker has 16 entries. An entry holds the bank (2 bits), slot (4 bits), line address
+(34 bits), its state, a flag for the first beat and the line's error bit. The entry number is
+the AXI ID, so an ID is in use by at most one read at a time. An entry is free, waiting to send
+its read address, waiting for data, or staged, and it becomes free when its fill is driven to
+the bank.
+
+The tracker registers one grant a cycle at most. It goes round robin over the banks that offered
+in the previous cycle, and only while an entry will still be free after the take of the current
+cycle. The tracker takes an offer in a cycle in which that bank's grant and ``miss_valid`` are
+both high, at most one a cycle. In lockstep mode only banks 0 and 1 are granted. The grant of
+bank ``b`` is also driven to bank ``b + 2``, so the mirror marks its own slot SENT in the same
+cycle, and the tracker takes the offer of bank ``b`` only.
+
+AXI4 read master
+----------------
+
+The read master uses the AR and R channels only. Each read is a two-beat INCR burst of 32-byte
+beats (``arlen = 1``, ``arsize = 5``, ``arburst = 2'b01``) with ``arid`` equal to the entry and
+``araddr = {line, 6'b0}``. The read addresses go out in the order in which the entries were
+allocated. ``axi_arvalid`` is registered and is held with its payload until ``axi_arready``.
+``axi_rready`` is registered, and a beat is captured into the R input register at its handshake.
+
+The second beat of an ID ends its burst, and ``axi_rlast`` is not used. Beats of different IDs
+may interleave. A beat with ``axi_rresp`` other than OKAY marks its line failed and sets the
+sticky AXI fault at its handshake edge. A beat whose ID has no entry waiting for data is dropped
+and also sets the sticky AXI fault.
+
+Fill staging and crossbar
+-------------------------
+
+The two staging SRAMs are striped by beat. SRAM 0 holds beat 0 and SRAM 1 holds beat 1, both at
+row ``{bank, slot}`` of the entry, so the 64 rows cover four banks of 16 slots. The line's error
+bit stays in the tracker entry. A beat in the R input register is written into its staging SRAM
+in the cycle after its handshake.
+
+Once both beats of an entry are staged, the crossbar reads both SRAMs at that row in one cycle.
+That read has priority over the R channel. ``axi_rready`` is low in the read cycle, and a beat
+taken in the cycle before waits in the R input register. In the next cycle the crossbar loads
+the fill register with the valid bit, bank, slot, error bit and the 512-bit line
+(``fill_data = {beat 1, beat 0}``, with chunk ``c`` in ``fill_data[128*c +: 128]``). The fill
+register drives one fill bus shared by all banks, with ``fill_valid`` raised to bank ``b`` only
+in split mode and to banks ``b`` and ``b + 2`` in lockstep mode. The tracker entry is freed when
+its fill is driven.
+
+Lockstep compare
+----------------
+
+In lockstep mode the top compares pair P0 (banks 0 and 2) and pair P1 (banks 1 and 3) every
+cycle. The comparators are idle in split mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compared
+     - Signals
+     - Registered into the sticky bit
+   * - port registers
+     - ``{valid, addr, id}``
+     - within one more register stage
+   * - lookup results
+     - ``{lookup_valid, lookup_hit, lookup_way}``
+     - within one more register stage
+   * - miss offers
+     - ``{miss_valid, miss_line, miss_slot}``
+     - within one more register stage
+   * - bank return registers
+     - ``{ret_valid, ret_id, ret_data, ret_err}``
+     - at e4, directly
+
+The valid bits are always compared, and the other fields only while valid is high, because an
+idle register holds stale bits. The return compare is computed from the two bank return registers
+and registered at e4, the edge
+that loads the return port registers, straight into the sticky lockstep fault bit. The pin
+``fault_lockstep`` is therefore high in the same cycle in which the mismatched returns are on the
+return ports. The sticky lockstep and AXI fault bits are registers in the core domain that drive
+``fault_lockstep`` and ``fault_axi`` directly. They are cleared only by a core reset or a clear
+command from the ring. A mismatch in the cycle in which a clear command acts leaves the bit set.
+
+Mode-switch flush
+-----------------
+
+A FLUSH, SET_SPLIT or SET_LOCKSTEP command starts a flush. The flush sequencer runs these steps.
+
+1. Hold. Ready is withheld on all four request ports.
+2. Drain. The sequencer waits until every bank reports ``idle``, the tracker is empty and no
+   fill is in flight. Every request accepted before the hold returns in this step.
+3. Clear. ``flush_clear`` is pulsed for one cycle and returns every bank register to its reset
+   value (valid, pending, pseudo-LRU, slot table, queue and its pointers, skid, S2, S3,
+   credits, return register and fill input register), so the two banks of each pair start
+   lockstep in the same state.
+4. Switch and release. The mode is set as the command asks, and ready is released.
+
+If the sticky lockstep fault is set when the flush starts or becomes set while it drains, the
+pair's banks can no longer agree, and a mirror bank may hold a miss that is never granted. The
+tracker then stops taking misses, the drain waits only until the tracker is empty and no fill is
+in flight, and the clear discards every request still inside the banks. Those requests are never
+returned. This also applies to a FLUSH in split mode while the lockstep fault is still set from
+earlier.
+
+A switch to split is always made. A switch to lockstep is refused when any of the four
+``req_XP_valid`` pins is high in the cycle in which ``flush_clear`` is pulsed. The pins are
+sampled into a register at the end of that cycle, and the mode changes at the end of the next one,
+when ready is released. A request waiting on one core alone would otherwise be taken by one bank
+of a pair only. On a refusal the mode stays split and the sticky status bit SWITCH_REFUSED is set,
+which the next mode command clears. The flush itself is completed in either case.
+
+A FLUSH or mode command that reaches the core while a flush runs is kept, and one more flush
+follows the current one. Several such commands give a single further flush, which takes the mode
+of the last mode command among them.
+
+Ring node
+---------
+
+The ring node runs on ``ring_clk`` and passes one 32-bit packet a ring cycle with one ring cycle
+of latency (``ring_out_valid`` follows ``ring_in_valid``). The packet fields are as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Values
+   * - ``[31:30]``
+     - kind
+     - 00 idle, 01 read, 10 write, 11 response
+   * - ``[29:24]``
+     - hop count
+     - number of nodes still to pass
+   * - ``[23:16]``
+     - register address
+     - see the register map
+   * - ``[15:0]``
+     - data
+     - write data, or read data in a response
+
+A read or write with a hop count other than 0 is forwarded with the hop count less one. A read or
+write with a hop count of 0 is handled by this node and leaves as the response
+``{2'b11, 6'd0, addr, value}``, where ``value`` is the register's read value before any effect of
+the write. Idle and response packets are forwarded unchanged. Since a node is chosen by its
+position on the ring, every instance of the block is identical.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Contents
+   * - ``8'h00``
+     - ID
+     - read only
+     - ``16'h7C11``
+   * - ``8'h01``
+     - MODE
+     - read and write
+     - requested and current mode
+   * - ``8'h02``
+     - FLUSH
+     - write, read
+     - flush command, flush in progress
+   * - ``8'h03``
+     - FAULT
+     - read and write
+     - sticky faults and their clear commands
+   * - ``8'h04``
+     - STATUS
+     - read only
+     - command handshake and core status
+   * - others
+     - none
+     - none
+     - read 0, writes ignored
+
+The bits of each register are given in the interface specification, section Register ring.
+
+Command and status crossings
+----------------------------
+
+Commands cross from the ring domain to the core domain as a one-hot vector of six requests
+(SET_SPLIT, SET_LOCKSTEP, FLUSH, CLEAR_LOCKSTEP, CLEAR_AXI, CLEAR_BOTH) with one bit high per
+transfer. Each bit has its own two-flop synchronizer. The transfer is a four-phase handshake.
+
+1. The ring raises the command's bit.
+2. The core acts once on the rising edge of the synchronized bit and raises its acknowledge.
+3. The ring drops the bit when it sees the synchronized acknowledge.
+4. The core drops the acknowledge when the synchronized vector is all zero.
+
+The ring takes a new command only when the synchronized acknowledge is low and no bit is raised.
+A command write that arrives while the handshake is busy is refused. Status levels (current mode,
+flush in progress, SWITCH_REFUSED, the two sticky faults and the acknowledge) cross from core to
+ring through two-flop synchronizers.
+
+A reset of either side during a transfer either completes the command or drops it, and never
+turns it into another command. After a core reset alone, a command that is still raised is
+executed again, which is safe because every command is idempotent.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted asynchronously and released
+through its own reset synchronizer (``tl1_reset_sync``, two flops). The reset synchronizers are
+the only flops with an asynchronous reset. Every other register takes a synchronous reset from
+the synchronized reset of its domain, and the banks take the synchronized core reset from the
+top.
+
+A core reset alone clears the whole core domain, the banks included. Afterwards the mode is split,
+both faults are clear and the cache is empty. Requests that were inside the block are lost, and
+reads outstanding on AXI are abandoned, so the L2 side of the AXI link must be reset with
+``core_rst_n``. The ring domain keeps its registers, and its reads of core status show the reset
+values after the synchronizers.
+
+A ring reset alone clears the ring node and the ring side of the crossings only. The core keeps
+its mode, its faults and its contents, and traffic on the request, return and AXI ports goes on.
+
+Each reset must stay low for at least 4 cycles of its clock (``core_rst_n`` 4 ``core_clk`` cycles,
+``ring_rst_n`` 4 ``ring_clk`` cycles) with both clocks running. The synchronized reset stays
+asserted for two further edges after the pin rises, so every synchronous register sees several
+reset edges. Both resets together follow the same two minimums.
+
+The synchronized reset also gates the outputs that can start a transfer, so that no port accepts
+a transfer on an edge at which its logic is being reset. ``req_XP_ready``, ``ret_XP_valid``,
+``axi_arvalid`` and ``axi_rready`` are cleared as soon as ``core_rst_n`` falls, and
+``ring_out_valid`` as soon as ``ring_rst_n`` falls. The synchronizer releases at the second clock
+edge after the pin rises (the third if its first sample is late). A request may be presented from
+the first ``core_clk`` cycle after the release, and ready rises one cycle later, once the banks'
+credit registers have loaded. The first ring packet is handled in the first ``ring_clk`` cycle
+after the release.
+
+Clocking
+--------
+
+``core_clk`` runs at 960 MHz (1041.666 ps) in the base revision and at 1.0 GHz (1000 ps) after the
+timing ECO. ``ring_clk`` runs at 100 MHz (10 ns) and is asynchronous to ``core_clk``. Every path
+between the two clocks goes through a two-flop synchronizer and is bounded in delay.
+
+Setup uncertainty is 3 % of the period (31.25 ps at 960 MHz, 30 ps at 1.0 GHz, 300 ps on
+``ring_clk``) and hold uncertainty is 8 ps. Cells and nets carry 5 % early and late derates. The
+SRAMs have only a typical view, so they carry 10 %.
+
+``core_clk`` enters at the centre of the north edge. Its trunk runs down the central channel into
+the south strip, which feeds the strip's registers and each partition's clock pin. The top's tree
+is balanced against the insertion delay given by the partitions' timing views. The SRAM clock
+pins hang on the register tree, with no separate macro tree. Clock gates gate the queue entries
+and the other wide enabled registers.
+
+Floorplan
+---------
+
+The four partitions sit in one row along the north edge of the top in the order bank 0, bank 2,
+bank 1, bank 3, so that each mirrored pair is adjacent and its comparator and broadcast fill stay
+short. Banks 2 and 3 are placed mirrored about the Y axis (MY), so the request and return pins of
+each pair meet at the pair's shared boundary, directly above the pair's interleaved port group.
+The channels between partitions are 10 um wide (12 um at most).
+
+The top's own logic lies in a strip along the south edge. The port registers and comparators of
+each pair lie under that pair. The miss tracker, AXI master, staging SRAMs and crossbar lie at the
+centre, under the boundary between bank 2 and bank 1. The strip also carries the crossing of each
+pair's returns that the interleaved pin order causes and the fill buses from the centre to each
+pair, so its congestion map is read first.
+
+Inside a bank, the four data SRAMs stand in the north part with their pin edges (all pins on one
+side, M4) facing the logic between them. The tag SRAMs sit near the south edge beside the request
+pins, and the queue and rotation logic lie between the data SRAMs and the south pins. Every bank
+signal pin is on the south edge, with the request and return pins toward the east end so that the
+pins of mirrored neighbours meet at the pair boundary.
+
+The first outline follows from the size estimates. Utilization counts standard cells and macros
+over the core area and is 52 % in a partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Derivation
+     - Result
+   * - bank cells
+     - 21,000 cells of about 0.15 um2
+     - 3,150 um2
+   * - bank macros
+     - 4 x 16.72 x 84.0 um plus 4 x 14.63 x 6.0 um
+     - 5,969 um2
+   * - hold buffers
+     - on the 696 SRAM input pins
+     - about 100 um2
+   * - bank core
+     - 9,220 um2 at 52 %
+     - 17,730 um2
+   * - bank outline
+     - 17,730 um2 with width = height / 2 + 21.5 um, which makes the top 2:1
+     - 105.5 x 168 um
+   * - top width
+     - 4 x 105.5 + 3 x 10 um channels + 2 x 5 um margins
+     - 462 um
+   * - top height
+     - 5 um margin + 168 um banks + 58 um south strip
+     - 231 um
+   * - south strip
+     - holds the 46.8 um tall staging SRAMs (33.25 x 46.8 um each)
+     - 58 um
+
+The outline is re-derived from the counted netlist, with its hold and clock buffers, once the
+partition and the top have been synthesized. The queue depth moves the bank's size most and is set
+at the first synthesis to bring the partition nearest 21,000 cells.
+
+**Counted sizes** (to be filled from the synthesis run)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - ``QUEUE_DEPTH``
+     - Cells
+     - Outline (um)
+     - Run
+   * - bank
+     - 12
+     - not yet counted
+     - not yet derived
+     - none yet
+   * - bank
+     - 16
+     - not yet counted
+     - not yet derived
+     - none yet
+   * - bank
+     - 24
+     - not yet counted
+     - not yet derived
+     - none yet
+   * - top
+     - 16
+     - not yet counted
+     - not yet derived
+     - none yet
+
+The south edge carries 1,044 signal pins (176 request, 544 return, 59 AXI read address and 265 AXI
+read data pins) over 462 um, one pin per 0.44 um. A bank has about 760 signal pins on its 105.5 um
+south edge, one per 0.14 um, which is about one pin in three tracks of M5 (48 nm pitch).
+
+Power grid
+----------
+
+Each partition has its own grid, with M6 straps as its supply pins and M5 straps over the M4 supply
+pins of its SRAMs. The top's grid ends on M7 and joins the partitions' M6 pins. Partitions route
+signals on M1 to M6, and the top on M1 to M7, which is its only layer over the partitions.
+
+The static IR drop limit of 3 % of the supply is shared between the levels, because their drops
+add. A partition may drop 1.0 % and the top 2.0 %. IR analysis uses these SRAM figures at 1.0 GHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power
+     - Count
+     - Total
+   * - ``fakeram_256x128``
+     - 6 mW
+     - 4 a bank
+     - 24 mW a bank
+   * - ``fakeram7_64x28``
+     - 1 mW
+     - 4 a bank
+     - 4 mW a bank
+   * - ``fakeram7_64x256``
+     - 8 mW
+     - 2 in the top
+     - 16 mW
+
+Scan
+----
+
+Scan uses the ASAP7 SDFH scan flops. Their only output is QN, so every chain inverts at each flop,
+and a pattern comes out of a chain inverted when the chain length is odd. There are 24 chains, each
+of at most about 1,200 flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Contents
+   * - ``scan_in[5*b + k]``, ``scan_out[5*b + k]`` (b = 0 to 3, k = 0 to 4)
+     - ``core_clk``
+     - chain k of bank b, ports on the partition
+   * - 20, 21, 22
+     - ``core_clk``
+     - the top's core-domain flops
+   * - 23
+     - ``ring_clk``
+     - the ring-domain flops
+
+The flops are swapped for scan flops after the floorplan and stitched by location after the first
+global placement. The asynchronous-reset flops of the reset synchronizers are not scanned, and no
+chain ends on the first stage of a synchronizer. Clock gates take ``scan_en`` as test enable. In test
+mode (``test_mode`` high) each reset synchronizer's output follows its reset pin, so the tester
+controls the resets. Shift runs every clock at 100 MHz with ``scan_en`` and ``test_mode`` high. In
+functional mode both are held low.
+
+Timing and Vt plan
+------------------
+
+Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF, with extracted parasitics and the
+derates of the clocking section. The two timed modes are func (split and lockstep together, since
+the mode is a register) and shift. The port budgets are listed in the interface specification,
+section Ports.
+
+Raising the clock from 960 MHz to 1.0 GHz takes 41.7 ps of period and gives back 1.25 ps of
+uncertainty, so every path loses about 40 ps. The tightest paths are expected from the data SRAM
+read through the rotation into the return register or a queue entry. The kit's typical view gives
+the data SRAM a clock-to-output of 218 ps, or about 240 ps with the 10 % derate. At 1.0 GHz this
+leaves about 730 ps for the rotation, the wire and the setup of the return register (an estimate
+that rests on the typical-only SRAM view).
+
+SLVT cells may make up at most 32 % of the cells of each level, and LVT is free. The cap holds after
+every ECO round. The ECO rounds may only resize, swap Vt, add buffers and move cells, with RTL,
+macro placement, pins, power grid and clock tree frozen. All rounds together may touch at most 4 %
+of the instances of any partition or of the top. The count is made after every round by comparing
+the round's database with the base database, so the SLVT share can rise by at most 4 points over
+all rounds together. The base revision is therefore signed off at 960 MHz while its flow repairs
+setup with a margin toward 1.0 GHz, and its SLVT share may reach about 28 %. From the first
+placement on, the flow reports the slack at 1.0 GHz beside the slack at 960 MHz. Each ECO round is
+proved equivalent to the base and signed off with the same limits.
+
+Protocol models
+---------------
+
+The findings of the protocol models of the miss path and of the bank pipeline, and the rules their
+writer had to decide, are listed in this section.

@@ -1,0 +1,88 @@
+# Flow settings
+
+set level $::env(LEVEL)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+
+# Read
+set corners {slow fast}
+set corner_code(slow) SS
+set corner_code(fast) FF
+set corner_code(typical) TT
+set vt_flavours {L R SL}
+set cell_groups {SEQ INVBUF SIMPLE AO OA}
+set macro_cells {fakeram_256x128 fakeram7_64x28 fakeram7_64x256}
+
+# Floorplan
+set site asap7sc7p5t
+set utilization 0.52
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 2.0
+set channel_width 10.0
+set strip_height 58.0
+switch $level {
+  tl1_bank {
+    set core_margin 1.08
+  }
+  tl1_top {
+    set core_margin 5.4
+    set partition_order {u_bank0 u_bank2 u_bank1 u_bank3}
+    set mirrored_partitions {u_bank2 u_bank3}
+  }
+}
+
+# Macros
+switch $level {
+  tl1_bank {
+    set tag_offset 8.1
+  }
+  tl1_top {
+    set staging_gap 21.6
+  }
+}
+
+# Pins
+switch $level {
+  tl1_bank {
+    set pin_layers {M5}
+    set pin_edge_margin 2.0
+  }
+  tl1_top {
+    set pin_layers {M5}
+    set pin_edge_margin 5.0
+    set north_pin_pitch 0.512
+  }
+}
+
+# Power grid
+set rail_width 0.018
+set rail_pitch 0.54
+switch $level {
+  tl1_bank {
+    set supply_pin_layer M6
+  }
+  tl1_top {
+    set supply_pin_layer M7
+  }
+}
+
+# Scan
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set scan_band_height 5.4
+set synchronizer_pattern {*first_stage*}
+switch $level {
+  tl1_bank {
+    set scan_chains {core_clk {0 1 2 3 4}}
+  }
+  tl1_top {
+    set scan_chains {core_clk {20 21 22} ring_clk {23}}
+  }
+}
+
+# Placement
+set place_density 0.65
+set routing_layers(tl1_bank) M2-M6
+set routing_layers(tl1_top) M2-M7
+set report_periods {1041.666 1000.0}
+set report_path_count 10

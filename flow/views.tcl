@@ -1,0 +1,15 @@
+# Partition views
+
+# Time one corner per session, so that each view keeps its own clock-to-output delays
+# The constraints leave out the port drivers, which would otherwise be counted into every arc of the view.
+source $::env(FLOW_DIR)/settings.tcl
+set view_corner $::env(VIEW_CORNER)
+set corners [list $view_corner]
+set port_drivers 0
+source $::env(FLOW_DIR)/read.tcl
+estimate_parasitics -placement
+
+write_timing_model -corner $view_corner -library_name ${level}_$view_corner $::env(STAGE_DIR)/$level.$view_corner.lib
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$level.lef
+}

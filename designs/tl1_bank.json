@@ -1,0 +1,72 @@
+{
+  "top": "tl1_bank",
+  "files": [
+    "rtl/tl1_pkg.sv",
+    "rtl/tl1_bank.sv",
+    "rtl/tl1_bank_fill.sv",
+    "rtl/tl1_bank_lookup.sv",
+    "rtl/tl1_bank_queue.sv",
+    "rtl/tl1_bank_slots.sv",
+    "rtl/tl1_clock_gate.sv",
+    "rtl/tl1_sram_data.sv",
+    "rtl/tl1_sram_tag.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.041667,
+      "target_ns": 1.041667
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "tl1_top_tb",
+    "files": [
+      "rtl/tl1_axi_read.sv",
+      "rtl/tl1_command_cdc.sv",
+      "rtl/tl1_fill_stage.sv",
+      "rtl/tl1_flush_seq.sv",
+      "rtl/tl1_lockstep_compare.sv",
+      "rtl/tl1_miss_tracker.sv",
+      "rtl/tl1_port_regs.sv",
+      "rtl/tl1_reset_sync.sv",
+      "rtl/tl1_ring_node.sv",
+      "rtl/tl1_sram_stage.sv",
+      "rtl/tl1_sync.sv",
+      "rtl/tl1_top.sv",
+      "tb/tl1_ref_pkg.sv",
+      "tb/tl1_axi_l2.sv",
+      "tb/tl1_ring_driver.sv",
+      "tb/tl1_top_tb.sv"
+    ],
+    "inc": [],
+    "data": null,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_bank0"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/tl1_ref_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x28"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/tl1_bank.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

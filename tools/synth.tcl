@@ -38,15 +38,15 @@ read_rtl {*}$read_options {*}$::env(RTL_FILES)
 # The constraints take the port reference from the sign-off helper, which lies outside their folder
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Build the netlist
-synthesize
+# Build the netlist, keeping its inner stages for the equivalence checker
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage
 
 # Write the netlist and its cell count
 # The top's count stays in the log, since its banks have no library view yet.
-write_netlist $out_dir/$level.v
+write_netlist $out_dir/netlist.v
 if {$level ne "tl1_top"} {
-  write_cell_counts -netlist $out_dir/$level.v -top $level $out_dir/$level.cells.txt
+  write_cell_counts -netlist $out_dir/netlist.v -top $level $out_dir/$level.cells.txt
 }
 write_register_record $out_dir/$level.registers.tsv

@@ -1,40 +1,122 @@
-# Synthesis and layout tools
+# Synthesis, layout and equivalence tools
 
 THREADS ?= 4
 SYNTH := gatesyn
 ROUTER := laypnr -threads $(THREADS) -no_splash -exit
+EQUIV := eqcheck
+PICTURE := openroad -no_splash -exit
+
+# Wall budget of one equivalence proof, in seconds
+EQUIV_WALL ?= 1800
 
 # Environment of a flow stage: level $(1), stage folder $(2)
-router_env = LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(CURDIR)/flow STAGE_DIR=$(CURDIR)/$(2) BANK_VIEWS=$(CURDIR)/$(BANK_VIEWS)
+router_env = LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_DIR)) STAGE_DIR=$(abspath $(2)) \
+  BANK_VIEWS=$(abspath $(BANK_VIEWS))
+
+# Slow corner libraries, as synthesis reads them
+SLOW_LIBS = $(foreach vt,L R SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
+  $(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))))
+MACRO_LIBS = $(foreach macro,fakeram_256x128 fakeram7_64x28 fakeram7_64x256,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+comma := ,
+space := $(subst ,, )
+
+# Ports and inputs held for the equivalence check of each level
+# Scan is stitched after placement and its outputs are not in the source, so both are taken off the proof.
+equiv_constants_tl1_bank := {scan_en: 0}
+equiv_constants_tl1_top := {scan_en: 0, test_mode: 0}
+equiv_clocks_tl1_bank := ['core_clk']
+equiv_clocks_tl1_top := ['core_clk', 'ring_clk']
+equiv_boxes_tl1_bank :=
+equiv_boxes_tl1_top := --blackbox tl1_bank
 
 define level_rules
-$(BUILD)/$(1)/synth/$(1).v: $(RTL_FILES) $(SDC_DIR)/$(1).func.sdc tools/synth.tcl
-	@mkdir -p $$(@D)
-	@echo "synthesis of $(1)"
-	LEVEL=$(1) OUT_DIR=$$(@D) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RTL_FILES="$(abspath $(RTL_FILES))" \
-	  SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) $(SYNTH) tools/synth.tcl 2>&1 | tee $$(@D)/synth.log
+# Synthesis
+$(call stamp,$(1),synth): $(RTL_FILES) $(SDC_DIR)/$(1).func.sdc tools/synth.tcl force
+	$(call stage_begin,$(call stamp,$(1),synth),$(RTL_FILES) $(SDC_DIR)/$(1).func.sdc tools/synth.tcl,,$(BUILD)/$(1)/synth/netlist.v,synthesis of $(1))
+	rm -rf $(BUILD)/$(1)/synth/stages
+	LEVEL=$(1) OUT_DIR=$(BUILD)/$(1)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) RTL_FILES="$(abspath $(RTL_FILES))" \
+	  SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) $(SYNTH) tools/synth.tcl 2>&1 | tee $(BUILD)/$(1)/synth/synth.log
+	$(call stage_end,$(call stamp,$(1),synth))
 
-$(BUILD)/$(1)/floorplan/$(1).odb: $(BUILD)/$(1)/synth/$(1).v $(FLOORPLAN_SCRIPTS)
-	@mkdir -p $$(@D)
-	@echo "floorplan of $(1)"
-	$(call router_env,$(1),$$(@D)) NETLIST=$$< SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) \
-	  $(ROUTER) flow/floorplan.tcl 2>&1 | tee $$(@D)/floorplan.log
+# Floorplan, with its macro and supply checks
+$(call stamp,$(1),floorplan): $(call stamp,$(1),synth) $(FLOORPLAN_SCRIPTS) force
+	$(call stage_begin,$(call stamp,$(1),floorplan),$(BUILD)/$(1)/synth/netlist.v $(FLOORPLAN_SCRIPTS) $(SDC_DIR)/$(1).func.sdc \
+	  $(if $(filter tl1_top,$(1)),$(BANK_VIEW_FILES)),,$(BUILD)/$(1)/floorplan/$(1).odb,floorplan of $(1))
+	$(call router_env,$(1),$(BUILD)/$(1)/floorplan) NETLIST=$(abspath $(BUILD)/$(1)/synth/netlist.v) \
+	  SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) $(ROUTER) $(FLOW_DIR)/floorplan.tcl 2>&1 | tee $(BUILD)/$(1)/floorplan/floorplan.log
+	$(call stage_end,$(call stamp,$(1),floorplan))
 
-$(BUILD)/$(1)/place/$(1).odb: $(BUILD)/$(1)/floorplan/$(1).odb $(PLACE_SCRIPTS)
-	@mkdir -p $$(@D)
-	@echo "placement of $(1)"
-	$(call router_env,$(1),$$(@D)) INPUT_DB=$(CURDIR)/$$< SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) \
-	  $(ROUTER) flow/place.tcl 2>&1 | tee $$(@D)/place.log
+# Placement, then the constraint check of every mode on the placed netlist
+$(call stamp,$(1),place): $(call stamp,$(1),floorplan) $(PLACE_SCRIPTS) force
+	$(call stage_begin,$(call stamp,$(1),place),$(BUILD)/$(1)/floorplan/$(1).odb $(PLACE_SCRIPTS) $(call mode_sdc,$(1)),global_only=$(GLOBAL_ONLY),$(BUILD)/$(1)/place/$(1).odb,placement of $(1))
+	$(call router_env,$(1),$(BUILD)/$(1)/place) INPUT_DB=$(abspath $(BUILD)/$(1)/floorplan/$(1).odb) GLOBAL_ONLY=$(GLOBAL_ONLY) \
+	  SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) $(ROUTER) $(FLOW_DIR)/place.tcl 2>&1 | tee $(BUILD)/$(1)/place/place.log
+	for mode in $(MODES); do
+	  echo "constraint check of $(1), $$$$mode mode"
+	  $(call router_env,$(1),$(BUILD)/$(1)/place) INPUT_DB=$(abspath $(BUILD)/$(1)/place/$(1).odb) \
+	    SDC_FILE=$(abspath $(SDC_DIR))/$(1).$$$$mode.sdc $(ROUTER) $(FLOW_DIR)/constraints.tcl 2>&1 \
+	    | tee $(BUILD)/$(1)/place/constraints.$$$$mode.log
+	done
+	$(call stage_end,$(call stamp,$(1),place))
+
+# Picture of the placed layout
+$(call stamp,$(1),picture): $(call stamp,$(1),place) $(FLOW_DIR)/picture.tcl force
+	$(call stage_begin,$(call stamp,$(1),picture),$(BUILD)/$(1)/place/$(1).def $(FLOW_DIR)/picture.tcl \
+	  $(if $(filter tl1_top,$(1)),$(BANK_VIEWS)/tl1_bank.lef),,$(BUILD)/$(1)/place/$(1).png,picture of $(1))
+	LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_DIR)) BANK_VIEWS=$(abspath $(BANK_VIEWS)) \
+	  PICTURE_DEF=$(abspath $(BUILD)/$(1)/place/$(1).def) PICTURE_FILE=$(abspath $(BUILD)/$(1)/place/$(1).png) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE) $(FLOW_DIR)/picture.tcl 2>&1 | tee $(BUILD)/$(1)/place/picture.log
+	$(call stage_end,$(call stamp,$(1),picture))
+
+# Equivalence of the placed netlist with the source
+# The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder with
+# its inputs one folder below.
+$(call stamp,$(1),equiv): $(call stamp,$(1),place) tools/equiv.tcl force
+	$(call stage_begin,$(call stamp,$(1),equiv),$(BUILD)/$(1)/place/$(1).odb $(RTL_FILES) tools/equiv.tcl tools/tools.mk,,$(BUILD)/$(1)/equiv/equiv.log,equivalence of $(1))
+	work=$$$$(realpath -m $(BUILD)/$(1)/equiv)
+	rm -rf $$$$work/inputs $$$$work/report.json
+	mkdir -p $$$$work/inputs
+	echo "reference of $(1)"
+	$(SYNTH) ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(equiv_boxes_$(1)) --remove-port scan_out \
+	  --findings $$$$work/inputs/findings.txt -o $$$$work/inputs/reference.v $(abspath $(RTL_FILES)) 2>&1 | tee $$$$work/reference.log
+	echo "placed netlist of $(1) without its scan outputs"
+	$(call router_env,$(1),$(BUILD)/$(1)/equiv) INPUT_DB=$(abspath $(BUILD)/$(1)/place/$(1).odb) NETLIST_OUT=$$$$work/inputs/netlist.v \
+	  $(ROUTER) tools/equiv.tcl 2>&1 | tee $$$$work/netlist.log
+	cp -r $(abspath $(BUILD)/$(1)/synth/stages) $$$$work/inputs/stages
+	{
+	  echo "input_paths:"
+	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"
+	  echo "verilog_design1_top: '$(1)'"
+	  echo "verilog_design2_top: '$(1)'"
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)')))]"
+	  echo "mode: replace"
+	  echo "golden_x: free"
+	  echo "coarse_cells: true"
+	  echo "clock: $(equiv_clocks_$(1))"
+	  echo "constants: $(equiv_constants_$(1))"
+	  $(if $(filter tl1_top,$(1)),echo "control_rule: off")
+	  echo "hints: ['inputs/stages']"
+	  echo "threads: $(THREADS)"
+	  echo "budget_wall_s: $(EQUIV_WALL)"
+	  echo "report_json: report.json"
+	} > $$$$work/job.yaml
+	echo "equivalence check of $(1), wall budget $(EQUIV_WALL) s"
+	(cd $$$$work && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log)
+	$(call stage_end,$(call stamp,$(1),equiv))
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 # Write the bank's abstract and one timing view per corner, each in a session of its own
-$(BANK_VIEW_FILES) &: $(BUILD)/tl1_bank/place/tl1_bank.odb $(SDC_DIR)/tl1_bank.func.sdc flow/settings.tcl flow/read.tcl flow/views.tcl
-	@mkdir -p $(@D)
-	for corner in $(VIEW_CORNERS); do \
-	  echo "timing view of tl1_bank at the $$corner corner"; \
-	  $(call router_env,tl1_bank,$(@D)) INPUT_DB=$(CURDIR)/$< VIEW_CORNER=$$corner \
-	    SDC_FILE=$(abspath $(SDC_DIR)/tl1_bank.func.sdc) \
-	    $(ROUTER) flow/views.tcl 2>&1 | tee $(@D)/views.$$corner.log || exit 1; \
+$(call stamp,tl1_bank,views): $(call stamp,tl1_bank,place) $(VIEW_SCRIPTS) force
+	$(call stage_begin,$(call stamp,tl1_bank,views),$(BUILD)/tl1_bank/place/tl1_bank.odb $(SDC_DIR)/tl1_bank.func.sdc $(VIEW_SCRIPTS),,$(BANK_VIEW_FILES),timing views of tl1_bank)
+	for corner in $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner)))); do
+	  echo "timing view of tl1_bank at the $$corner corner"
+	  $(call router_env,tl1_bank,$(BANK_VIEWS)) INPUT_DB=$(abspath $(BUILD)/tl1_bank/place/tl1_bank.odb) VIEW_CORNER=$$corner \
+	    SDC_FILE=$(abspath $(SDC_DIR)/tl1_bank.func.sdc) $(ROUTER) $(FLOW_DIR)/views.tcl 2>&1 | tee $(BANK_VIEWS)/views.$$corner.log
 	done
+	$(call stage_end,$(call stamp,tl1_bank,views))
+
+$(BANK_VIEW_FILES): $(call stamp,tl1_bank,views)

@@ -3,6 +3,7 @@
 source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/read.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/checks.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -65,13 +66,19 @@ set core_area [expr {[$core dx] / double($dbu) * [$core dy] / double($dbu)}]
 puts [format "Die %.3f x %.3f um, core utilization %.1f %%" $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
-# Place macros, taps, scan flops, grid and pins
+# Place and check macros
 source $::env(FLOW_DIR)/macros.tcl
+check_macros
+
+# Place taps, scan flops, grid and pins
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 swap_scan_flops
 source $::env(FLOW_DIR)/pdn.tcl
 source $::env(FLOW_DIR)/pins.tcl
+
+# Check supplies
+check_supply_pins 1
 
 # Save the floorplan
 write_db $::env(STAGE_DIR)/$level.odb

@@ -15,7 +15,7 @@ foreach corner $corners {
     read_liberty -corner $corner $lib_dir/$macro.lib
   }
   if {$level eq "tl1_top"} {
-    read_liberty -corner $corner $::env(BANK_VIEWS)/tl1_bank.$corner.lib
+    read_liberty -corner $corner $::env(BANK_VIEWS)/tl1_bank_$corner_code($corner).lib
   }
 }
 
@@ -38,5 +38,11 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 
 # Read constraints and wire values
-read_sdc $::env(SDC_FILE)
+# Stop on a constraint that names an object the design lacks, since it would otherwise only warn and constrain nothing.
+with_output_to_variable sdc_messages {read_sdc $::env(SDC_FILE)}
+puts -nonewline $sdc_messages
+set missing [regexp -all -line {^\[WARNING [^]]*\] .* not found\.?$} $sdc_messages]
+if {$missing > 0} {
+  error "constraints: $missing objects named in $::env(SDC_FILE) not found"
+}
 source $platform_dir/setRC.tcl

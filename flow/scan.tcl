@@ -133,6 +133,25 @@ proc stitch_scan_chains {} {
       set last [expr {($index + 1) * $total / $count - 1}]
       set members [lrange $ordered $first $last]
 
+      # Start the chain at the flop nearest its scan input, so that both ends of the loop lie near the ports
+      # The run is a serpentine, so the flop before that one is near the port too and ends the chain.
+      set port_box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+      set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+      set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+      set nearest 0
+      set best_distance -1
+      set position 0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best_distance $distance
+          set nearest $position
+        }
+        incr position
+      }
+      set members [concat [lrange $members $nearest end] [lrange $members 0 [expr {$nearest - 1}]]]
+
       # Move the last flop that is no synchronizer to the end
       for {set position [expr {[llength $members] - 1}]} {$position >= 0} {incr position -1} {
         if {![string match $synchronizer_pattern [[lindex $members $position] getName]]} {

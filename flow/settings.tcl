@@ -84,5 +84,19 @@ switch $level {
 set place_density 0.65
 set routing_layers(tl1_bank) M2-M6
 set routing_layers(tl1_top) M2-M7
+set physical_cells {TAPCELL*}
+
+# Timing repair
+# Setup is repaired at the raised clock, so that the base revision leaves the ECO rounds their margin.
+set repair_period 1000.0
+set setup_margin 0.0
+# The top counts its partitions as cells, which fill about three quarters of its core.
+set max_utilization(tl1_bank) 70
+set max_utilization(tl1_top) 90
+# The base revision keeps its SLVT share under 28 %, so that an ECO round, which may add 4 %, stays under 32 %.
+set slvt_pattern {*_ASAP7_75t_SL}
+set slvt_cap 28.0
+
+# Reports
 set report_periods {1041.666 1000.0}
 set report_path_count 10

@@ -9,7 +9,8 @@ set port_drivers 0
 source $::env(FLOW_DIR)/read.tcl
 estimate_parasitics -placement
 
-write_timing_model -corner $view_corner -library_name ${level}_$view_corner $::env(STAGE_DIR)/$level.$view_corner.lib
+write_timing_model -corner $view_corner -library_name ${level}_$view_corner \
+  $::env(STAGE_DIR)/${level}_$corner_code($view_corner).lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$level.lef
 }

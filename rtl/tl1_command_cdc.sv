@@ -25,10 +25,12 @@ module tl1_command_cdc (
 );
 
   logic [5:0] request;
+  logic [5:0] request_masked;
   logic [5:0] request_core;
   logic [5:0] request_seen;
   logic       acknowledge;
   logic       acknowledge_ring;
+  logic [5:0] status_masked;
 
   // Raise the command, drop it on acknowledge
   always_ff @(posedge ring_clk) begin
@@ -43,13 +45,18 @@ module tl1_command_cdc (
 
   assign command_busy = (|request) | acknowledge_ring;
 
+  // Hold the request bits low while the ring domain is in reset
+  // The ring registers clear only on a ring edge, so without this mask a core that leaves reset first could
+  // synchronize their power-up value and act on a command that was never sent.
+  assign request_masked = request & {6{ring_rst_n}};
+
   // Bring the request bits into the core domain
   tl1_sync #(
     .WIDTH (6)
   ) u_request_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .d     (request),
+    .d     (request_masked),
     .q     (request_core)
   );
 
@@ -66,13 +73,17 @@ module tl1_command_cdc (
 
   assign command_pulse = request_core & ~request_seen;
 
+  // Hold the status levels low while the core domain is in reset, for the same reason
+  assign status_masked = {acknowledge, core_mode, core_flushing, core_switch_refused, core_fault_lockstep,
+    core_fault_axi} & {6{core_rst_n}};
+
   // Bring the status levels into the ring domain
   tl1_sync #(
     .WIDTH (6)
   ) u_status_sync (
     .clk   (ring_clk),
     .rst_n (ring_rst_n),
-    .d     ({acknowledge, core_mode, core_flushing, core_switch_refused, core_fault_lockstep, core_fault_axi}),
+    .d     (status_masked),
     .q     ({acknowledge_ring, ring_mode, ring_flushing, ring_switch_refused, ring_fault_lockstep, ring_fault_axi})
   );
 

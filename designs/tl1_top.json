@@ -59,8 +59,20 @@
     "inc": [],
     "data": null,
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=misses +seed=1",
+      "+test=misses +seed=2",
+      "+test=fill_race",
+      "+test=lockstep",
+      "+test=flush",
+      "+test=axi_error",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_ring",
+      "+test=reset_both"
+    ],
+    "seconds": 8
   },
   "spec": "doc/specification.rst",
   "model": "tb/tl1_ref_pkg.sv",

@@ -1,0 +1,1587 @@
+// Svishtov-TL1 top-level testbench
+`timescale 1ns/1ps
+
+module tl1_top_tb;
+  import tl1_ref_pkg::*;
+
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_MODE = 8'h01;
+  localparam logic [7:0] REG_FLUSH = 8'h02;
+  localparam logic [7:0] REG_FAULT = 8'h03;
+  localparam logic [7:0] REG_STATUS = 8'h04;
+  // Keep equal to the package's queue depth. The package is not imported because netlist runs compile none.
+  localparam int QUEUE_DEPTH = 16;
+
+  // Clocks and resets
+  real core_period = 1.041667;
+  real ring_period = 10.0;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic ring_rst_n = 1'b1;
+  longint unsigned cycle = 0;
+
+  // Request and return ports, index 0 a0, 1 a1, 2 b0, 3 b1
+  logic [3:0] req_valid = '0;
+  logic [3:0][35:0] req_addr = '0;
+  logic [3:0][5:0] req_id = '0;
+  logic [3:0] req_ready;
+  logic [3:0] ret_valid;
+  logic [3:0][5:0] ret_id;
+  logic [3:0][127:0] ret_data;
+  logic [3:0] ret_err;
+
+  // AXI, ring, fault and scan pins
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [39:0] axi_araddr;
+  logic [3:0] axi_arid;
+  logic [7:0] axi_arlen;
+  logic [2:0] axi_arsize;
+  logic [1:0] axi_arburst;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [255:0] axi_rdata;
+  logic [3:0] axi_rid;
+  logic [1:0] axi_rresp;
+  logic axi_rlast;
+  logic ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic fault_lockstep;
+  logic fault_axi;
+  logic [23:0] scan_out;
+
+  tl1_top dut (
+    .core_clk        (core_clk),
+    .ring_clk        (ring_clk),
+    .core_rst_n      (core_rst_n),
+    .ring_rst_n      (ring_rst_n),
+    .req_a0_valid    (req_valid[0]),
+    .req_a0_ready    (req_ready[0]),
+    .req_a0_addr     (req_addr[0]),
+    .req_a0_id       (req_id[0]),
+    .req_a1_valid    (req_valid[1]),
+    .req_a1_ready    (req_ready[1]),
+    .req_a1_addr     (req_addr[1]),
+    .req_a1_id       (req_id[1]),
+    .req_b0_valid    (req_valid[2]),
+    .req_b0_ready    (req_ready[2]),
+    .req_b0_addr     (req_addr[2]),
+    .req_b0_id       (req_id[2]),
+    .req_b1_valid    (req_valid[3]),
+    .req_b1_ready    (req_ready[3]),
+    .req_b1_addr     (req_addr[3]),
+    .req_b1_id       (req_id[3]),
+    .ret_a0_valid    (ret_valid[0]),
+    .ret_a0_id       (ret_id[0]),
+    .ret_a0_data     (ret_data[0]),
+    .ret_a0_err      (ret_err[0]),
+    .ret_a1_valid    (ret_valid[1]),
+    .ret_a1_id       (ret_id[1]),
+    .ret_a1_data     (ret_data[1]),
+    .ret_a1_err      (ret_err[1]),
+    .ret_b0_valid    (ret_valid[2]),
+    .ret_b0_id       (ret_id[2]),
+    .ret_b0_data     (ret_data[2]),
+    .ret_b0_err      (ret_err[2]),
+    .ret_b1_valid    (ret_valid[3]),
+    .ret_b1_id       (ret_id[3]),
+    .ret_b1_data     (ret_data[3]),
+    .ret_b1_err      (ret_err[3]),
+    .axi_arvalid     (axi_arvalid),
+    .axi_arready     (axi_arready),
+    .axi_araddr      (axi_araddr),
+    .axi_arid        (axi_arid),
+    .axi_arlen       (axi_arlen),
+    .axi_arsize      (axi_arsize),
+    .axi_arburst     (axi_arburst),
+    .axi_rvalid      (axi_rvalid),
+    .axi_rready      (axi_rready),
+    .axi_rdata       (axi_rdata),
+    .axi_rid         (axi_rid),
+    .axi_rresp       (axi_rresp),
+    .axi_rlast       (axi_rlast),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data),
+    .fault_lockstep  (fault_lockstep),
+    .fault_axi       (fault_axi),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (24'h0),
+    .scan_out        (scan_out)
+  );
+
+  tl1_axi_l2 l2 (
+    .clk      (core_clk),
+    .rst_n    (core_rst_n),
+    .arvalid  (axi_arvalid),
+    .arready  (axi_arready),
+    .araddr   (axi_araddr),
+    .arid     (axi_arid),
+    .arlen    (axi_arlen),
+    .arsize   (axi_arsize),
+    .arburst  (axi_arburst),
+    .rvalid   (axi_rvalid),
+    .rready   (axi_rready),
+    .rdata    (axi_rdata),
+    .rid      (axi_rid),
+    .rresp    (axi_rresp),
+    .rlast    (axi_rlast),
+    .cycle    (cycle)
+  );
+
+  tl1_ring_driver ring (
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_rst_n),
+    .ring_in_valid   (ring_in_valid),
+    .ring_in_data    (ring_in_data),
+    .ring_out_valid  (ring_out_valid),
+    .ring_out_data   (ring_out_data)
+  );
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", core_period))
+      core_period = 1.041667;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #(ring_period * 0.37);
+    forever begin
+      #(ring_period / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  // Port drivers and scoreboard
+
+  typedef struct {
+    logic [35:0] addr;
+    logic [5:0] id;
+    int error_expected;
+    bit expect_hit;
+    longint unsigned not_before;
+  } request_t;
+
+  typedef struct {
+    logic [35:0] addr;
+    logic [5:0] id;
+    int error_expected;
+    bit expect_hit;
+    int unsigned version;
+    longint unsigned accept_cycle;
+    bit bank_empty;
+  } expected_t;
+
+  request_t send_queue [4][$];
+  expected_t expected_queue [4][$];
+  int unsigned gap_pct [4] = '{0, 0, 0, 0};
+  bit pair_gate = 0;
+  logic [5:0] next_id [4] = '{6'd0, 6'd0, 6'd0, 6'd0};
+  int unsigned accepted_count [4] = '{0, 0, 0, 0};
+  int unsigned returned_count [4] = '{0, 0, 0, 0};
+  int unsigned returns_total = 0;
+  int unsigned errors_returned = 0;
+  int max_empty_hit_latency = -1;
+  int empty_hits_measured = 0;
+  longint unsigned last_accept_cycle [4] = '{0, 0, 0, 0};
+  longint unsigned last_return_cycle [4] = '{0, 0, 0, 0};
+  logic last_return_err [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
+  // Checking state, written by the sequences at the falling edge
+  bit armed = 0;
+  bit lockstep_mode = 0;
+  bit mirror_check = 0;
+  bit lockstep_fault_allowed = 0;
+  bit axi_fault_allowed = 0;
+  bit unique_lines = 0;
+  bit port_unchecked [4] = '{0, 0, 0, 0};
+
+  // Fault pin history by cycle
+  logic fault_lockstep_history [4096];
+  logic fault_axi_history [4096];
+  logic [3:0] ready_history [4096];
+  logic [3:0] valid_history [4096];
+
+  always @(posedge core_clk) begin
+    bit gate [4];
+    bit taken [4];
+    expected_t entry;
+    int latency;
+
+    now_cycle = cycle;
+    cycle <= cycle + 1;
+    fault_lockstep_history[cycle % 4096] <= fault_lockstep;
+    fault_axi_history[cycle % 4096] <= fault_axi;
+    ready_history[cycle % 4096] <= req_ready;
+    valid_history[cycle % 4096] <= req_valid;
+
+    if (!core_rst_n) begin
+      // No transfer while the core is in reset
+      if (armed) begin
+        check(req_ready === 4'b0, $sformatf("request ready %b during core reset", req_ready));
+        check(ret_valid === 4'b0, $sformatf("return valid %b during core reset", ret_valid));
+        check(axi_arvalid === 1'b0 && axi_rready === 1'b0, "arvalid or rready high during core reset");
+      end
+      req_valid <= '0;
+      for (int p = 0; p < 4; p++) begin
+        send_queue[p].delete();
+        expected_queue[p].delete();
+      end
+    end else begin
+      if (armed) begin
+        check(!$isunknown(req_ready) && !$isunknown(ret_valid), "request ready or return valid unknown");
+        check(!$isunknown({fault_lockstep, fault_axi}), "fault pin unknown");
+        if (!lockstep_fault_allowed)
+          check(fault_lockstep === 1'b0, "fault_lockstep raised");
+        if (!axi_fault_allowed)
+          check(fault_axi === 1'b0, "fault_axi raised");
+      end
+
+      // Check lockstep returns
+      for (int pair = 0; pair < 2; pair++) begin
+        bit differ;
+        differ = ret_valid[pair] != ret_valid[pair + 2];
+        if (ret_valid[pair] && ret_valid[pair + 2])
+          differ = ret_id[pair] != ret_id[pair + 2] || ret_data[pair] != ret_data[pair + 2] || ret_err[pair] != ret_err[pair + 2];
+        if (lockstep_mode && differ)
+          check(fault_lockstep === 1'b1, $sformatf("pair %0d returns differ and fault_lockstep is low in that cycle", pair));
+        if (mirror_check)
+          check(!differ, $sformatf("pair %0d returns differ under mirrored traffic", pair));
+      end
+
+      // Take the random gates, shared within a pair when asked
+      for (int p = 0; p < 4; p++)
+        gate[p] = $urandom_range(99) >= gap_pct[p];
+      if (pair_gate) begin
+        gate[2] = gate[0];
+        gate[3] = gate[1];
+      end
+
+      for (int p = 0; p < 4; p++) begin
+        // Record an accepted request
+        taken[p] = req_valid[p] && req_ready[p];
+        if (taken[p]) begin
+          request_t request;
+          request = send_queue[p].pop_front();
+          entry.addr = request.addr;
+          entry.id = request.id;
+          entry.error_expected = request.error_expected;
+          entry.expect_hit = request.expect_hit;
+          entry.version = l2.version;
+          entry.accept_cycle = cycle;
+          entry.bank_empty = expected_queue[p].size() == 0;
+          expected_queue[p].push_back(entry);
+          accepted_count[p]++;
+          last_accept_cycle[p] = cycle;
+        end
+
+        // Check a return
+        if (ret_valid[p] && !port_unchecked[p]) begin
+          returns_total++;
+          returned_count[p]++;
+          last_return_cycle[p] = cycle;
+          last_return_err[p] = ret_err[p];
+          if (expected_queue[p].size() == 0) begin
+            fail($sformatf("port %0d: return id %0d with no request outstanding", p, ret_id[p]));
+          end else begin
+            entry = expected_queue[p].pop_front();
+            latency = int'(cycle - entry.accept_cycle);
+            check(ret_id[p] === entry.id, $sformatf("port %0d: return id %0d, expected %0d (address %h)", p, ret_id[p], entry.id, entry.addr));
+            check(!$isunknown(ret_err[p]), $sformatf("port %0d: return error bit unknown", p));
+            if (entry.error_expected == 0)
+              check(ret_err[p] === 1'b0, $sformatf("port %0d: error bit set on address %h", p, entry.addr));
+            if (entry.error_expected == 1)
+              check(ret_err[p] === 1'b1, $sformatf("port %0d: error bit clear on address %h", p, entry.addr));
+            if (ret_err[p] === 1'b1)
+              errors_returned++;
+            else
+              check(ret_data[p] === chunk_data(line_of(entry.addr), entry.version, entry.addr[1:0]),
+                    $sformatf("port %0d: data %h for address %h, expected %h", p, ret_data[p], entry.addr,
+                              chunk_data(line_of(entry.addr), entry.version, entry.addr[1:0])));
+            if (entry.expect_hit && entry.bank_empty) begin
+              empty_hits_measured++;
+              if (latency > max_empty_hit_latency)
+                max_empty_hit_latency = latency;
+            end
+          end
+        end
+
+        // Drive the next request, holding one that is not taken
+        if (req_valid[p] && !taken[p]) begin
+          req_valid[p] <= 1'b1;
+        end else if (send_queue[p].size() > 0 && gate[p] && send_queue[p][0].not_before <= cycle + 1) begin
+          req_valid[p] <= 1'b1;
+          req_addr[p] <= send_queue[p][0].addr;
+          req_id[p] <= send_queue[p][0].id;
+        end else begin
+          req_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Check that no line is read twice at a time
+  always @(posedge core_clk) begin
+    if (core_rst_n && unique_lines && axi_arvalid && axi_arready) begin
+      for (int i = 0; i < 16; i++)
+        if (l2.busy[i] && l2.reads[l2.record_of[i]].line == axi_araddr[39:6])
+          fail($sformatf("line %h read again while its read is outstanding", axi_araddr[39:6]));
+    end
+  end
+
+  // Sequence helpers, all acting at the falling core clock edge
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic logic [35:0] address(int tag, int set, int chunk);
+    return {tag[27:0], set[5:0], chunk[1:0]};
+  endfunction
+
+  function automatic void push(int p, logic [35:0] addr, int error_expected = 0, bit expect_hit = 0,
+                               longint unsigned not_before = 0);
+    request_t request;
+    request.addr = addr;
+    request.id = next_id[p];
+    request.error_expected = error_expected;
+    request.expect_hit = expect_hit;
+    request.not_before = not_before;
+    next_id[p] = next_id[p] + 6'd1;
+    send_queue[p].push_back(request);
+  endfunction
+
+  // Same request on both ports of a pair
+  function automatic void push_pair(int pair, logic [35:0] addr, int error_expected = 0);
+    push(pair, addr, error_expected);
+    push(pair + 2, addr, error_expected);
+  endfunction
+
+  function automatic bit quiet();
+    for (int p = 0; p < 4; p++)
+      if (send_queue[p].size() != 0 || expected_queue[p].size() != 0)
+        return 0;
+    return 1;
+  endfunction
+
+  // Wait until every request has returned
+  task automatic drain(string what, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (!quiet() && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (!quiet())
+      fail($sformatf("%s: requests left after %0d cycles (to send %0d %0d %0d %0d, outstanding %0d %0d %0d %0d, L2 reads %0d)",
+                     what, limit, send_queue[0].size(), send_queue[1].size(), send_queue[2].size(), send_queue[3].size(),
+                     expected_queue[0].size(), expected_queue[1].size(), expected_queue[2].size(), expected_queue[3].size(),
+                     l2.outstanding()));
+    for (int p = 0; p < 4; p++) begin
+      send_queue[p].delete();
+      expected_queue[p].delete();
+    end
+  endtask
+
+  // Drop requests that the design discards
+  task automatic discard_outstanding();
+    for (int p = 0; p < 4; p++) begin
+      send_queue[p].delete();
+      expected_queue[p].delete();
+    end
+  endtask
+
+  function automatic void set_gaps(int a0, int a1, int b0, int b1);
+    gap_pct[0] = a0;
+    gap_pct[1] = a1;
+    gap_pct[2] = b0;
+    gap_pct[3] = b1;
+  endfunction
+
+  function automatic void l2_settings(int latency_min, int latency_max, int ar_pct, int r_pct, bit reorder, bit interleave);
+    l2.latency_min = latency_min;
+    l2.latency_max = latency_max;
+    l2.ar_ready_pct = ar_pct;
+    l2.r_valid_pct = r_pct;
+    l2.reorder = reorder;
+    l2.interleave = interleave;
+  endfunction
+
+  // Random traffic over a small pool of lines per port
+  function automatic void random_traffic(int count, int tag_base, int tags, int set_base, int sets, bit mirrored,
+                                         int error_lines = 0);
+    for (int i = 0; i < count; i++) begin
+      for (int p = 0; p < (mirrored ? 2 : 4); p++) begin
+        logic [35:0] addr;
+        int error_expected;
+        addr = address(tag_base + 64 * p + $urandom_range(tags - 1), set_base + $urandom_range(sets - 1), $urandom_range(3));
+        error_expected = 0;
+        if (error_lines > 0 && $urandom_range(99) < error_lines) begin
+          l2.error_plan[line_of(addr)] = 2'($urandom_range(1, 3));
+        end
+        if (mirrored)
+          push_pair(p, addr, 2);
+        else
+          push(p, addr, error_lines > 0 ? 2 : 0);
+      end
+    end
+  endfunction
+
+  // Ring helpers
+
+  task automatic reg_read(logic [7:0] register, output logic [15:0] value);
+    ring.read(register, value);
+  endtask
+
+  task automatic reg_expect(logic [7:0] register, logic [15:0] mask, logic [15:0] value, string what);
+    logic [15:0] data;
+    ring.read(register, data);
+    check((data & mask) === (value & mask), $sformatf("%s: register %h reads %h, expected %h under mask %h", what, register, data, value, mask));
+  endtask
+
+  // Wait until no command is in its handshake and no flush runs
+  task automatic wait_command_done(string what, int limit = 400, bit flush_too = 1);
+    logic [15:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      ring.read(REG_STATUS, status);
+      polls++;
+    end while ((status[0] || (flush_too && status[3])) && polls < limit);
+    check(!status[0] && !(flush_too && status[3]), $sformatf("%s: command or flush still busy after %0d polls (STATUS %h)", what, polls, status));
+  endtask
+
+  // Let a core status level pass the ring synchronizers
+  task automatic ring_settle();
+    repeat (4) @(posedge ring_clk);
+  endtask
+
+  // Change the mode and check the outcome
+  task automatic set_mode(bit mode, bit expect_refused = 0);
+    logic [15:0] data;
+    bit expected_mode;
+    expected_mode = expect_refused ? lockstep_mode : mode;
+    if (!mode)
+      lockstep_mode = 0;
+    ring.write(REG_MODE, {15'b0, mode});
+    wait_command_done($sformatf("mode %0d", mode));
+    ring.read(REG_MODE, data);
+    check(data[1:0] === {mode, expected_mode}, $sformatf("mode %0d: MODE reads %h", mode, data));
+    ring.read(REG_STATUS, data);
+    check(data[4] === expected_mode && data[2] === expect_refused, $sformatf("mode %0d: STATUS reads %h", mode, data));
+    lockstep_mode = expected_mode;
+    if (expect_refused)
+      $display("[%0d] mode switch refused", cycle);
+    else
+      $display("[%0d] mode %0d (1 lockstep)", cycle, expected_mode);
+  endtask
+
+  // Flush with no traffic, then move the L2 data on so that a stale hit shows
+  task automatic flush_quiet();
+    ring.write(REG_FLUSH, 16'h1);
+    wait_command_done("flush");
+    l2.version++;
+  endtask
+
+  task automatic clear_faults(logic [1:0] which);
+    ring.write(REG_FAULT, {14'b0, which});
+    wait_command_done("fault clear");
+    cycles(4);
+    if (which[0])
+      check(fault_lockstep === 1'b0, "fault_lockstep still high after its clear command");
+    if (which[1])
+      check(fault_axi === 1'b0, "fault_axi still high after its clear command");
+  endtask
+
+  // Reset helpers
+
+  // Assert the core reset a fraction into the current cycle
+  task automatic core_reset_assert();
+    core_rst_n = 1'b0;
+    #0.001;
+    check(req_ready === 4'b0, $sformatf("request ready %b not low as the core reset is asserted", req_ready));
+    check(axi_arvalid === 1'b0, "arvalid not low as the core reset is asserted");
+    check(axi_rready === 1'b0, "rready not low as the core reset is asserted");
+    check(ret_valid === 4'b0, "return valid not low as the core reset is asserted");
+  endtask
+
+  // Pulse the core reset, released in mid-cycle, and count the cache as empty
+  task automatic core_reset(int length = 4);
+    @(posedge core_clk);
+    #(core_period * 0.3);
+    core_reset_assert();
+    repeat (length) @(posedge core_clk);
+    #(core_period * 0.5);
+    core_rst_n = 1'b1;
+    l2.version++;
+    lockstep_mode = 0;
+    $display("[%0d] core reset for %0d cycles", cycle, length);
+  endtask
+
+  task automatic ring_reset(int length = 4);
+    @(posedge ring_clk);
+    #(ring_period * 0.3);
+    ring_rst_n = 1'b0;
+    #0.001;
+    check(ring_out_valid === 1'b0, "ring_out_valid not low as the ring reset is asserted");
+    repeat (length) @(posedge ring_clk);
+    #(ring_period * 0.2);
+    ring_rst_n = 1'b1;
+    $display("[%0d] ring reset for %0d ring cycles", cycle, length);
+  endtask
+
+  // Send one request per port from the first cycle after a reset
+  task automatic first_access(string what);
+    logic [35:0] addr;
+    longint unsigned start;
+    @(negedge core_clk);
+    start = cycle;
+    for (int p = 0; p < 4; p++) begin
+      addr = address(28'h0f00 + p, 7 + p, p);
+      push(p, addr);
+    end
+    drain(what, 2000);
+    for (int p = 0; p < 4; p++)
+      check(last_accept_cycle[p] >= start && last_accept_cycle[p] <= start + 6,
+            $sformatf("%s: port %0d took its first request in cycle %0d, %0d cycles after the reset", what, p,
+                      last_accept_cycle[p], last_accept_cycle[p] - start));
+  endtask
+
+  // Power-on reset of both domains
+  task automatic power_on_reset();
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    repeat (3) @(posedge core_clk);
+    armed = 1;
+    repeat (6) @(posedge ring_clk);
+    #(core_period * 0.5);
+    core_rst_n = 1'b1;
+    #(ring_period * 0.3);
+    ring_rst_n = 1'b1;
+    repeat (8) @(posedge ring_clk);
+    ring.monitor_enable = 1;
+    cycles(4);
+    check(req_ready === 4'b1111, $sformatf("request ready %b after the power-on reset", req_ready));
+  endtask
+
+  // Sequential access with the bank model: predicts hit or miss and the line read
+
+  tl1_bank_model bank_model [4];
+
+  // One request on port p (and its mirror in lockstep), waiting for its return
+  task automatic model_access(int p, logic [35:0] addr, bit [1:0] inject = 2'b00, string what = "");
+    lookup_result_t result;
+    int reads_before;
+    int error_expected;
+    reads_before = l2.reads.size();
+    result = bank_model[p].lookup(addr);
+    if (lockstep_mode)
+      void'(bank_model[p + 2].lookup(addr));
+    check(result.kind != LOOKUP_HELD, $sformatf("%s: model holds the lookup of %h", what, addr));
+    error_expected = (result.kind == LOOKUP_MISS && inject != 2'b00) ? 1 : 0;
+    if (result.kind == LOOKUP_MISS && inject != 2'b00)
+      l2.error_plan[line_of(addr)] = inject;
+    push(p, addr, error_expected);
+    if (lockstep_mode)
+      push(p + 2, addr, error_expected);
+    drain(what, 3000);
+    if (result.kind == LOOKUP_MISS) begin
+      check(l2.reads.size() == reads_before + 1, $sformatf("%s: %0d reads for a predicted miss of %h", what, l2.reads.size() - reads_before, addr));
+      if (l2.reads.size() == reads_before + 1)
+        check(l2.reads[reads_before].line == line_of(addr), $sformatf("%s: read of line %h, expected %h", what, l2.reads[reads_before].line, line_of(addr)));
+      bank_model[p].fill(result.slot, inject != 2'b00);
+      if (lockstep_mode)
+        bank_model[p + 2].fill(result.slot, inject != 2'b00);
+    end else begin
+      check(l2.reads.size() == reads_before, $sformatf("%s: %0d reads for a predicted hit of %h", what, l2.reads.size() - reads_before, addr));
+    end
+  endtask
+
+  function automatic void clear_models();
+    for (int b = 0; b < 4; b++)
+      bank_model[b].clear();
+  endfunction
+
+  // Every way of a set, then more lines than ways, in the order the model predicts
+  task automatic model_set_sweep(int p, int set, int tag_base, int lines);
+    for (int i = 0; i < lines; i++)
+      model_access(p, address(tag_base + i, set, i % 4), 2'b00, $sformatf("set %0d line %0d", set, i));
+    for (int i = lines - 1; i >= 0; i--)
+      model_access(p, address(tag_base + i, set, (i + 1) % 4), 2'b00, $sformatf("set %0d line %0d again", set, i));
+  endtask
+
+  // Tests
+
+  // Sustained split-mode hits on all four ports
+  task automatic test_workload();
+    int lines;
+    int window;
+    longint unsigned window_start;
+    int unsigned returns_start;
+    real chunks_per_cycle;
+    lines = 48;
+    window = 2000;
+
+    // Load the lines of every bank
+    $display("[%0d] workload: warm-up", cycle);
+    l2_settings(4, 24, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    for (int i = 0; i < lines; i++)
+      for (int p = 0; p < 4; p++)
+        push(p, address(28'h0100 + 16 * p + i / 64, i % 64, 0));
+    drain("workload warm-up");
+
+    // Measure isolated hits
+    $display("[%0d] workload: isolated hits", cycle);
+    for (int i = 0; i < 8; i++) begin
+      for (int p = 0; p < 4; p++)
+        push(p, address(28'h0100 + 16 * p, $urandom_range(lines - 1), $urandom_range(3)), 0, 1);
+      drain("workload isolated hits");
+      cycles($urandom_range(3));
+    end
+
+    // Stream hits on every port
+    $display("[%0d] workload: streaming hits", cycle);
+    for (int i = 0; i < window + 200; i++)
+      for (int p = 0; p < 4; p++)
+        push(p, address(28'h0100 + 16 * p, $urandom_range(lines - 1), $urandom_range(3)), 0, 1);
+    cycles(40);
+    window_start = cycle;
+    returns_start = returns_total;
+    cycles(window);
+    chunks_per_cycle = real'(returns_total - returns_start) / real'(window);
+    $display("[%0d] workload: %0d returns in %0d cycles from cycle %0d", cycle, returns_total - returns_start, window, window_start);
+    drain("workload stream");
+
+    $display("FIGURE split_hit_chunks_per_cycle %.2f", chunks_per_cycle);
+    check(chunks_per_cycle >= 3.96, $sformatf("split hit throughput %.2f chunks a cycle, limit 3.96", chunks_per_cycle));
+    check(empty_hits_measured > 0, "no hit to an empty bank was measured");
+    $display("FIGURE hit_latency_cycles %0d", max_empty_hit_latency);
+    check(max_empty_hit_latency <= 6 && max_empty_hit_latency > 0,
+          $sformatf("hit latency %0d cycles over %0d hits, limit 6", max_empty_hit_latency, empty_hits_measured));
+  endtask
+
+  // Random misses with random L2 latency and order, then one set overloaded with the tracker full
+  task automatic test_misses();
+    $display("[%0d] misses: random traffic, reordered and interleaved L2", cycle);
+    l2_settings(2, 60, 70, 80, 1, 1);
+    set_gaps(20, 50, 0, 70);
+    random_traffic(500, 28'h0200, 10, 8, 6, 0);
+    drain("misses random");
+
+    // Five and more lines of one set per bank while the tracker is full
+    $display("[%0d] misses: one set overloaded, tracker full", cycle);
+    l2.manual = 1;
+    set_gaps(0, 0, 0, 0);
+    for (int p = 0; p < 4; p++) begin
+      push(p, address(28'h0300 + p, 40, 0));
+      push(p, address(28'h0310 + p, 41, 1));
+      for (int i = 0; i < 8; i++)
+        push(p, address(28'h0320 + 16 * p + i, 9, i % 4));
+      push(p, address(28'h0330 + p, 42, 3));
+    end
+    cycles(300);
+    check(l2.outstanding() == 16, $sformatf("tracker holds %0d reads with 24 misses waiting, expected 16", l2.outstanding()));
+    l2.manual = 0;
+    l2.release_all();
+    drain("misses overloaded set");
+
+    // In-order L2 without interleaving, slow address channel
+    $display("[%0d] misses: in-order L2, slow address channel", cycle);
+    l2_settings(1, 30, 30, 100, 0, 0);
+    set_gaps(0, 30, 60, 10);
+    random_traffic(300, 28'h0400, 12, 0, 4, 0);
+    drain("misses in order");
+
+    // Sequential misses checked line by line against the model
+    $display("[%0d] misses: replacement order against the model", cycle);
+    l2_settings(2, 10, 100, 100, 1, 1);
+    flush_quiet();
+    clear_models();
+    for (int p = 0; p < 4; p++)
+      model_set_sweep(p, 20 + p, 28'h0500 + 16 * p, 7);
+  endtask
+
+  // A request for a line whose beats are arriving, at every cycle around its fill
+  task automatic test_fill_race();
+    int gaps [3] = '{1, 5, 2};
+    int iteration;
+    iteration = 0;
+    l2.manual = 1;
+    set_gaps(0, 0, 0, 0);
+    foreach (gaps[g]) begin
+      for (int offset = -(gaps[g] + 7); offset <= 10; offset++) begin
+        logic [35:0] first;
+        logic [35:0] second;
+        longint unsigned beat0;
+        longint unsigned beat1;
+        int reads_before;
+        int port;
+        int record;
+        port = (g == 2) ? 3 : 0;
+        first = address(28'h0600 + iteration, iteration % 64, 0);
+        second = {first[35:2], (g == 2) ? 2'd3 : 2'd1};
+        reads_before = l2.reads.size();
+        push(port, first);
+        while (l2.reads.size() == reads_before)
+          @(negedge core_clk);
+        beat0 = cycle + 12;
+        beat1 = beat0 + gaps[g];
+        l2.schedule(line_of(first), beat0, beat1);
+        push(port, second, 0, 0, longint'(beat1) + offset);
+        drain("fill race", 400);
+        record = l2.find_record(line_of(first));
+        check(l2.count_reads(line_of(first)) == 1, $sformatf("fill race: line %h read %0d times", line_of(first), l2.count_reads(line_of(first))));
+        check(l2.reads[record].beat_cycle[0] == beat0 && l2.reads[record].beat_cycle[1] == beat1,
+              $sformatf("fill race: beats taken in cycles %0d %0d, offered in %0d %0d", l2.reads[record].beat_cycle[0],
+                        l2.reads[record].beat_cycle[1], beat0, beat1));
+        $display("[%0d] fill race: port %0d beat gap %0d, request %0d cycles from beat 1, taken %0d from beat 1, returned %0d after it",
+                 cycle, port, gaps[g], offset, longint'(last_accept_cycle[port]) - longint'(beat1),
+                 longint'(last_return_cycle[port]) - longint'(beat1));
+        iteration++;
+      end
+    end
+    l2.manual = 0;
+  endtask
+
+  function automatic int first_high(longint unsigned from);
+    for (int i = 0; i < 4000; i++)
+      if (fault_lockstep_history[(from + i) % 4096] === 1'b1)
+        return i;
+    return -1;
+  endfunction
+
+  // Mirrored traffic, divergence, fault clear and the flush after a divergence
+  task automatic test_lockstep();
+    logic [35:0] warm;
+    logic [35:0] cold;
+    longint unsigned accept;
+    int unsigned taken_before;
+    set_mode(1);
+    flush_quiet();
+
+    // Mirrored random traffic with misses
+    $display("[%0d] lockstep: mirrored traffic", cycle);
+    l2_settings(2, 40, 80, 80, 1, 1);
+    pair_gate = 1;
+    mirror_check = 1;
+    unique_lines = 1;
+    set_gaps(30, 10, 30, 10);
+    random_traffic(400, 28'h0700, 10, 16, 8, 1);
+    drain("lockstep mirrored");
+
+    // Replacement order against the model, mirrored
+    clear_models();
+    flush_quiet();
+    model_set_sweep(0, 3, 28'h0780, 6);
+    model_set_sweep(1, 4, 28'h0790, 6);
+    unique_lines = 0;
+
+    // Different request on b0 than on a0: b0 misses where a0 hits
+    $display("[%0d] lockstep: divergence on b0", cycle);
+    reg_expect(REG_MODE, 16'h3, 16'h3, "before the divergence");
+    mirror_check = 0;
+    lockstep_fault_allowed = 1;
+    port_unchecked[2] = 1;
+    warm = address(28'h0780, 3, 2);
+    cold = address(28'h0fff, 3, 2);
+    taken_before = accepted_count[2];
+    push(0, warm);
+    push(2, cold);
+    while (accepted_count[2] == taken_before)
+      @(negedge core_clk);
+    accept = last_accept_cycle[2];
+    check(last_accept_cycle[0] == accept, "divergence: a0 and b0 taken in different cycles");
+    cycles(6);
+    check(fault_lockstep_history[(accept + 1) % 4096] === 1'b0, "divergence: fault_lockstep high before the compare");
+    check(fault_lockstep_history[(accept + 2) % 4096] === 1'b1 || fault_lockstep_history[(accept + 3) % 4096] === 1'b1,
+          $sformatf("divergence: fault_lockstep not high two or three cycles after the requests were taken (first high %0d cycles after)",
+                    first_high(accept)));
+    cycles(100);
+    check(returned_count[0] > 0 && expected_queue[0].size() == 0, "divergence: the hit on a0 did not return");
+    ring_settle();
+    reg_expect(REG_FAULT, 16'h3, 16'h1, "divergence");
+
+    // A flush must finish with b0's request still in bank 2
+    $display("[%0d] lockstep: flush after divergence", cycle);
+    flush_quiet();
+    discard_outstanding();
+    cycles(50);
+    check(fault_lockstep === 1'b1, "fault_lockstep lost by the flush");
+
+    // A mode command must finish as well
+    push(0, warm);
+    push(2, address(28'h0ffe, 5, 1));
+    cycles(60);
+    set_mode(1);
+    discard_outstanding();
+    port_unchecked[2] = 0;
+    cycles(50);
+
+    // Clear the fault by command
+    clear_faults(2'b01);
+    reg_expect(REG_FAULT, 16'h3, 16'h0, "fault clear");
+    lockstep_fault_allowed = 0;
+
+    // Mirrored traffic again after the divergence
+    flush_quiet();
+    mirror_check = 1;
+    random_traffic(100, 28'h0800, 6, 30, 4, 1);
+    drain("lockstep after clear");
+    mirror_check = 0;
+    pair_gate = 0;
+    set_mode(0);
+  endtask
+
+  // Mode changes and flushes with traffic, fills outstanding and requests held
+  task automatic test_flush();
+    logic [15:0] data;
+    int reads_before;
+
+    // Split traffic with misses, different in every bank
+    $display("[%0d] flush: split traffic, then lockstep", cycle);
+    l2_settings(2, 30, 80, 90, 1, 1);
+    set_gaps(10, 20, 30, 40);
+    random_traffic(300, 28'h0900, 9, 0, 64, 0);
+    drain("flush split traffic");
+    set_mode(1);
+    l2.version++;
+
+    // Lockstep misses in every set, more lines than ways in some
+    $display("[%0d] flush: lockstep misses in every set", cycle);
+    pair_gate = 1;
+    mirror_check = 1;
+    set_gaps(10, 10, 10, 10);
+    for (int set = 0; set < 64; set++)
+      for (int i = 0; i < ((set % 8 == 0) ? 6 : 1); i++)
+        for (int pair = 0; pair < 2; pair++)
+          push_pair(pair, address(28'h0a00 + 32 * pair + i, set, $urandom_range(3)));
+    random_traffic(200, 28'h0a00, 6, 0, 64, 1);
+    drain("flush lockstep every set");
+    mirror_check = 0;
+    pair_gate = 0;
+
+    // Lockstep to split with a0 streaming: the switch to split is always done
+    $display("[%0d] flush: lockstep to split with mirrored streams", cycle);
+    set_gaps(0, 0, 0, 0);
+    pair_gate = 1;
+    for (int i = 0; i < 400; i++)
+      push_pair(0, address(28'h0a00, $urandom_range(63), $urandom_range(3)));
+    cycles(10);
+    set_mode(0);
+    drain("flush switch to split");
+    pair_gate = 0;
+
+    // Flush with fills outstanding
+    $display("[%0d] flush: fills outstanding", cycle);
+    l2.version++;
+    flush_quiet();
+    l2.manual = 1;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 3; i++)
+        push(p, address(28'h0b00 + 16 * p + i, 11 + i, p));
+    cycles(60);
+    reads_before = l2.reads.size();
+    ring.write(REG_FLUSH, 16'h1);
+    cycles(80);
+    reg_expect(REG_FLUSH, 16'h1, 16'h1, "flush with fills outstanding");
+    reg_expect(REG_STATUS, 16'h8, 16'h8, "flush with fills outstanding");
+    check(req_ready === 4'b0, $sformatf("ready %b while a flush waits for fills", req_ready));
+    l2.manual = 0;
+    l2.release_all();
+    wait_command_done("flush with fills");
+    drain("flush with fills");
+    l2.version++;
+
+    // The same lines must miss again after the flush
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 3; i++)
+        push(p, address(28'h0b00 + 16 * p + i, 11 + i, 3 - p));
+    drain("flush lines again");
+    check(l2.reads.size() == reads_before + 12, $sformatf("%0d reads after the flush, expected 12", l2.reads.size() - reads_before));
+
+    // Mode write while a flush waits for fills
+    $display("[%0d] flush: mode write during a flush", cycle);
+    l2.manual = 1;
+    for (int p = 0; p < 4; p++)
+      push(p, address(28'h0c00 + p, 17, 0));
+    cycles(60);
+    ring.write(REG_FLUSH, 16'h1);
+    wait_command_done("flush before mode write", 8, 0);
+    ring.read(REG_STATUS, data);
+    check(data[3] === 1'b1, $sformatf("flush not in progress while fills are held (STATUS %h)", data));
+    ring.write(REG_MODE, 16'h1);
+    cycles(100);
+    l2.manual = 0;
+    l2.release_all();
+    drain("flush mode write");
+    wait_command_done("mode write during a flush");
+    reg_expect(REG_MODE, 16'h3, 16'h3, "mode write during a flush");
+    lockstep_mode = 1;
+    set_mode(0);
+    l2.version++;
+    flush_quiet();
+
+    // R5: a request held on a0 refuses the switch to lockstep
+    $display("[%0d] flush: switch to lockstep with a0 valid", cycle);
+    for (int i = 0; i < 400; i++)
+      push(0, address(28'h0d00, $urandom_range(63), $urandom_range(3)));
+    cycles(10);
+    set_mode(1, 1);
+    reg_expect(REG_FAULT, 16'h3, 16'h0, "switch refused");
+    drain("switch refused");
+    set_mode(1);
+    reg_expect(REG_STATUS, 16'h4, 16'h0, "switch after a refusal");
+    set_mode(0);
+  endtask
+
+  // Error responses on each beat, the line retried, and the fault pin timing
+  task automatic test_axi_error();
+    bit [1:0] plans [3] = '{2'b01, 2'b10, 2'b11};
+    l2_settings(2, 8, 100, 100, 1, 1);
+    clear_models();
+    set_gaps(0, 0, 0, 0);
+
+    foreach (plans[k]) begin
+      logic [35:0] addr;
+      int record;
+      longint unsigned failing;
+      $display("[%0d] axi_error: error on beats %b", cycle, plans[k]);
+      addr = address(28'h0e00 + k, 5 + k, 0);
+      axi_fault_allowed = 1;
+
+      // Send two requests that wait on the failing line
+      void'(bank_model[0].lookup(addr));
+      l2.error_plan[line_of(addr)] = plans[k];
+      push(0, addr, 1);
+      push(0, {addr[35:2], 2'd3}, 1);
+      drain("error line");
+      record = l2.find_record(line_of(addr));
+      failing = plans[k][0] ? l2.reads[record].beat_cycle[0] : l2.reads[record].beat_cycle[1];
+      check(fault_axi_history[failing % 4096] === 1'b0, $sformatf("fault_axi high in the cycle of the failing beat (%0d)", failing));
+      check(fault_axi_history[(failing + 1) % 4096] === 1'b1, $sformatf("fault_axi low in the cycle after the failing beat (%0d)", failing + 1));
+      bank_model[0].fill(0, 1);
+      ring_settle();
+      reg_expect(REG_FAULT, 16'h3, 16'h2, "AXI error");
+      clear_faults(2'b10);
+      reg_expect(REG_FAULT, 16'h3, 16'h0, "AXI error cleared");
+      axi_fault_allowed = 0;
+
+      // The line is read again and returns good data
+      model_access(0, {addr[35:2], 2'd2}, 2'b00, "retry after error");
+    end
+
+    // R1: an errored fill evicts a valid line of a full set
+    $display("[%0d] axi_error: errored fill into a full set", cycle);
+    axi_fault_allowed = 1;
+    for (int i = 0; i < 4; i++)
+      model_access(1, address(28'h0e10 + i, 30, i), 2'b00, "fill the set");
+    model_access(1, address(28'h0e20, 30, 1), 2'b01, "errored fill into the full set");
+    model_access(1, address(28'h0e20, 30, 2), 2'b00, "failed line again");
+    for (int i = 0; i < 4; i++)
+      model_access(1, address(28'h0e10 + i, 30, 3 - i), 2'b00, "old lines of the set");
+
+    // Errors never block a set
+    $display("[%0d] axi_error: five errored lines in one set", cycle);
+    for (int i = 0; i < 5; i++)
+      model_access(2, address(28'h0e30 + i, 31, i % 4), 2'b11, "errored line");
+    for (int i = 0; i < 6; i++)
+      model_access(2, address(28'h0e40 + i, 31, i % 4), 2'b00, "good line after errors");
+    clear_faults(2'b10);
+
+    // A beat with no read waiting for it is dropped and raises the fault
+    $display("[%0d] axi_error: beat with an unknown ID", cycle);
+    cycles(10);
+    l2.stray_id = 9;
+    cycles(10);
+    check(l2.stray_cycle != 0, "unknown-ID beat not taken");
+    check(fault_axi_history[(l2.stray_cycle + 1) % 4096] === 1'b1 || fault_axi_history[(l2.stray_cycle + 2) % 4096] === 1'b1
+          || fault_axi_history[(l2.stray_cycle + 3) % 4096] === 1'b1, "fault_axi not raised by a beat with an unknown ID");
+    ring_settle();
+    reg_expect(REG_FAULT, 16'h3, 16'h2, "unknown ID");
+    clear_faults(2'b10);
+    model_access(3, address(28'h0e50, 32, 0), 2'b00, "after an unknown ID");
+
+    // Random errors under load: only requests to a failing line may carry the error bit
+    $display("[%0d] axi_error: random errors under load", cycle);
+    l2_settings(2, 40, 80, 80, 1, 1);
+    set_gaps(10, 10, 10, 10);
+    for (int i = 0; i < 200; i++) begin
+      for (int p = 0; p < 4; p++) begin
+        logic [35:0] addr;
+        bit failing;
+        failing = $urandom_range(99) < 15;
+        addr = address((failing ? 28'h0f80 : 28'h0f40) + 8 * p + $urandom_range(7), $urandom_range(3), $urandom_range(3));
+        if (failing && $urandom_range(3) == 0)
+          l2.error_plan[line_of(addr)] = 2'($urandom_range(1, 3));
+        push(p, addr, failing ? 2 : 0);
+      end
+    end
+    drain("random errors");
+    $display("[%0d] axi_error: %0d returns carried the error bit", cycle, errors_returned);
+    clear_faults(2'b10);
+    axi_fault_allowed = 0;
+  endtask
+
+  // Full queue behind a miss, and stalls on both AXI channels
+  task automatic test_backpressure();
+    logic [35:0] warm;
+    logic [35:0] miss;
+    int accepted_before;
+    int returned_other;
+    l2_settings(2, 8, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    warm = address(28'h1000, 1, 0);
+    push(0, warm);
+    push(1, address(28'h1001, 1, 0));
+    drain("backpressure warm-up");
+
+    // Hits queue up behind a miss at the head of a0 while a1 keeps streaming
+    $display("[%0d] backpressure: queue full behind a miss", cycle);
+    l2.manual = 1;
+    miss = address(28'h1002, 2, 1);
+    accepted_before = accepted_count[0];
+    push(0, miss);
+    for (int i = 0; i < 3 * QUEUE_DEPTH; i++) begin
+      push(0, {warm[35:2], 2'(i)}, 0, 1);
+      push(1, address(28'h1001, 1, i % 4), 0, 1);
+    end
+    cycles(80);
+    returned_other = returned_count[1];
+    check(accepted_count[0] - accepted_before <= QUEUE_DEPTH,
+          $sformatf("a0 took %0d requests behind a blocked miss, queue depth %0d", accepted_count[0] - accepted_before, QUEUE_DEPTH));
+    $display("[%0d] backpressure: a0 took %0d requests behind the miss (queue depth %0d)", cycle, accepted_count[0] - accepted_before, QUEUE_DEPTH);
+    check(req_ready[0] === 1'b0, "a0 ready high with its queue full");
+    check(expected_queue[0].size() == accepted_count[0] - accepted_before, "a0 returned behind a blocked miss");
+    cycles(20);
+    check(returned_count[1] > returned_other || expected_queue[1].size() == 0, "a1 stalled by a0's blocked miss");
+    l2.manual = 0;
+    l2.release_all();
+    drain("queue full behind a miss");
+
+    // Address channel stalls
+    $display("[%0d] backpressure: arready stalls", cycle);
+    l2_settings(1, 10, 5, 100, 1, 1);
+    set_gaps(0, 20, 40, 0);
+    random_traffic(200, 28'h1100, 16, 0, 16, 0);
+    drain("arready stalls", 60000);
+
+    // Read data stalls
+    $display("[%0d] backpressure: rvalid stalls", cycle);
+    l2_settings(1, 10, 100, 8, 1, 1);
+    random_traffic(200, 28'h1200, 16, 16, 16, 0);
+    drain("rvalid stalls", 60000);
+
+    // Long latency with both channels stalling: tracker full
+    $display("[%0d] backpressure: long latency, tracker full", cycle);
+    l2_settings(100, 300, 50, 50, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    random_traffic(150, 28'h1300, 20, 32, 32, 0);
+    drain("tracker full", 60000);
+  endtask
+
+  // Every register, forwarding, responses, unknown addresses and busy refusal
+  task automatic test_ring();
+    logic valid;
+    logic [31:0] out;
+    logic [15:0] data;
+    logic [7:0] unknown [4] = '{8'h05, 8'h10, 8'h80, 8'hff};
+
+    // Reset values
+    $display("[%0d] ring: reset values", cycle);
+    reg_expect(REG_ID, 16'hffff, 16'h7c11, "ID");
+    reg_expect(REG_MODE, 16'h0003, 16'h0000, "MODE after reset");
+    reg_expect(REG_FLUSH, 16'h0001, 16'h0000, "FLUSH after reset");
+    reg_expect(REG_FAULT, 16'h0003, 16'h0000, "FAULT after reset");
+    reg_expect(REG_STATUS, 16'h001f, 16'h0000, "STATUS after reset");
+
+    // Unknown addresses read 0 and ignore writes
+    foreach (unknown[i]) begin
+      ring.access(1, unknown[i], 16'hffff, data);
+      check(data === 16'h0, $sformatf("write to unknown register %h answered %h", unknown[i], data));
+      reg_expect(unknown[i], 16'hffff, 16'h0, "unknown register");
+    end
+    reg_expect(REG_STATUS, 16'h001f, 16'h0000, "STATUS after unknown writes");
+    reg_expect(REG_MODE, 16'h0003, 16'h0000, "MODE after unknown writes");
+
+    // Packets for other nodes are forwarded with one hop less
+    $display("[%0d] ring: forwarding", cycle);
+    for (int hop = 1; hop < 64; hop += 9) begin
+      ring.exchange({2'b01, 6'(hop), REG_ID, 16'h1234}, valid, out);
+      check(valid && out === {2'b01, 6'(hop - 1), REG_ID, 16'h1234}, $sformatf("read with hop %0d left as %h", hop, out));
+      ring.exchange({2'b10, 6'(hop), REG_MODE, 16'h0001}, valid, out);
+      check(valid && out === {2'b10, 6'(hop - 1), REG_MODE, 16'h0001}, $sformatf("write with hop %0d left as %h", hop, out));
+      ring.exchange({2'b00, 6'(hop), 24'habcdef}, valid, out);
+      check(valid && out === {2'b00, 6'(hop), 24'habcdef}, $sformatf("idle packet left as %h", out));
+      ring.exchange({2'b11, 6'(hop), REG_MODE, 16'h5a5a}, valid, out);
+      check(valid && out === {2'b11, 6'(hop), REG_MODE, 16'h5a5a}, $sformatf("response packet left as %h", out));
+    end
+    ring.exchange({2'b10, 6'd1, REG_FLUSH, 16'h0001}, valid, out);
+    reg_expect(REG_STATUS, 16'h001f, 16'h0000, "STATUS after forwarded writes");
+    reg_expect(REG_MODE, 16'h0003, 16'h0000, "MODE after forwarded writes");
+
+    // MODE write answers the value before the write
+    $display("[%0d] ring: MODE and STATUS", cycle);
+    ring.access(1, REG_MODE, 16'h0001, data);
+    check(data[1:0] === 2'b00, $sformatf("MODE write answered %h", data));
+    wait_command_done("MODE write");
+    reg_expect(REG_MODE, 16'h0003, 16'h0003, "MODE lockstep");
+    reg_expect(REG_STATUS, 16'h001f, 16'h0010, "STATUS lockstep");
+    lockstep_mode = 1;
+    ring.access(1, REG_MODE, 16'h0000, data);
+    check(data[1:0] === 2'b11, $sformatf("MODE write answered %h in lockstep", data));
+    wait_command_done("MODE write split");
+    reg_expect(REG_MODE, 16'h0003, 16'h0000, "MODE split");
+    lockstep_mode = 0;
+
+    // FLUSH in progress while a fill is held
+    $display("[%0d] ring: FLUSH", cycle);
+    l2.manual = 1;
+    push(0, address(28'h1400, 2, 0));
+    cycles(40);
+    ring.write(REG_FLUSH, 16'h0);
+    wait_command_done("FLUSH handshake", 8, 0);
+    reg_expect(REG_FLUSH, 16'h0001, 16'h0001, "FLUSH in progress");
+    reg_expect(REG_STATUS, 16'h0009, 16'h0008, "STATUS flush in progress");
+    l2.manual = 0;
+    l2.release_all();
+    wait_command_done("FLUSH");
+    drain("FLUSH");
+    reg_expect(REG_FLUSH, 16'h0001, 16'h0000, "FLUSH done");
+    l2.version++;
+
+    // FAULT: a write of 0 sends nothing, each bit clears its own fault
+    $display("[%0d] ring: FAULT", cycle);
+    ring.access(1, REG_FAULT, 16'h0000, data);
+    reg_expect(REG_STATUS, 16'h0001, 16'h0000, "FAULT write of 0");
+    set_mode(1);
+    lockstep_fault_allowed = 1;
+    axi_fault_allowed = 1;
+    for (int round = 0; round < 3; round++) begin
+      push(0, address(28'h1500, 3, 0));
+      push(2, address(28'h1500, 3, 0));
+      drain("FAULT lines");
+      push(0, address(28'h1500, 3, 1));
+      push(2, address(28'h1500, 3, 2));
+      drain("FAULT divergence");
+      l2.stray_id = 3;
+      cycles(20);
+      check(fault_lockstep === 1'b1 && fault_axi === 1'b1, "FAULT: both faults not raised");
+      cycles(40);
+      reg_expect(REG_FAULT, 16'h0003, 16'h0003, "FAULT both set");
+      ring.access(1, REG_FAULT, 16'(round + 1), data);
+      check(data[1:0] === 2'b11, $sformatf("FAULT write answered %h", data));
+      wait_command_done("FAULT clear");
+      cycles(4);
+      check(fault_lockstep === !(round == 0 || round == 2), $sformatf("FAULT write %0d: fault_lockstep %b", round + 1, fault_lockstep));
+      check(fault_axi === !(round == 1 || round == 2), $sformatf("FAULT write %0d: fault_axi %b", round + 1, fault_axi));
+      reg_expect(REG_FAULT, 16'h0003, {14'b0, !(round == 1 || round == 2), !(round == 0 || round == 2)}, "FAULT after clear");
+      clear_faults(2'b11);
+    end
+    lockstep_fault_allowed = 0;
+    axi_fault_allowed = 0;
+    flush_quiet();
+    set_mode(0);
+
+    // A command write while the handshake is busy is refused
+    $display("[%0d] ring: busy refusal", cycle);
+    ring.write_pair(REG_FAULT, 16'h0002, REG_MODE, 16'h0001);
+    ring.read(REG_STATUS, data);
+    check(data[1] === 1'b1, $sformatf("second write not refused (STATUS %h)", data));
+    wait_command_done("busy refusal");
+    reg_expect(REG_STATUS, 16'h0013, 16'h0002, "STATUS after refusal");
+    reg_expect(REG_MODE, 16'h0001, 16'h0000, "MODE after refused write");
+    ring.write(REG_FLUSH, 16'h0001);
+    wait_command_done("write after refusal");
+    reg_expect(REG_STATUS, 16'h0002, 16'h0000, "refusal bit after an accepted write");
+    check(ring.packets_checked > 40, "ring monitor saw too few packets");
+  endtask
+
+  // Sweep the core reset over a SET_LOCKSTEP command transfer
+  task automatic core_reset_command_sweep(int points, int step);
+    int done_count;
+    done_count = 0;
+    for (int k = 0; k < points; k += step) begin
+      realtime taken;
+      realtime released;
+      logic [15:0] data;
+      fork
+        ring.write(REG_MODE, 16'h1);
+        begin
+          @(ring.packet_taken);
+          taken = $realtime;
+          #(core_period * (k + 0.3));
+          core_reset_assert();
+          repeat (4) @(posedge core_clk);
+          #(core_period * 0.5);
+          core_rst_n = 1'b1;
+          released = $realtime;
+        end
+      join
+      wait_command_done($sformatf("core reset %0d cycles into a command", k));
+      cycles(8);
+      ring.read(REG_MODE, data);
+      check(data[1] === 1'b1, $sformatf("core reset sweep %0d: last requested mode lost (MODE %h)", k, data));
+      if (released - taken < 1.8 * ring_period)
+        check(data[0] === 1'b1, $sformatf("core reset sweep %0d: command still raised at the release was not executed", k));
+      reg_expect(REG_FAULT, 16'h3, 16'h0, "core reset sweep");
+      reg_expect(REG_STATUS, 16'h7, 16'h0, "core reset sweep");
+      done_count += data[0];
+      lockstep_mode = data[0];
+      if (data[0])
+        set_mode(0);
+      else begin
+        ring.write(REG_MODE, 16'h0);
+        wait_command_done("core reset sweep restore");
+      end
+    end
+    $display("[%0d] core reset sweep: command done in %0d of %0d points", cycle, done_count, (points + step - 1) / step);
+  endtask
+
+  task automatic test_reset_core();
+    logic [15:0] data;
+
+    // Mid-traffic, with misses outstanding
+    $display("[%0d] reset_core: mid-traffic", cycle);
+    l2_settings(2, 40, 80, 80, 1, 1);
+    set_gaps(10, 10, 10, 10);
+    random_traffic(400, 28'h2000, 8, 0, 16, 0);
+    cycles(500);
+    core_reset(4);
+    first_access("first access after core reset");
+    reg_expect(REG_MODE, 16'h1, 16'h0, "after core reset");
+    reg_expect(REG_FAULT, 16'h3, 16'h0, "after core reset");
+
+    // Reset edge during a request handshake on each port, then all four
+    $display("[%0d] reset_core: during request handshakes", cycle);
+    set_gaps(0, 0, 0, 0);
+    for (int p = 0; p <= 4; p++) begin
+      for (int i = 0; i < 50; i++)
+        for (int q = 0; q < 4; q++)
+          if (q == p || p == 4)
+            push(q, address(28'h2100, i, 0));
+      do @(negedge core_clk); while (!((p == 4) ? (&(req_valid & req_ready)) : (req_valid[p] && req_ready[p])));
+      #(core_period * 0.2);
+      core_reset_assert();
+      repeat (4) @(posedge core_clk);
+      #(core_period * 0.5);
+      core_rst_n = 1'b1;
+      l2.version++;
+      first_access($sformatf("first access after reset in handshake %0d", p));
+    end
+
+    // Reset edge during an AR handshake and an R handshake
+    $display("[%0d] reset_core: during AXI handshakes", cycle);
+    for (int channel = 0; channel < 2; channel++) begin
+      l2_settings(1, 3, 100, 100, 1, 1);
+      random_traffic(30, 28'h2200 + channel * 256, 30, 0, 64, 0);
+      do @(negedge core_clk); while (!(channel == 0 ? (axi_arvalid && axi_arready) : (axi_rvalid && axi_rready)));
+      #(core_period * 0.2);
+      core_reset_assert();
+      repeat (4) @(posedge core_clk);
+      #(core_period * 0.5);
+      core_rst_n = 1'b1;
+      l2.version++;
+      first_access($sformatf("first access after reset in AXI handshake %0d", channel));
+    end
+
+    // R4: a core reset alone while the core is in lockstep
+    $display("[%0d] reset_core: core reset in lockstep", cycle);
+    set_mode(1);
+    l2_settings(2, 20, 100, 100, 1, 1);
+    pair_gate = 1;
+    random_traffic(100, 28'h2300, 8, 0, 8, 1);
+    cycles(100);
+    core_reset(4);
+    pair_gate = 0;
+    cycles(60);
+    ring.read(REG_MODE, data);
+    check(data[1:0] === 2'b10, $sformatf("MODE %h after a core reset in lockstep, expected split with lockstep requested", data));
+    reg_expect(REG_STATUS, 16'h1f, 16'h0, "STATUS after core reset in lockstep");
+    reg_expect(REG_FAULT, 16'h3, 16'h0, "FAULT after core reset in lockstep");
+    random_traffic(200, 28'h2400, 8, 0, 8, 0);
+    drain("split traffic after core reset in lockstep");
+    set_mode(1);
+    set_mode(0);
+
+    // Sweep over a command transfer
+    $display("[%0d] reset_core: sweep over a command transfer", cycle);
+    core_reset_command_sweep(72, 1);
+
+    // Long and repeated resets
+    core_reset(40);
+    first_access("first access after long core reset");
+  endtask
+
+  // Sweep the ring reset over a CLEAR_AXI command transfer with both faults set
+  task automatic ring_reset_command_sweep(int points, int step);
+    int done_count;
+    logic valid;
+    logic [31:0] out;
+    done_count = 0;
+    for (int k = 0; k < points; k += step) begin
+      realtime taken;
+      fork
+        ring.exchange({2'b10, 6'd0, REG_FAULT, 16'h0002}, valid, out);
+        begin
+          @(ring.packet_taken);
+          taken = $realtime;
+          #(core_period * (k + 0.3));
+          ring_rst_n = 1'b0;
+          #0.001;
+          check(ring_out_valid === 1'b0, "ring_out_valid not low as the ring reset is asserted");
+        end
+      join
+      repeat (4) @(posedge ring_clk);
+      #(ring_period * 0.2);
+      ring_rst_n = 1'b1;
+      repeat (4) @(posedge ring_clk);
+      cycles(20);
+      check(fault_lockstep === 1'b1, $sformatf("ring reset sweep %0d: lockstep fault cleared by a CLEAR_AXI command", k));
+      if (k >= 16)
+        check(fault_axi === 1'b0, $sformatf("ring reset sweep %0d: CLEAR_AXI taken by the core was not done", k));
+      done_count += !fault_axi;
+      wait_command_done($sformatf("ring reset %0d cycles into a command", k));
+      reg_expect(REG_MODE, 16'h1, 16'h1, "ring reset sweep");
+
+      // The next command works
+      clear_faults(2'b10);
+      l2.stray_id = 1;
+      cycles(10);
+    end
+    $display("[%0d] ring reset sweep: command done in %0d of %0d points", cycle, done_count, (points + step - 1) / step);
+  endtask
+
+  task automatic test_reset_ring();
+    logic valid;
+    logic [31:0] out;
+    logic [15:0] data;
+
+    // Ring reset alone with the core in lockstep, a fault set and traffic running
+    $display("[%0d] reset_ring: mid-traffic, core state kept", cycle);
+    set_mode(1);
+    flush_quiet();
+    axi_fault_allowed = 1;
+    l2.stray_id = 2;
+    cycles(10);
+    l2_settings(2, 30, 90, 90, 1, 1);
+    pair_gate = 1;
+    mirror_check = 1;
+    set_gaps(20, 20, 20, 20);
+    random_traffic(300, 28'h3000, 8, 0, 16, 1);
+    cycles(200);
+    fork
+      ring.exchange({2'b01, 6'd0, REG_ID, 16'h0}, valid, out);
+      begin
+        @(ring.packet_taken);
+        #(ring_period * 0.2);
+        check(ring_out_valid === 1'b1, "no response before the ring reset");
+        #(ring_period * 0.1);
+        ring_rst_n = 1'b0;
+        #0.001;
+        check(ring_out_valid === 1'b0, "ring_out_valid not low as the ring reset is asserted during a response");
+      end
+    join
+    repeat (4) @(posedge ring_clk);
+    #(ring_period * 0.2);
+    ring_rst_n = 1'b1;
+    drain("traffic across a ring reset");
+    check(fault_axi === 1'b1, "fault_axi lost by a ring reset");
+    repeat (4) @(posedge ring_clk);
+    reg_expect(REG_MODE, 16'h3, 16'h1, "MODE after ring reset");
+    reg_expect(REG_FAULT, 16'h3, 16'h2, "FAULT after ring reset");
+    reg_expect(REG_STATUS, 16'h1f, 16'h10, "STATUS after ring reset");
+    mirror_check = 0;
+    pair_gate = 0;
+
+    // Ring reset in the cycle of an input packet and of its response
+    $display("[%0d] reset_ring: during ring packets", cycle);
+    for (int phase = 0; phase < 2; phase++) begin
+      @(negedge ring_clk);
+      ring.ring_in_valid = 1'b1;
+      ring.ring_in_data = {2'b01, 6'd0, REG_ID, 16'h0};
+      if (phase == 0) begin
+        @(posedge ring_clk);
+        #(ring_period * 0.3);
+        ring.ring_in_valid = 1'b0;
+      end else begin
+        #(ring_period * 0.3);
+      end
+      check(phase == 1 || ring_out_valid === 1'b1, "no response before the ring reset");
+      ring_rst_n = 1'b0;
+      #0.001;
+      check(ring_out_valid === 1'b0, "ring_out_valid not low as the ring reset is asserted");
+      ring.ring_in_valid = 1'b0;
+      repeat (4) @(posedge ring_clk);
+      #(ring_period * 0.2);
+      ring_rst_n = 1'b1;
+
+      // Packets from the first ring cycle after the release
+      for (int i = 0; i < 6; i++) begin
+        ring.exchange({2'b01, 6'd0, REG_ID, 16'h0}, valid, out);
+        if (i >= 3)
+          check(valid && out === {2'b11, 6'd0, REG_ID, 16'h7c11}, $sformatf("read %0d after ring reset answered %b %h", i, valid, out));
+      end
+      $display("[%0d] reset_ring: %0d packets dropped while the node left reset", cycle, ring.packets_dropped_in_reset);
+    end
+
+    // Sweep over a command transfer
+    $display("[%0d] reset_ring: sweep over a command transfer", cycle);
+    lockstep_fault_allowed = 1;
+    push(0, address(28'h3100, 1, 0));
+    push(2, address(28'h3100, 1, 0));
+    drain("sweep line");
+    push(0, address(28'h3100, 1, 1));
+    push(2, address(28'h3100, 1, 2));
+    drain("sweep divergence");
+    ring_reset_command_sweep(64, 3);
+
+    // Minimum-length ring reset and the first access after it
+    ring_reset(4);
+    ring.exchange({2'b01, 6'd0, REG_STATUS, 16'h0}, valid, out);
+    repeat (3) @(posedge ring_clk);
+    reg_expect(REG_MODE, 16'h1, 16'h1, "MODE after minimum ring reset");
+    clear_faults(2'b11);
+    lockstep_fault_allowed = 0;
+    axi_fault_allowed = 0;
+    flush_quiet();
+    set_mode(0);
+  endtask
+
+  task automatic test_reset_both();
+    logic [15:0] data;
+    logic valid;
+    logic [31:0] out;
+
+    // Both resets together at their minimum lengths, in mid-traffic with faults set
+    $display("[%0d] reset_both: together in mid-traffic", cycle);
+    set_mode(1);
+    axi_fault_allowed = 1;
+    l2.stray_id = 4;
+    l2_settings(2, 30, 90, 90, 1, 1);
+    pair_gate = 1;
+    random_traffic(300, 28'h4000, 8, 0, 16, 1);
+    cycles(300);
+    fork
+      core_reset(4);
+      ring_reset(4);
+    join
+    pair_gate = 0;
+    axi_fault_allowed = 0;
+    cycles(4);
+    first_access("first access after both resets");
+    repeat (4) @(posedge ring_clk);
+    reg_expect(REG_MODE, 16'h3, 16'h0, "MODE after both resets");
+    reg_expect(REG_FAULT, 16'h3, 16'h0, "FAULT after both resets");
+    reg_expect(REG_STATUS, 16'h1f, 16'h0, "STATUS after both resets");
+
+    // Both asserted during handshakes on all request ports and a ring packet
+    $display("[%0d] reset_both: during handshakes", cycle);
+    for (int i = 0; i < 60; i++)
+      for (int p = 0; p < 4; p++)
+        push(p, address(28'h4100, i, p));
+    fork
+      ring.exchange({2'b01, 6'd0, REG_ID, 16'h0}, valid, out);
+      begin
+        @(ring.packet_taken);
+        @(negedge core_clk);
+        while (!(&(req_valid & req_ready)))
+          @(negedge core_clk);
+        ring_rst_n = 1'b0;
+        core_reset_assert();
+        check(ring_out_valid === 1'b0, "ring_out_valid not low as both resets are asserted");
+      end
+    join
+    repeat (4) @(posedge ring_clk);
+    core_rst_n = 1'b1;
+    #(ring_period * 0.2);
+    ring_rst_n = 1'b1;
+    l2.version++;
+    first_access("first access after both resets in handshakes");
+
+    // Core reset inside a ring reset, and ring reset inside a core reset
+    $display("[%0d] reset_both: overlapping", cycle);
+    set_mode(1);
+    fork
+      ring_reset(6);
+      begin
+        cycles(12);
+        core_reset(4);
+      end
+    join
+    first_access("first access after nested resets");
+    repeat (4) @(posedge ring_clk);
+    reg_expect(REG_MODE, 16'h3, 16'h0, "MODE after nested resets");
+    set_mode(1);
+    fork
+      core_reset(60);
+      begin
+        cycles(10);
+        ring_reset(4);
+      end
+    join
+    first_access("first access after nested resets");
+    repeat (4) @(posedge ring_clk);
+    reg_expect(REG_MODE, 16'h3, 16'h0, "MODE after nested resets");
+    set_mode(0);
+  endtask
+
+  // Run selection
+
+  initial begin
+    int seed;
+    int unsigned limit_us;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    for (int b = 0; b < 4; b++)
+      bank_model[b] = new();
+    $display("[0] test %s seed %0d core period %.6f ns", test_name, seed, core_period);
+
+    power_on_reset();
+    case (test_name)
+      "workload": test_workload();
+      "misses": test_misses();
+      "fill_race": test_fill_race();
+      "lockstep": test_lockstep();
+      "flush": test_flush();
+      "axi_error": test_axi_error();
+      "backpressure": test_backpressure();
+      "ring": test_ring();
+      "reset_core": test_reset_core();
+      "reset_ring": test_reset_ring();
+      "reset_both": test_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    cycles(20);
+    check(quiet(), "requests left at the end of the run");
+    $display("[%0d] %0d requests taken, %0d returns checked, %0d L2 reads", cycle,
+             accepted_count[0] + accepted_count[1] + accepted_count[2] + accepted_count[3], returns_total, l2.reads.size());
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %s: %0d failed checks", test_name, failures);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #2ms;
+    fail("watchdog: the run did not finish");
+    $display("BENCH FAIL %s: watchdog", test_name);
+    $finish;
+  end
+
+endmodule

@@ -176,3 +176,32 @@ xprop-bad: tests/xprop/xprop_tb.sv
 	grep 'xprop: FAIL' $(XPROP_BUILD)/bad/xprop.log
 	echo "xprop failed the RTL without the reset, as it should"
 	echo "xprop-bad: pass"
+
+# Lockstep fault injection on the RTL, which forces bank signals and so stands outside the sign-off bench
+FAULT_BUILD := $(BUILD)/fault_inject
+FAULT_SOURCES = $(TEST_RTL) $(SRAM_MODELS) $(addprefix -v ,$(CELL_MODELS)) tb/tl1_ref_pkg.sv tb/tl1_axi_l2.sv \
+  tb/tl1_ring_driver.sv tests/fault_inject_tb.sv
+.PHONY: fault-inject fault-inject-bad
+fault-inject:
+	@mkdir -p $(FAULT_BUILD)
+	echo "lockstep fault injection"
+	if $(call simulate,fault_inject_tb,,,$(FAULT_SOURCES)) > $(FAULT_BUILD)/run.log 2>&1 \
+	    && grep -q '^BENCH PASS' $(FAULT_BUILD)/run.log; then
+	  echo "fault-inject: pass"
+	else
+	  grep -E 'BENCH FAIL|Error' $(FAULT_BUILD)/run.log | head -5
+	  echo "fault-inject: FAIL"
+	  exit 1
+	fi
+
+# Show that the test fails with the comparator's mismatch terms held low
+fault-inject-bad:
+	@mkdir -p $(FAULT_BUILD)
+	echo "lockstep fault injection with the compare forced off"
+	if $(call simulate,fault_inject_tb,,,$(FAULT_SOURCES) +compare_off) > $(FAULT_BUILD)/bad.log 2>&1; then
+	  echo "the fault injection passed with the compare off"
+	  echo "fault-inject-bad: FAIL"
+	  exit 1
+	fi
+	grep -m 3 'BENCH FAIL' $(FAULT_BUILD)/bad.log
+	echo "fault-inject-bad: pass, the test failed with the compare off, as it should"

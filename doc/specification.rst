@@ -180,7 +180,7 @@ In-order queue
 --------------
 
 Each bank returns its requests in the order it accepted them. The queue has ``QUEUE_DEPTH``
-entries (16 planned, 12 to 24 allowed, set in the package). An entry holds the request ID
+entries (20, set in the package from the synthesis counts below; 12 to 24 are allowed). An entry holds the request ID
 (6 bits), the chunk (128 bits), an error bit, the state (PRESENT or WAITING), a fill slot
 number (4 bits) and the chunk number (2 bits).
 
@@ -536,7 +536,9 @@ The outline is re-derived from the counted netlist, with its hold and clock buff
 partition and the top have been synthesized. The queue depth moves the bank's size most and is set
 at the first synthesis to bring the partition nearest 21,000 cells.
 
-**Counted sizes** (to be filled from the synthesis run)
+**Counted sizes.** The bank was synthesized with the project's synthesis script at four queue
+depths, with the SS libraries of three Vt flavours and every register kept. The count excludes the
+SRAMs. A depth of 20 brings the bank nearest 21,000 cells, so the package sets 20.
 
 .. list-table::
    :header-rows: 1
@@ -544,28 +546,39 @@ at the first synthesis to bring the partition nearest 21,000 cells.
    * - Level
      - ``QUEUE_DEPTH``
      - Cells
-     - Outline (um)
-     - Run
+     - Registers
+     - Cell area (um2)
    * - bank
      - 12
-     - not yet counted
-     - not yet derived
-     - none yet
+     - 16,441
+     - 3,929
+     - 8,395
    * - bank
      - 16
-     - not yet counted
-     - not yet derived
-     - none yet
+     - 19,096
+     - 4,502
+     - 8,811
+   * - bank
+     - 20
+     - 20,879
+     - 5,076
+     - 9,179
    * - bank
      - 24
-     - not yet counted
-     - not yet derived
-     - none yet
-   * - top
-     - 16
-     - not yet counted
-     - not yet derived
-     - none yet
+     - 24,369
+     - 5,648
+     - 9,609
+   * - top, banks as black boxes
+     - any
+     - 9,159
+     - 2,468
+     - 4,327
+
+The top's own logic comes to about 9,200 cells against the estimate of 15,000, because its
+wide data (return, fill and R registers) is held in flops with little logic around them. The
+figures come from synthesis runs of the commit that set the depth, made by ``make tl1_bank-synth``
+on copies of the package with each depth. The outlines that the flow derives from them are listed
+with the placement runs in ``runs/``.
 
 The south edge carries 1,044 signal pins (176 request, 544 return, 59 AXI read address and 265 AXI
 read data pins) over 462 um, one pin per 0.44 um. A bank has about 760 signal pins on its 105.5 um

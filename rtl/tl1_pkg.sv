@@ -13,7 +13,7 @@ package tl1_pkg;
   localparam int SETS = 64;
 
   // Request queue depth, set from the first synthesis (12 to 24 allowed)
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 20;
 
   // Fill slots per bank and miss tracker entries
   localparam int SLOTS = 16;

@@ -10,7 +10,7 @@ module tl1_top_tb;
   localparam logic [7:0] REG_FAULT = 8'h03;
   localparam logic [7:0] REG_STATUS = 8'h04;
   // Keep equal to the package's queue depth. The package is not imported because netlist runs compile none.
-  localparam int QUEUE_DEPTH = 16;
+  localparam int QUEUE_DEPTH = 20;
 
   // Clocks and resets
   real core_period = 1.041667;

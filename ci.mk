@@ -1,0 +1,46 @@
+# Checks of the project's own, and the CI entry point
+
+OPENROAD ?= openroad
+CHECK_ENV = FLOW_HOME=$(FLOW_HOME) BANK_LEF=$(CURDIR)/$(BANK_VIEWS)/tl1_bank.lef
+
+.PHONY: ci check-floorplan check-floorplan-bad $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# Hold each placed level and the flow's settings to the floorplan and scan targets
+define floorplan_check
+check-floorplan-$(1): $(BUILD)/$(1)/floorplan/$(1).def $(BUILD)/$(1)/place/$(1).def
+	$(CHECK_ENV) LEVEL=$(1) STAGE=floorplan DEF=$(BUILD)/$(1)/floorplan/$(1).def \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+	$(CHECK_ENV) LEVEL=$(1) STAGE=placed DEF=$(BUILD)/$(1)/place/$(1).def \
+	  $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
+endef
+$(foreach level,$(LEVELS),$(eval $(call floorplan_check,$(level))))
+check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
+
+# Show that the check fails on a bad layout: a data SRAM turned to face the core edge, and bank 2 left unmirrored
+check-floorplan-bad: $(BUILD)/tl1_bank/place/tl1_bank.def $(BUILD)/tl1_top/place/tl1_top.def
+	@mkdir -p $(BUILD)/checks/bad
+	sed '/u_data.u_macro fakeram_256x128/s/) FN /) N /' $(BUILD)/tl1_bank/place/tl1_bank.def > $(BUILD)/checks/bad/tl1_bank.def
+	sed '/- u_bank2 tl1_bank/s/) FN /) N /' $(BUILD)/tl1_top/place/tl1_top.def > $(BUILD)/checks/bad/tl1_top.def
+	for level in tl1_bank tl1_top; do \
+	  if $(CHECK_ENV) LEVEL=$$level STAGE=placed DEF=$(BUILD)/checks/bad/$$level.def \
+	      $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/checks/bad/$$level.log 2>&1; then \
+	    echo "the floorplan check passed a bad $$level layout"; exit 1; \
+	  fi; \
+	  grep '^FAIL' $(BUILD)/checks/bad/$$level.log; \
+	done
+	@echo "the floorplan check failed both bad layouts, as it should"
+
+# Sign-off checks of the sources: the lock, the design description and the testbench at both levels
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+define signoff_source_check
+signoff-source-$(1):
+	signoff run signoff/$(1).toml --only $(SIGNOFF_SOURCE_CHECKS) --out $(BUILD)/ci/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call signoff_source_check,$(level))))
+.PHONY: $(foreach level,$(LEVELS),signoff-source-$(level))
+
+# Every check of a landing, with a closing count
+CI_CHECKS := signoff-source-tl1_top signoff-source-tl1_bank ci-flow tl1_top-place check-floorplan check-floorplan-bad \
+  scan-sim scan-sim-bad xprop xprop-bad fault-inject fault-inject-bad
+ci:
+	scripts/run_checks.sh $(CI_CHECKS)

@@ -30,17 +30,18 @@ check-floorplan-bad: $(BUILD)/tl1_bank/place/tl1_bank.def $(BUILD)/tl1_top/place
 	done
 	@echo "the floorplan check failed both bad layouts, as it should"
 
-# Sign-off checks of the sources: the lock, the design description and the testbench at both levels
-SIGNOFF_SOURCE_CHECKS ?= lock,design,bench
+# Sign-off checks of the sources at both levels: the lock, the design description, the testbench, coverage and mutants
+SIGNOFF_SOURCE_CHECKS ?= lock,design,bench,coverage,mutants
 define signoff_source_check
 signoff-source-$(1):
-	signoff run signoff/$(1).toml --only $(SIGNOFF_SOURCE_CHECKS) --out $(BUILD)/ci/$(1)
+	signoff run signoff/$(1).toml --only $(SIGNOFF_SOURCE_CHECKS) --out $(BUILD)/ci/$(1) -j 4
 endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_source_check,$(level))))
 .PHONY: $(foreach level,$(LEVELS),signoff-source-$(level))
 
 # Every check of a landing, with a closing count
-CI_CHECKS := signoff-source-tl1_top signoff-source-tl1_bank ci-flow tl1_top-place check-floorplan check-floorplan-bad \
+# The sign-off runs take about ten minutes each on four cores, so they run beside the flow.
+CI_CHECKS := bg:signoff-source-tl1_top bg:signoff-source-tl1_bank ci-flow tl1_top-place check-floorplan check-floorplan-bad \
   scan-sim scan-sim-bad xprop xprop-bad fault-inject fault-inject-bad
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Runs named make targets as checks and prints a closing count
-# Usage: run_checks.sh TARGET...
+# Usage: run_checks.sh TARGET...   A target written as bg:TARGET runs beside the others.
 set -uo pipefail
 
 log_dir=build/checks
@@ -8,20 +8,58 @@ mkdir -p "$log_dir"
 passed=0
 failed=0
 failed_names=""
+background=()
 
-for target in "$@"; do
-  start=$(date +%s)
-  echo "== check $target"
-  if make --no-print-directory "$target" >"$log_dir/$target.log" 2>&1; then
-    result=pass
+# Count one finished check
+finish() {
+  local target=$1 status=$2 seconds=$3
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
+    echo "== pass $target ($seconds s, log $log_dir/$target.log)"
   else
-    result=FAIL
     failed=$((failed + 1))
     failed_names="$failed_names $target"
     tail -n 30 "$log_dir/$target.log"
+    echo "== FAIL $target ($seconds s, log $log_dir/$target.log)"
   fi
-  echo "== $result $target ($(( $(date +%s) - start )) s, log $log_dir/$target.log)"
+}
+
+# Start the checks that run beside the others
+for word in "$@"; do
+  case "$word" in
+    bg:*)
+      target=${word#bg:}
+      echo "== check $target, started beside the others"
+      ( start=$(date +%s)
+        make --no-print-directory "$target" >"$log_dir/$target.log" 2>&1
+        echo "$? $(( $(date +%s) - start ))" >"$log_dir/$target.status" ) &
+      background+=("$target")
+      ;;
+  esac
+done
+
+# Run the others in order
+for word in "$@"; do
+  case "$word" in
+    bg:*) continue ;;
+  esac
+  start=$(date +%s)
+  echo "== check $word"
+  make --no-print-directory "$word" >"$log_dir/$word.log" 2>&1
+  finish "$word" $? $(( $(date +%s) - start ))
+done
+
+# Collect the checks that ran beside
+wait
+for target in "${background[@]}"; do
+  if [ -f "$log_dir/$target.status" ]; then
+    read -r status seconds <"$log_dir/$target.status"
+  else
+    status=1
+    seconds=0
+    echo "no status for $target" >>"$log_dir/$target.log"
+  fi
+  finish "$target" "$status" "$seconds"
 done
 
 if [ "$failed" -gt 0 ]; then

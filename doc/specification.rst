@@ -576,7 +576,7 @@ SRAMs. A depth of 20 brings the bank nearest 21,000 cells, so the package sets 2
 
 The top's own logic comes to about 9,200 cells against the estimate of 15,000, because its
 wide data (return, fill and R registers) is held in flops with little logic around them. The
-figures come from synthesis runs of the commit that set the depth, made by ``make tl1_bank-synth``
+figures come from runs of the project's synthesis script at the commit that set the depth,
 on copies of the package with each depth. The outlines that the flow derives from them are listed
 with the placement runs in ``runs/``.
 

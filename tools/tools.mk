@@ -1,8 +1,10 @@
 # Synthesis, layout and equivalence tools
 
 THREADS ?= 4
+ROUTE_THREADS ?= 8
 SYNTH := gatesyn
 ROUTER := laypnr -threads $(THREADS) -no_splash -exit
+DETAILED_ROUTER := laypnr -threads $(ROUTE_THREADS) -no_splash -exit
 EQUIV := eqcheck
 PICTURE := openroad -no_splash -exit
 
@@ -60,6 +62,46 @@ $(call stamp,$(1),place): $(call stamp,$(1),floorplan) $(PLACE_SCRIPTS) force
 	done
 	$(call stage_end,$(call stamp,$(1),place))
 
+# Clock tree, with setup and hold repaired on it
+$(call stamp,$(1),cts): $(call stamp,$(1),place) $(CTS_SCRIPTS) force
+	$(call stage_begin,$(call stamp,$(1),cts),$(BUILD)/$(1)/place/$(1).odb $(CTS_SCRIPTS) $(if $(filter tl1_top,$(1)),$(FLOW_DIR)/trunk.tcl) $(SDC_DIR)/$(1).func.sdc,,$(BUILD)/$(1)/cts/$(1).odb,clock tree of $(1))
+	$(call router_env,$(1),$(BUILD)/$(1)/cts) INPUT_DB=$(abspath $(BUILD)/$(1)/place/$(1).odb) \
+	  SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) $(ROUTER) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(BUILD)/$(1)/cts/cts.log
+	$(call stage_end,$(call stamp,$(1),cts))
+
+# Global and detailed routing, antennas and fill
+$(call stamp,$(1),route): $(call stamp,$(1),cts) $(ROUTE_SCRIPTS) force
+	$(call stage_begin,$(call stamp,$(1),route),$(BUILD)/$(1)/cts/$(1).odb $(ROUTE_SCRIPTS) $(SDC_DIR)/$(1).func.sdc,,$(BUILD)/$(1)/route/$(1).odb,routing of $(1))
+	$(call router_env,$(1),$(BUILD)/$(1)/route) INPUT_DB=$(abspath $(BUILD)/$(1)/cts/$(1).odb) \
+	  SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) $(DETAILED_ROUTER) $(FLOW_DIR)/route.tcl 2>&1 | tee $(BUILD)/$(1)/route/route.log
+	$(call stage_end,$(call stamp,$(1),route))
+
+# Final DEF, netlist, constraints and one SPEF a corner from the router's extraction
+$(call stamp,$(1),final): $(call stamp,$(1),route) $(FINAL_SCRIPTS) force
+	$(call stage_begin,$(call stamp,$(1),final),$(BUILD)/$(1)/route/$(1).odb $(FINAL_SCRIPTS) $(SDC_DIR)/$(1).func.sdc,,$(BUILD)/$(1)/final/final.def,final views of $(1))
+	$(call router_env,$(1),$(BUILD)/$(1)/final) INPUT_DB=$(abspath $(BUILD)/$(1)/route/$(1).odb) \
+	  SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) $(ROUTER) $(FLOW_DIR)/final.tcl 2>&1 | tee $(BUILD)/$(1)/final/final.log
+	$(call stage_end,$(call stamp,$(1),final))
+
+# Abstract and one timing view per corner of the routed level, each in a session of its own
+$(call stamp,$(1),views): $(call stamp,$(1),route) $(VIEW_SCRIPTS) force
+	$(call stage_begin,$(call stamp,$(1),views),$(BUILD)/$(1)/route/$(1).odb $(SDC_DIR)/$(1).func.sdc $(VIEW_SCRIPTS),,$(call view_files,$(1)),timing views of $(1))
+	for corner in $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner)))); do
+	  echo "timing view of $(1) at the $$$$corner corner"
+	  $(call router_env,$(1),$(BUILD)/$(1)/views) INPUT_DB=$(abspath $(BUILD)/$(1)/route/$(1).odb) VIEW_CORNER=$$$$corner \
+	    SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) $(ROUTER) $(FLOW_DIR)/views.tcl 2>&1 | tee $(BUILD)/$(1)/views/views.$$$$corner.log
+	done
+	$(call stage_end,$(call stamp,$(1),views))
+
+# Picture of the routed layout
+$(call stamp,$(1),final/picture): $(call stamp,$(1),final) $(FLOW_DIR)/picture.tcl force
+	$(call stage_begin,$(call stamp,$(1),final/picture),$(BUILD)/$(1)/final/final.def $(FLOW_DIR)/picture.tcl \
+	  $(if $(filter tl1_top,$(1)),$(BANK_VIEWS)/tl1_bank.lef),,$(BUILD)/$(1)/final/$(1).png,picture of the routed $(1))
+	LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_DIR)) BANK_VIEWS=$(abspath $(BANK_VIEWS)) \
+	  PICTURE_DEF=$(abspath $(BUILD)/$(1)/final/final.def) PICTURE_FILE=$(abspath $(BUILD)/$(1)/final/$(1).png) QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE) $(FLOW_DIR)/picture.tcl 2>&1 | tee $(BUILD)/$(1)/final/picture.log
+	$(call stage_end,$(call stamp,$(1),final/picture))
+
 # Picture of the placed layout
 $(call stamp,$(1),picture): $(call stamp,$(1),place) $(FLOW_DIR)/picture.tcl force
 	$(call stage_begin,$(call stamp,$(1),picture),$(BUILD)/$(1)/place/$(1).def $(FLOW_DIR)/picture.tcl \
@@ -108,15 +150,5 @@ $(call stamp,$(1),equiv): $(call stamp,$(1),place) tools/equiv.tcl force
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
-
-# Write the bank's abstract and one timing view per corner, each in a session of its own
-$(call stamp,tl1_bank,views): $(call stamp,tl1_bank,place) $(VIEW_SCRIPTS) force
-	$(call stage_begin,$(call stamp,tl1_bank,views),$(BUILD)/tl1_bank/place/tl1_bank.odb $(SDC_DIR)/tl1_bank.func.sdc $(VIEW_SCRIPTS),,$(BANK_VIEW_FILES),timing views of tl1_bank)
-	for corner in $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner)))); do
-	  echo "timing view of tl1_bank at the $$corner corner"
-	  $(call router_env,tl1_bank,$(BANK_VIEWS)) INPUT_DB=$(abspath $(BUILD)/tl1_bank/place/tl1_bank.odb) VIEW_CORNER=$$corner \
-	    SDC_FILE=$(abspath $(SDC_DIR)/tl1_bank.func.sdc) $(ROUTER) $(FLOW_DIR)/views.tcl 2>&1 | tee $(BANK_VIEWS)/views.$$corner.log
-	done
-	$(call stage_end,$(call stamp,tl1_bank,views))
 
 $(BANK_VIEW_FILES): $(call stamp,tl1_bank,views)

@@ -21,12 +21,16 @@ RTL_FILES := $(wildcard $(RTL_DIR)/tl1_pkg.sv) $(filter-out %/tl1_pkg.sv,$(sort 
 COMMON_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl read.tcl checks.tcl scan.tcl)
 FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
 PLACE_SCRIPTS := $(COMMON_SCRIPTS) $(addprefix $(FLOW_DIR)/,place.tcl constraints.tcl)
+CTS_SCRIPTS := $(COMMON_SCRIPTS) $(FLOW_DIR)/cts.tcl
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl read.tcl checks.tcl route.tcl)
+FINAL_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl read.tcl checks.tcl final.tcl)
 VIEW_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl read.tcl views.tcl)
 mode_sdc = $(foreach mode,$(MODES),$(SDC_DIR)/$(1).$(mode).sdc)
 
 BANK_VIEWS := $(BUILD)/tl1_bank/views
 VIEW_CORNERS := slow:SS fast:FF typical:TT
-BANK_VIEW_FILES := $(BANK_VIEWS)/tl1_bank.lef $(foreach corner,$(VIEW_CORNERS),$(BANK_VIEWS)/tl1_bank_$(lastword $(subst :, ,$(corner))).lib)
+view_files = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(lastword $(subst :, ,$(corner))).lib)
+BANK_VIEW_FILES := $(call view_files,tl1_bank)
 
 # Stage records
 # Each stage keeps the hash of its inputs in stage.sha256 and runs again only when that hash changes. Build folders
@@ -52,15 +56,17 @@ endef
 # Record the hash of a stage that ended well
 stage_end = mv $(1).$(call_id) $(1)
 
-STAGE_TARGETS := synth floorplan place picture equiv early
-.PHONY: all force model ci-flow tl1_bank-views \
+STAGE_TARGETS := synth floorplan place picture equiv early cts route final views gds layout-picture signoff-slack signoff
+.PHONY: all force model ci-flow handoff \
   $(foreach level,$(LEVELS),$(foreach stage,$(STAGE_TARGETS),$(level)-$(stage)))
 
-all: tl1_top-place tl1_top-picture
+all: handoff tl1_bank-layout-picture tl1_top-layout-picture
 
 force:
 
 include tools/tools.mk
+include tests/tests.mk
+include ci.mk
 
 # Stages by level
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(call stamp,$(level),synth)))
@@ -68,16 +74,67 @@ $(foreach level,$(LEVELS),$(eval $(level)-floorplan: $(call stamp,$(level),floor
 $(foreach level,$(LEVELS),$(eval $(level)-place: $(call stamp,$(level),place)))
 $(foreach level,$(LEVELS),$(eval $(level)-picture: $(call stamp,$(level),picture)))
 $(foreach level,$(LEVELS),$(eval $(level)-equiv: $(call stamp,$(level),equiv)))
-tl1_bank-views: $(call stamp,tl1_bank,views)
+$(foreach level,$(LEVELS),$(eval $(level)-cts: $(call stamp,$(level),cts)))
+$(foreach level,$(LEVELS),$(eval $(level)-route: $(call stamp,$(level),route)))
+$(foreach level,$(LEVELS),$(eval $(level)-final: $(call stamp,$(level),final)))
+$(foreach level,$(LEVELS),$(eval $(level)-views: $(call stamp,$(level),views)))
+$(foreach level,$(LEVELS),$(eval $(level)-gds: $(call stamp,$(level),gds)))
+$(foreach level,$(LEVELS),$(eval $(level)-layout-picture: $(call stamp,$(level),final/picture)))
 
 # Stage results, for rules that name the files
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/synth/netlist.v: $(call stamp,$(level),synth)))
 $(foreach level,$(LEVELS),$(eval $(addprefix $(BUILD)/$(level)/floorplan/$(level).,odb def): $(call stamp,$(level),floorplan)))
 $(foreach level,$(LEVELS),$(eval $(addprefix $(BUILD)/$(level)/place/$(level).,odb def v): $(call stamp,$(level),place)))
 $(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/place/$(level).png: $(call stamp,$(level),picture)))
+$(foreach level,$(LEVELS),$(eval $(addprefix $(BUILD)/$(level)/final/,final.def final.v): $(call stamp,$(level),final)))
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/final/final.gds: $(call stamp,$(level),gds)))
+
+# GDS of each level, merged by KLayout from the final DEF and the layouts of its cells
+# The top takes the bank's own GDS for its partitions.
+KLAYOUT ?= klayout
+GDS_INPUTS_tl1_bank :=
+GDS_INPUTS_tl1_top := $(BUILD)/tl1_bank/final/final.gds $(BANK_VIEWS)/tl1_bank.lef
+GDS_ENV_tl1_top := PARTITION=tl1_bank PARTITION_LEF=$(abspath $(BANK_VIEWS)/tl1_bank.lef) \
+  PARTITION_GDS=$(abspath $(BUILD)/tl1_bank/final/final.gds)
+define gds_rule
+$(call stamp,$(1),gds): $(call stamp,$(1),final) $(FLOW_DIR)/gds.py $(if $(filter tl1_top,$(1)),$(call stamp,tl1_bank,gds)) force
+	$(call stage_begin,$(call stamp,$(1),gds),$(BUILD)/$(1)/final/final.def $(FLOW_DIR)/gds.py $(GDS_INPUTS_$(1)),,$(BUILD)/$(1)/final/final.gds,GDS of $(1))
+	LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(abspath $(BUILD)/$(1)/final/final.def) GDS_FILE=$(abspath $(BUILD)/$(1)/final/final.gds) \
+	  $(GDS_ENV_$(1)) $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py 2>&1 | tee $(BUILD)/$(1)/gds/gds.log
+	$(call stage_end,$(call stamp,$(1),gds))
+endef
+$(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
+
+# Hand-off views of each level: GDS, abstract, Liberty by corner, routed netlist, SPEF by corner and constraints
+HANDOFF := $(BUILD)/handoff
+CORNER_CODES := SS TT FF
+define handoff_rule
+handoff-$(1): $(call stamp,$(1),gds) $(call stamp,$(1),final) $(call stamp,$(1),views)
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(BUILD)/$(1)/final/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(call view_files,$(1)) $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/final/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(foreach code,$(CORNER_CODES),$(BUILD)/$(1)/final/$(1)_$(code).spef) $(HANDOFF)/$(1)/
+	cp $(call mode_sdc,$(1)) $(HANDOFF)/$(1)/
+	cp $(BUILD)/$(1)/final/$(1).sdc $(HANDOFF)/$(1)/$(1).func.written.sdc
+	echo "hand-off of $(1):"
+	ls -l $(HANDOFF)/$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
+.PHONY: $(foreach level,$(LEVELS),handoff-$(level))
+handoff: $(foreach level,$(LEVELS),handoff-$(level))
 
 # The top is placed round the bank's views
 $(call stamp,tl1_top,floorplan): $(call stamp,tl1_bank,views)
+
+# Sign-off of the routed levels: slack, limits and the clock tree while working, or the whole run
+# Run one whole sign-off at a time, since each takes tens of minutes and much memory.
+SIGNOFF_JOBS ?= 8
+$(foreach level,$(LEVELS),$(eval $(level)-signoff-slack: $(call stamp,$(level),gds) ; \
+  signoff run signoff/$(level).toml --only slack,electrical,clocks --out $(BUILD)/$(level)/signoff_slack))
+$(foreach level,$(LEVELS),$(eval $(level)-signoff: $(call stamp,$(level),gds) ; \
+  signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level) -j $(SIGNOFF_JOBS)))
 
 # Check constraints and taps before routing
 # The bank is judged on its placed DEF. The top is judged on its placed DEF, or on its netlist with EARLY_TOP=synth.

@@ -100,7 +100,17 @@ proc check_supply_pins {{floorplan 0}} {
 }
 
 # Write the stage figures: slack at both clocks, hold, Vt share, utilization and congestion
-proc write_summary {file stage} {
+# Wires are estimated from the placement or from the global routes, or taken as extracted by the caller. A placement
+# is routed globally here to read its congestion, and routed wires have no gcell figures.
+proc time_wires {wires} {
+  switch $wires {
+    placement {estimate_parasitics -placement}
+    global {estimate_parasitics -global_routing}
+    extracted {}
+  }
+}
+
+proc write_summary {file stage {wires placement}} {
   upvar #0 level level report_periods report_periods slvt_pattern slvt_pattern slvt_cap slvt_cap physical_cells physical_cells
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -108,7 +118,7 @@ proc write_summary {file stage} {
   set lines [list "$level $stage"]
 
   # Time setup at the base clock and hold at the fast corner
-  estimate_parasitics -placement
+  time_wires $wires
   set base_wns [sta::worst_slack -max -scene slow]
   set base_tns [sta::total_negative_slack -max -scene slow]
   set hold_wns [sta::worst_slack -min -scene fast]
@@ -121,6 +131,9 @@ proc write_summary {file stage} {
   set macro_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match FILLER* [$master getName]]} {
+      continue
+    }
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
@@ -147,15 +160,20 @@ proc write_summary {file stage} {
   set slvt_share [expr {100.0 * $slvt / max($logic, 1)}]
 
   # Route globally and read the use of every gcell edge
-  global_route -allow_congestion
-  set grid [$block getGCellGrid]
-  set columns [llength [$grid getGridX]]
-  set rows [llength [$grid getGridY]]
+  if {$wires eq "placement"} {
+    global_route -allow_congestion
+  }
   set capacity 0.0
   set usage 0.0
   set overflow 0
   set crowded 0
   set peak 0.0
+  set grid [$block getGCellGrid]
+  if {$wires eq "extracted"} {
+    set grid NULL
+  }
+  set columns [expr {$grid eq "NULL" ? 0 : [llength [$grid getGridX]]}]
+  set rows [expr {$grid eq "NULL" ? 0 : [llength [$grid getGridY]]}]
   foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] ne "ROUTING"} {
       continue
@@ -184,28 +202,32 @@ proc write_summary {file stage} {
   global core_period
   set core_period [lindex $report_periods 1]
   read_sdc $::env(SDC_FILE)
-  estimate_parasitics -placement
+  time_wires $wires
   set raised_wns [sta::worst_slack -max -scene slow]
   set raised_tns [sta::total_negative_slack -max -scene slow]
   report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} \
     -digits 1 > $reports/setup_1000.rpt
   unset core_period
   read_sdc $::env(SDC_FILE)
-  estimate_parasitics -placement
+  time_wires $wires
 
   lappend lines [format "setup WNS at 960 MHz, SS     %8.1f ps" $base_wns]
   lappend lines [format "setup TNS at 960 MHz, SS     %8.1f ps" $base_tns]
   lappend lines [format "setup WNS at 1.0 GHz, SS     %8.1f ps" $raised_wns]
   lappend lines [format "setup TNS at 1.0 GHz, SS     %8.1f ps" $raised_tns]
-  lappend lines [format "hold WNS, FF, ideal clock    %8.1f ps" $hold_wns]
-  lappend lines [format "hold TNS, FF, ideal clock    %8.1f ps" $hold_tns]
+  set clock [expr {[info exists ::clock_tree_built] && $::clock_tree_built ? "built clock" : "ideal clock"}]
+  lappend lines [format "hold WNS, FF, %-14s %8.1f ps" $clock $hold_wns]
+  lappend lines [format "hold TNS, FF, %-14s %8.1f ps" $clock $hold_tns]
   lappend lines [format "logic cells                  %8d" $logic]
   lappend lines [format "SLVT share                   %8.1f %%" $slvt_share]
+  lappend lines [format "cell area                    %8.1f um2" $cell_area]
   lappend lines [format "utilization                  %8.1f %%" $utilization]
-  lappend lines [format "global route use             %8.1f %%" $route_use]
-  lappend lines [format "fullest gcell edge           %8.1f %%" [expr {100.0 * $peak}]]
-  lappend lines [format "overflowing gcell edges      %8d" $crowded]
-  lappend lines [format "overflow, tracks             %8d" $overflow]
+  if {$grid ne "NULL"} {
+    lappend lines [format "global route use             %8.1f %%" $route_use]
+    lappend lines [format "fullest gcell edge           %8.1f %%" [expr {100.0 * $peak}]]
+    lappend lines [format "overflowing gcell edges      %8d" $crowded]
+    lappend lines [format "overflow, tracks             %8d" $overflow]
+  }
   set channel [open $file w]
   puts $channel [join $lines "\n"]
   close $channel
@@ -214,5 +236,50 @@ proc write_summary {file stage} {
   # Stop if repair has spent the SLVT share that the ECO rounds need
   if {$slvt_share > $slvt_cap} {
     error [format "SLVT share %.1f %% is over the %.1f %% that the base revision may use" $slvt_share $slvt_cap]
+  }
+}
+
+# Write the worst slew at the pins of the clock network for each corner, and stop where the typical one is over the limit
+# The network is every register, gate and macro clock pin and the input of every clock buffer.
+proc write_clock_slew {file} {
+  upvar #0 corners corners clock_slew_limit clock_slew_limit
+  set block [ord::get_db_block]
+  set pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+        continue
+      }
+      lappend pins [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set pins [lsort -unique $pins]
+  set lines {}
+  set over {}
+  foreach corner $corners {
+    set worst 0.0
+    set worst_pin ""
+    foreach pin $pins {
+      with_output_to_variable text {report_slews -scenes $corner -digits 2 $pin}
+      foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+        if {$value > $worst} {
+          set worst $value
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+    lappend lines [format "%-8s %6.1f ps at %s" $corner $worst $worst_pin]
+    if {$corner eq "typical" && $worst > $clock_slew_limit} {
+      lappend over [format "%.1f ps at %s" $worst $worst_pin]
+    }
+  }
+  set channel [open $file w]
+  puts $channel "worst clock slew over [llength $pins] pins"
+  puts $channel [join $lines "\n"]
+  close $channel
+  puts [join $lines "\n"]
+  if {[llength $over] > 0} {
+    error "clock slew: the typical corner reaches $over, over the $clock_slew_limit ps limit"
   }
 }

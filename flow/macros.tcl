@@ -44,9 +44,11 @@ if {$level eq "tl1_bank"} {
   # The SRAM pins lie on the west edge, so the west SRAM of each pair is mirrored and both face the logic between them.
   set gap [expr {($core_x1 - $core_x0 - 4 * $data_width) / 2.0}]
   set data_y [expr {$core_y1 - $data_height}]
+  # The middle pair stands back to back one site apart, since the site grid would otherwise leave 20 nm between their
+  # M4 edges, which the router counts as a spacing fault.
   set data_x [list $core_x0 \
     [expr {$core_x0 + $data_width + $gap}] \
-    [expr {$core_x0 + 2 * $data_width + $gap}] \
+    [expr {$core_x0 + 2 * $data_width + $gap + $site_width}] \
     [expr {$core_x1 - $data_width}]]
   foreach inst $data_rams x $data_x orientation {MY R0 MY R0} {
     place_on_grid $inst $x $data_y $orientation

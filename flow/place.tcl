@@ -30,6 +30,9 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
   exit
 }
 
+# Put a buffer on every port, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # Buffer the scan enable and repair slew, load and fanout
 # The scan enable port is held by case analysis in the functional mode, which repair would otherwise leave unbuffered.
 repair_design -case_ports

@@ -84,18 +84,56 @@ switch $level {
 set place_density 0.65
 set routing_layers(tl1_bank) M2-M6
 set routing_layers(tl1_top) M2-M7
-set physical_cells {TAPCELL*}
+set physical_cells {TAPCELL* FILLER*}
 
 # Timing repair
 # Setup is repaired at the raised clock, so that the base revision leaves the ECO rounds their margin.
 set repair_period 1000.0
 set setup_margin 0.0
+# Hold is padded a little past zero at the fast corner, since extraction moves it by a few ps.
+set hold_margin 5.0
 # The top counts its partitions as cells, which fill about three quarters of its core.
 set max_utilization(tl1_bank) 70
 set max_utilization(tl1_top) 90
 # The base revision keeps its SLVT share under 28 %, so that an ECO round, which may add 4 %, stays under 32 %.
 set slvt_pattern {*_ASAP7_75t_SL}
 set slvt_cap 28.0
+
+# Clock tree
+# Clock wires are estimated on M5, whose resistance is a third of the platform's clock default. The slew aim holds at
+# the slow corner, so that the typical one stays well under the 60 ps that sign-off allows at register clock pins.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_slew 45.0
+set clock_max_skew 25.0
+set clock_tree_options {-no_inverters}
+set sram_clock_pin clk
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 60.0
+set trunk_end_gap 3.0
+set clock_slew_limit 60.0
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_reach 50.0
+
+# Routing
+# Clock nets stay on M4 to M6 at both levels, so that the bank's clock tree and the top's meet the same layers.
+set clock_routing_layers(tl1_bank) M4-M6
+set clock_routing_layers(tl1_top) M4-M6
+# The top keeps more of M2, which the crossbar between the staging SRAMs needs to leave its 21.6 um gap.
+set route_adjustments(tl1_bank) {M2 0.3 M3 0.2}
+set route_adjustments(tl1_top) {M2 0.1 M3 0.1}
+set route_congestion_iterations 100
+set route_end_iteration 64
+# Detailed routing starts only within these misses at global route, in ps.
+set route_setup_miss 15.0
+set route_hold_miss 5.0
+# Every flavour needs its own fillers, since a filler must match the implant of the cells beside it. Decap cells are left
+# out because, added after routing, their M1 can break the spacing to the wires.
+set filler_cells {}
+foreach vt $vt_flavours {
+  lappend filler_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # Reports
 set report_periods {1041.666 1000.0}

@@ -6,8 +6,12 @@ source $::env(FLOW_DIR)/settings.tcl
 set view_corner $::env(VIEW_CORNER)
 set corners [list $view_corner]
 set port_drivers 0
+set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read.tcl
-estimate_parasitics -placement
+
+# Time the routed wires, with the port budgets taken from the tree's mean arrival
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+read_sdc $::env(SDC_FILE)
 
 write_timing_model -corner $view_corner -library_name ${level}_$view_corner \
   $::env(STAGE_DIR)/${level}_$corner_code($view_corner).lib

@@ -1,0 +1,183 @@
+# Clock tree
+
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/read.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/checks.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reports $::env(STAGE_DIR)/reports
+file mkdir $reports
+set_routing_layers -signal $routing_layers($level)
+
+# Estimate clock wires on a mid layer, where the router will put them
+set_wire_rc -clock -layer $clock_wire_layer
+
+# Take the SRAM clock pins off the clock
+# The tree builder would put the SRAMs on a macro tree of their own, clocked well before the registers around them, so
+# they are left out of the tree and hung on its register leaves once it stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set iterm [$inst findITerm $sram_clock_pin]
+    lappend sram_clocks [list $iterm [clock_port $iterm]]
+    $iterm disconnect
+  }
+}
+puts "Took [llength $sram_clocks] SRAM clock pins off the clock"
+
+# Lay the trunk of the top
+set clock_net_options {}
+if {$level eq "tl1_top"} {
+  source $::env(FLOW_DIR)/trunk.tcl
+  set clock_net_options [list -clk_nets $clock_nets]
+}
+
+# Build the tree
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew \
+  -max_skew $clock_max_skew {*}$clock_tree_options {*}$clock_net_options
+
+# Give each SRAM clock pin a chain of buffers of its own, fed from the nearest net one level above the register leaves
+# The SRAM clock pins sit at the far ends of the macros, where no register leaf passes. Fed from above the leaves, the
+# chain brings the pin near the registers' arrival, with a buffer every 50 um to keep its slew. The root nets at the
+# top's strip lie nearer, but would clock the staging SRAMs some 300 ps before the registers. Nets behind a clock gate
+# are passed over, since the SRAMs take the free-running clock.
+# Trace a clock net back through buffers alone to its port; a net behind a clock gate has none
+proc ungated_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set input NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm A]
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc is_tree_buffer {inst} {
+  upvar #0 clock_buffers clock_buffers
+  return [expr {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] >= 0 && ![string match clock_trunk_* [$inst getName]]}]
+}
+set leaf_buffers {}
+foreach inst [$block getInsts] {
+  if {![is_tree_buffer $inst]} {
+    continue
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+      dict set leaf_buffers [$inst getName] 1
+      break
+    }
+  }
+}
+set inner {}
+foreach inst [$block getInsts] {
+  if {![is_tree_buffer $inst]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [dict exists $leaf_buffers [[$iterm getInst] getName]]} {
+      lappend inner [list $net $inst [ungated_port $net]]
+      break
+    }
+  }
+}
+set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
+foreach pair $sram_clocks {
+  lassign $pair iterm port
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_distance -1
+  foreach candidate $inner {
+    lassign $candidate net driver driver_port
+    if {$driver_port ne $port} {
+      continue
+    }
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$best_distance < 0 || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+      lassign [$driver getLocation] start_x start_y
+    }
+  }
+  if {$best eq ""} {
+    error "clock tree: no inner net of $port for [[$iterm getInst] getName]"
+  }
+
+  # Place the last buffer just outside the macro's halo, on the side of the pin, and space the others along the way
+  set macro_box [[$iterm getInst] getBBox]
+  set step [expr {round(($macro_halo + 0.5) * $dbu)}]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set end_x [expr {[$macro_box xMin] - $step - [$buffer_master getWidth]}]
+  } else {
+    set end_x [expr {[$macro_box xMax] + $step}]
+  }
+  set end_y [expr {$pin_y - [$buffer_master getHeight] / 2}]
+  set count [expr {max(1, int(ceil($best_distance / ($sram_clock_reach * $dbu))))}]
+  set previous $best
+  for {set stage 1} {$stage <= $count} {incr stage} {
+    set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_${index}_$stage"]
+    set net [odb::dbNet_create $block "sram_clock_net_${index}_$stage"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($start_x + ($end_x - $start_x) * $stage / double($count))}] \
+      [expr {round($start_y + ($end_y - $start_y) * $stage / double($count))}]
+    $buffer setPlacementStatus PLACED
+    set previous $net
+  }
+  $iterm connect $previous
+  puts [format "Fed %s through %d buffers from %s, %.1f um away" [[$iterm getInst] getName] $count [$best getName] \
+    [expr {$best_distance / double($dbu)}]]
+  incr index
+}
+detailed_placement
+estimate_parasitics -placement
+report_cts -out_file $reports/cts.rpt
+
+# Time the port budgets from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# Repair setup against the raised clock and hold at the fast corner
+set core_period $repair_period
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization($level)
+repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization($level)
+unset core_period
+read_sdc $::env(SDC_FILE)
+
+# Legalize and check
+detailed_placement
+check_placement
+estimate_parasitics -placement
+check_macros
+check_supply_pins
+
+# Save the tree and its netlist
+write_db $::env(STAGE_DIR)/$level.odb
+write_def $::env(STAGE_DIR)/$level.def
+write_verilog -remove_cells $physical_cells $::env(STAGE_DIR)/$level.v
+
+# Report the worst paths, hold, skew and clock slew
+report_checks -path_delay max -scenes slow -group_path_count $report_path_count -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $reports/setup_960.rpt
+report_checks -path_delay min -scenes fast -group_path_count $report_path_count -digits 1 > $reports/hold.rpt
+report_clock_skew -digits 1 > $reports/skew.rpt
+write_summary $reports/summary.rpt "clock tree"

@@ -35,8 +35,10 @@ package tl1_ref_pkg;
   endfunction
 
   // Memory behind L2
-  // The upper half keeps the line address, version and chunk readable, so that a wrong or stale
-  // chunk is plain in a failure message. The lower half mixes all three.
+  // The upper half keeps the line address, half the version and the chunk readable, so that a
+  // wrong or stale chunk is plain in a failure message. The lower half mixes all three. An odd
+  // version is the complement of the even version below it, so a line read in both versions
+  // drives every data bit both ways.
   function automatic logic [31:0] mix32(logic [31:0] x);
     logic [31:0] y;
     y = x ^ (x >> 16);
@@ -50,9 +52,13 @@ package tl1_ref_pkg;
   function automatic logic [127:0] chunk_data(logic [33:0] line, int unsigned version, logic [1:0] chunk);
     logic [31:0] seed;
     logic [63:0] hash;
-    seed = line[31:0] ^ {line[33:32], 30'b0} ^ (version << 20) ^ {30'b0, chunk};
+    int unsigned pair;
+    pair = version >> 1;
+    seed = line[31:0] ^ {line[33:32], 30'b0} ^ (pair << 20) ^ {30'b0, chunk};
     hash = {mix32(seed ^ 32'h9e3779b9), mix32(seed + {30'b0, chunk} * 32'h85ebca6b + 32'h1)};
-    return {6'b0, line, version[15:0], 6'b0, chunk, hash};
+    if (version[0])
+      return ~{6'b0, line, pair[15:0], 6'b0, chunk, hash};
+    return {6'b0, line, pair[15:0], 6'b0, chunk, hash};
   endfunction
 
   function automatic logic [255:0] beat_data(logic [33:0] line, int unsigned version, bit beat);

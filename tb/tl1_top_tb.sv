@@ -620,6 +620,316 @@ module tl1_top_tb;
       model_access(p, address(tag_base + i, set, (i + 1) % 4), 2'b00, $sformatf("set %0d line %0d again", set, i));
   endtask
 
+  // Batched access with the bank model: requests go out on all ports at once, and the lines that L2
+  // is asked for are compared with the model's misses when the batch has returned. A batch has at
+  // most one miss a set, or starts from empty sets, so that the model's victims do not depend on
+  // when the fills land.
+
+  localparam int VICTIM_ORDER [4] = '{0, 2, 1, 3};
+  bit flush_written = 0;
+
+  int expected_reads [logic [33:0]];
+  int model_slots [4][$];
+  int reads_checked = 0;
+
+  function automatic lookup_result_t model_push(int p, logic [35:0] addr, string what);
+    lookup_result_t result;
+    result = bank_model[p].lookup(addr);
+    check(result.kind != LOOKUP_HELD, $sformatf("%s: model holds the lookup of %h on port %0d", what, addr, p));
+    if (result.kind == LOOKUP_MISS) begin
+      if (expected_reads.exists(line_of(addr)))
+        expected_reads[line_of(addr)]++;
+      else
+        expected_reads[line_of(addr)] = 1;
+      model_slots[p].push_back(result.slot);
+    end
+    push(p, addr);
+    return result;
+  endfunction
+
+  // Mark the model's fill of one slot, landed in the design
+  function automatic void model_fill(int p, int slot);
+    bank_model[p].fill(slot, 0);
+    foreach (model_slots[p][i])
+      if (model_slots[p][i] == slot) begin
+        model_slots[p].delete(i);
+        break;
+      end
+  endfunction
+
+  // Wait for the batch, then check its reads and land its fills in the model
+  task automatic model_settle(string what, int limit = 20000);
+    int seen [logic [33:0]];
+    logic [33:0] line;
+    drain(what, limit);
+    for (int i = reads_checked; i < l2.reads.size(); i++) begin
+      line = l2.reads[i].line;
+      if (seen.exists(line))
+        seen[line]++;
+      else
+        seen[line] = 1;
+    end
+    reads_checked = l2.reads.size();
+    foreach (seen[key])
+      check(expected_reads.exists(key) && expected_reads[key] == seen[key],
+            $sformatf("%s: line %h read %0d times, the model expects %0d", what, key, seen[key],
+                      expected_reads.exists(key) ? expected_reads[key] : 0));
+    foreach (expected_reads[key])
+      check(seen.exists(key), $sformatf("%s: line %h not read, the model expects a miss", what, key));
+    expected_reads.delete();
+    for (int p = 0; p < 4; p++) begin
+      foreach (model_slots[p][i])
+        bank_model[p].fill(model_slots[p][i], 0);
+      model_slots[p].delete();
+    end
+  endtask
+
+  // Every chunk of every valid way of every set, as hits
+  task automatic model_all_chunks(string what);
+    for (int p = 0; p < 4; p++)
+      for (int set = 0; set < 64; set++)
+        for (int way = 0; way < 4; way++)
+          if (bank_model[p].valid[set][way])
+            for (int chunk = 0; chunk < 4; chunk++)
+              void'(model_push(p, {bank_model[p].tag[set][way], 6'(set), 2'(chunk)}, what));
+    model_settle(what);
+  endtask
+
+  // Misses and hits in every set of every bank, a flush, and every line again with complemented data.
+  // Reading every chunk of every way in both versions puts each data bit of each SRAM and way
+  // position through both values, and the lines that refill a set after the flush find any valid
+  // or pending bit that the clear left set.
+  task automatic set_sweep();
+    localparam int LINES = 5;
+    localparam int GROUP = 8;
+    logic [27:0] base [4];
+    logic [27:0] resident [4][64][4];
+    bit held [4][64][4];
+    $display("[%0d] set sweep: misses in every set of every bank", cycle);
+    l2_settings(2, 10, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    flush_quiet();
+    if (l2.version % 2 == 1)
+      l2.version++;
+    clear_models();
+    reads_checked = l2.reads.size();
+    for (int p = 0; p < 4; p++)
+      base[p] = 28'h5800 + 28'h40 * p;
+
+    // Bring in more lines than ways, each with a request that finds it pending
+    // Every loop stops at the first failure, because later batches would wait on what it left behind.
+    for (int level = 0; level < LINES && failures == 0; level++)
+      for (int group = 0; group < 64 && failures == 0; group += GROUP) begin
+        for (int p = 0; p < 4; p++)
+          for (int set = group; set < group + GROUP; set++) begin
+            logic [35:0] addr;
+            addr = address(base[p] + level, set, $urandom_range(3));
+            void'(model_push(p, addr, "set sweep miss"));
+            void'(model_push(p, {addr[35:2], addr[1:0] + 2'd1}, "set sweep pending hit"));
+          end
+        model_settle($sformatf("set sweep line %0d, sets %0d to %0d", level, group, group + GROUP - 1));
+      end
+
+    // Request them again in reverse
+    for (int level = LINES - 1; level >= 0 && failures == 0; level--)
+      for (int group = 0; group < 64 && failures == 0; group += GROUP) begin
+        for (int p = 0; p < 4; p++)
+          for (int set = group; set < group + GROUP; set++)
+            void'(model_push(p, address(base[p] + level, set, $urandom_range(3)), "set sweep again"));
+        model_settle($sformatf("set sweep again line %0d, sets %0d to %0d", level, group, group + GROUP - 1));
+      end
+    if (failures != 0)
+      return;
+    model_all_chunks("set sweep, every chunk");
+
+    // Flush, then refill each set with its own lines in the order of their ways
+    for (int p = 0; p < 4; p++)
+      for (int set = 0; set < 64; set++)
+        for (int way = 0; way < 4; way++) begin
+          held[p][set][way] = bank_model[p].valid[set][way];
+          resident[p][set][way] = bank_model[p].tag[set][way];
+        end
+    $display("[%0d] set sweep: flush, then the same lines with complemented data", cycle);
+    flush_quiet();
+    clear_models();
+    for (int group = 0; group < 64 && failures == 0; group += 3) begin
+      for (int p = 0; p < 4; p++)
+        for (int set = group; set < group + 3 && set < 64; set++)
+          foreach (VICTIM_ORDER[i])
+            if (held[p][set][VICTIM_ORDER[i]])
+              void'(model_push(p, {resident[p][set][VICTIM_ORDER[i]], 6'(set), 2'($urandom_range(3))}, "set sweep after flush"));
+      model_settle($sformatf("set sweep after flush, sets %0d to %0d", group, group + 2));
+    end
+    if (failures == 0)
+      model_all_chunks("set sweep after flush, every chunk");
+  endtask
+
+  // Four lines of one set in flight on every port, for every set, filled one at a time. After the
+  // first fill every line is requested again, and a line still in flight must not be read twice. Each
+  // rotation of the fill order leaves a different way filled last, and the next four misses of the
+  // set need every way, so a pending bit left set by a fill holds a lookup and the reads fall short.
+  task automatic fill_order_round(int round, int rotation, bit quick);
+    logic [35:0] lines [4][4];
+    int slots [4][4];
+    int waited;
+    lookup_result_t result;
+    l2.manual = 1;
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 4; i++) begin
+        lines[p][i] = address(28'h8000 + 28'h2000 * p + 4 * round + i, (round + 16 * p) % 64, i);
+        result = model_push(p, lines[p][i], "fill order miss");
+        slots[p][i] = result.slot;
+      end
+    waited = 0;
+    while (l2.outstanding() < 16 && waited < 150) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(l2.outstanding() == 16, $sformatf("fill order round %0d: %0d reads outstanding, expected 16", round, l2.outstanding()));
+    if (quick || l2.outstanding() != 16) begin
+      l2.manual = 0;
+      l2.release_all();
+      model_settle($sformatf("fill order round %0d", round), 3000);
+      return;
+    end
+
+    // Release the first line, then the middle two, then the last
+    for (int step = 0; step < 3; step++) begin
+      longint unsigned now;
+      int first;
+      int count;
+      first = step == 0 ? 0 : step == 1 ? 1 : 3;
+      count = step == 1 ? 2 : 1;
+      now = cycle;
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < count; k++)
+          l2.schedule(line_of(lines[p][(rotation + first + k) % 4]), now + 2 + 4 * p + 2 * k, now + 3 + 4 * p + 2 * k);
+      waited = 0;
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < count; k++)
+          while (l2.reads[l2.find_record(line_of(lines[p][(rotation + first + k) % 4]))].beat_cycle[1] == 0 && waited < 200) begin
+            @(negedge core_clk);
+            waited++;
+          end
+      check(waited < 200, $sformatf("fill order round %0d: released beats not taken", round));
+      cycles(10);
+      for (int p = 0; p < 4; p++)
+        for (int k = 0; k < count; k++)
+          model_fill(p, slots[p][(rotation + first + k) % 4]);
+      if (step == 0)
+        for (int p = 0; p < 4; p++)
+          for (int i = 0; i < 4; i++)
+            void'(model_push(p, {lines[p][i][35:2], 2'(i + 1)}, "fill order, line in flight"));
+    end
+    l2.manual = 0;
+    model_settle($sformatf("fill order round %0d", round), 3000);
+  endtask
+
+  task automatic fill_order();
+    $display("[%0d] fill order: four lines of a set in flight, every set", cycle);
+    l2_settings(2, 10, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    unique_lines = 1;
+    flush_quiet();
+    clear_models();
+    reads_checked = l2.reads.size();
+    // Stop at the first failure, because the rounds after it would wait on the lines it left behind
+    for (int round = 0; round < 320 && failures == 0; round++)
+      fill_order_round(round, round / 64, round >= 256);
+    unique_lines = 0;
+    $display("[%0d] fill order: done", cycle);
+  endtask
+
+  // Flush while fills travel from L2 to their banks, with the beats placed from 1 to 10 cycles after
+  // the hold starts. A line filled before the flush sits in way 0 of set 0. Afterwards that line
+  // and the line that was moving must both miss and return the new data.
+  task automatic flush_during_fill(string what, bit mirrored);
+    int ports [$];
+    if (mirrored)
+      ports = '{1};
+    else
+      ports = '{0, 1, 2, 3};
+    // Stop at the first failure, because each step after it would wait out its drain limit
+    for (int offset = 1; offset <= 10 && failures == 0; offset++) begin
+      logic [35:0] resident [4];
+      logic [35:0] moving [4];
+      longint unsigned hold;
+      int reads_before;
+      int waited;
+
+      // One line resident in set 0, the read of another held
+      l2.manual = 0;
+      foreach (ports[i]) begin
+        resident[ports[i]] = address(28'h7000 + 28'h40 * ports[i] + offset, 0, offset % 4);
+        if (mirrored)
+          push_pair(ports[i], resident[ports[i]]);
+        else
+          push(ports[i], resident[ports[i]]);
+      end
+      drain($sformatf("%s, resident lines", what));
+      l2.manual = 1;
+      foreach (ports[i]) begin
+        moving[ports[i]] = address(28'h7020 + 28'h40 * ports[i] + offset, 9 + ports[i], 1);
+        if (mirrored)
+          push_pair(ports[i], moving[ports[i]]);
+        else
+          push(ports[i], moving[ports[i]]);
+      end
+      waited = 0;
+      while (l2.outstanding() < ports.size() && waited < 200) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      check(l2.outstanding() == ports.size(), $sformatf("%s: %0d reads outstanding, expected %0d", what, l2.outstanding(), ports.size()));
+
+      // Start the flush and send the beats after the hold starts
+      flush_written = 0;
+      fork
+        begin
+          ring.write(REG_FLUSH, 16'h1);
+          flush_written = 1;
+        end
+      join_none
+      waited = 0;
+      while (req_ready !== 4'b0 && waited < 400) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      check(req_ready === 4'b0, $sformatf("%s: ready %b, no hold after the FLUSH write", what, req_ready));
+      hold = cycle;
+      foreach (ports[i])
+        l2.schedule(line_of(moving[ports[i]]), hold + offset, hold + offset + 1);
+      wait (flush_written);
+      wait_command_done(what);
+      l2.manual = 0;
+      if (mirrored) begin
+        // The clear may discard a request still in its bank
+        cycles(10);
+        discard_outstanding();
+      end else begin
+        drain($sformatf("%s, moving lines", what));
+      end
+      l2.version++;
+
+      // Both lines miss again
+      reads_before = l2.reads.size();
+      foreach (ports[i]) begin
+        if (mirrored) begin
+          push_pair(ports[i], {moving[ports[i]][35:2], 2'd2});
+          push_pair(ports[i], {resident[ports[i]][35:2], 2'd3});
+        end else begin
+          push(ports[i], {moving[ports[i]][35:2], 2'd2});
+          push(ports[i], {resident[ports[i]][35:2], 2'd3});
+        end
+      end
+      drain($sformatf("%s, lines again", what));
+      check(l2.reads.size() == reads_before + 2 * ports.size(),
+            $sformatf("%s, beats %0d cycles after the hold: %0d reads after the flush, expected %0d", what, offset,
+                      l2.reads.size() - reads_before, 2 * ports.size()));
+    end
+    $display("[%0d] %s: done", cycle, what);
+  endtask
+
   // Tests
 
   // Sustained split-mode hits on all four ports
@@ -710,6 +1020,8 @@ module tl1_top_tb;
     clear_models();
     for (int p = 0; p < 4; p++)
       model_set_sweep(p, 20 + p, 28'h0500 + 16 * p, 7);
+
+    set_sweep();
   endtask
 
   // A request for a line whose beats are arriving, at every cycle around its fill
@@ -752,6 +1064,8 @@ module tl1_top_tb;
       end
     end
     l2.manual = 0;
+
+    fill_order();
   endtask
 
   function automatic int first_high(longint unsigned from);
@@ -827,6 +1141,9 @@ module tl1_top_tb;
     discard_outstanding();
     port_unchecked[2] = 0;
     cycles(50);
+
+    // Flushes in the fault drain with a fill on its way
+    flush_during_fill("lockstep: flush during a fill after a divergence", 1);
 
     // Clear the fault by command
     clear_faults(2'b01);
@@ -909,6 +1226,9 @@ module tl1_top_tb;
         push(p, address(28'h0b00 + 16 * p + i, 11 + i, 3 - p));
     drain("flush lines again");
     check(l2.reads.size() == reads_before + 12, $sformatf("%0d reads after the flush, expected 12", l2.reads.size() - reads_before));
+
+    // Flushes with a fill on its way
+    flush_during_fill("flush: flush during a fill", 0);
 
     // Mode write while a flush waits for fills
     $display("[%0d] flush: mode write during a flush", cycle);

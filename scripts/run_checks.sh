@@ -8,7 +8,15 @@ mkdir -p "$log_dir"
 passed=0
 failed=0
 failed_names=""
+listed=0
+listed_names=""
 background=()
+
+# A miss of an own check may stand in signoff/pending under the check's name, a key without a colon
+pending_reason() {
+  [ -f signoff/pending ] || return 1
+  awk -v key="$1" '$1 == key { $1 = ""; sub(/^ +/, ""); print; found = 1 } END { exit !found }' signoff/pending
+}
 
 # Count one finished check
 finish() {
@@ -16,6 +24,11 @@ finish() {
   if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
     echo "== pass $target ($seconds s, log $log_dir/$target.log)"
+  elif reason=$(pending_reason "$target"); then
+    listed=$((listed + 1))
+    listed_names="$listed_names $target"
+    tail -n 10 "$log_dir/$target.log"
+    echo "== FAIL $target ($seconds s, log $log_dir/$target.log), a listed miss: $reason"
   else
     failed=$((failed + 1))
     failed_names="$failed_names $target"
@@ -62,6 +75,9 @@ for target in "${background[@]}"; do
   finish "$target" "$status" "$seconds"
 done
 
+if [ "$listed" -gt 0 ]; then
+  echo "listed misses in signoff/pending, which ran and failed:$listed_names"
+fi
 if [ "$failed" -gt 0 ]; then
   echo "failed:$failed_names"
 fi

@@ -64,7 +64,7 @@ $(call stamp,$(1),place): $(call stamp,$(1),floorplan) $(PLACE_SCRIPTS) force
 
 # Clock tree, with setup and hold repaired on it
 $(call stamp,$(1),cts): $(call stamp,$(1),place) $(CTS_SCRIPTS) force
-	$(call stage_begin,$(call stamp,$(1),cts),$(BUILD)/$(1)/place/$(1).odb $(CTS_SCRIPTS) $(if $(filter tl1_top,$(1)),$(FLOW_DIR)/trunk.tcl) $(SDC_DIR)/$(1).func.sdc,,$(BUILD)/$(1)/cts/$(1).odb,clock tree of $(1))
+	$(call stage_begin,$(call stamp,$(1),cts),$(BUILD)/$(1)/place/$(1).odb $(CTS_SCRIPTS) $(if $(filter tl1_top,$(1)),$(FLOW_DIR)/trunk.tcl $(FLOW_DIR)/partition_clock.tcl $(BANK_VIEWS)/tl1_bank_SS.latency) $(SDC_DIR)/$(1).func.sdc,,$(BUILD)/$(1)/cts/$(1).odb,clock tree of $(1))
 	$(call router_env,$(1),$(BUILD)/$(1)/cts) INPUT_DB=$(abspath $(BUILD)/$(1)/place/$(1).odb) \
 	  SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) $(ROUTER) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(BUILD)/$(1)/cts/cts.log
 	$(call stage_end,$(call stamp,$(1),cts))
@@ -85,7 +85,7 @@ $(call stamp,$(1),final): $(call stamp,$(1),route) $(FINAL_SCRIPTS) force
 
 # Abstract and one timing view per corner of the routed level, each in a session of its own
 $(call stamp,$(1),views): $(call stamp,$(1),route) $(VIEW_SCRIPTS) force
-	$(call stage_begin,$(call stamp,$(1),views),$(BUILD)/$(1)/route/$(1).odb $(SDC_DIR)/$(1).func.sdc $(VIEW_SCRIPTS),,$(call view_files,$(1)),timing views of $(1))
+	$(call stage_begin,$(call stamp,$(1),views),$(BUILD)/$(1)/route/$(1).odb $(SDC_DIR)/$(1).func.sdc $(VIEW_SCRIPTS),,$(call view_files,$(1)) $(BUILD)/$(1)/views/$(1)_SS.latency,timing views of $(1))
 	for corner in $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner)))); do
 	  echo "timing view of $(1) at the $$$$corner corner"
 	  $(call router_env,$(1),$(BUILD)/$(1)/views) INPUT_DB=$(abspath $(BUILD)/$(1)/route/$(1).odb) VIEW_CORNER=$$$$corner \
@@ -99,6 +99,7 @@ $(call stamp,$(1),final/picture): $(call stamp,$(1),final) $(FLOW_DIR)/picture.t
 	  $(if $(filter tl1_top,$(1)),$(BANK_VIEWS)/tl1_bank.lef),,$(BUILD)/$(1)/final/$(1).png,picture of the routed $(1))
 	LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_DIR)) BANK_VIEWS=$(abspath $(BANK_VIEWS)) \
 	  PICTURE_DEF=$(abspath $(BUILD)/$(1)/final/final.def) PICTURE_FILE=$(abspath $(BUILD)/$(1)/final/$(1).png) QT_QPA_PLATFORM=offscreen \
+	  $(if $(filter tl1_top,$(1)),PICTURE_SMALL=$(abspath $(BUILD)/$(1)/final/$(1)_small.png)) \
 	  $(PICTURE) $(FLOW_DIR)/picture.tcl 2>&1 | tee $(BUILD)/$(1)/final/picture.log
 	$(call stage_end,$(call stamp,$(1),final/picture))
 

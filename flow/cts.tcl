@@ -30,12 +30,69 @@ puts "Took [llength $sram_clocks] SRAM clock pins off the clock"
 set clock_net_options {}
 if {$level eq "tl1_top"} {
   source $::env(FLOW_DIR)/trunk.tcl
-  set clock_net_options [list -clk_nets $clock_nets]
+  set clock_net_options [list -clk_nets $clock_nets -distance_between_buffers $strip_clock_reach]
 }
 
 # Build the tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew \
   -max_skew $clock_max_skew {*}$clock_tree_options {*}$clock_net_options
+
+# Cut the top's long nets between tree buffers with a buffer midway
+# The tree prices these nets too lightly: routed under their spacing rule through the band above the staging SRAMs,
+# nets of 69 and 86 um between two buffers reached 83 and 65 ps of slew at the typical corner.
+if {$level eq "tl1_top"} {
+  set long_nets {}
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $clock_buffers [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    lassign [$inst getLocation] x0 y0
+    set loads {}
+    set far 0
+    set far_x $x0
+    set far_y $y0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[lsearch -exact $clock_buffers [[$load getMaster] getName]] < 0} {
+        set loads {}
+        break
+      }
+      lassign [$load getLocation] x y
+      lappend loads [list [$load getName]/[[$iterm getMTerm] getName] [expr {abs($x - $x0) + abs($y - $y0)}]]
+      if {abs($x - $x0) + abs($y - $y0) > $far} {
+        set far [expr {abs($x - $x0) + abs($y - $y0)}]
+        set far_x $x
+        set far_y $y
+      }
+    }
+    if {[llength $loads] > 0 && $far > $strip_clock_span * $dbu} {
+      lappend long_nets [list $loads $far [expr {($x0 + $far_x) / 2.0 / $dbu}] [expr {($y0 + $far_y) / 2.0 / $dbu}]]
+    }
+  }
+  set index 0
+  foreach long_net $long_nets {
+    lassign $long_net loads far x y
+    set far_pins {}
+    foreach load $loads {
+      if {[lindex $load 1] > $far / 2} {
+        lappend far_pins [lindex $load 0]
+      }
+    }
+    insert_buffer -buffer_cell $clock_root_buffer -load_pins $far_pins -location [list $x $y] \
+      -buffer_name clock_repeater_$index -net_name clock_repeater_net_$index
+    foreach net [$block getNets] {
+      if {[string match clock_repeater_net_$index* [$net getName]]} {
+        $net setSigType CLOCK
+      }
+    }
+    incr index
+  }
+  puts "Cut [llength $long_nets] tree nets longer than $strip_clock_span um with a buffer midway"
+}
 
 # Give each SRAM clock pin a chain of buffers of its own, fed from the nearest net one level above the register leaves
 # The SRAM clock pins sit at the far ends of the macros, where no register leaf passes. Fed from above the leaves, the
@@ -153,6 +210,11 @@ report_cts -out_file $reports/cts.rpt
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
+
+# Bring the partitions' registers to the strip's arrival
+if {$level eq "tl1_top"} {
+  source $::env(FLOW_DIR)/partition_clock.tcl
+}
 
 # Repair setup against the raised clock and hold at the fast corner
 set core_period $repair_period

@@ -15,8 +15,8 @@ proc find_macros_of {block master_name} {
   return $ordered
 }
 
-# Place one macro on the row and site grid, with its halo
-proc place_on_grid {inst x y orientation} {
+# Place one macro on the row and site grid, with its halo on the sides named (west south east north)
+proc place_on_grid {inst x y orientation {halo_sides {1 1 1 1}}} {
   upvar #0 site_width site_width row_height row_height core core dbu dbu macro_halo macro_halo
   set core_x [expr {[$core xMin] / double($dbu)}]
   set core_y [expr {[$core yMin] / double($dbu)}]
@@ -25,7 +25,8 @@ proc place_on_grid {inst x y orientation} {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
   set halo [expr {round($macro_halo * $dbu)}]
-  odb::dbBox_create $inst $halo $halo $halo $halo
+  lassign $halo_sides west south east north
+  odb::dbBox_create $inst [expr {$west * $halo}] [expr {$south * $halo}] [expr {$east * $halo}] [expr {$north * $halo}]
 }
 
 set core_x0 [expr {[$core xMin] / double($dbu)}]
@@ -55,14 +56,18 @@ if {$level eq "tl1_bank"} {
   }
 
   # Stack the tag SRAMs at the east edge above the request pins, facing the logic
+  # The stack has one halo round it and none between its SRAMs, because the power grid clips the M5 straps over each
+  # SRAM at a neighbour's halo. The tap step still keeps rows out of the gaps.
   set tag_master [[lindex $tag_rams 0] getMaster]
   set tag_width [expr {[$tag_master getWidth] / double($dbu)}]
   set tag_height [expr {[$tag_master getHeight] / double($dbu)}]
   set tag_x [expr {$core_x1 - $tag_width}]
   set tag_pitch [expr {(ceil($tag_height / $row_height) + 1) * $row_height}]
+  set last [expr {[llength $tag_rams] - 1}]
   set index 0
   foreach inst $tag_rams {
-    place_on_grid $inst $tag_x [expr {$core_y0 + $tag_offset + $index * $tag_pitch}] R0
+    set halo_sides [list 1 [expr {$index == 0}] 1 [expr {$index == $last}]]
+    place_on_grid $inst $tag_x [expr {$core_y0 + $tag_offset + $index * $tag_pitch}] R0 $halo_sides
     incr index
   }
 } else {
@@ -77,13 +82,15 @@ if {$level eq "tl1_bank"} {
   }
 
   # Put the staging SRAMs in the south strip, centred under the boundary of the middle partitions
-  # Both face the crossbar logic in the gap between them.
+  # Both face the crossbar logic in the gap between them. They stand on the south edge of the core, so that the band
+  # above them is twice as high for the fill buses that fan out there to the partitions' pins. The port wires below
+  # them run in the core margin.
   set staging_rams [find_macros_of $block fakeram7_64x256]
   set staging_master [[lindex $staging_rams 0] getMaster]
   set staging_width [expr {[$staging_master getWidth] / double($dbu)}]
   set staging_height [expr {[$staging_master getHeight] / double($dbu)}]
   set centre [expr {$core_x0 + 2 * $partition_width + 1.5 * $channel_width}]
-  set staging_y [expr {$core_y0 + ($partition_y - $core_y0 - $staging_height) / 2.0}]
+  set staging_y $core_y0
   place_on_grid [lindex $staging_rams 0] [expr {$centre - $staging_gap / 2.0 - $staging_width}] $staging_y MY
   place_on_grid [lindex $staging_rams 1] [expr {$centre + $staging_gap / 2.0}] $staging_y R0
 }

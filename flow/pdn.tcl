@@ -16,8 +16,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Drop vias from the M5 straps, which run on over the SRAMs, onto their M4 supply pins
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram.*} -halo 0
+# Lay M5 straps at a fifth of the core pitch over each tag SRAM, onto its M4 supply pins
+# A tag SRAM draws its current along M4 pins 14 um long, which two core straps alone fed with 1.7 % of drop.
+if {$level eq "tl1_bank"} {
+  define_pdn_grid -name tag_sram -voltage_domains CORE -macro -cells {fakeram7_64x28} -halo 0
+  add_pdn_stripe -grid tag_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+  add_pdn_connect -grid tag_sram -layers {M4 M5}
+  add_pdn_connect -grid tag_sram -layers {M5 M6}
+}
+
+# Drop vias from the core M5 straps, which run on over the other SRAMs, onto their M4 supply pins
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x128 fakeram7_64x256} -halo 0
 add_pdn_connect -grid sram -layers {M4 M5}
 
 if {$level eq "tl1_top"} {

@@ -15,3 +15,10 @@ if {$level eq "tl1_top"} {
 read_def $::env(PICTURE_DEF)
 
 save_image -resolution 0.1 $::env(PICTURE_FILE)
+
+# Save a small copy, about 900 pixels wide, where one is asked for
+if {[info exists ::env(PICTURE_SMALL)]} {
+  set block [ord::get_db_block]
+  set die_width [expr {[[$block getDieArea] dx] / double([$block getDbUnitsPerMicron])}]
+  save_image -resolution [expr {$die_width / 900.0}] $::env(PICTURE_SMALL)
+}

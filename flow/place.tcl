@@ -31,7 +31,23 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} {
 }
 
 # Put a buffer on every port, so that no port meets logic directly
-buffer_ports -inputs -outputs
+# A partition's outputs get a strong buffer each, kept from later resizing, because at the top they drive wires to
+# the strip and the channels that the partition's own constraints do not show.
+if {$level eq "tl1_bank"} {
+  buffer_ports -inputs
+  buffer_ports -outputs -buffer_cell $partition_output_buffer
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set_dont_touch [get_cells [[$iterm getInst] getName]]
+        }
+      }
+    }
+  }
+} else {
+  buffer_ports -inputs -outputs
+}
 
 # Buffer the scan enable and repair slew, load and fanout
 # The scan enable port is held by case analysis in the functional mode, which repair would otherwise leave unbuffered.

@@ -22,7 +22,12 @@ estimate_parasitics -global_routing
 write_summary $reports/global_route.rpt "global route" global
 
 # Repair slew, setup against the raised clock and hold on the global routes
+# The top's repairs hold the nets into and over the partitions to their limits alone. Buffered besides against noise
+# from neighbouring wires, which no limit asks for, they took 15,000 buffers and a 29 % SLVT share in the strip.
 global_route -start_incremental
+if {$level eq "tl1_top"} {
+  set_signoff_parts -noise_cures 0
+}
 repair_design
 set core_period $repair_period
 read_sdc $::env(SDC_FILE)
@@ -36,6 +41,24 @@ check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
 write_summary $reports/repaired.rpt "global route, repaired" global
+
+# Route globally anew, without the layer reserves, where the incremental routes of the repairs overflow
+# Such overflow lies within the tracks that the reserves hold back (GRT-9010), which detailed routing can use.
+set channel [open $reports/repaired.rpt]
+regexp -line {^overflow, tracks +([0-9]+)} [read $channel] -> overflow
+close $channel
+if {$overflow > 0} {
+  puts "Incremental global routes overflow by $overflow tracks, routing globally anew without the layer reserves"
+  foreach {layer adjustment} $route_adjustments($level) {
+    set_global_routing_layer_adjustment $layer 0.0
+  }
+  global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  write_summary $reports/repaired.rpt "global route, repaired and routed anew" global
+}
+report_checks -path_delay max -scenes slow -group_path_count $report_path_count -sort_by_slack -fields {slew cap fanout} \
+  -digits 1 > $reports/setup_repaired.rpt
+report_checks -path_delay min -scenes fast -group_path_count $report_path_count -digits 1 > $reports/hold_repaired.rpt
 
 # Route in detail only with no overflow, setup nearly met and hold met
 set channel [open $reports/repaired.rpt]

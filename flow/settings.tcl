@@ -38,7 +38,9 @@ switch $level {
     set tag_offset 8.1
   }
   tl1_top {
-    set staging_gap 21.6
+    # The gap holds the crossbar and its fill register with the 1,040 SRAM pins that face it, and spans the fill pins of
+    # the middle partitions above it.
+    set staging_gap 43.2
   }
 }
 
@@ -82,6 +84,7 @@ switch $level {
 
 # Placement
 set place_density 0.65
+set partition_output_buffer BUFx4_ASAP7_75t_R
 set routing_layers(tl1_bank) M2-M6
 set routing_layers(tl1_top) M2-M7
 set physical_cells {TAPCELL* FILLER*}
@@ -115,14 +118,18 @@ set trunk_end_gap 3.0
 set clock_slew_limit 60.0
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_reach 50.0
+# Each partition's clock pin is held back by a chain of these, the first step guessed at the slow corner in ps.
+set partition_delay_buffer BUFx4_ASAP7_75t_L
+set partition_delay_step 20.0
+set partition_delay_limit 16
 
 # Routing
 # Clock nets stay on M4 to M6 at both levels, so that the bank's clock tree and the top's meet the same layers.
 set clock_routing_layers(tl1_bank) M4-M6
 set clock_routing_layers(tl1_top) M4-M6
-# The top keeps more of M2, which the crossbar between the staging SRAMs needs to leave its 21.6 um gap.
+# The top keeps more of M2, which the crossbar between the staging SRAMs and the wires past the SRAMs' corners need.
 set route_adjustments(tl1_bank) {M2 0.3 M3 0.2}
-set route_adjustments(tl1_top) {M2 0.1 M3 0.1}
+set route_adjustments(tl1_top) {M2 0.05 M3 0.1}
 set route_congestion_iterations 100
 set route_end_iteration 64
 # Detailed routing starts only within these misses at global route, in ps.

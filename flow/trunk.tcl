@@ -39,3 +39,9 @@ puts [format "Laid the core clock trunk: %d buffers over %.1f um of the central 
 
 # Build the trees from the trunk's end and from the ring clock pin
 set clock_nets [list [$previous getName] [[[$block findBTerm ring_clk] getNet] getName]]
+
+# Keep the tree's own nets in the strip short
+# A reach of 50 um added a level to the whole tree and left the wires over staging SRAM 0 too crowded to route, so
+# the tree keeps 70 um and the nets between its buffers over 40 um are cut after it is built.
+set strip_clock_reach 70.0
+set strip_clock_span 40.0

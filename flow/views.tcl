@@ -18,3 +18,8 @@ write_timing_model -corner $view_corner -library_name ${level}_$view_corner \
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$level.lef
 }
+
+# Write the mean clock latency of the registers, against which the top's tree is balanced
+set channel [open $::env(STAGE_DIR)/${level}_$corner_code($view_corner).latency w]
+puts $channel [format %.1f [mean_clock_arrival core_clk $view_corner]]
+close $channel

@@ -1,0 +1,52 @@
+# Partition clock delay
+
+# Read the partitions' mean register latency at the slow corner, written with their timing views
+set channel [open $::env(BANK_VIEWS)/tl1_bank_SS.latency]
+set partition_latency [string trim [read $channel]]
+close $channel
+
+# Give the rising core clock arrival at a pin at the slow corner, midway between early and late
+proc slow_clock_arrival {pin} {
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "partition clock: no rising core_clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Chain buffers ahead of each partition's clock pin until its registers meet the strip's mean arrival
+# The tree balances the pins against the latest sinks in the partitions' views, the SRAM clock pins, so the
+# partitions' registers would run well ahead of the strip's. Each buffer is kept while it brings them nearer.
+set target [mean_clock_arrival core_clk slow]
+set step $partition_delay_step
+foreach name $partition_order {
+  set inst [$block findInst $name]
+  set box [[$inst findITerm core_clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[[$inst getBBox] yMin] / double($dbu) - $macro_halo - 1.0}]
+  set pin [get_pins $name/core_clk]
+  set first [slow_clock_arrival $pin]
+  set arrival $first
+  set count 0
+  while {$target - ($arrival + $partition_latency) > $step / 2.0} {
+    if {$count >= $partition_delay_limit} {
+      error "partition clock: $name still [format %.1f [expr {$target - $arrival - $partition_latency}]] ps early after $count buffers"
+    }
+    incr count
+    insert_buffer -buffer_cell $partition_delay_buffer -load_pins [list $name/core_clk] -location [list $x $y] \
+      -buffer_name ${name}_clock_delay_$count -net_name ${name}_clock_delay_net_$count
+    foreach net [$block getNets] {
+      if {[string match ${name}_clock_delay_net_$count* [$net getName]]} {
+        $net setSigType CLOCK
+      }
+    }
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [slow_clock_arrival $pin]
+    set step [expr {max($arrival - $previous, 1.0)}]
+  }
+  puts [format "Delayed the clock pin of %s by %d buffers, from %.1f to %.1f ps: its registers at %.1f ps against the strip's %.1f ps" \
+    $name $count $first $arrival [expr {$arrival + $partition_latency}] $target]
+}
+detailed_placement
+estimate_parasitics -placement

@@ -17,25 +17,36 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Not signed off.** Both levels are synthesized at full size, placed on their designed floorplans and meet setup
-at 960 MHz and at 1.0 GHz after placement. Clock trees, routing and a whole sign-off run are under way; every
-open item stands in `signoff/pending`. The figures below come from the commit named in each row.
+**Not signed off.** The bank partition `tl1_bank` passes its whole sign-off at 960 MHz (SIGNOFF PASS, run
+signoff-2). The top `tl1_top` is routed with its clock tree and GDS, and its slack, electrical and clock checks
+pass, but its whole sign-off has not run to a verdict, so the design as a whole is not signed off. The 1.0 GHz
+timing ECO has not started. Open items and listed misses stand in `signoff/pending`; the run records are in
+`runs/`. Each figure below names its run; runs up to place-4 come from commit 29c8de6, and the routed runs from
+the commit that added them to `runs/README.rst`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | bench `test=workload`, a3149f2 |
-| Hit latency, request port to return port | at most 6 cycles | 5 | bench `test=workload`, a3149f2 |
-| Bank cells (synthesized) | about 21,000; at most 42,000 | 20,879 at queue depth 20 | synthesis, a3149f2 |
-| Top cells (synthesized, banks apart) | about 15,000; at most 30,000 | 9,159 | synthesis, 29c8de6 |
-| Bank setup at 960 MHz, SS, placed | 0 ps or more | +156.5 ps (depth 16) | runs place-3, 29c8de6 |
-| Top setup at 960 MHz, SS, placed | 0 ps or more | +97.8 ps (depth 16) | runs place-4, 29c8de6 |
-| Setup at 1.0 GHz, placed | 0 ps or more (ECO) | bank +116.1 ps, top +80.3 ps (depth 16) | runs place-3/4, 29c8de6 |
-| Partition utilization | 52 % | 52.0 % at the floorplan | floorplan check, 29c8de6 |
-| Top outline | 2:1, channels at most 12 um | 2.000, channels 10.0 um | floorplan check, 29c8de6 |
-| SLVT share | at most 32 % of cells | bank 0.1 %, top 0.3 % (placed) | runs place-3/4, 29c8de6 |
-| Static IR drop | bank 1.0 %, top 2.0 % | not measured yet | |
-| Sign-off at 960 MHz | SIGNOFF PASS at every level | not run yet | |
-| Sign-off at 1.0 GHz (ECO) | SIGNOFF PASS at every level | not run yet | |
+| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | bench `test=workload`, signoff-2 |
+| Hit latency, request port to return port | at most 6 cycles | 5 | bench `test=workload`, signoff-2 |
+| Bank cells (synthesized, depth 20) | about 21,000; at most 42,000 | 20,865 | signoff-2 |
+| Top cells (synthesized, banks apart) | about 15,000; at most 30,000 | 9,159 | synthesis at 29c8de6 |
+| Bank setup at 960 MHz, SS, routed and extracted | 0 ps or more | +165.7 ps | signoff-2 |
+| Bank hold, FF, routed and extracted | 0 ps or more | +8.1 ps | signoff-2 |
+| Bank setup at 1.0 GHz, SS, routed | 0 ps or more after the ECO | +115.7 ps (the flow's own report) | h4-2 |
+| Top setup at 960 MHz, SS, routed and extracted | 0 ps or more | +33.1 ps, hold +3.8 ps | signoff-slack-1 on top-10 |
+| Top setup at 1.0 GHz, SS, routed | 0 ps or more after the ECO | -10.4 ps (the flow's own report) | top-10 |
+| Bank static IR drop | 1.0 % | 0.74 % | signoff-2 |
+| Top static IR drop | 2.0 % | not measured | |
+| Partition utilization | 52 % | 52.0 % at the floorplan, 54.8 % routed | floorplan check, signoff-2 |
+| Top outline | 2:1, channels at most 12 um | 2.000, channels 10.0 um | floorplan check at place-4 |
+| SLVT share | at most 32 % of cells | bank 0.5 %, top 9.5 % | h4-2, top-10 |
+| Bank DRC, LVS | no error beyond a stock block's | none beyond the stock markers, on 40 of 198 windows; LVS pass | signoff-2 |
+| Sign-off at 960 MHz | SIGNOFF PASS at every level | bank PASS; top not run to a verdict | signoff-2 |
+| Sign-off at 1.0 GHz (ECO) | SIGNOFF PASS at every level | not started | |
+
+The SRAMs have typical timing views only, and their power comes from the specification's figures, so the
+slack on SRAM paths, the power and the IR drop are estimates. The sign-off's DRC draws 40 of the bank's 198
+windows; the rest was not checked.
 
 ## Building and testing
 

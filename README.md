@@ -9,7 +9,10 @@ hold 64 KB of independent lines and return four chunks a cycle; in lockstep mode
 every difference raises `fault_lockstep`. The base revision targets 960 MHz; a timing ECO on the routed database
 raises it to 1.0 GHz.
 
-![Placed top level](doc/layout.png)
+![Routed top level](doc/layout.png)
+
+The routed top of run top-10: the four partitions along the north in the order 0, 2, 1, 3, and the south strip
+with the two staging SRAMs at its centre. The picture is drawn by `flow/picture.tcl` (`make tl1_top-layout-picture`).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip integrator's notes in [doc/integration.rst](doc/integration.rst)

@@ -116,6 +116,13 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "test mode bypasses the reset synchronizers so that the tester drives the resets, which it holds steady while shifting"
 
+# Each domain's synchronized reset masks the levels it sends
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.stages[1]", "u_ring_reset_sync.stages[1]"]
+modes = ["func"]
+reason = "the sending domain's synchronized reset holds its command or status levels low while that domain is in reset, so the receiving synchronizer never samples an unreset register; it enters the same two-flop synchronizers as the levels"
+
 # Ring to core commands
 [[crossing]]
 scheme = "synchroniser"
@@ -127,3 +134,14 @@ reason = "one-hot command bits, each held until acknowledged, each through its o
 scheme = "synchroniser"
 from = ["u_command_cdc.acknowledge", "u_flush_seq.lockstep", "u_flush_seq.flushing", "u_flush_seq.switch_refused", "u_lockstep_compare.fault_lockstep", "u_axi_read.fault_axi"]
 reason = "the handshake acknowledge and the status levels, each from a core register through its own two-flop synchronizer"
+
+# Constant and unread AXI signals
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_arlen", "axi_arsize", "axi_arburst"]
+reason = "every read is one whole 64-byte line: two 32-byte beats of an INCR burst from a line-aligned address"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "the second beat of an ID ends its burst, since every burst has two beats, so the last flag carries nothing new"

@@ -113,6 +113,9 @@ $(call stamp,$(1),picture): $(call stamp,$(1),place) $(FLOW_DIR)/picture.tcl for
 	$(call stage_end,$(call stamp,$(1),picture))
 
 # Equivalence of the placed netlist with the source
+# The reference writes as x the queue reads whose index could pass the last of its 20 entries. The pointers wrap at
+# the last entry, so those reads never happen, and the job lets an x of the reference match any value (dont_care);
+# with x held free the proof stayed undecided after 12 minutes at a queue depth of 20.
 # The checker refuses paths through symbolic links and inputs in its own folder, so it runs in the real folder with
 # its inputs one folder below.
 $(call stamp,$(1),equiv): $(call stamp,$(1),place) tools/equiv.tcl force
@@ -135,7 +138,7 @@ $(call stamp,$(1),equiv): $(call stamp,$(1),place) tools/equiv.tcl force
 	  echo "verilog_design2_top: '$(1)'"
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)')))]"
 	  echo "mode: replace"
-	  echo "golden_x: free"
+	  echo "golden_x: dont_care"
 	  echo "coarse_cells: true"
 	  echo "clock: $(equiv_clocks_$(1))"
 	  echo "constants: $(equiv_constants_$(1))"

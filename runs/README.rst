@@ -146,6 +146,79 @@ edges. Area is the die. A record of each run that decided something follows the 
      - not routed
      - 113,000
 
+   * - h4-1
+     - tl1_bank
+     - final, sign-off power, ir, routing, drc
+     - +163.2 / 0
+     - +135.3 / 0
+     - +9.5 / 0
+     - 0
+     - 0
+     - 19,318
+   * - h4-2
+     - tl1_bank
+     - final, views, GDS
+     - +156.1 / 0
+     - +115.7 / 0
+     - +7.5 / 0
+     - 0
+     - 0
+     - 19,318
+   * - signoff-2
+     - tl1_bank
+     - whole sign-off of h4-2: SIGNOFF PASS
+     - +165.7 / 0
+     - not run
+     - +8.1 / 0
+     - 0
+     - 0
+     - 19,318
+   * - top-4
+     - tl1_top
+     - global route, stopped on the SLVT cap
+     - -184.8 / not read
+     - -225.3 / not read
+     - +7.1 / 0
+     - 2 tracks
+     - not routed
+     - 114,000
+   * - top-5
+     - tl1_top
+     - global route, stopped
+     - -77.1 / not read
+     - -102.9 / not read
+     - +9.1 / 0
+     - 111 tracks
+     - not routed
+     - 114,000
+   * - top-8
+     - tl1_top
+     - detailed route, stopped
+     - +51.2 / not read
+     - +10.8 / not read
+     - +6.4 / 0
+     - 0
+     - 3,408
+     - 114,000
+   * - top-10
+     - tl1_top
+     - final, GDS, hand-off
+     - +30.0 / 0
+     - -10.4 / -10.4
+     - +7.5 / 0
+     - 0
+     - 0
+     - 114,000
+   * - signoff-slack-1
+     - tl1_top
+     - sign-off slack, electrical, clocks of top-10
+     - +33.1 / 0
+     - not run
+     - +3.8 / 0
+     - 0
+     - 0
+     - 114,000
+
 Runs place-0 to place-4 have the queue depth of 16; from cts-1 on it is 20. The top's area in top-1 and top-2
 is approximate, since its outline follows the bank's.
 
@@ -251,3 +324,91 @@ Setup after the tree was -18.6 ps at 960 MHz against +97.8 ps at placement. Glob
 on M2 in the crossbar gap between the staging SRAMs (tightest area at 280.4, 41.0 um, 121 %), with setup at -456.6
 ps before repair, so the route stage stopped before detailed routing. The next run holds the banks' clock pins
 back by the difference and relieves the gap.
+
+h4-1 and h4-2
+-------------
+
+The data SRAMs, drawing 8.7 mW each, dropped only 1.8 mV, while the tag SRAMs, at 3.7 mW, dropped 11.6 mV. The
+current map showed that each tag SRAM was crossed by only two core M5 straps of 0.12 um, so most of the drop lay
+along 2.4 to 3.0 um of its 0.096 um M4 supply pins and in two V5 via pairs carrying 2.3 mA each. Each tag SRAM now
+has its own M5 straps at a 1.08 um pitch, tied to its M4 pins and to the core's M6 pin straps. The grid step clipped
+those straps at each neighbour's halo, so the tag stack has one halo round it and none between its SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Grid over the tag SRAMs
+     - Drop on VDD
+     - Drop on VSS
+   * - signoff-1 (h3-8)
+     - two core M5 straps
+     - 1.66 % (11.6 mV)
+     - 1.66 % (11.6 mV)
+   * - h4-1
+     - M5 at 1.08 um, one halo round the stack
+     - 0.73 % (5.1 mV)
+     - 0.74 % (5.2 mV)
+
+h4-2 gave every bank output a BUFx4 port buffer, kept from resizing, in place of the HB1xp67 that port buffering
+picks by default, because at the top the bank's scan outputs drive some 80 um of wire (see top-3 below).
+
+signoff-2
+---------
+
+The whole sign-off of h4-2 gave SIGNOFF PASS with 27 checks passed and the rest not applicable (frozen, antenna,
+rebuilt, levels, goals, faults, and record, which this run wrote). Setup is +165.7 ps at SS and hold +8.1 ps at FF,
+clock skew 26.3 ps, port skew 12.6 ps, clock slew 33.0 ps, IR drop 0.74 %, power 53.5 mW, mutants 93.3 % and
+95 %, coverage 100 % of lines and branches. Its verdict lines are in ``signoff-2.tl1_bank.txt`` beside this file. The
+DRC deck ran on 40 of the die's 198 windows, and the SRAMs' timing and power are estimates (typical views, and the
+specification's power figures).
+
+top-3 to top-10
+---------------
+
+The tree balanced each partition's clock pin against the latest sink of the partition's view (232 ps at SS)
+rather than its register mean (146 ps), so the banks' registers ran about 100 to 180 ps ahead of the strip's. The
+views now write the partition's mean register latency per corner, and the top's tree stage puts BUFx4 buffers ahead
+of each partition's clock pin until the partition's registers meet the strip's mean arrival.
+
+::
+
+    Delayed the clock pin of u_bank0 by 3 buffers, from 259.6 to 336.7 ps: its registers at 483.0 ps against the strip's 476.2 ps
+
+The overflow of top-2 lay at the mouth of the 21.6 um gap between the staging SRAMs, where the 512-bit fill bus leaves
+for the middle partitions' pins through a 2.9 um band. The gap became 43.2 um (1 track of overflow in a trial), and
+after top-5 put its 111 tracks in the same band, the staging SRAMs moved onto the core's south edge, which doubles
+the band. top-4 stopped on the flow's SLVT cap at 29.3 %: the router's repair at global route had inserted 15,140
+buffers against crosstalk on nets into and over the partitions, which no limit asks for.
+
+::
+
+    [INFO RSZ-9972] Found 5859 net(s) into or over blocks that need sharper edges.
+    [INFO RSZ-0038] Inserted 15140 buffers in 9523 nets.
+
+With those cures off at the top, the repair inserts about 1,000 buffers. top-7 and top-9 routed cleanly but stopped
+on the clock slew check (65.4 and 82.5 ps at the typical corner, limit 60 ps) on tree nets of 69 to 86 um in the band
+above the staging SRAMs. A tree reach of 50 um (top-8) ended detailed routing with 3,408 violations over staging
+SRAM 0, so the reach stays at 70 um and every tree net over 40 um gets a BUFx16f midway. top-10 routed with no
+violation: setup +30.0 ps at 960 MHz and -10.4 ps at 1.0 GHz (one endpoint), hold +7.5 ps, SLVT 9.5 %, worst clock
+slew 57.2 ps.
+
+signoff-slack-1 and the top's whole run
+---------------------------------------
+
+The slack, electrical and clocks checks of the sign-off passed on top-10: setup +33.1 ps, hold +3.8 ps, clock skew
+56.5 ps, port skew 30.9 ps, clock slew 58.4 ps. The partitions are timed through their Liberty views; flat timing
+across the levels has not been run, and hold at the top has 3.8 ps. A whole sign-off of top-10 passed 23 checks
+(among them equiv, rtl, slack, clocks, power, ir at 0.73 %, lvs, bench, coverage, routing and gatesim) and failed
+structure and crossings before it was ended, with DRC, mutants, levels and record not reached:
+
+::
+
+    fail constant_output: 19 constant outputs not listed under [[allow]] what = "constant_output": axi_araddr[0], ...
+    fail unread_input: 1 unread inputs not listed under [[allow]] what = "unread_input": axi_rlast
+    fail unlisted/func: 12 crossings with no [[crossing]] entry: u_core_reset_sync.stages[1] (core_clk) to
+         u_command_cdc.u_status_sync.first_stage[5] (ring_clk), ...
+
+The constant AXI fields and the unread ``axi_rlast`` follow from the fixed two-beat line reads, and the crossings
+are the reset masks of the command and status levels; with their entries in the configuration, a run of structure
+and crossings alone passes both.

@@ -39,12 +39,12 @@ the commit that added them to `runs/README.rst`.
 | Top setup at 960 MHz, SS, routed and extracted | 0 ps or more | +33.1 ps, hold +3.8 ps | signoff-slack-1 on top-10 |
 | Top setup at 1.0 GHz, SS, routed | 0 ps or more after the ECO | -10.4 ps (the flow's own report) | top-10 |
 | Bank static IR drop | 1.0 % | 0.74 % | signoff-2 |
-| Top static IR drop | 2.0 % | not measured | |
+| Top static IR drop | 2.0 % | 0.73 % | whole sign-off of top-10, ended before its last checks |
 | Partition utilization | 52 % | 52.0 % at the floorplan, 54.8 % routed | floorplan check, signoff-2 |
 | Top outline | 2:1, channels at most 12 um | 2.000, channels 10.0 um | floorplan check at place-4 |
 | SLVT share | at most 32 % of cells | bank 0.5 %, top 9.5 % | h4-2, top-10 |
 | Bank DRC, LVS | no error beyond a stock block's | none beyond the stock markers, on 40 of 198 windows; LVS pass | signoff-2 |
-| Sign-off at 960 MHz | SIGNOFF PASS at every level | bank PASS; top not run to a verdict | signoff-2 |
+| Sign-off at 960 MHz | SIGNOFF PASS at every level | bank PASS; the top's whole run passed 23 checks and was ended before drc, mutants, levels and record | signoff-2, runs/README.rst |
 | Sign-off at 1.0 GHz (ECO) | SIGNOFF PASS at every level | not started | |
 
 The SRAMs have typical timing views only, and their power comes from the specification's figures, so the

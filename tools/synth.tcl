@@ -35,7 +35,7 @@ if {$level eq "tl1_top"} {
 }
 read_rtl {*}$read_options {*}$::env(RTL_FILES)
 
-# The constraints take the port reference from the sign-off helper, which lies outside their folder
+# The constraints take the port reference from the sign-off command's SDC procedures, which lie outside their folder
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Build the netlist, keeping its inner stages for the equivalence checker

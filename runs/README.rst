@@ -412,3 +412,7 @@ structure and crossings before it was ended, with DRC, mutants, levels and recor
 The constant AXI fields and the unread ``axi_rlast`` follow from the fixed two-beat line reads, and the crossings
 are the reset masks of the command and status levels; with their entries in the configuration, a run of structure
 and crossings alone passes both.
+
+A run of levels, structure, crossings and drc alone on top-10, with the new configuration entries, passed structure
+(7 of 7) and crossings (7 of 7). Its levels and drc checks had not ended after 38 minutes on four cores and the run
+was stopped, so the top's DRC and its levels check have not been judged.

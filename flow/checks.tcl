@@ -283,3 +283,19 @@ proc write_clock_slew {file} {
     error "clock slew: the typical corner reaches $over, over the $clock_slew_limit ps limit"
   }
 }
+
+# Repair setup against the raised clock, and hold at the fast corner if asked, then read the base clock again
+# The constraints are read at 1.0 GHz for the repair, so that the base revision keeps the margin that the ECO rounds
+# need. The period must be global, because the constraints test for it when they are read.
+proc repair_against_raised_clock {parasitics {hold 0}} {
+  global repair_period setup_margin hold_margin max_utilization level
+  set ::core_period $repair_period
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics $parasitics
+  repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization($level)
+  if {$hold} {
+    repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization($level)
+  }
+  unset ::core_period
+  read_sdc $::env(SDC_FILE)
+}

@@ -217,13 +217,7 @@ if {$level eq "tl1_top"} {
 }
 
 # Repair setup against the raised clock and hold at the fast corner
-set core_period $repair_period
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization($level)
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization($level)
-unset core_period
-read_sdc $::env(SDC_FILE)
+repair_against_raised_clock -placement 1
 
 # Legalize and check
 detailed_placement

@@ -54,14 +54,7 @@ if {$level eq "tl1_bank"} {
 repair_design -case_ports
 
 # Repair setup against the raised clock
-# The constraints are read at 1.0 GHz for the repair, so that the base revision keeps the margin that the ECO rounds
-# need, and read again at 960 MHz for the reports.
-set core_period $repair_period
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization($level)
-unset core_period
-read_sdc $::env(SDC_FILE)
+repair_against_raised_clock -placement
 
 # Legalize and check
 detailed_placement

@@ -29,13 +29,7 @@ if {$level eq "tl1_top"} {
   set_signoff_parts -noise_cures 0
 }
 repair_design
-set core_period $repair_period
-read_sdc $::env(SDC_FILE)
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization($level)
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization($level)
-unset core_period
-read_sdc $::env(SDC_FILE)
+repair_against_raised_clock -global_routing 1
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt

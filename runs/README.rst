@@ -219,8 +219,169 @@ edges. Area is the die. A record of each run that decided something follows the 
      - 0
      - 114,000
 
+   * - place-3
+     - tl1_top
+     - placement with repair
+     - +86.7 / 0
+     - +69.2 / 0
+     - -2.1 / -9.0
+     - 0
+     - not routed
+     - 110,864
+   * - place-4
+     - tl1_bank
+     - placement with repair, same as place-3
+     - +156.5 / 0
+     - +116.1 / 0
+     - -1.9 / -84.8
+     - 0
+     - not routed
+     - 18,491
+   * - ci-3
+     - tl1_bank
+     - global placement only
+     - +80.7 / 0
+     - +40.3 / 0
+     - -2.2 / -93.1
+     - 0
+     - not routed
+     - 18,491
+   * - h3-1
+     - tl1_bank
+     - final, timed without wires
+     - +227.3 / 0 (no wires)
+     - +199.4 / 0 (no wires)
+     - -15.3 / -189.8 (no wires)
+     - 0
+     - 0
+     - 19,318
+   * - h3-2
+     - tl1_bank
+     - final, timed without wires
+     - +227.3 / 0 (no wires)
+     - +199.4 / 0 (no wires)
+     - -15.3 / -189.8 (no wires)
+     - 0
+     - 0
+     - 19,318
+   * - h3-4
+     - tl1_bank
+     - final, stopped on clock slew 87 ps
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0
+     - 19,318
+   * - h3-6
+     - tl1_bank
+     - final
+     - +138.2 / 0
+     - +110.3 / 0
+     - +6.1 / 0
+     - 0
+     - 0
+     - 19,318
+   * - h3-7
+     - tl1_bank
+     - final, whole sign-off stopped on equiv
+     - +137.3 / 0
+     - +109.4 / 0
+     - +7.4 / 0
+     - 0
+     - 0
+     - 19,318
+   * - signoff-1
+     - tl1_bank
+     - whole sign-off of h3-8: FAIL on ir and record
+     - +121.7 / 0
+     - not run
+     - +3.9 / 0
+     - 0
+     - 0
+     - 19,318
+   * - signoff-ir-1
+     - tl1_bank
+     - sign-off power, ir, routing, drc of h4-1: pass
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0
+     - 19,318
+   * - h4-3
+     - tl1_bank
+     - placement, stopped (blockage over halos), taken back
+     - not read
+     - not read
+     - not read
+     - not routed
+     - not routed
+     - 19,318
+   * - top-3
+     - tl1_top
+     - clock tree
+     - -13.2 / -15.0
+     - -32.8 / -54.2
+     - +11.3 / 0
+     - 1 track (trial)
+     - not routed
+     - 114,000
+   * - top-6
+     - tl1_top
+     - global route
+     - -1.3 / not read
+     - not read
+     - +6.4 / 0
+     - 1 track
+     - not routed
+     - 114,000
+   * - top-7
+     - tl1_top
+     - final, stopped on clock slew 65.4 ps
+     - +11.6 / not read
+     - -28.8 / not read
+     - +6.2 / 0
+     - 0
+     - 0
+     - 114,000
+   * - top-9
+     - tl1_top
+     - final, stopped on clock slew 82.5 ps
+     - +48.6 / not read
+     - +8.2 / not read
+     - +8.8 / 0
+     - 0
+     - 0
+     - 114,000
+   * - signoff-top-1
+     - tl1_top
+     - whole sign-off of top-10, ended; structure and crossings failed
+     - slack passed
+     - not run
+     - slack passed
+     - 0
+     - not reached
+     - 114,000
+   * - signoff-top-2
+     - tl1_top
+     - structure, crossings, levels, drc of top-10; stopped in levels and drc
+     - not run
+     - not run
+     - not run
+     - 0
+     - not reached
+     - 114,000
+
 Runs place-0 to place-4 have the queue depth of 16; from cts-1 on it is 20. The top's area in top-1 and top-2
 is approximate, since its outline follows the bank's.
+
+Besides the layout runs, the sign-off command checked the sources in mutant runs of the top (27 of 30 and
+19 of 20 caught, then 29 of 30 after the new tests) and of the bank (23 of 30, below the bar, before the new tests;
+28 of 30 in signoff-2), and two CI trials ran `.ci/run` from clean clones with an empty HOME. The first, of a copy of the working files,
+failed on the bank's equivalence (inconclusive after 10 minutes) and the keep-out check. The second, of commit
+6689a58, passed with 13 checks and two listed misses in about 24 minutes, ten of them in an equivalence proof that
+now takes about 35 s.
 
 place-0
 -------

@@ -24,28 +24,32 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 signoff-2). The top `tl1_top` is routed with its clock tree and GDS, and its slack, electrical and clock checks
 pass, but its whole sign-off has not run to a verdict, so the design as a whole is not signed off. The 1.0 GHz
 timing ECO has not started. Open items and listed misses stand in `signoff/pending`; the run records are in
-`runs/`. Each figure below names its run; runs up to place-4 come from commit 29c8de6, and the routed runs from
-the commit that added them to `runs/README.rst`.
+`runs/`. Each figure below names its run and the commit whose files made it.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | bench `test=workload`, signoff-2 |
-| Hit latency, request port to return port | at most 6 cycles | 5 | bench `test=workload`, signoff-2 |
-| Bank cells (synthesized, depth 20) | about 21,000; at most 42,000 | 20,865 | signoff-2 |
-| Top cells (synthesized, banks apart) | about 15,000; at most 30,000 | 9,159 | synthesis at 29c8de6 |
-| Bank setup at 960 MHz, SS, routed and extracted | 0 ps or more | +165.7 ps | signoff-2 |
-| Bank hold, FF, routed and extracted | 0 ps or more | +8.1 ps | signoff-2 |
-| Bank setup at 1.0 GHz, SS, routed | 0 ps or more after the ECO | +115.7 ps (the flow's own report) | h4-2 |
-| Top setup at 960 MHz, SS, routed and extracted | 0 ps or more | +33.1 ps, hold +3.8 ps | signoff-slack-1 on top-10 |
-| Top setup at 1.0 GHz, SS, routed | 0 ps or more after the ECO | -10.4 ps (the flow's own report) | top-10 |
-| Bank static IR drop | 1.0 % | 0.74 % | signoff-2 |
-| Top static IR drop | 2.0 % | 0.73 % | whole sign-off of top-10, ended before its last checks |
-| Partition utilization | 52 % | 52.0 % at the floorplan, 54.8 % routed | floorplan check, signoff-2 |
-| Top outline | 2:1, channels at most 12 um | 2.000, channels 10.0 um | floorplan check at place-4 |
-| SLVT share | at most 32 % of cells | bank 0.5 %, top 9.5 % | h4-2, top-10 |
-| Bank DRC, LVS | no error beyond a stock block's | none beyond the stock markers, on 40 of 198 windows; LVS pass | signoff-2 |
-| Sign-off at 960 MHz | SIGNOFF PASS at every level | bank PASS; the top's whole run passed 23 checks and was ended before drc, mutants, levels and record | signoff-2, runs/README.rst |
-| Sign-off at 1.0 GHz (ECO) | SIGNOFF PASS at every level | not started | |
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | bench `test=workload`, CI trial from a clean clone | 6689a58 |
+| Hit latency, request port to return port | at most 6 cycles | 5 | bench `test=workload`, CI trial from a clean clone | 6689a58 |
+| Bank cells (synthesized, depth 20) | about 21,000; at most 42,000 | 20,865 | signoff-2 | dda461d |
+| Top cells (synthesized, banks apart) | about 15,000; at most 30,000 | 9,159 | synthesis | 29c8de6 |
+| Bank setup at 960 MHz, SS, routed and extracted | 0 ps or more | +165.7 ps | signoff-2 | dda461d |
+| Bank hold, FF, routed and extracted | 0 ps or more | +8.1 ps | signoff-2 | dda461d |
+| Bank setup at 1.0 GHz, SS, routed | 0 ps or more after the ECO | +115.7 ps (the flow's own report) | h4-2 | dda461d |
+| Top setup at 960 MHz, SS, routed and extracted | 0 ps or more | +33.1 ps, hold +3.8 ps | signoff-slack-1 on top-10 | dda461d |
+| Top setup at 1.0 GHz, SS, routed | 0 ps or more after the ECO | -10.4 ps (the flow's own report) | top-10 | dda461d |
+| Bank static IR drop | 1.0 % | 0.74 % | signoff-2 | dda461d |
+| Top static IR drop | 2.0 % | 0.73 % | whole sign-off of top-10, ended before its last checks | dda461d |
+| Partition utilization | 52 % | 52.0 % at the floorplan, 54.8 % routed | floorplan check, signoff-2 | dda461d |
+| Top outline | 2:1, channels at most 12 um | 2.000, channels 10.0 um | floorplan check at place-4 | 29c8de6 |
+| SLVT share | at most 32 % of cells | bank 0.5 %, top 9.5 % | h4-2, top-10 | dda461d |
+| Bank DRC, LVS | no error beyond a stock block's | none beyond the stock markers, on 40 of 198 windows; LVS pass | signoff-2 | dda461d |
+| Sign-off at 960 MHz | SIGNOFF PASS at every level | bank PASS; the top's whole run passed 23 checks and was ended before drc, mutants, levels and record | signoff-2, runs/README.rst | dda461d |
+| Sign-off at 1.0 GHz (ECO) | SIGNOFF PASS at every level | not started | | |
+
+**Closed:** the bank's sign-off at 960 MHz, throughput and latency, cell counts, the floorplan targets except one
+keep-out, the bank's IR share. **Open:** the top's whole sign-off (drc, mutants, levels and record not judged), flat
+timing across the levels, two bank cells inside a tag SRAM's halo (listed in `signoff/pending`), the own scripts for
+the SLVT share and the IR share per level, and the whole 1.0 GHz revision.
 
 The SRAMs have typical timing views only, and their power comes from the specification's figures, so the
 slack on SRAM paths, the power and the IR drop are estimates. The sign-off's DRC draws 40 of the bank's 198

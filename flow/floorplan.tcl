@@ -70,6 +70,47 @@ puts [format "Die %.3f x %.3f um, core utilization %.1f %%" $die_width $die_heig
 source $::env(FLOW_DIR)/macros.tcl
 check_macros
 
+# Cut the rows under every macro halo
+# The tap step cuts rows only beside a macro and leaves the rows under a south or north halo whole, where the
+# legalizer then put a few cells.
+foreach inst [$block getInsts] {
+  set halo [$inst getHalo]
+  if {![[$inst getMaster] isBlock] || $halo eq "NULL"} {
+    continue
+  }
+  set box [$inst getBBox]
+  set keep_x0 [expr {[$box xMin] - [$halo xMin]}]
+  set keep_y0 [expr {[$box yMin] - [$halo yMin]}]
+  set keep_x1 [expr {[$box xMax] + [$halo xMax]}]
+  set keep_y1 [expr {[$box yMax] + [$halo yMax]}]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] >= $keep_y1 || [$row_box yMax] <= $keep_y0 ||
+        [$row_box xMin] >= $keep_x1 || [$row_box xMax] <= $keep_x0} {
+      continue
+    }
+    set row_name [$row getName]
+    set row_site [$row getSite]
+    set row_orient [$row getOrient]
+    set row_direction [$row getDirection]
+    set step [$row getSpacing]
+    set row_end [$row_box xMax]
+    lassign [$row getOrigin] row_x row_y
+    odb::dbRow_destroy $row
+
+    # Keep the parts west and east of the halo, on the site grid
+    set west_sites [expr {($keep_x0 - $row_x) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $block ${row_name}_w $row_site $row_x $row_y $row_orient $row_direction $west_sites $step
+    }
+    set east_x [expr {$row_x + (($keep_x1 - $row_x + $step - 1) / $step) * $step}]
+    set east_sites [expr {($row_end - $east_x) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $block ${row_name}_e $row_site $east_x $row_y $row_orient $row_direction $east_sites $step
+    }
+  }
+}
+
 # Place taps, scan flops, grid and pins
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

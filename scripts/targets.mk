@@ -1,0 +1,106 @@
+# Target checks: Vt mix, IR drop shares and the ECO size at 1.0 GHz
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.ONESHELL:
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+STA ?= sta
+
+# Inputs, routed levels and sign-off reports
+# The checks take no make prerequisites, so that none of them starts the flow or a sign-off run. A missing input
+# fails the check that reads it.
+BANK_FINAL ?= $(BUILD)/tl1_bank/final
+TOP_FINAL ?= $(BUILD)/tl1_top/final
+BANK_IR ?= $(BUILD)/signoff/tl1_bank/ir
+TOP_IR ?= $(BUILD)/signoff/tl1_top/ir
+BANK_VIEWS ?= $(BUILD)/tl1_bank/views
+TARGETS_BUILD := $(BUILD)/targets
+
+.PHONY: check-vt check-vt-bad check-ir-share check-ir-share-bad eco-size
+
+# Hold the SLVT share of each level and of the whole block to the specification's cap
+check-vt:
+	@mkdir -p $(TARGETS_BUILD)
+	start=$$(date +%s)
+	BANK_FINAL=$(BANK_FINAL) TOP_FINAL=$(TOP_FINAL) python3 scripts/check_vt.py | tee $(TARGETS_BUILD)/check_vt.log
+	echo "Vt check took $$(( $$(date +%s) - start )) s"
+
+# Show that the Vt check fails a bank whose every cell is SLVT
+check-vt-bad:
+	@rm -rf $(TARGETS_BUILD)/bad/vt
+	mkdir -p $(TARGETS_BUILD)/bad/vt/tl1_bank
+	sed -E 's/^( *[A-Za-z0-9]+)_ASAP7_75t_(R|L) /\1_ASAP7_75t_SL /' $(BANK_FINAL)/final.v \
+	  > $(TARGETS_BUILD)/bad/vt/tl1_bank/final.v
+	if BANK_FINAL=$(TARGETS_BUILD)/bad/vt/tl1_bank TOP_FINAL=$(TOP_FINAL) python3 scripts/check_vt.py \
+	    > $(TARGETS_BUILD)/bad/vt/check_vt.log 2>&1; then
+	  echo "the Vt check passed an all-SLVT bank"
+	  exit 1
+	fi
+	grep '^FAIL' $(TARGETS_BUILD)/bad/vt/check_vt.log
+	for item in tl1_bank/slvt_share block/slvt_share; do
+	  if ! grep -q "^FAIL  $$item:" $(TARGETS_BUILD)/bad/vt/check_vt.log; then
+	    echo "the Vt check did not fail $$item on an all-SLVT bank"
+	    exit 1
+	  fi
+	done
+	echo "the Vt check failed the all-SLVT bank, as it should"
+
+# Hold each level's static drop to its share, and the drop that a bank cell sees to the whole 3 %
+check-ir-share:
+	@mkdir -p $(TARGETS_BUILD)
+	start=$$(date +%s)
+	BANK_IR=$(BANK_IR) TOP_IR=$(TOP_IR) TOP_FINAL=$(TOP_FINAL) python3 scripts/check_ir_share.py \
+	  | tee $(TARGETS_BUILD)/check_ir_share.log
+	echo "IR share check took $$(( $$(date +%s) - start )) s"
+
+# Show that the IR share check fails deeper drops
+# One bank VDD node is lowered to 7.5 mV of drop (1.07 %), and the top's VSS node of u_bank0 is raised to 17 mV, which
+# breaks the top's share and, with the bank's own drop, the 3 % of the whole.
+check-ir-share-bad:
+	@rm -rf $(TARGETS_BUILD)/bad/ir
+	mkdir -p $(TARGETS_BUILD)/bad/ir/tl1_bank $(TARGETS_BUILD)/bad/ir/tl1_top
+	awk -F, -v OFS=, 'NR == 2 { $$6 = "0.692500" } { print }' $(BANK_IR)/VDD.voltage.csv \
+	  > $(TARGETS_BUILD)/bad/ir/tl1_bank/VDD.voltage.csv
+	awk -F, -v OFS=, '$$1 == "u_bank0" { $$6 = "0.017000" } { print }' $(TOP_IR)/VSS.voltage.csv \
+	  > $(TARGETS_BUILD)/bad/ir/tl1_top/VSS.voltage.csv
+	ln -s $(abspath $(BANK_IR))/VSS.voltage.csv $(TARGETS_BUILD)/bad/ir/tl1_bank/VSS.voltage.csv
+	ln -s $(abspath $(TOP_IR))/VDD.voltage.csv $(TARGETS_BUILD)/bad/ir/tl1_top/VDD.voltage.csv
+	if BANK_IR=$(TARGETS_BUILD)/bad/ir/tl1_bank TOP_IR=$(TARGETS_BUILD)/bad/ir/tl1_top TOP_FINAL=$(TOP_FINAL) \
+	    python3 scripts/check_ir_share.py > $(TARGETS_BUILD)/bad/ir/check_ir_share.log 2>&1; then
+	  echo "the IR share check passed the deeper drops"
+	  exit 1
+	fi
+	grep '^FAIL' $(TARGETS_BUILD)/bad/ir/check_ir_share.log
+	for item in tl1_bank/VDD tl1_top/VSS combined/u_bank0/VSS; do
+	  if ! grep -q "^FAIL  $$item:" $(TARGETS_BUILD)/bad/ir/check_ir_share.log; then
+	    echo "the IR share check did not fail $$item on the deeper drops"
+	    exit 1
+	  fi
+	done
+	echo "the IR share check failed the deeper drops, as it should"
+
+# Size the ECO at 1.0 GHz: setup at the slow corner and hold at the fast one, one timer session each
+# The sessions are independent, so make -j4 runs all four at once, one thread each.
+ECO_LEVELS := tl1_bank tl1_top
+ECO_CORNERS := slow fast
+ECO_STA = $(STA) -no_init -no_splash -threads 1 -exit
+final_dir_tl1_bank = $(BANK_FINAL)
+final_dir_tl1_top = $(TOP_FINAL)
+
+define eco_size_rule
+eco-size-$(1)-$(2):
+	@mkdir -p $(TARGETS_BUILD)/eco
+	start=$$$$(date +%s)
+	LEVEL=$(1) CORNER=$(2) FINAL_DIR=$(final_dir_$(1)) BANK_VIEWS=$(BANK_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	  CANDIDATES_FILE=$(TARGETS_BUILD)/eco/$(1)_$(2).candidates $(ECO_STA) scripts/eco_size.tcl \
+	  | tee $(TARGETS_BUILD)/eco/$(1)_$(2).log
+	echo "eco size of $(1) at the $(2) corner took $$$$(( $$$$(date +%s) - start )) s"
+.PHONY: eco-size-$(1)-$(2)
+endef
+$(foreach level,$(ECO_LEVELS),$(foreach corner,$(ECO_CORNERS),$(eval $(call eco_size_rule,$(level),$(corner)))))
+
+eco-size: $(foreach level,$(ECO_LEVELS),$(foreach corner,$(ECO_CORNERS),eco-size-$(level)-$(corner)))
+	@grep -h '^eco size of .*candidates' $(foreach level,$(ECO_LEVELS),$(foreach corner,$(ECO_CORNERS),$(TARGETS_BUILD)/eco/$(level)_$(corner).log)) \
+	  | tee $(TARGETS_BUILD)/eco/summary.txt

@@ -42,6 +42,8 @@ set clock_nets [list [$previous getName] [[[$block findBTerm ring_clk] getNet] g
 
 # Keep the tree's own nets in the strip short
 # A reach of 50 um added a level to the whole tree and left the wires over staging SRAM 0 too crowded to route, so
-# the tree keeps 70 um and the nets between its buffers over 40 um are cut after it is built.
+# the tree keeps 70 um and the nets between its buffers over 60 um are cut after it is built. Each cut puts a
+# buffer on one branch alone. At 40 um it cut 19 nets and spread the port registers' clock arrival over 97 ps at SS,
+# and at 60 um it cuts 7, the spread is 30 ps and the worst clock slew is 51 ps at the typical corner.
 set strip_clock_reach 70.0
-set strip_clock_span 40.0
+set strip_clock_span 60.0

@@ -67,6 +67,8 @@ force:
 include tools/tools.mk
 include tests/tests.mk
 include ci.mk
+include scripts/targets.mk
+include scripts/flat.mk
 
 # Stages by level
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(call stamp,$(level),synth)))
@@ -135,6 +137,15 @@ $(foreach level,$(LEVELS),$(eval $(level)-signoff-slack: $(call stamp,$(level),g
   signoff run signoff/$(level).toml --only slack,electrical,clocks --out $(BUILD)/$(level)/signoff_slack))
 $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(call stamp,$(level),gds) ; \
   signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level) -j $(SIGNOFF_JOBS)))
+
+# Rebuild every level to GDS and run the whole sign-off of each, then the project's own checks
+# The bank's run ends before the top's, whose levels check reads its verdict. A failing check does not stop the
+# others, and the closing count names every miss.
+SIGNOFF_CHECKS := tl1_bank-signoff tl1_top-signoff check-floorplan scan-sim xprop fault-inject \
+  flat-timing port-clock check-vt check-ir-share eco-size
+.PHONY: signoff
+signoff: tl1_bank-gds tl1_bank-views tl1_top-gds
+	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 # Check constraints and taps before routing
 # The bank is judged on its placed DEF. The top is judged on its placed DEF, or on its netlist with EARLY_TOP=synth.

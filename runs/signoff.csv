@@ -13,3 +13,18 @@ tl1_bank,setup_slack_ns,0.115441
 tl1_bank,synth_cells,20871
 tl1_bank,timed_endpoints,22150
 tl1_bank,wire_length_um,282054
+tl1_top,bench_hit_latency_cycles,5
+tl1_top,bench_split_hit_chunks_per_cycle,4
+tl1_top,cell_area_um2,2060.47
+tl1_top,core_area_um2,107093
+tl1_top,die_area_um2,114737
+tl1_top,excepted_endpoints,5026
+tl1_top,exceptions,17
+tl1_top,hold_slack_ns,0.006568
+tl1_top,max_delays_ns,11.0417
+tl1_top,period_ns,1.04167
+tl1_top,power_mw,241.254
+tl1_top,setup_slack_ns,0.03633
+tl1_top,synth_cells,9153
+tl1_top,timed_endpoints,16772
+tl1_top,wire_length_um,522773

@@ -142,7 +142,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(call stamp,$(level),gds) ; 
 # The bank's run ends before the top's, whose levels check reads its verdict. A failing check does not stop the
 # others, and the closing count names every miss.
 SIGNOFF_CHECKS := tl1_bank-signoff tl1_top-signoff check-floorplan scan-sim xprop fault-inject \
-  flat-timing port-clock check-vt check-ir-share eco-size
+  flat-timing flat-timing-bad port-clock check-vt check-vt-bad check-ir-share check-ir-share-bad eco-size
 .PHONY: signoff
 signoff: tl1_bank-gds tl1_bank-views tl1_top-gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)

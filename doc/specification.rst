@@ -669,6 +669,15 @@ setup with a margin toward 1.0 GHz, and its SLVT share may reach about 28 %. Fro
 placement on, the flow reports the slack at 1.0 GHz beside the slack at 960 MHz. Each ECO round is
 proved equivalent to the base and signed off with the same limits.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit a3149f2, which set the queue depth to 20. The first full pass took
+both levels from that RTL through scan, clock trees, routing and GDS to a whole sign-off run, and
+none of its reports called for another RTL change. Any later change to ``rtl/`` needs a reason
+from a sign-off report, a review finding or a failing test, and is listed in this section with
+that reason. The 1.0 GHz revision leaves the RTL as it is.
+
 Protocol models
 ---------------
 

@@ -372,9 +372,91 @@ edges. Area is the die. A record of each run that decided something follows the 
      - 0
      - not reached
      - 114,000
+   * - h5-1
+     - tl1_bank
+     - GDS and views, rows cut under every halo
+     - +100.5 / 0
+     - +60.1 / 0
+     - +8.0 / 0
+     - 0
+     - 0
+     - 19,318
+   * - signoff-3
+     - tl1_bank
+     - whole sign-off of h5-1: SIGNOFF PASS
+     - +115.4 / 0
+     - not run
+     - +6.3 / 0
+     - 0
+     - 0
+     - 19,318
+   * - top-11
+     - tl1_top
+     - GDS, rows cut under every halo, tree nets over 40 um cut
+     - +16.3 / 0
+     - -1.2 / -1.5
+     - +10.2 / 0
+     - 0
+     - 0
+     - 114,737
+   * - signoff-slack-2
+     - tl1_top
+     - slack, electrical, clocks of top-11: port skew failed
+     - slack passed
+     - not run
+     - slack passed
+     - 0
+     - not run
+     - 114,737
+   * - top-12
+     - tl1_top
+     - final, trial with tree nets over 60 um cut (routed on 4 threads)
+     - +33.8 / 0
+     - +16.3 / 0
+     - +6.8 / 0
+     - 0
+     - 0
+     - 114,737
+   * - top-13
+     - tl1_top
+     - GDS, tree nets over 60 um cut
+     - +33.8 / 0
+     - +16.3 / 0
+     - +6.8 / 0
+     - 0
+     - 0
+     - 114,737
+   * - signoff-top-3
+     - tl1_top
+     - whole sign-off of top-13: every check passed but record (a stale pending row)
+     - +36.3 / 0
+     - not run
+     - +6.6 / 0
+     - 0
+     - 0
+     - 114,737
+   * - signoff-top-4
+     - tl1_top
+     - whole sign-off of top-13, no pending row: SIGNOFF PASS
+     - +36.3 / 0
+     - not run
+     - +6.6 / 0
+     - 0
+     - 0
+     - 114,737
+   * - flat-1
+     - tl1_top with four h5-1 banks
+     - flat timing, both modes, SS and FF
+     - +16.1 / 0
+     - -1.4 / -1.4
+     - +6.8 / 0
+     - not read
+     - not read
+     - 114,737
 
-Runs place-0 to place-4 have the queue depth of 16; from cts-1 on it is 20. The top's area in top-1 and top-2
-is approximate, since its outline follows the bank's.
+Runs place-0 to place-4 have the queue depth of 16; from cts-1 on it is 20. The top's area in top-1 to top-10
+is approximate, since its outline follows the bank's. Rows h5-1 to top-13 give the flow's own reports for the
+layout stages and the sign-off's figures for the sign-off runs.
 
 Besides the layout runs, the sign-off command checked the sources in mutant runs of the top (27 of 30 and
 19 of 20 caught, then 29 of 30 after the new tests) and of the bank (23 of 30, below the bar, before the new tests;
@@ -577,3 +659,120 @@ and crossings alone passes both.
 A run of levels, structure, crossings and drc alone on top-10, with the new configuration entries, passed structure
 (7 of 7) and crossings (7 of 7). Its levels and drc checks had not ended after 38 minutes on four cores and the run
 was stopped, so the top's DRC and its levels check have not been judged.
+
+h5-1 and top-11
+---------------
+
+The floorplan check had listed two bank cells 0.15 to 0.2 um inside the 2.0 um halo of tag SRAM 0. The tap step
+cuts the rows only beside a macro, where its east or west halo lies, and leaves the rows under a south or north
+halo whole. The DEF showed rows 21 to 28 running the whole width under the SRAM's south halo, and the legalizer had
+put an inverter and a scan flop into their ends. The router's own row cut with a y halo left the same rows whole,
+so the floorplan now splits every row that a macro or its halo covers before the tap step. Both levels then pass
+the keep-out check with no cell in a halo.
+
+::
+
+    before   FAIL  keepouts/macro_halo: 2 cells inside the 2.0 um halo of 8 macros
+    after    pass  keepouts/macro_halo: 0 cells inside the 2.0 um halo of 8 macros
+             pass  keepouts/macro_halo: 0 cells inside the 2.0 um halo of 6 macros
+
+The bank's routed setup fell from +156.1 (h4-2) to +100.5 ps in the flow's report (worst path from the queue head to the
+registered ready), and sign-off reads +115.4 ps against +165.7 ps in signoff-2. The rebuilt bank is the one that
+signoff-3 passed, with hold at +6.3 ps (8.1 ps before).
+
+signoff-slack-2, top-12 and top-13
+----------------------------------
+
+On top-11, sign-off's clocks check failed one item:
+
+::
+
+    fail port_skew/func/SS/core_clk: 0.057411 ns (at most 0.052084), u_port_b1.ret_valid_q$_SDFF_PP0_/CLK at 0.6554,
+         mean 0.598; 23 of 1038 port registers over
+
+The 23 late registers (the port 1 request and return valid bits and low address bits) sat on a leaf behind one of
+the 19 buffers that the tree stage puts midway on a tree net longer than 40 um. Each such buffer delays one branch
+alone, and the tree builder never rebalances after it. Raised to 60 um, the cut made 7 buffers, and the port
+registers' arrival spread fell from 97 to 30 ps at SS (the flow's SPEF, timed alone). The mean insertion fell from
+632 to 541 ps, so setup improved and the top meets 1.0 GHz in the flow's report. The clock slew that the cut was
+made for stays under its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Nets cut
+     - Port register arrival at SS (ps)
+     - Setup at 960 MHz / 1.0 GHz (ps)
+     - Hold (ps)
+     - Worst clock slew, typical (ps)
+   * - top-11
+     - 19 over 40 um
+     - 602 to 699, mean 632
+     - +16.3 / -1.2
+     - +10.2
+     - 28.9
+   * - top-13
+     - 7 over 60 um
+     - 527 to 557, mean 541
+     - +33.8 / +16.3
+     - +6.8
+     - 51.4
+
+top-12 was the same change routed on four threads as a trial. top-13 is its rebuild by make, with the same figures.
+
+signoff-top-3
+-------------
+
+The whole sign-off of top-13, with ``--record``, passed 29 checks, among them drc (231 of the top's 1,152 windows,
+no error beyond the stock markers), levels (the bank's signoff-3 on the same GDS), mutants, ir at 0.73 %, clocks
+and slack (+36.3 ps at SS, +6.6 ps hold at FF). It failed only record:
+
+::
+
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row tl1_top:record: remove the row
+    SIGNOFF FAIL tl1_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The row had stood for the missing record of the top, which this run wrote to ``signoff.csv``. With the row removed
+the configuration has nothing pending. The verdict lines are in ``signoff-top-3.tl1_top.txt`` beside this file.
+The run took 46 minutes on eight jobs, of which drc was 33.
+
+signoff-top-4, a second whole run on the same layout without ``--record`` and with the row removed, gave
+SIGNOFF PASS with 30 checks passed and record compared (17 of 17 figures within 2 %). Clock skew is 31.8 ps, port
+skew 15.0 ps, clock slew 30.9 ps, insertion 507 ps, IR drop 0.73 %, power 241.3 mW, mutants 96.7 % and 95 %,
+coverage 100 % of lines and 99.6 % of branches. Its verdict lines are in ``signoff-top-4.tl1_top.txt``. It took 55
+minutes on six jobs.
+
+flat-1 and the own target checks
+--------------------------------
+
+``make flat-timing`` linked the routed netlists of top-13 and of the bank h5-1 into one design, read the top's SPEF
+and the bank's once for each of the four instances, and timed it at SS and FF in both modes. Every loaded net was
+annotated. Flat setup is 19 ps worse than the top timed through the bank's views, because the port budgets count
+from the mean clock arrival of all registers, which the banks' later clock raises. Hold is the same in both views.
+
+::
+
+    run            view             period setup WNS  setup TNS failing  hold WNS  hold TNS failing
+    func_SS        flat             1041.7      16.1        0.0       0      21.3       0.0       0
+    func_SS        hierarchical     1041.7      35.3        0.0       0      21.3       0.0       0
+    func_FF        flat             1041.7     210.1        0.0       0       6.8       0.0       0
+    func_FF        hierarchical     1041.7     216.7        0.0       0       6.8       0.0       0
+    func_SS_1000   flat             1000.0      -1.4       -1.4       1      21.3       0.0       0
+    func_SS_1000   hierarchical     1000.0      17.8        0.0       0      21.3       0.0       0
+
+The shift mode passes with over 3.7 ns of setup. At 1.0 GHz one endpoint fails flat, from ``axi_arready`` into
+the miss tracker's ``order_count[0]``, whose register is clocked 76 ps before the mean of all registers (560.9 ps)
+from which the flat run counts the port budget. The timing ECO must take it.
+
+``make port-clock`` read the clock arrival at the top's port registers (526.9 to 570.2 ps at SS, 29.2 ps from their
+mean of 541.0 against the script's 30 ps) and at each bank's registers on its pins (12.6 ps of spread inside a bank,
+means 552.9 to 569.7 ps). On the old top-10 the same script failed by 0.6 ps.
+
+``make check-vt`` counted 0.24 % SLVT in the bank, 6.54 % in the top's own cells and 1.10 % in the whole block.
+``make check-ir-share`` read both levels' sign-off drop maps: the bank drops 0.74 % of its 1.0 % share, the top
+0.73 % of its 2.0 %, and a bank cell sees at most 1.46 % of the whole 3 % (u_bank0, VDD). ``make eco-size`` found
+no failing endpoint at 1.0 GHz in either level timed alone (bank +72.4 ps, top +17.8 ps at SS, hold +7.3 and +6.8 ps
+at FF). Each check was also run on a bad copy of its input and failed as it should (``check-vt-bad``,
+``check-ir-share-bad``, ``flat-timing-bad`` with an 800 ps period and with one bank's SPEF left out).

@@ -11,7 +11,7 @@ raises it to 1.0 GHz.
 
 ![Routed top level](doc/layout.png)
 
-The routed top of run top-10: the four partitions along the north in the order 0, 2, 1, 3, and the south strip
+The routed top of run top-13: the four partitions along the north in the order 0, 2, 1, 3, and the south strip
 with the two staging SRAMs at its centre. The picture is drawn by `flow/picture.tcl` (`make tl1_top-layout-picture`).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
@@ -20,40 +20,42 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Not signed off.** The bank partition `tl1_bank` passes its whole sign-off at 960 MHz (SIGNOFF PASS, run
-signoff-2). The top `tl1_top` is routed with its clock tree and GDS, and its slack, electrical and clock checks
-pass, but its whole sign-off has not run to a verdict, so the design as a whole is not signed off. The 1.0 GHz
-timing ECO has not started. Open items and listed misses stand in `signoff/pending`; the run records are in
-`runs/`. Each figure below names its run and the commit whose files made it.
+**The base revision at 960 MHz is signed off:** the bank `tl1_bank` gives SIGNOFF PASS in run signoff-3 and
+the top `tl1_top` in run signoff-top-4, and the project's own checks of the routed layouts (flat timing, clock at the
+port registers, SLVT and IR shares) pass on the same layouts. The 1.0 GHz revision (timing ECO) has not started, so
+the design as a whole is not signed off, and `make signoff` has not yet been run from end to end. The RTL is frozen at commit a3149f2 (see the specification,
+section RTL freeze). `signoff/pending` lists no open item. The run records are in `runs/`, and each figure below
+names its run and the commit whose files made it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | bench `test=workload`, CI trial from a clean clone | 6689a58 |
-| Hit latency, request port to return port | at most 6 cycles | 5 | bench `test=workload`, CI trial from a clean clone | 6689a58 |
-| Bank cells (synthesized, depth 20) | about 21,000; at most 42,000 | 20,865 | signoff-2 | dda461d |
-| Top cells (synthesized, banks apart) | about 15,000; at most 30,000 | 9,159 | synthesis | 29c8de6 |
-| Bank setup at 960 MHz, SS, routed and extracted | 0 ps or more | +165.7 ps | signoff-2 | dda461d |
-| Bank hold, FF, routed and extracted | 0 ps or more | +8.1 ps | signoff-2 | dda461d |
-| Bank setup at 1.0 GHz, SS, routed | 0 ps or more after the ECO | +115.7 ps (the flow's own report) | h4-2 | dda461d |
-| Top setup at 960 MHz, SS, routed and extracted | 0 ps or more | +33.1 ps, hold +3.8 ps | signoff-slack-1 on top-10 | dda461d |
-| Top setup at 1.0 GHz, SS, routed | 0 ps or more after the ECO | -10.4 ps (the flow's own report) | top-10 | dda461d |
-| Bank static IR drop | 1.0 % | 0.74 % | signoff-2 | dda461d |
-| Top static IR drop | 2.0 % | 0.73 % | whole sign-off of top-10, ended before its last checks | dda461d |
-| Partition utilization | 52 % | 52.0 % at the floorplan, 54.8 % routed | floorplan check, signoff-2 | dda461d |
-| Top outline | 2:1, channels at most 12 um | 2.000, channels 10.0 um | floorplan check at place-4 | 29c8de6 |
-| SLVT share | at most 32 % of cells | bank 0.5 %, top 9.5 % | h4-2, top-10 | dda461d |
-| Bank DRC, LVS | no error beyond a stock block's | none beyond the stock markers, on 40 of 198 windows; LVS pass | signoff-2 | dda461d |
-| Sign-off at 960 MHz | SIGNOFF PASS at every level | bank PASS; the top's whole run passed 23 checks and was ended before drc, mutants, levels and record | signoff-2, runs/README.rst | dda461d |
+| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | signoff-top-3, bench `test=workload` | 9368567 |
+| Hit latency, request port to return port | at most 6 cycles | 5 | signoff-top-3, bench `test=workload` | 9368567 |
+| Bank cells (synthesized, depth 20) | about 21,000; at most 42,000 | 20,865 | signoff-3 | 03adb1a |
+| Top cells (synthesized, banks apart) | about 15,000; at most 30,000 | 9,153 | signoff-top-3 | 9368567 |
+| Bank setup / hold at 960 MHz, routed and extracted | 0 ps or more | +115.4 ps at SS, +6.3 ps at FF | signoff-3 | 03adb1a |
+| Top setup / hold at 960 MHz, routed and extracted | 0 ps or more | +36.3 ps at SS, +6.6 ps at FF; clock skew 31.8 ps, port skew 15.0 ps | signoff-top-4 | ee717bc |
+| Flat setup / hold across the levels, 960 MHz | 0 ps or more | +16.1 ps at SS, +6.8 ps at FF, both modes | `make flat-timing` on top-13 and h5-1 | 89bc3ef |
+| Setup at 1.0 GHz, SS, routed | 0 ps or more after the ECO | bank +72.4 ps, top +17.8 ps alone, flat -1.4 ps (1 endpoint) | `make eco-size`, `make flat-timing` | 89bc3ef |
+| Clock at the port registers | within 30 ps of the group's mean (own script) | 29.2 ps at SS, top's core_clk port registers | `make port-clock` | 89bc3ef |
+| Static IR drop, bank / top | 1.0 % / 2.0 % | 0.74 % / 0.73 %; a bank cell sees at most 1.46 % of the 3 % | signoff-3, signoff-top-3, `make check-ir-share` | 89bc3ef |
+| Partition utilization | 52 % | 51.9 % at the floorplan, 54.8 % routed | floorplan check, signoff-3 | 03adb1a |
+| Top outline | 2:1, channels at most 12 um | 2.000, channels 10.0 um | floorplan check of top-13 | 9368567 |
+| SLVT share | at most 32 % of cells | bank 0.24 %, top 6.54 %, whole block 1.10 % | `make check-vt` | 89bc3ef |
+| DRC, LVS | no error beyond a stock block's | none beyond the stock markers (bank 40 of 198 windows, top 231 of 1,152); LVS pass | signoff-3, signoff-top-3 | 03adb1a, 9368567 |
+| Sign-off at 960 MHz | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | signoff-3, signoff-top-4 | 03adb1a, ee717bc |
 | Sign-off at 1.0 GHz (ECO) | SIGNOFF PASS at every level | not started | | |
 
-**Closed:** the bank's sign-off at 960 MHz, throughput and latency, cell counts, the floorplan targets except one
-keep-out, the bank's IR share. **Open:** the top's whole sign-off (drc, mutants, levels and record not judged), flat
-timing across the levels, two bank cells inside a tag SRAM's halo (listed in `signoff/pending`), the own scripts for
-the SLVT share and the IR share per level, and the whole 1.0 GHz revision.
+**Closed:** the base revision's sign-off at 960 MHz at both levels, flat timing across the levels, the clock at the
+port registers, the SLVT share and the IR share of each level, throughput and latency, cell counts and the floorplan
+targets. **Open:** the whole 1.0 GHz revision. Its size is known: the bank meets 1.0 GHz as routed, and the top
+misses by 1.4 ps at one endpoint in flat timing (`axi_arready` into the miss tracker), against a touch limit of
+662 instances.
 
 The SRAMs have typical timing views only, and their power comes from the specification's figures, so the
-slack on SRAM paths, the power and the IR drop are estimates. The sign-off's DRC draws 40 of the bank's 198
-windows; the rest was not checked.
+slack on SRAM paths, the power and the IR drop are estimates. The sign-off's DRC draws a sample of windows (40 of
+the bank's 198 and 231 of the top's 1,152); the rest was not checked. The flat timing and the 1.0 GHz figures use
+the flow's own extraction, not the sign-off's.
 
 ## Building and testing
 
@@ -78,6 +80,11 @@ passed and failed checks. Other targets:
 | `make tl1_bank-equiv`, `make tl1_top-equiv` | proves a placed netlist equal to the RTL |
 | `make model` | checks the two protocol models in `model/` (outside CI) |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
+| `make flat-timing` | times the top with the four banks' routed netlists linked in, both modes at SS and FF, beside the hierarchical timing |
+| `make port-clock` | reports the clock arrival at the port registers of both levels, seen flat |
+| `make check-vt`, `make check-ir-share` | hold each level to the SLVT cap and to its share of the static IR drop |
+| `make eco-size` | counts the failing endpoints and the cells on their paths at 1.0 GHz, against the 4 % touch limit |
+| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of each and then every own check (outside CI) |
 
 `build/` may be a link to a cache folder. Each stage keeps a hash of its inputs and is redone only when they
 change.

@@ -444,6 +444,15 @@ edges. Area is the die. A record of each run that decided something follows the 
      - 0
      - 0
      - 114,737
+   * - make-signoff-1
+     - both
+     - make signoff on h5-1 and top-13: SIGNOFF PASS at both levels, 14 checks passed
+     - bank +115.4, top +36.3
+     - not run
+     - bank +6.3, top +6.6
+     - 0
+     - 0
+     - 19,318 and 114,737
    * - flat-1
      - tl1_top with four h5-1 banks
      - flat timing, both modes, SS and FF
@@ -776,3 +785,22 @@ means 552.9 to 569.7 ps). On the old top-10 the same script failed by 0.6 ps.
 no failing endpoint at 1.0 GHz in either level timed alone (bank +72.4 ps, top +17.8 ps at SS, hold +7.3 and +6.8 ps
 at FF). Each check was also run on a bad copy of its input and failed as it should (``check-vt-bad``,
 ``check-ir-share-bad``, ``flat-timing-bad`` with an 800 ps period and with one bank's SPEF left out).
+
+make-signoff-1
+--------------
+
+``make signoff`` at commit 250bc9c found every stage of both levels unchanged, ran the bank's whole sign-off
+(SIGNOFF PASS, record compared, 24 minutes on eight jobs), then the top's (SIGNOFF PASS, 40 minutes), then the own
+checks, each with its failing counterpart where one exists:
+
+::
+
+    == pass tl1_bank-signoff (1413 s)      == pass flat-timing (1535 s)
+    == pass tl1_top-signoff (2416 s)       == pass flat-timing-bad (571 s)
+    == pass check-floorplan (12 s)         == pass port-clock (408 s)
+    == pass scan-sim (15 s)                == pass check-vt, check-vt-bad (4 s each)
+    == pass xprop (6 s)                    == pass check-ir-share, check-ir-share-bad (11 and 12 s)
+    == pass fault-inject (1 s)             == pass eco-size (306 s)
+    checks: 14 passed, 0 failed
+
+The figures equal those of signoff-3, signoff-top-4 and flat-1.

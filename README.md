@@ -20,12 +20,13 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**The base revision at 960 MHz is signed off:** the bank `tl1_bank` gives SIGNOFF PASS in run signoff-3 and
-the top `tl1_top` in run signoff-top-4, and the project's own checks of the routed layouts (flat timing, clock at the
-port registers, SLVT and IR shares) pass on the same layouts. The 1.0 GHz revision (timing ECO) has not started, so
-the design as a whole is not signed off, and `make signoff` has not yet been run from end to end. The RTL is frozen at commit a3149f2 (see the specification,
-section RTL freeze). `signoff/pending` lists no open item. The run records are in `runs/`, and each figure below
-names its run and the commit whose files made it.
+**The base revision at 960 MHz is signed off:** the bank `tl1_bank` gives SIGNOFF PASS in run signoff-3 and the top
+`tl1_top` in run signoff-top-4, and the project's own checks of the routed layouts (flat timing, clock at the port
+registers, SLVT and IR shares) pass on the same layouts. The 1.0 GHz revision (timing ECO) has not started, so the
+design as a whole is not signed off. `make signoff` at commit 250bc9c ran both whole sign-offs again (SIGNOFF PASS
+at both levels) and every own check, and ended with 14 passed and 0 failed in 112 minutes. The RTL is frozen at
+commit a3149f2 (see the specification, section RTL freeze). `signoff/pending` lists no open item. The run records
+are in `runs/`, and each figure below names its run and the commit whose files made it.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -43,14 +44,15 @@ names its run and the commit whose files made it.
 | Top outline | 2:1, channels at most 12 um | 2.000, channels 10.0 um | floorplan check of top-13 | 9368567 |
 | SLVT share | at most 32 % of cells | bank 0.24 %, top 6.54 %, whole block 1.10 % | `make check-vt` | 89bc3ef |
 | DRC, LVS | no error beyond a stock block's | none beyond the stock markers (bank 40 of 198 windows, top 231 of 1,152); LVS pass | signoff-3, signoff-top-3 | 03adb1a, 9368567 |
-| Sign-off at 960 MHz | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | signoff-3, signoff-top-4 | 03adb1a, ee717bc |
+| Sign-off at 960 MHz | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | signoff-3, signoff-top-4, make-signoff-1 | 03adb1a, ee717bc, 250bc9c |
 | Sign-off at 1.0 GHz (ECO) | SIGNOFF PASS at every level | not started | | |
 
 **Closed:** the base revision's sign-off at 960 MHz at both levels, flat timing across the levels, the clock at the
 port registers, the SLVT share and the IR share of each level, throughput and latency, cell counts and the floorplan
 targets. **Open:** the whole 1.0 GHz revision. Its size is known: the bank meets 1.0 GHz as routed, and the top
 misses by 1.4 ps at one endpoint in flat timing (`axi_arready` into the miss tracker), against a touch limit of
-662 instances.
+662 instances. Its sign-off configuration needs the specification's limits for the 1.0 GHz clock, which the locked
+limit files in `signoff/` do not hold yet (they give `core_clk` its 960 MHz period).
 
 The SRAMs have typical timing views only, and their power comes from the specification's figures, so the
 slack on SRAM paths, the power and the IR drop are estimates. The sign-off's DRC draws a sample of windows (40 of

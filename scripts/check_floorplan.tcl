@@ -7,15 +7,7 @@
 set level $::env(LEVEL)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set failures 0
-
-proc check {name ok detail} {
-  if {$ok} {
-    puts "pass  $name: $detail"
-  } else {
-    puts "FAIL  $name: $detail"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] report.tcl]
 
 # Read the flow's settings as the flow does
 source flow/settings.tcl

@@ -5,14 +5,7 @@ if {![info exists ::env(FLOW_HOME)]} {
   set ::env(FLOW_HOME) /opt/orfs/flow
 }
 source flow/settings.tcl
-
-# Read a setting from the environment
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] report.tcl]
 
 # Pick the corner and its check
 # Setup is sized at the slow corner and hold at the fast one, each in a session of its own as sign-off times them.

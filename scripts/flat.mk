@@ -18,7 +18,7 @@ FLAT_RAISED_RUNS := func_SS_1000 func_FF_1000
 FLAT_INPUTS := $(FLAT_TOP_FINAL)/final.v $(FLAT_BANK_FINAL)/final.v \
   $(foreach corner,SS FF,$(FLAT_TOP_FINAL)/tl1_top_$(corner).spef $(FLAT_BANK_FINAL)/tl1_bank_$(corner).spef \
   $(FLAT_BANK_VIEWS)/tl1_bank_$(corner).lib) \
-  scripts/flat_timing.tcl constraints/tl1_top.func.sdc constraints/tl1_top.shift.sdc
+  scripts/flat_timing.tcl scripts/report.tcl flow/settings.tcl constraints/tl1_top.func.sdc constraints/tl1_top.shift.sdc
 
 FLAT_ENV = FLOW_HOME=$(FLOW_HOME) BANK_FINAL=$(FLAT_BANK_FINAL) BANK_VIEWS=$(FLAT_BANK_VIEWS) \
   TOP_FINAL=$(FLAT_TOP_FINAL) REPORT_DIR=$(FLAT_BUILD)

@@ -3,22 +3,7 @@
 set start_time [clock milliseconds]
 set script_file [file normalize [info script]]
 set failures 0
-
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
-
-proc check {name ok detail} {
-  if {$ok} {
-    puts "pass  $name: $detail"
-  } else {
-    puts "FAIL  $name: $detail"
-    incr ::failures
-  }
-}
+source [file join [file dirname $script_file] report.tcl]
 
 proc stop {message} {
   puts "FAIL  $message"
@@ -54,8 +39,12 @@ set run_name [setting RUN_NAME ${mode}_$corner]
 file mkdir $report_dir
 puts "$view timing of tl1_top, $mode mode, corner $corner"
 
+# Take the kit's libraries as the flow names them
+set ::env(LEVEL) tl1_top
+set ::env(FLOW_HOME) $flow_home
+source [file join [file dirname $script_file] .. flow settings.tcl]
+
 # Check the inputs
-set lib_dir $flow_home/platforms/asap7/lib/NLDM
 set top_netlist $top_final/final.v
 set top_spef $top_final/tl1_top_$corner.spef
 set bank_netlist $bank_final/final.v
@@ -73,8 +62,8 @@ foreach file $inputs {
 }
 
 # Read the kit's Liberty for the corner and the SRAMs' typical views
-foreach vt {L R SL} {
-  foreach group {SEQ INVBUF SIMPLE AO OA} {
+foreach vt $vt_flavours {
+  foreach group $cell_groups {
     set candidates [lsort [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]]
     if {[llength $candidates] == 0} {
       stop "inputs: no $group ${vt}VT Liberty for $corner in $lib_dir"
@@ -82,7 +71,7 @@ foreach vt {L R SL} {
     read_liberty [lindex $candidates 0]
   }
 }
-foreach macro {fakeram_256x128 fakeram7_64x28 fakeram7_64x256} {
+foreach macro $macro_cells {
   read_liberty $lib_dir/$macro.lib
 }
 

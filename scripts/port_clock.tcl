@@ -38,28 +38,21 @@ proc instance_of {pin_name} {
   return [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
 }
 
-# Registers behind the given pins, as a list of instance names
-proc registers_from {pins} {
-  set found {}
-  if {[llength $pins] > 0} {
-    foreach endpoint [get_fanout -from $pins -flat -endpoints_only] {
-      set instance [instance_of [get_full_name $endpoint]]
-      if {[info exists ::register_clock($instance)]} {
-        dict set found $instance 1
-      }
-    }
+# Registers that the given pins feed (from) or that feed them (to), as a list of instance names
+proc registers_of {direction pins} {
+  if {[llength $pins] == 0} {
+    return {}
   }
-  return [dict keys $found]
-}
-
-proc registers_to {pins} {
+  if {$direction eq "from"} {
+    set points [get_fanout -from $pins -flat -endpoints_only]
+  } else {
+    set points [get_fanin -to $pins -flat -startpoints_only]
+  }
   set found {}
-  if {[llength $pins] > 0} {
-    foreach startpoint [get_fanin -to $pins -flat -startpoints_only] {
-      set instance [instance_of [get_full_name $startpoint]]
-      if {[info exists ::register_clock($instance)]} {
-        dict set found $instance 1
-      }
+  foreach point $points {
+    set instance [instance_of [get_full_name $point]]
+    if {[info exists ::register_clock($instance)]} {
+      dict set found $instance 1
     }
   }
   return [dict keys $found]
@@ -116,7 +109,7 @@ foreach {interface clock patterns} $interfaces {
     judge ports/$interface 0 "no port matches $patterns"
     continue
   }
-  set members [lsort -unique [concat [registers_from $inputs] [registers_to $outputs]]]
+  set members [lsort -unique [concat [registers_of from $inputs] [registers_of to $outputs]]]
   set group "top $interface"
   set group_clock($group) $clock
   set group_members($group) $members
@@ -151,7 +144,7 @@ foreach bank $banks {
     }
   }
   set members {}
-  foreach instance [concat [registers_from $inputs] [registers_to $outputs]] {
+  foreach instance [concat [registers_of from $inputs] [registers_of to $outputs]] {
     if {[string match $bank/* $instance]} {
       dict set members $instance 1
     }
@@ -198,7 +191,7 @@ foreach bank $banks {
       }
     }
     set interface_registers($bank,$kind) {}
-    foreach instance [concat [registers_from $inputs] [registers_to $outputs]] {
+    foreach instance [concat [registers_of from $inputs] [registers_of to $outputs]] {
       if {[string match $bank/* $instance]} {
         dict set interface_registers($bank,$kind) $instance 1
       }
@@ -234,7 +227,7 @@ foreach group $group_order {
       }
     }
     set own_arrival [lindex [arrivals [list $instance]] 0]
-    foreach partner [lsort -unique [concat [registers_from $launch_pins] [registers_to $capture_pins]]] {
+    foreach partner [lsort -unique [concat [registers_of from $launch_pins] [registers_of to $capture_pins]]] {
       if {![regexp {^(u_bank[0-9]+)/} $partner -> bank] || ![dict exists $interface_registers($bank,$kind) $partner]} {
         continue
       }

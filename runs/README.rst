@@ -417,6 +417,15 @@ edges. Area is the die. A record of each run that decided something follows the 
      - 0
      - 0
      - 114,737
+   * - top-12b
+     - tl1_top
+     - clock tree, trial with long tree nets' drivers upsized (40 um), stopped in routing
+     - +5.5 / 0
+     - -14.1 / -15.0
+     - +7.0 / 0
+     - not read
+     - not routed
+     - 114,737
    * - top-13
      - tl1_top
      - GDS, tree nets over 60 um cut
@@ -729,6 +738,17 @@ made for stays under its limit.
      - 51.4
 
 top-12 was the same change routed on four threads as a trial. top-13 is its rebuild by make, with the same figures.
+top-12b, run beside it, kept the 40 um cut but first upsized the driver of each long net to BUFx16f (12 nets), and
+cut only where the driver was already the largest (7 nets). Its clock tree left setup at +5.5 ps and -14.1 ps at
+1.0 GHz with a strip mean of 560 ps, worse than top-12, so it was stopped during routing and not taken.
+
+Two other starts of this session were stopped before they gave figures: a rebuild of the bank begun before the row
+cut was written (stopped in routing, since the floorplan was about to change), and a first start of the two top
+trials through make with a copied flow folder, which began to rebuild the bank because the stage hashes include
+the scripts' paths. The trials then ran their stages directly from a scratch folder.
+
+CI was tried twice from clean clones with an empty HOME: commit ee717bc passed 15 checks in about 10 minutes, and
+commit 25be572 passed 15 checks in about 12 minutes.
 
 signoff-top-3
 -------------

@@ -119,7 +119,7 @@ var
   flush: flush_state_t;
   flush_discard: boolean;
 
--- Mode helpers
+-- Mode functions
 
 function coupled(): boolean;
 begin

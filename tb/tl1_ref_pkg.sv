@@ -1,7 +1,7 @@
 // Svishtov-TL1 reference model
 package tl1_ref_pkg;
 
-  // Failure count shared by the bench and its helpers
+  // Failure count shared by the bench and its tasks
   int unsigned failures = 0;
   longint unsigned now_cycle = 0;
   string test_name = "";

@@ -338,7 +338,7 @@ module tl1_top_tb;
     end
   end
 
-  // Sequence helpers, all acting at the falling core clock edge
+  // Sequence tasks, all acting at the falling core clock edge
 
   task automatic cycles(int count);
     repeat (count) @(negedge core_clk);
@@ -436,7 +436,7 @@ module tl1_top_tb;
     end
   endfunction
 
-  // Ring helpers
+  // Ring tasks
 
   task automatic reg_read(logic [7:0] register, output logic [15:0] value);
     ring.read(register, value);
@@ -502,7 +502,7 @@ module tl1_top_tb;
       check(fault_axi === 1'b0, "fault_axi still high after its clear command");
   endtask
 
-  // Reset helpers
+  // Reset tasks
 
   // Assert the core reset a fraction into the current cycle
   task automatic core_reset_assert();

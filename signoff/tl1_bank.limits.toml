@@ -32,3 +32,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Frozen outline: the partition at 52 % utilization, 19,317.6 um2 at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 19320

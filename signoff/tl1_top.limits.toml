@@ -79,3 +79,8 @@ min = 3.96
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 6
+
+# Frozen outline: the 2:1 top round the four partitions and their 10 um channels, 114,737 um2 at the RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 114740

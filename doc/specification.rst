@@ -537,42 +537,61 @@ partition and the top have been synthesized. The queue depth moves the bank's si
 at the first synthesis to bring the partition nearest 21,000 cells.
 
 **Counted sizes.** The bank was synthesized with the project's synthesis script at four queue
-depths, with the SS libraries of three Vt flavours and every register kept. The count excludes the
-SRAMs. A depth of 20 brings the bank nearest 21,000 cells, so the package sets 20.
+depths, with the SS libraries of three Vt flavours and every register kept. Synthesis counts the
+SRAMs among its cells and their Liberty area among its area (5,804.8 um2 for the bank's eight SRAMs,
+3,034.8 um2 for the top's two), so the table gives both totals and the standard cells alone. A depth
+of 20 brings the bank nearest 21,000 standard cells, so the package sets 20.
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - ``QUEUE_DEPTH``
-     - Cells
+     - Instances, SRAMs included
+     - Standard cells
      - Registers
-     - Cell area (um2)
+     - Area, SRAMs included (um2)
+     - Standard-cell area (um2)
    * - bank
      - 12
      - 16,441
+     - 16,433
      - 3,929
      - 8,395
+     - 2,590
    * - bank
      - 16
      - 19,096
+     - 19,088
      - 4,502
      - 8,811
+     - 3,006
    * - bank
      - 20
      - 20,879
+     - 20,871
      - 5,076
      - 9,179
+     - 3,374
    * - bank
      - 24
      - 24,369
+     - 24,361
      - 5,648
      - 9,609
+     - 3,804
    * - top, banks as black boxes
      - any
      - 9,159
+     - 9,153
      - 2,468
      - 4,327
+     - 1,292
+
+The top's instances also count its four bank partitions, which add no area here. Placement,
+scan, the clock tree and repair add to the standard-cell area: the routed bank of the base
+revision has 4,200.7 um2 of standard cells, 24 % over its synthesized 3,374 um2, and the SRAMs
+lie outside that figure, as they do in the sign-off's ``cell_area_um2``.
 
 The top's own logic comes to about 9,200 cells against the estimate of 15,000, because its
 wide data (return, fill and R registers) is held in flops with little logic around them. The

@@ -69,6 +69,7 @@ include tests/tests.mk
 include ci.mk
 include scripts/targets.mk
 include scripts/flat.mk
+include scripts/eco_checks.mk
 
 # Stages by level
 $(foreach level,$(LEVELS),$(eval $(level)-synth: $(call stamp,$(level),synth)))

@@ -1,0 +1,107 @@
+# ECO touch count and frozen layout
+
+SHELL := bash
+.SHELLFLAGS := -o pipefail -ec
+.ONESHELL:
+
+BUILD ?= build
+TOUCH_BUILD := $(BUILD)/touch
+TOUCH_LEVELS := tl1_bank tl1_top
+
+# Base and last round of each level
+BASE_DB_tl1_bank ?= $(BUILD)/tl1_bank/route/tl1_bank.odb
+BASE_DB_tl1_top ?= $(BUILD)/tl1_top/route/tl1_top.odb
+BASE_NETLIST_tl1_bank ?= $(BUILD)/tl1_bank/final/final.v
+BASE_NETLIST_tl1_top ?= $(BUILD)/tl1_top/final/final.v
+ECO_DB_tl1_bank ?= $(BUILD)/tl1_bank_eco/final/tl1_bank.odb
+ECO_DB_tl1_top ?= $(BUILD)/tl1_top_eco/final/tl1_top.odb
+
+.PHONY: touch-count touch-count-bad $(addprefix touch-count-,$(TOUCH_LEVELS))
+
+# Dump the database $(1) to $(2), unless the dump of the same database and script is there
+# The dump is keyed by the hashes of the database and the script, not by file dates, which change when build
+# folders are restored.
+define layout_dump
+if [ ! -s $(1) ]; then
+	  echo "$(3): cannot read $(1)"
+	  exit 1
+	fi
+	mkdir -p $(dir $(2))
+	hash=$$(cat $(1) scripts/layout_dump.tcl | sha256sum | cut -c1-64)
+	if [ -s $(2) ] && [ "$$(cat $(2).sha256 2> /dev/null)" = "$$hash" ]; then
+	  echo "$(3): $(1) unchanged, dump kept"
+	else
+	  echo "$(3): dumping $(1)"
+	  rm -f $(2) $(2).sha256
+	  INPUT_DB=$(abspath $(1)) DUMP_FILE=$(abspath $(2)) $(ROUTER) scripts/layout_dump.tcl 2>&1 | tee $(2).log
+	  test -s $(2)
+	  echo $$hash > $(2).sha256
+	fi
+endef
+
+# Compare the last round of a level with its base
+define touch_rule
+touch-count-$(1):
+	@start=$$$$(date +%s)
+	$$(call layout_dump,$(BASE_DB_$(1)),$(TOUCH_BUILD)/$(1)/base.dump,base of $(1))
+	$$(call layout_dump,$(ECO_DB_$(1)),$(TOUCH_BUILD)/$(1)/round.dump,last round of $(1))
+	python3 scripts/touch_count.py --level $(1) --netlist $(BASE_NETLIST_$(1)) \
+	  $(TOUCH_BUILD)/$(1)/base.dump $(TOUCH_BUILD)/$(1)/round.dump | tee $(TOUCH_BUILD)/$(1)/touch_count.log
+	echo "touch count of $(1) took $$$$(( $$$$(date +%s) - start )) s"
+endef
+$(foreach level,$(TOUCH_LEVELS),$(eval $(call touch_rule,$(level))))
+
+# Run both levels one after the other, one router session at a time
+.NOTPARALLEL: touch-count
+touch-count: $(addprefix touch-count-,$(TOUCH_LEVELS))
+
+# Show that the touch count fails bad rounds of the bank
+# Each case edits the base dump: every 20th cell moved by one site (5 %), a macro moved with a supply shape
+# dropped and a pin shape shifted, one clock buffer resized, and a dump cut short. The closing counts are
+# kept right in the edited dumps, so that only the cut one fails as unreadable.
+TOUCH_BAD := $(TOUCH_BUILD)/bad
+touch_bad_cases := moved:touched frozen:macros,power_grid,pins clock:clock_tree cut:input
+
+touch-count-bad:
+	@$(call layout_dump,$(BASE_DB_tl1_bank),$(TOUCH_BUILD)/tl1_bank/base.dump,base of tl1_bank)
+	rm -rf $(TOUCH_BAD)
+	mkdir -p $(TOUCH_BAD)
+	base=$(TOUCH_BUILD)/tl1_bank/base.dump
+
+	# Move every 20th cell
+	awk '$$1 == "inst" && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && ++cells % 20 == 0 { $$4 += 54 } { print }' \
+	  $$base > $(TOUCH_BAD)/moved.dump
+
+	# Move a macro, drop a supply shape and shift a pin shape
+	macro=$$(awk '$$1 == "block" { print $$2; exit }' $$base)
+	awk -v macro="$$macro" '
+	  ($$1 == "inst" || $$1 == "block") && $$2 == macro { $$4 += 54 }
+	  $$1 == "swire" && !dropped { dropped = 1; next }
+	  $$1 == "pin" && !shifted { $$4 += 10; $$6 += 10; shifted = 1 }
+	  $$1 == "end" { $$7 -= 1 }
+	  { print }' $$base > $(TOUCH_BAD)/frozen.dump
+
+	# Resize one clock buffer
+	awk '$$1 == "inst" && $$8 == "clock" && $$3 ~ /^BUFx/ && !done { sub(/^BUFx[0-9a-z]+_/, "BUFx24_", $$3); done = 1 }
+	  { print }' $$base > $(TOUCH_BAD)/clock.dump
+
+	# Cut the dump short
+	head -n $$(( $$(wc -l < $$base) / 2 )) $$base > $(TOUCH_BAD)/cut.dump
+
+	for case in $(touch_bad_cases); do
+	  name=$${case%%:*}
+	  echo "touch count of the $$name case"
+	  if python3 scripts/touch_count.py --level tl1_bank --netlist $(BASE_NETLIST_tl1_bank) \
+	      $$base $(TOUCH_BAD)/$$name.dump > $(TOUCH_BAD)/$$name.log 2>&1; then
+	    echo "the touch count passed the $$name case"
+	    exit 1
+	  fi
+	  grep '^FAIL' $(TOUCH_BAD)/$$name.log
+	  for item in $$(tr , ' ' <<< $${case#*:}); do
+	    if ! grep -q "^FAIL  $${item/_/ }:" $(TOUCH_BAD)/$$name.log; then
+	      echo "the touch count did not fail $${item/_/ } in the $$name case"
+	      exit 1
+	    fi
+	  done
+	done
+	echo "the touch count failed every bad round, as it should"

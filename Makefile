@@ -172,3 +172,7 @@ ci-flow:
 
 model:
 	$(MAKE) -C model
+
+# 1.0 GHz revision
+include eco/eco.mk
+include tools/eco.mk

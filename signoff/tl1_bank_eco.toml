@@ -72,6 +72,10 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# The workload runs the core clock at the revision's period
+[power]
+workload = "test=workload +period_ns=1.0"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/tl1_bank.func.sdc"]

@@ -15,9 +15,9 @@ set corner [setting CORNER SS]
 set mode [setting MODE func]
 set view [setting VIEW flat]
 set flow_home [setting FLOW_HOME /opt/orfs/flow]
-set bank_final [setting BANK_FINAL build/tl1_bank/final]
+set bank_out [setting BANK_OUT build/signoff/tl1_bank]
 set bank_views [setting BANK_VIEWS build/tl1_bank/views]
-set top_final [setting TOP_FINAL build/tl1_top/final]
+set top_out [setting TOP_OUT build/signoff/tl1_top]
 set sdc_file [setting SDC_FILE constraints/tl1_top.$mode.sdc]
 set report_dir [setting REPORT_DIR build/flat]
 if {$corner ni {SS FF TT}} {
@@ -44,11 +44,13 @@ set ::env(LEVEL) tl1_top
 set ::env(FLOW_HOME) $flow_home
 source [file join [file dirname $script_file] .. flow settings.tcl]
 
-# Check the inputs
-set top_netlist $top_final/final.v
-set top_spef $top_final/tl1_top_$corner.spef
-set bank_netlist $bank_final/final.v
-set bank_spef $bank_final/tl1_bank_$corner.spef
+# Check the sign-off runs' netlists and parasitics
+# Both levels come from the sign-off run's own export and extraction, not from the flow's final folder, so that the
+# flat figures rest on the parasitics that sign-off judged each level by.
+set top_netlist $top_out/layout/final.v
+set top_spef $top_out/parasitics/$corner.spef
+set bank_netlist $bank_out/layout/final.v
+set bank_spef $bank_out/parasitics/$corner.spef
 set bank_view $bank_views/tl1_bank_$corner.lib
 if {$view eq "flat"} {
   set inputs [list $top_netlist $top_spef $bank_netlist $bank_spef $sdc_file]
@@ -56,10 +58,11 @@ if {$view eq "flat"} {
   set inputs [list $top_netlist $top_spef $bank_view $sdc_file]
 }
 foreach file $inputs {
-  if {![file readable $file]} {
-    stop "inputs: $file is missing"
+  if {![file readable $file] || [file size $file] == 0} {
+    stop "inputs: $file is missing or empty"
   }
 }
+puts "inputs [join $inputs { }]"
 
 # Read the kit's Liberty for the corner and the SRAMs' typical views
 foreach vt $vt_flavours {
@@ -125,12 +128,25 @@ if {![info exists unannotated] || ![info exists partial]} {
 }
 
 # Only the first hundred are looked up, to bound the run time when a partition has no parasitics, and the rest count as
-# loaded. A driver that is no cell pin, such as a top input port, counts as loaded too.
+# loaded. A top input port that drives no pin is left out, because sign-off's extraction writes no net for a port
+# without wires, such as an unused input. Any other driver that is no cell pin counts as loaded.
 set inspect_limit 100
 set loaded_unannotated {}
+set idle_ports {}
 foreach name [lrange $unannotated_names 0 [expr {$inspect_limit - 1}]] {
-  set pin [get_pins -quiet [string map {[ \\[ ] \\] * \\* ? \\?} $name]]
-  if {[llength $pin] != 1 || [llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] > 1} {
+  set pattern [string map {[ \\[ ] \\] * \\* ? \\?} $name]
+  set pin [get_pins -quiet $pattern]
+  if {[llength $pin] == 1} {
+    set loaded [expr {[llength [get_pins -quiet -of_objects [get_nets -of_objects $pin]]] > 1}]
+  } elseif {[llength [get_ports -quiet $pattern]] == 1 && [llength [get_nets -quiet $pattern]] == 1} {
+    set loaded [expr {[llength [get_pins -quiet -of_objects [get_nets $pattern]]] > 0}]
+    if {!$loaded} {
+      lappend idle_ports $name
+    }
+  } else {
+    set loaded 1
+  }
+  if {$loaded} {
     lappend loaded_unannotated $name
   }
 }
@@ -140,6 +156,9 @@ check annotation/unannotated [expr {$unannotated_loaded + $partial == 0}] \
   "$unannotated unannotated drivers, $unannotated_loaded of them with loads or past the first $inspect_limit, and $partial partly annotated"
 foreach name [concat [lrange $loaded_unannotated 0 4] [lrange $partial_names 0 4]] {
   puts "note  not annotated: $name"
+}
+if {[llength $idle_ports] > 0} {
+  puts "note  input ports without loads or parasitics: [join $idle_ports {, }]"
 }
 
 # Read the mode's constraints, with port budgets taken from the built tree

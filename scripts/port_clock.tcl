@@ -32,6 +32,7 @@ foreach clock_pin [all_registers -clock_pins] {
   set register_clock([string range $name 0 [expr {[string last / $name] - 1}]]) $clock_pin
 }
 say "Flat tl1_top at corner $corner, func mode: [array size register_clock] registers including the SRAMs"
+say [format "Sign-off runs %s and %s, core_clk period %.3f ps" $top_out $bank_out $period]
 say "Drivers with loads and no parasitics: [expr {$unannotated_loaded + $partial}]"
 
 proc instance_of {pin_name} {

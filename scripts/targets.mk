@@ -18,13 +18,27 @@ TOP_IR ?= $(BUILD)/signoff/tl1_top/ir
 BANK_VIEWS ?= $(BUILD)/tl1_bank/views
 TARGETS_BUILD := $(BUILD)/targets
 
-.PHONY: check-vt check-vt-bad check-ir-share check-ir-share-bad eco-size
+# Inputs of the ECO revision, its last round's netlists and its sign-off runs' IR reports
+ECO_BANK_FINAL ?= $(BUILD)/tl1_bank_eco/final
+ECO_TOP_FINAL ?= $(BUILD)/tl1_top_eco/final
+ECO_BANK_IR ?= $(BUILD)/signoff/tl1_bank_eco/ir
+ECO_TOP_IR ?= $(BUILD)/signoff/tl1_top_eco/ir
+
+.PHONY: check-vt check-vt-bad check-ir-share check-ir-share-bad eco-size check-vt-eco check-ir-share-eco
 
 # Hold the SLVT share of each level and of the whole block to the specification's cap
 check-vt:
 	@mkdir -p $(TARGETS_BUILD)
 	start=$$(date +%s)
 	BANK_FINAL=$(BANK_FINAL) TOP_FINAL=$(TOP_FINAL) python3 scripts/check_vt.py | tee $(TARGETS_BUILD)/check_vt.log
+	echo "Vt check took $$(( $$(date +%s) - start )) s"
+
+# Hold the ECO revision to the same cap
+check-vt-eco:
+	@mkdir -p $(TARGETS_BUILD)
+	echo "Vt check of the ECO revision, $(ECO_BANK_FINAL) and $(ECO_TOP_FINAL)"
+	start=$$(date +%s)
+	BANK_FINAL=$(ECO_BANK_FINAL) TOP_FINAL=$(ECO_TOP_FINAL) python3 scripts/check_vt.py | tee $(TARGETS_BUILD)/check_vt_eco.log
 	echo "Vt check took $$(( $$(date +%s) - start )) s"
 
 # Show that the Vt check fails a bank whose every cell is SLVT
@@ -53,6 +67,15 @@ check-ir-share:
 	start=$$(date +%s)
 	BANK_IR=$(BANK_IR) TOP_IR=$(TOP_IR) TOP_FINAL=$(TOP_FINAL) python3 scripts/check_ir_share.py \
 	  | tee $(TARGETS_BUILD)/check_ir_share.log
+	echo "IR share check took $$(( $$(date +%s) - start )) s"
+
+# Hold the ECO revision to the same shares
+check-ir-share-eco:
+	@mkdir -p $(TARGETS_BUILD)
+	echo "IR share check of the ECO revision, $(ECO_BANK_IR) and $(ECO_TOP_IR)"
+	start=$$(date +%s)
+	BANK_IR=$(ECO_BANK_IR) TOP_IR=$(ECO_TOP_IR) TOP_FINAL=$(ECO_TOP_FINAL) python3 scripts/check_ir_share.py \
+	  | tee $(TARGETS_BUILD)/check_ir_share_eco.log
 	echo "IR share check took $$(( $$(date +%s) - start )) s"
 
 # Show that the IR share check fails deeper drops

@@ -108,44 +108,67 @@ $(call stamp,$(1),gds): $(call stamp,$(1),final) $(FLOW_DIR)/gds.py $(if $(filte
 endef
 $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
 
-# Hand-off views of each level: GDS, abstract, Liberty by corner, routed netlist, SPEF by corner and constraints
+# Hand-off views of each level and revision: GDS, abstract, Liberty by corner, routed netlist, SPEF by corner and
+# constraints by mode, with a manifest that names the commit and the sign-off run
+# The 1.0 GHz revision also carries its ECO scripts and each round's list of changes and figures.
 HANDOFF := $(BUILD)/handoff
 CORNER_CODES := SS TT FF
+handoff_build_base = $(BUILD)/$(1)
+handoff_build_eco = $(BUILD)/$(1)_eco
+handoff_sdc_base = $(call mode_sdc,$(1))
+handoff_sdc_eco = $(foreach mode,$(MODES),$(BUILD)/$(1)_eco/sdc/$(1).$(mode).sdc)
+handoff_clock_base := 960 MHz
+handoff_clock_eco := 1.0 GHz
+handoff_report_base = $(BUILD)/signoff/$(1)/report.json
+handoff_report_eco = $(BUILD)/signoff/$(1)_eco/report.json
+handoff_stamps_base = $(call stamp,$(1),gds) $(call stamp,$(1),final) $(call stamp,$(1),views)
+handoff_stamps_eco = $(call stamp,$(1)_eco,gds) $(call stamp,$(1)_eco,final) $(call stamp,$(1)_eco,views) $(call handoff_sdc_eco,$(1))
 define handoff_rule
-handoff-$(1): $(call stamp,$(1),gds) $(call stamp,$(1),final) $(call stamp,$(1),views)
-	rm -rf $(HANDOFF)/$(1)
-	mkdir -p $(HANDOFF)/$(1)
-	cp $(BUILD)/$(1)/final/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(call view_files,$(1)) $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/final/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(foreach code,$(CORNER_CODES),$(BUILD)/$(1)/final/$(1)_$(code).spef) $(HANDOFF)/$(1)/
-	cp $(call mode_sdc,$(1)) $(HANDOFF)/$(1)/
-	cp $(BUILD)/$(1)/final/$(1).sdc $(HANDOFF)/$(1)/$(1).func.written.sdc
-	echo "hand-off of $(1):"
-	ls -l $(HANDOFF)/$(1)
+handoff-$(1)-$(2): $(call handoff_stamps_$(2),$(1))
+	rm -rf $(HANDOFF)/$(1)_$(2)
+	mkdir -p $(HANDOFF)/$(1)_$(2)
+	cd $(HANDOFF)/$(1)_$(2)
+	from=$(abspath $(call handoff_build_$(2),$(1)))
+	cp $$$$from/final/final.gds $(1).gds
+	cp $$$$from/views/$(1).lef $(foreach code,$(CORNER_CODES),$$$$from/views/$(1)_$(code).lib) .
+	cp $$$$from/final/final.v $(1).v
+	cp $(foreach code,$(CORNER_CODES),$$$$from/final/$(1)_$(code).spef) .
+	cp $(abspath $(call handoff_sdc_$(2),$(1))) .
+	cp $$$$from/final/$(1).sdc $(1).func.written.sdc
+	$(if $(filter eco,$(2)),mkdir -p eco
+	cp $(CURDIR)/eco/eco.tcl $(CURDIR)/eco/final.tcl $(CURDIR)/eco/$(1)/round*.tcl eco/
+	for round in $$$$from/round*; do
+	  cp $$$$round/reports/changes.txt eco/$$$$(basename $$$$round).changes.txt
+	  cp $$$$round/reports/figures.txt eco/$$$$(basename $$$$round).figures.txt
+	done)
+	cd $(CURDIR)
+	python3 scripts/handoff_manifest.py --level $(1) --revision $(2) --clock "$(handoff_clock_$(2))" \
+	  --report $(call handoff_report_$(2),$(1)) $(HANDOFF)/$(1)_$(2)
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rule,$(level))))
-.PHONY: $(foreach level,$(LEVELS),handoff-$(level))
-handoff: $(foreach level,$(LEVELS),handoff-$(level))
+$(foreach level,$(LEVELS),$(foreach revision,base eco,$(eval $(call handoff_rule,$(level),$(revision)))))
+.PHONY: $(foreach level,$(LEVELS),handoff-$(level)-base handoff-$(level)-eco)
+handoff: $(foreach level,$(LEVELS),handoff-$(level)-base handoff-$(level)-eco)
 
 # The top is placed round the bank's views
 $(call stamp,tl1_top,floorplan): $(call stamp,tl1_bank,views)
 
 # Sign-off of the routed levels: slack, limits and the clock tree while working, or the whole run
-# Run one whole sign-off at a time, since each takes tens of minutes and much memory.
-SIGNOFF_JOBS ?= 8
+# Each whole run takes tens of minutes and up to about 10 GB; two can run side by side at seven jobs each.
+SIGNOFF_JOBS ?= 7
 $(foreach level,$(LEVELS),$(eval $(level)-signoff-slack: $(call stamp,$(level),gds) ; \
   signoff run signoff/$(level).toml --only slack,electrical,clocks --out $(BUILD)/$(level)/signoff_slack))
 $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(call stamp,$(level),gds) ; \
   signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level) -j $(SIGNOFF_JOBS)))
 
-# Rebuild every level to GDS and run the whole sign-off of each, then the project's own checks
-# The bank's run ends before the top's, whose levels check reads its verdict. A failing check does not stop the
-# others, and the closing count names every miss.
-SIGNOFF_CHECKS := tl1_bank-signoff tl1_top-signoff check-floorplan scan-sim xprop fault-inject \
-  flat-timing flat-timing-bad port-clock check-vt check-vt-bad check-ir-share check-ir-share-bad eco-size
+# Rebuild both revisions of every level to GDS and run the whole sign-off of each, then the project's own checks
+# The two revisions of a level are signed off side by side, the banks first, since the top's levels check reads its
+# bank's verdict. A failing check does not stop the others, and the closing count names every miss.
+SIGNOFF_CHECKS := tl1_bank-signoff+tl1_bank-eco-signoff tl1_top-signoff+tl1_top-eco-signoff \
+  check-floorplan scan-sim xprop fault-inject eco-equiv touch-count touch-count-bad \
+  flat-timing flat-timing-eco flat-timing-bad port-clock port-clock-eco port-clock-bad \
+  check-vt check-vt-eco check-vt-bad check-ir-share check-ir-share-eco check-ir-share-bad
 .PHONY: signoff
-signoff: tl1_bank-gds tl1_bank-views tl1_top-gds
+signoff: tl1_bank-gds tl1_bank-views tl1_top-gds tl1_top-views tl1_bank-eco-gds tl1_bank-eco-views tl1_top-eco-gds tl1_top-eco-views
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 # Check constraints and taps before routing

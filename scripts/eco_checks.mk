@@ -105,3 +105,17 @@ touch-count-bad:
 	  done
 	done
 	echo "the touch count failed every bad round, as it should"
+
+# Count the DRC windows that the whole sign-off runs of both revisions drew on each die
+# The revisions share each die's outline, and the 1.0 GHz runs draw with another seed. A report, not a check: a
+# run folder without its window cuts fails it.
+DRC_WINDOW_RUNS_tl1_bank := $(BUILD)/signoff/tl1_bank $(BUILD)/signoff/tl1_bank_eco
+DRC_WINDOW_RUNS_tl1_top := $(BUILD)/signoff/tl1_top $(BUILD)/signoff/tl1_top_eco
+PYTHON_EXE ?= python3
+.PHONY: drc-windows
+drc-windows:
+	@mkdir -p $(TOUCH_BUILD)
+	$(foreach level,$(TOUCH_LEVELS),echo "DRC windows of $(level)"
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(BUILD)/$(level)/final/final.def $(DRC_WINDOW_RUNS_$(level)) \
+	  | tee $(TOUCH_BUILD)/drc_windows_$(level).log
+	)

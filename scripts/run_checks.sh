@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Runs named make targets as checks and prints a closing count
-# Usage: run_checks.sh TARGET...   A target written as bg:TARGET runs beside the others.
+# Usage: run_checks.sh TARGET...   A target written as bg:TARGET runs beside the others, and targets joined by +
+# (A+B) run side by side, the next word starting once both have ended.
 set -uo pipefail
 
 log_dir=build/checks
@@ -11,6 +12,7 @@ failed_names=""
 listed=0
 listed_names=""
 background=()
+group_jobs=()
 
 # A miss of an own check may stand in signoff/pending under the check's name, a key without a colon
 pending_reason() {
@@ -56,6 +58,24 @@ for word in "$@"; do
   case "$word" in
     bg:*) continue ;;
   esac
+  # Run a group side by side and count each of its targets
+  if [[ "$word" == *+* ]]; then
+    IFS=+ read -r -a group <<<"$word"
+    for target in "${group[@]}"; do
+      echo "== check $target, side by side with ${word//+/ }"
+      ( start=$(date +%s)
+        make --no-print-directory "$target" >"$log_dir/$target.log" 2>&1
+        echo "$? $(( $(date +%s) - start ))" >"$log_dir/$target.status" ) &
+      group_jobs+=($!)
+    done
+    wait "${group_jobs[@]}"
+    group_jobs=()
+    for target in "${group[@]}"; do
+      read -r status seconds <"$log_dir/$target.status" || { status=1; seconds=0; }
+      finish "$target" "$status" "$seconds"
+    done
+    continue
+  fi
   start=$(date +%s)
   echo "== check $word"
   make --no-print-directory "$word" >"$log_dir/$word.log" 2>&1

@@ -39,9 +39,15 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_source_check,$(level))))
 .PHONY: $(foreach level,$(LEVELS),signoff-source-$(level))
 
+# The 1.0 GHz configurations read the same sources, so a landing checks only that they include the locked limits
+.PHONY: signoff-lock-eco
+signoff-lock-eco:
+	$(foreach level,$(LEVELS),signoff run signoff/$(level)_eco.toml --only lock --out $(BUILD)/ci/$(level)_eco
+	)
+
 # Every check of a landing, with a closing count
 # The sign-off runs take about ten minutes each on four cores, so they run beside the flow.
-CI_CHECKS := bg:signoff-source-tl1_top bg:signoff-source-tl1_bank tl1_bank-place tl1_bank-equiv tl1_bank-early \
+CI_CHECKS := bg:signoff-source-tl1_top bg:signoff-source-tl1_bank signoff-lock-eco tl1_bank-place tl1_bank-equiv tl1_bank-early \
   tl1_top-place tl1_top-early check-floorplan check-floorplan-bad \
   scan-sim scan-sim-bad xprop xprop-bad fault-inject fault-inject-bad
 ci:

@@ -57,10 +57,10 @@ touch-count: $(addprefix touch-count-,$(TOUCH_LEVELS))
 
 # Show that the touch count fails bad rounds of the bank
 # Each case edits the base dump: every 20th cell moved by one site (5 %), a macro moved with a supply shape
-# dropped and a pin shape shifted, one clock buffer resized, and a dump cut short. The closing counts are
+# dropped, a pin shape shifted and the die widened, one clock buffer resized, and a dump cut short. The closing counts are
 # kept right in the edited dumps, so that only the cut one fails as unreadable.
 TOUCH_BAD := $(TOUCH_BUILD)/bad
-touch_bad_cases := moved:touched frozen:macros,power_grid,pins clock:clock_tree cut:input
+touch_bad_cases := moved:touched frozen:macros,power_grid,pins,outline clock:clock_tree cut:input
 
 touch-count-bad:
 	@$(call layout_dump,$(BASE_DB_tl1_bank),$(TOUCH_BUILD)/tl1_bank/base.dump,base of tl1_bank)
@@ -72,12 +72,13 @@ touch-count-bad:
 	awk '$$1 == "inst" && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && ++cells % 20 == 0 { $$4 += 54 } { print }' \
 	  $$base > $(TOUCH_BAD)/moved.dump
 
-	# Move a macro, drop a supply shape and shift a pin shape
+	# Move a macro, drop a supply shape, shift a pin shape and widen the die
 	macro=$$(awk '$$1 == "block" { print $$2; exit }' $$base)
 	awk -v macro="$$macro" '
 	  ($$1 == "inst" || $$1 == "block") && $$2 == macro { $$4 += 54 }
 	  $$1 == "swire" && !dropped { dropped = 1; next }
 	  $$1 == "pin" && !shifted { $$4 += 10; $$6 += 10; shifted = 1 }
+	  $$1 == "outline" { $$4 += 54 }
 	  $$1 == "end" { $$7 -= 1 }
 	  { print }' $$base > $(TOUCH_BAD)/frozen.dump
 

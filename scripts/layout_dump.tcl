@@ -38,6 +38,11 @@ fconfigure $out -buffering full -translation lf
 puts $out "# Layout dump of $input_db, written by scripts/layout_dump.tcl"
 puts $out "design [$block getName] [$block getDbUnitsPerMicron]"
 
+# Write the die and core outlines
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts $out "outline [$die xMin] [$die yMin] [$die xMax] [$die yMax] [$core xMin] [$core yMin] [$core xMax] [$core yMax]"
+
 # Write the instances
 set instance_count 0
 set blocks {}

@@ -37,6 +37,7 @@ FAMILY = {"HB1": "BUF", "HB2": "BUF", "HB3": "BUF", "HB4": "BUF", "CKINVDC": "IN
 # Fields of each record after its kind, and the ones that are integers
 RECORDS = {
     "design": (2, (1,)),
+    "outline": (8, (0, 1, 2, 3, 4, 5, 6, 7)),
     "inst": (7, (2, 3)),
     "block": (6, (2, 3)),
     "swire": (9, (4, 5, 6, 7)),
@@ -56,6 +57,7 @@ class Dump:
         self.path = path
         self.design = None
         self.dbu = None
+        self.outline = None
         self.cells = {}
         self.physical = 0
         self.clock_tree = set()
@@ -107,6 +109,10 @@ def read_dump(path):
                 if dump.design is not None:
                     raise DumpError(f"{where}: a second design line")
                 dump.design, dump.dbu = fields
+            elif kind == "outline":
+                if dump.outline is not None:
+                    raise DumpError(f"{where}: a second outline line")
+                dump.outline = tuple(fields)
             elif kind == "inst":
                 name, master, x, y, orient, _status, clock = fields
                 if clock not in ("clock", "-"):
@@ -131,6 +137,8 @@ def read_dump(path):
     # Hold the dump to its closing counts
     if dump.design is None:
         raise DumpError(f"{path}: no design line, the dump is empty or cut short")
+    if dump.outline is None:
+        raise DumpError(f"{path}: no outline line")
     if closing is None:
         raise DumpError(f"{path}: no closing line, the dump is cut short")
     for position in range(0, len(closing), 2):
@@ -287,6 +295,8 @@ def main():
     report_touch(base, classify(base, round_))
 
     # Compare the frozen parts
+    check("outline", base.outline == round_.outline,
+          "die and core unchanged" if base.outline == round_.outline else f"die and core {base.outline} became {round_.outline}")
     compare_blocks(base, round_)
     compare_shapes("power grid", base.swires, round_.swires, "supply shapes")
     compare_shapes("pins", base.pins, round_.pins, "pin shapes")

@@ -7,10 +7,12 @@ synth = "build/tl1_bank/final/final.v"
 def = "build/tl1_bank_eco/final/final.def"
 gds = "build/tl1_bank_eco/final/final.gds"
 
-# Frozen by the clock raise: logic, ports, pins, outline and clock tree
+# Frozen by the clock raise: logic, ports and clock tree, against the base's routed netlist
+# The bank's round changes nothing, so its DEF equals the base's byte for byte, and the check refuses to compare a
+# layout with itself. It compares the netlist here, and make touch-count holds the pins, outline, macros and grid.
 [frozen]
-start = "build/tl1_bank/final/final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
+start = "build/tl1_bank/final/final.v"
+keep = ["logic", "ports", "clock_tree"]
 reason = "the 1.0 GHz revision may only resize cells, swap their Vt, add buffers and move cells"
 
 # Pin budgets, derived in the functional SDC

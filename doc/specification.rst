@@ -688,6 +688,57 @@ setup with a margin toward 1.0 GHz, and its SLVT share may reach about 28 %. Fro
 placement on, the flow reports the slack at 1.0 GHz beside the slack at 960 MHz. Each ECO round is
 proved equivalent to the base and signed off with the same limits.
 
+**ECO as built.** The 1.0 GHz revision took one round at each level. Each round is a script in
+``eco/`` that make runs on the routed base layout and saves as a layout of its own, and a later
+round would start from it. A round reads the functional constraints with ``core_period`` at
+1000 ps and times the level on the router's extraction before and after its changes.
+
+The bank's round changes nothing. The base flow repaired setup against 1.0 GHz, so the routed
+bank meets it with 60 ps to spare (78 ps in the sign-off's own extraction), and hold is the base's.
+The top's round starts from 16.3 ps of setup slack at 1.0 GHz. Timed flat, the path from
+``axi_arready`` into ``u_miss_tracker.order_count[0]`` missed by 1.4 ps, because that register is
+clocked 58 ps before the top's mean arrival and the port budgets count from the mean over all the
+registers of the block, which lies about 18 ps later than the top's alone. The round holds every
+cell that drives a clock net in place and untouched, removes the fillers, repairs setup to a margin
+of 40 ps with sizes, Vt swaps and buffers only, repairs hold to 5 ps, legalizes the changed cells,
+routes their nets and fills the rows again. The margin covers the 18 ps offset and leaves room for
+extraction, and it reaches only the nine endpoints that lie under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instances
+     - Touched
+     - Share of the 4 %
+     - SLVT share
+     - Setup at 1.0 GHz, before and after
+     - Hold at FF, before and after
+   * - bank
+     - 26,180
+     - 0
+     - 0 of 1,047
+     - 0.24 %
+     - +60.1 ps, unchanged
+     - +7.1 ps, unchanged
+   * - top
+     - 16,572
+     - 43 (24 hold buffers added, 8 resized, 7 Vt-swapped, 4 resized and Vt-swapped, 1 moved)
+     - 43 of 662
+     - 6.54 % to 6.55 %
+     - +16.3 ps to +27.9 ps
+     - +6.8 ps to +7.6 ps
+
+The slack figures in the table are the router's, at SS for setup and FF for hold. The touch count
+compares the base's and the last round's databases (``make touch-count``), and leaves out taps and
+fillers. The RTL, macro places, pins, power grid and clock tree are those of the base. The touch
+count's own comparison shows this at both levels, and the sign-off's frozen check at the top. The
+bank's layout equals the base's byte for byte, and the frozen check refuses to compare a layout
+with itself, so at the bank it compares the logic, ports and clock tree of the base's routed
+netlist, and the touch count holds the pins, outline, macros and grid. Every round is proved equal to
+the base's routed netlist, register by register, and at the top with the partitions' netlists
+included.
+
 RTL freeze
 ----------
 

@@ -471,6 +471,69 @@ edges. Area is the die. A record of each run that decided something follows the 
      - not read
      - not read
      - 114,737
+   * - goal-1
+     - both
+     - lock, placement and goals (bench at the top) of h5-1 and top-13: the outline goals pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19,318 and 114,737
+   * - eco-bank-1
+     - tl1_bank
+     - ECO round 1 on h5-1: no change
+     - not run
+     - +60.1 / 0
+     - +7.1 / 0
+     - 0
+     - 0
+     - 19,318
+   * - eco-top-1
+     - tl1_top
+     - ECO round 1 on top-13: 43 instances touched
+     - not run
+     - +27.9 / 0 (from +16.3)
+     - +7.6 / 0 (from +6.8)
+     - 0
+     - 0
+     - 114,737
+   * - signoff-timing-top-eco-1
+     - tl1_top
+     - timing group of eco-top-1 at 1.0 GHz
+     - not run
+     - +35.6 / 0
+     - +7.5 / 0
+     - not run
+     - not run
+     - 114,737
+   * - signoff-bank-eco-1
+     - tl1_bank
+     - whole 1.0 GHz sign-off of eco-bank-1, stopped: frozen, power and ir could not run
+     - not run
+     - +78.2 / 0
+     - +6.3 / 0
+     - 0
+     - not reached
+     - 19,318
+   * - signoff-bank-eco-2
+     - tl1_bank
+     - whole 1.0 GHz sign-off of eco-bank-1: SIGNOFF OPEN, frozen listed as a tool miss
+     - not run
+     - +78.2 / 0
+     - +6.3 / 0
+     - 0
+     - 0
+     - 19,318
+   * - signoff-top-eco-1
+     - tl1_top
+     - whole 1.0 GHz sign-off of eco-top-1 beside signoff-bank-eco-2, stopped: power and ir need the bank's finished run
+     - not run
+     - not read
+     - not read
+     - 0
+     - not reached
+     - 114,737
 
 Runs place-0 to place-4 have the queue depth of 16; from cts-1 on it is 20. The top's area in top-1 to top-10
 is approximate, since its outline follows the bank's. Rows h5-1 to top-13 give the flow's own reports for the
@@ -824,3 +887,115 @@ checks, each with its failing counterpart where one exists:
     checks: 14 passed, 0 failed
 
 The figures equal those of signoff-3, signoff-top-4 and flat-1.
+
+goal-1
+------
+
+The specification's limits gained the frozen outline as a goal at both levels. ``signoff run --only
+lock,placement,goals`` (with ``bench`` at the top, whose other goals read the workload) on h5-1 and top-13 passed:
+
+::
+
+    tl1_bank  PASS  goals  1 of 1 items passed   die_area_um2=19318 (at most 19,320)
+    tl1_top   PASS  goals  3 of 3 items passed   die_area_um2=1.1474e+05 (at most 114,740)
+                                                 bench_split_hit_chunks_per_cycle=4 bench_hit_latency_cycles=5
+
+eco-bank-1 and eco-top-1
+------------------------
+
+The 1.0 GHz revision starts from the routed base layouts (h5-1 and top-13), one make stage a round. Each round reads
+the functional constraints with ``core_period`` at 1000 ps and times the level on the router's extraction before and
+after its changes (``reports/figures.txt`` of the round):
+
+::
+
+    tl1_bank base    setup_wns=60.1 setup_tns=0.0 setup_failing=0 hold_wns=7.1 hold_tns=0.0 hold_failing=0
+    tl1_top  base    setup_wns=16.3 setup_tns=0.0 setup_failing=0 hold_wns=6.8 hold_tns=0.0 hold_failing=0
+    tl1_top  round1  setup_wns=27.9 setup_tns=0.0 setup_failing=0 hold_wns=7.6 hold_tns=0.0 hold_failing=0
+
+The bank meets 1.0 GHz as routed, so its round 1 changes nothing and writes the base layout as the revision's. The
+top alone meets 1.0 GHz by 16.3 ps, but flat timing missed by 1.4 ps (flat-1, on the flow's parasitics) or 1.7 ps (the sign-off's,
+with the base's runs pointed at 1000 ps) from ``axi_arready`` into ``u_miss_tracker.order_count[0]``. That register is
+clocked 58 ps before the top's mean arrival (484.6 against 542.5 ps at SS), and the flat run counts the port budget
+from the mean over the banks' registers as well, about 18 ps later. The path itself held a hold buffer and an
+AO21x2 with 19.8 fF and a 133 ps slew on its output:
+
+::
+
+    axi_arready (in)                     1104.4   input delay 550.0 from the mean arrival 542.5
+    input4276/Y   (BUFx6f_ASAP7_75t_SL)  1126.0
+    ...
+    hold9809/Y    (BUFx2_ASAP7_75t_R)    1240.8
+    _15813_/Y     (AO21x2_ASAP7_75t_L)   1308.3   19.8 fF, slew 133.0
+    _15814_/Y     (INVxp67_ASAP7_75t_L)  1348.1
+    _15815_/Y     (AO33x2_ASAP7_75t_R)   1418.3
+    order_count[0] required              1434.6   slack 16.3 (top alone)
+
+The clock tree is frozen, so the fix is on the data path. The top's round 1 holds the 166 cells that drive clock nets
+in place and untouched, removes the fillers, repairs setup to a 40 ps margin with sizes, Vt swaps and buffers only
+(``-sequence {size vt_swap buffer}``, no pin swaps, cloning or cell moves), repairs hold to 5 ps, legalizes, routes
+the changed nets incrementally and fills the rows again. The 40 ps covers the 18 ps offset with room for extraction,
+and only nine endpoints lay under it. The router left no marker and no antenna violation. Among its changes,
+``_15813_`` and ``_15814_`` went to SLVT, the scan output buffers were upsized, and hold repair added 24 buffers.
+
+``make touch-count`` compared each level's routed base with the revision's database:
+
+::
+
+    level     touched       added  resized  Vt-swapped  both  moved   limit (4 %)
+    tl1_bank  0 of 26,180   0      0        0           0     0       1,047
+    tl1_top   43 of 16,572  24     8        7           4     1       662     (0.26 %)
+
+Macro places, supply shapes, pin shapes and the cells that drive clock nets are unchanged at both levels. The SLVT
+share is 0.24 % in the bank, 6.55 % in the top (6.54 % in the base) and 1.10 % in the whole block (``make
+check-vt-eco``). Both rounds are proved equal to the base's final netlist, register by register
+(``make eco-equiv``), each with the verdict ``EQUIVALENT (exit 0) ... mode strict, register by register``: the bank
+with 5,117 registers paired in 2.2 s, the top with its four partitions' netlists and 22,936 registers paired in
+3.4 s, the SRAMs compared at their pins.
+
+signoff-timing-top-eco-1
+------------------------
+
+``signoff run signoff/tl1_top_eco.toml --only timing`` on eco-top-1, with the 1.0 GHz bank's views, passed all eight
+timing checks: setup +35.6 ps at SS, hold +7.5 ps at FF, clock skew 31.8 ps, port skew 15.0 ps, clock slew 30.9 ps.
+
+signoff-bank-eco-1 and signoff-bank-eco-2
+-----------------------------------------
+
+The first whole run of ``signoff/tl1_bank_eco.toml`` stopped three checks. ``power`` and ``ir`` could not run,
+because the workload ran the clock at the base period (``the workload test=workload runs core_clk at 1.042 ns, and
+the mode func signs it off at 1 ns``). The configuration now passes the bench ``+period_ns=1.0`` for the power run.
+``frozen`` could not run either:
+
+::
+
+    ERROR frozen       0 of 1 items passed
+            error run: frozen.start is the final layout itself
+
+The check refuses a final DEF that equals its start byte for byte, which is what a round that changes nothing
+writes. The run was stopped once these were seen. For signoff-bank-eco-2 the check stood in ``signoff/pending``
+with a reason that started with ``tool:``, and the touch count stood in for it (nothing touched; macros, supply
+shapes, pins and the 324 clock tree cells unchanged).
+
+signoff-bank-eco-2, with the period and the pending row, gave SIGNOFF OPEN: 28 checks passed and frozen stood open
+under its tool row. Setup is +78.2 ps at SS and 1.0 GHz, hold +6.3 ps at FF, IR drop 0.76 %, power 54.4 mW, and the
+mutants drawn with seed 1 were all caught (100 % and 100 %). The deck drew 40 of the die's 198 windows with seed 1;
+together with the base runs' 40, 63 of the 198 windows have been checked on this layout (``make drc-windows``). Its
+verdict lines are in ``signoff-bank-eco-2.tl1_bank_eco.txt``.
+
+signoff-top-eco-1
+-----------------
+
+The top's first whole 1.0 GHz run started two minutes after signoff-bank-eco-2. Its ``power`` and ``ir`` checks read
+the bank's run for the partitions' power and found no report yet
+(``macro.report: there is no file build/signoff/tl1_bank_eco/report.json``), so it was stopped. The top's run now
+starts only once the bank's has ended, in ``make signoff`` too.
+
+frozen-bank-eco-1
+-----------------
+
+A frozen table may also start from a netlist, which shows the logic, ports and clock tree. The bank's 1.0 GHz
+configuration now starts from the base's routed netlist with those three kept, and ``make touch-count`` holds the
+pin shapes, the die and core outlines (added to its dump for this), the macro places and the supply shapes; its
+bad case now also widens the die, and fails there. ``signoff run signoff/tl1_bank_eco.toml --only frozen`` passed
+(3 of 3 items, 55 s), and the pending row was removed.

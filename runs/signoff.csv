@@ -13,6 +13,20 @@ tl1_bank,setup_slack_ns,0.115441
 tl1_bank,synth_cells,20871
 tl1_bank,timed_endpoints,22150
 tl1_bank,wire_length_um,282054
+tl1_bank_eco,bench_hit_latency_cycles,5
+tl1_bank_eco,bench_split_hit_chunks_per_cycle,4
+tl1_bank_eco,cell_area_um2,4200.73
+tl1_bank_eco,core_area_um2,18704.8
+tl1_bank_eco,die_area_um2,19317.6
+tl1_bank_eco,excepted_endpoints,0
+tl1_bank_eco,exceptions,2
+tl1_bank_eco,hold_slack_ns,0.006327
+tl1_bank_eco,period_ns,1
+tl1_bank_eco,power_mw,54.4204
+tl1_bank_eco,setup_slack_ns,0.078238
+tl1_bank_eco,synth_cells,26172
+tl1_bank_eco,timed_endpoints,22150
+tl1_bank_eco,wire_length_um,282054
 tl1_top,bench_hit_latency_cycles,5
 tl1_top,bench_split_hit_chunks_per_cycle,4
 tl1_top,cell_area_um2,2060.47
@@ -28,3 +42,18 @@ tl1_top,setup_slack_ns,0.03633
 tl1_top,synth_cells,9153
 tl1_top,timed_endpoints,16772
 tl1_top,wire_length_um,522773
+tl1_top_eco,bench_hit_latency_cycles,5
+tl1_top_eco,bench_split_hit_chunks_per_cycle,4
+tl1_top_eco,cell_area_um2,2061.8
+tl1_top_eco,core_area_um2,107093
+tl1_top_eco,die_area_um2,114737
+tl1_top_eco,excepted_endpoints,5026
+tl1_top_eco,exceptions,17
+tl1_top_eco,hold_slack_ns,0.007513
+tl1_top_eco,max_delays_ns,11
+tl1_top_eco,period_ns,1
+tl1_top_eco,power_mw,245.842
+tl1_top_eco,setup_slack_ns,0.03564
+tl1_top_eco,synth_cells,16566
+tl1_top_eco,timed_endpoints,16772
+tl1_top_eco,wire_length_um,522427

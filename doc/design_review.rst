@@ -89,7 +89,8 @@ The plan was changed for every finding, and the specification holds the result.
        use the rest of the 32 % cap.
      - minor
      - The base may use SLVT up to about 28 % and repairs setup with a margin toward 1.0 GHz.
-     - 1.0 GHz slack from the first placement, SLVT share report
+     - 1.0 GHz slack from the first placement, SLVT share report; runs eco-bank-1 and eco-top-1
+       (``make check-vt-eco``)
    * - 11
      - A fill that fails lands in a full set whose victim way held another valid line. If the failed
        line were made valid, the next request to it would hit on bad data.
@@ -130,4 +131,4 @@ The plan was changed for every finding, and the specification holds the result.
      - minor
      - The limit covers all rounds together, counted against the base database after every round.
        The timing plan was changed to match.
-     - touch count of every ECO round
+     - touch count of every ECO round (``make touch-count``, runs eco-bank-1 and eco-top-1)

@@ -193,15 +193,16 @@ bank 2 and ``b1`` by bank 3.
    * - ``scan_en``
      - 1
      - in
-     - shift clock
-     - 50 % of 10 ns in shift
-     - Scan shift enable. Held low in functional mode.
+     - static
+     - held constant in each mode, not timed
+     - Scan shift enable. Held low in functional mode and high in shift mode, set by the tester
+       before the first shift clock.
    * - ``test_mode``
      - 1
      - in
-     - shift clock
-     - 50 % of 10 ns in shift
-     - Test mode, gives the tester the resets. Held low in functional mode.
+     - static
+     - held constant in each mode, not timed
+     - Test mode, gives the tester the resets. Held low in functional mode and high in shift mode.
    * - ``scan_in``
      - 24
      - in

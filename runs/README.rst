@@ -534,6 +534,24 @@ edges. Area is the die. A record of each run that decided something follows the 
      - 0
      - not reached
      - 114,737
+   * - signoff-top-eco-2
+     - tl1_top
+     - whole 1.0 GHz sign-off of eco-top-1: SIGNOFF OPEN, levels open after the bank's OPEN
+     - not run
+     - +35.6 / 0
+     - +7.5 / 0
+     - 0
+     - 0
+     - 114,737
+   * - frozen-bank-eco-1
+     - tl1_bank
+     - frozen check of eco-bank-1 from the base's routed netlist
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 19,318
 
 Runs place-0 to place-4 have the queue depth of 16; from cts-1 on it is 20. The top's area in top-1 to top-10
 is approximate, since its outline follows the bank's. Rows h5-1 to top-13 give the flow's own reports for the
@@ -990,6 +1008,25 @@ The top's first whole 1.0 GHz run started two minutes after signoff-bank-eco-2. 
 the bank's run for the partitions' power and found no report yet
 (``macro.report: there is no file build/signoff/tl1_bank_eco/report.json``), so it was stopped. The top's run now
 starts only once the bank's has ended, in ``make signoff`` too.
+
+signoff-top-eco-2
+-----------------
+
+The top's whole 1.0 GHz run, started after signoff-bank-eco-2 had ended, passed 29 checks. Its frozen check passed
+all six items (ports, pins, pin order, outline, logic and clock tree against top-13's DEF), equiv and rtl passed
+on the round's netlist, and timing gave setup +35.6 ps at SS and hold +7.5 ps at FF at 1.0 GHz, clock skew 31.8 ps,
+port skew 15.0 ps, clock slew 30.9 ps and insertion 507 ps, as in the base. Power is 245.8 mW (241.3 mW at
+960 MHz), IR drop 0.74 %, mutants with seed 1 93.3 % and 90 % (bars 85 % and 70 %), and the deck found nothing
+beyond the stock markers in 231 windows drawn with seed 1. The only open check is levels, which follows the bank's
+OPEN verdict:
+
+::
+
+    OPEN  levels       0 of 1 items passed, 0 s
+    SIGNOFF OPEN tl1_top_eco (not signed off): 29 passed; open: levels; not applicable: antenna, rebuilt, faults, record
+
+The mutant run left four survivors, listed with the base runs' five in the record of the bench's new cases. The
+verdict lines are in ``signoff-top-eco-2.tl1_top_eco.txt``.
 
 frozen-bank-eco-1
 -----------------

@@ -8,42 +8,182 @@ The chip carries four instances of ``tl1_top``, one for each shader-core pair of
 instance is the same hardened block with the same views, because a node on the register ring is
 chosen by its position and not by a strap. Place each instance with its south edge toward its
 shader-core pair (texture address unit and filter) and its L2 link, and its north edge toward the
-register ring, the clocks and the safety controller. The first outline is about 462 x 231 um, and
-the LEF gives the final size.
+register ring, the clocks and the safety controller.
 
-Pins
-----
+Two revisions are delivered. The base revision runs ``core_clk`` at 960 MHz, and the 1.0 GHz
+revision is made from the routed base by timing ECO rounds. Both have the same outline, pins and
+abstract, so one chip floorplan serves both.
 
-All request, return and AXI pins are on the south edge, in the order of the shader-core
-neighbour's pins. Core A and core B bits are interleaved bit by bit, so that the neighbour's own
-checker stays short. From west to east the south edge holds these groups:
+Outline and pins
+----------------
 
-1. the port 0 group, with ``req_a0`` and ``req_b0`` interleaved, then ``ret_a0`` and ``ret_b0``
-   interleaved,
-2. the AXI group, with the read address channel and the read data channel,
-3. the port 1 group, with ``req_a1`` and ``req_b1`` interleaved, then ``ret_a1`` and ``ret_b1``
-   interleaved.
+.. list-table::
+   :header-rows: 1
 
-The clock, reset, ring, fault and scan pins are on the north edge, with ``core_clk`` at its centre.
-The exact coordinates are in the LEF. Every port, its budget and its behaviour are given in the
-interface specification, section Ports. The budgets assume that the neighbours sit next to the
-block (requests 35 %, returns 40 %) and that L2 is on the far side of the GPU (AXI 55 %). Hold at
-every port is checked as if the neighbour changed its data at the clock edge, so the chip's clock
-skew between the block and its neighbours must stay within the block's hold margin.
+   * - Level
+     - Outline (um)
+     - Signal pins
+     - Supply pins
+   * - ``tl1_top``
+     - 479.088 x 239.490
+     - 1,044 on the south edge and 122 on the north edge, all on M5
+     - ``VDD`` and ``VSS``, 47 shapes each on M7
+   * - ``tl1_bank`` (four inside the top)
+     - 109.566 x 176.310
+     - 746 on the south edge and 11 on the north edge, all on M5
+     - ``VDD`` and ``VSS``, 33 shapes each on M6
 
-Clocks and resets
------------------
+The south edge of the top carries every request, return and AXI pin, at a pitch of 0.432 to
+0.480 um and in the order of the shader-core neighbour's pins. Core A and core B bits are interleaved bit by bit
+(``req_a0_addr[0]``, ``req_b0_addr[0]``, ``req_a0_addr[1]`` and so on), so that the neighbour's own
+checker stays short. From west to east the edge holds three groups, given here by the centres of
+their first and last pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - x (um)
+     - Order
+   * - port 0
+     - 5.244 to 166.524
+     - ``req_a0`` and ``req_b0`` interleaved (valid, ready, addr, id), then ``ret_a0`` and
+       ``ret_b0`` interleaved (valid, id, data, err)
+   * - AXI
+     - 166.956 to 312.108
+     - the read address channel (arvalid, arready, araddr, arid, arlen, arsize, arburst), then the
+       read data channel (rvalid, rready, rdata, rid, rresp, rlast)
+   * - port 1
+     - 312.540 to 473.868
+     - as port 0, for ``a1`` and ``b1``
+
+The north edge carries the clock, reset, ring, fault and scan pins. ``core_clk`` is at x = 239.820 um,
+at the centre of the edge, with ``ring_clk``, both resets, the ring pins, the fault pins, ``scan_en``,
+``test_mode`` and the scan pins of chains 20 to 23 around it between x = 218.796 and 260.268 um. The
+scan pins of each bank lie above that bank. The exact coordinates are in the LEF.
+
+Clocks
+------
+
+``core_clk`` runs at 960 MHz (1041.666 ps) in the base revision and at 1.0 GHz (1000 ps) in the
+1.0 GHz revision. ``ring_clk`` runs at 100 MHz in both and is asynchronous to ``core_clk``. In shift
+mode both clocks run at 100 MHz from the tester.
+
+The port budgets below count from the mean clock arrival at the block's registers, not from the
+clock pin. Deliver ``core_clk`` to the block's pin earlier than to the neighbours' registers by the
+insertion delay in this table, so that both sides see the same edge. The figures are the mean
+arrival at the registers of each level, measured by the whole sign-off run of each revision from
+the input of the BUFx4 cell that the constraints place on each clock pin.
+
+.. list-table:: Mean clock insertion delay (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Level
+     - Base, SS
+     - Base, FF
+     - 1.0 GHz, SS
+     - 1.0 GHz, FF
+   * - ``core_clk``
+     - ``tl1_top``
+     - 507.4
+     - 318.8
+     - 507.4
+     - 318.8
+   * - ``ring_clk``
+     - ``tl1_top``
+     - 161.7
+     - 101.8
+     - 161.7
+     - 101.8
+   * - ``core_clk``
+     - ``tl1_bank``
+     - 175.3
+     - 102.7
+     - 175.3
+     - 102.7
+
+In both revisions the top's ``core_clk`` registers lie within 31.8 ps of each other at SS, and
+every port register within 15.0 ps of the mean. The Liberty views carry the insertion delay as
+clock tree path tables on each clock pin. Each corner's view is written in a session of its own, so
+each keeps its own delays. Both levels' views are written without a driving cell on their ports,
+so that your timer adds the driver of your own clock net and reads the same arcs as flat timing.
+
+Port budgets
+------------
+
+A budget is the share of its clock's period that is used outside the block, as input or output
+delay. The budgets assume that the neighbours sit next to the block (requests and returns) and that
+L2 is on the far side of the GPU (AXI). In shift mode every functional port keeps its share of the
+10 ns shift period. Hold at every port is checked with a minimum delay of 0 outside, as if the
+neighbour changed its data at the clock edge, so the chip's clock skew between the block and its
+neighbours must stay within the block's hold margin. Every port and its behaviour are given in the
+interface specification, section Ports.
+
+.. list-table:: Maximum delay outside the block (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Share
+     - func, 960 MHz
+     - func, 1.0 GHz
+     - shift
+   * - requests (``req_XP_valid``, ``addr``, ``id`` in, ``req_XP_ready`` out)
+     - ``core_clk``
+     - 35 %
+     - 365
+     - 350
+     - 3,500
+   * - returns (``ret_XP_*`` out)
+     - ``core_clk``
+     - 40 %
+     - 417
+     - 400
+     - 4,000
+   * - AXI read channels (``axi_*``, both directions)
+     - ``core_clk``
+     - 55 %
+     - 573
+     - 550
+     - 5,500
+   * - fault pins (``fault_lockstep``, ``fault_axi``)
+     - ``core_clk``
+     - 50 %
+     - 521
+     - 500
+     - 5,000
+   * - register ring (``ring_in_*``, ``ring_out_*``)
+     - ``ring_clk``
+     - 50 %
+     - 5,000
+     - 5,000
+     - 5,000
+   * - ``scan_in`` and ``scan_out`` of chains 0 to 22
+     - ``core_clk``
+     - 50 %
+     - 521
+     - 500
+     - 5,000
+   * - ``scan_in[23]`` and ``scan_out[23]``
+     - ``ring_clk``
+     - 50 %
+     - 5,000
+     - 5,000
+     - 5,000
+
+``scan_en`` and ``test_mode`` are held constant in each mode (0 in func, 1 in shift), so neither
+mode times them. The path from each reset pin into the block is bounded to one period of its own
+clock in func mode and to 10 ns in shift mode.
+
+Resets
+------
 
 .. list-table::
    :header-rows: 1
 
    * - Pin
      - Requirement
-   * - ``core_clk``
-     - 960 MHz in the base revision, 1.0 GHz in the ECO revision. The insertion delay to the
-       block's registers is in its Liberty views.
-   * - ``ring_clk``
-     - 100 MHz, asynchronous to ``core_clk``. It must run whenever either reset is applied.
    * - ``core_rst_n``
      - Active low, asserted asynchronously, low for at least 4 ``core_clk`` cycles. The release is
        synchronized inside the block and may come at any time.
@@ -51,10 +191,11 @@ Clocks and resets
      - Active low, asserted asynchronously, low for at least 4 ``ring_clk`` cycles. The release is
        synchronized inside the block and may come at any time.
 
-Connect the reset of the L2 side of the AXI link to ``core_rst_n``, because a core reset abandons
-the reads in flight. A ring reset alone keeps the cache, its mode and its faults. Requesters need only
-follow ``req_XP_ready``, which rises at the third ``core_clk`` edge after ``core_rst_n`` rises (the
-fourth if the synchronizer's first sample is late).
+Both clocks must run while either reset is applied. Connect the reset of the L2 side of the AXI
+link to ``core_rst_n``, because a core reset abandons the reads in flight. A ring reset alone keeps
+the cache, its mode and its faults. Requesters need only follow ``req_XP_ready``, which rises at the
+third ``core_clk`` edge after ``core_rst_n`` rises (the fourth if the synchronizer's first sample
+is late).
 
 Register ring
 -------------
@@ -63,16 +204,16 @@ Connect ``ring_out_valid`` and ``ring_out_data`` of each node to ``ring_in_valid
 ``ring_in_data`` of the next node on the chip's ring. The ring controller addresses a node by the
 hop count of its packet, which is the number of nodes between the controller and the target. Each
 node passes the packet on with one ``ring_clk`` cycle of latency, and the target's response travels
-the rest of the ring unchanged. The packet format and registers are in the specification, section
-Ring node, and the interface specification, section Register ring.
+the rest of the ring unchanged. The registers are listed in the interface specification, section
+Register ring.
 
 Fault pins
 ----------
 
-``fault_lockstep`` and ``fault_axi`` are driven by registers on ``core_clk`` and use 50 % of its
-period. The safety controller reads them through its own synchronizers. Both pins stay high until a
-clear command on the ring or a core reset, so a single-cycle event is never lost. Their timing is
-given in the interface specification, section Fault pin timing.
+``fault_lockstep`` and ``fault_axi`` are driven by registers on ``core_clk``. The safety controller
+reads them through its own synchronizers. Both pins stay high until a clear command on the ring or
+a core reset, so a single-cycle event is never lost. Their timing is given in the interface
+specification, section Fault pin timing.
 
 Scan
 ----
@@ -105,50 +246,180 @@ Power
 
 The block's supply pins (``VDD`` and ``VSS``) are the M7 straps of its grid. Inside, the block uses
 M1 to M7, and the chip's grid and routing lie above M7. The block keeps its static IR drop within
-3 % of the supply measured from its M7 pins, with 1.0 % inside each partition and 2.0 % in the top.
-The drop of the chip's own grid down to those pins comes on top and is the chip's share. The IR
-analysis uses 6 mW for each ``fakeram_256x128``, 1 mW for each ``fakeram7_64x28`` and 8 mW for
+3 % of the 0.7 V supply measured from its M7 pins, with 1.0 % inside each partition and 2.0 % in the
+top. The drop of the chip's own grid down to those pins comes on top and is the chip's share. The
+IR analysis uses 6 mW for each ``fakeram_256x128``, 1 mW for each ``fakeram7_64x28`` and 8 mW for
 each ``fakeram7_64x256`` at 1.0 GHz, which is 128 mW of SRAM power for the 34 macros of one
 instance.
+
+.. list-table:: Static IR drop and power
+   :header-rows: 1
+
+   * - Level and revision
+     - Limit
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - Power (TT)
+   * - ``tl1_bank``, base
+     - 1.0 %
+     - 0.731 % (5.12 mV)
+     - 0.738 % (5.17 mV)
+     - 53.4 mW
+   * - ``tl1_top``, base
+     - 2.0 %
+     - 0.731 % (5.12 mV)
+     - 0.675 % (4.72 mV)
+     - 241.3 mW
+   * - ``tl1_bank``, 1.0 GHz
+     - 1.0 %
+     - 0.753 % (5.27 mV)
+     - 0.760 % (5.32 mV)
+     - 54.4 mW
+   * - ``tl1_top``, 1.0 GHz
+     - 2.0 %
+     - 0.745 % (5.21 mV)
+     - 0.682 % (4.77 mV)
+     - 245.8 mW
+
+Power is taken on the workload test at each revision's own core clock, and the top's figure
+includes its four banks. In the base revision the two levels' drops add up to at
+most 1.46 % of the supply at a bank's cells, against the 3 % of the block.
 
 Views
 -----
 
-The Makefile builds the hand-off views of both levels from a clean checkout. Timing views are
-written in one session for each corner, SS (0.63 V, 100 C) for setup and FF for hold.
+``make handoff`` builds the views of each level and revision and copies them into one folder each,
+``build/handoff/tl1_top_base/``, ``build/handoff/tl1_top_eco/``, ``build/handoff/tl1_bank_base/``
+and ``build/handoff/tl1_bank_eco/``. Every folder holds the same set of files, named after its
+level (``tl1_top`` below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tl1_top.gds``
+     - layout (the top's includes the four bank layouts)
+   * - ``tl1_top.lef``
+     - abstract
+   * - ``tl1_top_SS.lib``, ``tl1_top_TT.lib``, ``tl1_top_FF.lib``
+     - timing, one view a corner (setup is signed off at SS, 0.63 V and 100 C, and hold at SS and FF)
+   * - ``tl1_top.v``
+     - routed netlist
+   * - ``tl1_top_SS.spef``, ``tl1_top_TT.spef``, ``tl1_top_FF.spef``
+     - parasitics, one file a corner
+   * - ``tl1_top.func.sdc``, ``tl1_top.shift.sdc``
+     - constraints of each mode
+   * - ``tl1_top.func.written.sdc``
+     - functional constraints as written out by the flow from the routed layout
+   * - ``eco/`` (1.0 GHz revision only)
+     - the ECO scripts, and for each round its list of changes (``roundN.changes.txt``) and its
+       slack figures (``roundN.figures.txt``)
+   * - ``MANIFEST.txt``
+     - commit, sign-off run and a hash of every file
+
+The kit's extraction rules hold a single model, so the three SPEF files of a folder carry the same
+wires and differ only in their names. In the base revision the mode constraints are the committed
+files. In the 1.0 GHz revision they are the committed files with ``set core_period 1000.0`` put
+ahead, generated by make, and their first lines say so. The mode constraints find the mean clock
+arrival through the sign-off installation's ``sdc.tcl``, so they read only where it is installed.
+The written constraints name the register clock pin that stands for the mean arrival and need no
+helper, but they hold func mode only.
+
+``MANIFEST.txt`` begins with three lines. The first names the level, the revision and its clock. The
+second names the commit that the folder was built from, followed by "with uncommitted changes" if
+the checkout differed from it. The third gives the verdict of the revision's whole sign-off run with
+the run's name and report, or says that no run was found, so take a revision's views into the
+chip only once this line reads PASS. Every other line gives the SHA-256 hash
+and name of one file, and the Liberty and GDS lines add a note on what in them is an estimate or a
+black box. You can check a folder against its manifest with
+
+.. code-block:: sh
+
+   grep -E '^[0-9a-f]{64}  ' MANIFEST.txt | sed 's/  (.*)$//' | sha256sum -c
+
+Revisions
+---------
+
+The 1.0 GHz revision is made from the routed base by timing ECO rounds that may only resize cells,
+swap their Vt, add buffers and move cells. Each round is proved equivalent to the base and counted
+against the base layout. The RTL, the macro placement, the pins, the power grid and the clock tree
+are the same in both revisions.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Base revision
-   * - layout (GDS)
-     - ``build/tl1_top/final/final.gds``
-   * - placed and routed design (DEF)
-     - ``build/tl1_top/final/final.def``
-   * - abstract (LEF)
-     - ``build/tl1_top/views/tl1_top.lef``
-   * - timing (Liberty, one file a corner)
-     - ``build/tl1_top/views/tl1_top_<corner>.lib``
-   * - netlist
-     - ``build/tl1_top/views/tl1_top.v``
-   * - parasitics (SPEF, one file a corner)
-     - ``build/tl1_top/views/tl1_top_<corner>.spef``
-   * - constraints (SDC)
-     - ``constraints/tl1_top.func.sdc`` and ``constraints/tl1_top.shift.sdc``
+     - 1.0 GHz revision against base
+   * - core period in the constraints
+     - 1000 ps in place of 1041.666 ps
+   * - netlist and SPEF
+     - the top's differ, the bank's are the same files
+   * - Liberty
+     - written again from the 1.0 GHz constraints at both levels
+   * - GDS
+     - the top's differs, the bank's is written again from the same layout
+   * - LEF, pins, outline, clock tree, power grid
+     - the same
 
-The bank partition's views follow the same pattern under ``build/tl1_bank/``, and the top's GDS
-contains the four bank layouts. The ECO revision writes the same set of views under
-``build/eco/tl1_top/`` and ``build/eco/tl1_bank/``.
+.. list-table:: Instances touched by the ECO rounds
+   :header-rows: 1
 
-Revisions
----------
+   * - Change
+     - ``tl1_bank``
+     - ``tl1_top``
+   * - hold buffers added
+     - 0
+     - 24
+   * - resized
+     - 0
+     - 8
+   * - Vt-swapped
+     - 0
+     - 7
+   * - resized and Vt-swapped
+     - 0
+     - 4
+   * - moved
+     - 0
+     - 1
+   * - removed
+     - 0
+     - 0
+   * - touched, of the base's instances
+     - 0 of 26,180
+     - 43 of 16,572 (0.26 %)
+   * - limit (4 %)
+     - 1,047
+     - 662
 
-Two revisions are delivered. The base revision is signed off at 960 MHz. The ECO revision is
-signed off at 1.0 GHz for the next stepping, once the shader cores close at that speed. It is made
-from the base routed database by timing ECO rounds that only resize, swap Vt, add buffers and move
-cells. The RTL, macro placement, pins, power grid and clock tree are the same in both, so the LEF
-and the pin order do not change and one chip floorplan serves both. The netlist, parasitics,
-Liberty views and GDS differ. Every round is proved equivalent to the base, and its record in
-``runs/`` gives its WNS, TNS and the instances changed. Use the constraints with the core period of
-the revision (1041.666 ps or 1000 ps).
+Each level had one round. The bank meets 1.0 GHz as routed, so its round changed nothing.
+
+What was not checked
+--------------------
+
+The sign-off's DRC runs its deck on a sample of 10 um windows of each die and judges no marker in
+the rules that stock blocks also break. The windows that were not drawn were not checked.
+
+.. list-table:: DRC windows checked
+   :header-rows: 1
+
+   * - Level
+     - Base
+     - 1.0 GHz
+   * - ``tl1_bank``
+     - 40 of 198
+     - 40 of 198, with another seed
+   * - ``tl1_top``
+     - 231 of 1,152
+     - 231 of 1,152, with another seed
+
+The bank's layout is the same in both revisions, so its runs together have drawn 63 of its 198
+windows.
+
+The kit has no layout of the SRAMs, so DRC and LVS take them as black boxes with their LEF pins.
+The kit has no LVS deck either, so LVS traces the GDS's metal and vias to the cells' pins and
+extracts no device. The SRAMs have a typical timing view only, which is used at every corner with a
+10 % derate, and their power is the specification's figures. The Liberty views on paths through the
+SRAMs, the power and the IR drop are therefore estimates. The power comes from a simulation without
+cell delays, so it leaves out glitch power.

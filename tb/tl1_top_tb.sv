@@ -578,6 +578,27 @@ module tl1_top_tb;
 
   tl1_bank_model bank_model [4];
 
+  // Accept-to-AR latency of a miss alone in the block, from the first one measured
+  int isolated_miss_latency = -1;
+
+  // Compare the latency of a miss that met an empty tracker, a free AR channel and no other offer
+  // Its path is fixed (port register, S2, allocation, offer register, a grant over the offers of the
+  // cycle before, the tracker and the AR register), so the bank granted last must not shorten it.
+  function automatic void note_isolated_miss(int p, int read, string what);
+    int latency;
+    if (l2.ar_ready_pct != 100)
+      return;
+    latency = int'(l2.reads[read].ar_cycle - last_accept_cycle[p]);
+    if (isolated_miss_latency < 0) begin
+      isolated_miss_latency = latency;
+      $display("[%0d] isolated miss: read address %0d cycles after the request was taken", cycle, latency);
+    end else begin
+      check(latency == isolated_miss_latency,
+            $sformatf("%s: read address %0d cycles after the request on port %0d was taken, the first isolated miss took %0d",
+                      what, latency, p, isolated_miss_latency));
+    end
+  endfunction
+
   // One request on port p (and its mirror in lockstep), waiting for its return
   task automatic model_access(int p, logic [35:0] addr, bit [1:0] inject = 2'b00, string what = "");
     lookup_result_t result;
@@ -597,8 +618,10 @@ module tl1_top_tb;
     drain(what, 3000);
     if (result.kind == LOOKUP_MISS) begin
       check(l2.reads.size() == reads_before + 1, $sformatf("%s: %0d reads for a predicted miss of %h", what, l2.reads.size() - reads_before, addr));
-      if (l2.reads.size() == reads_before + 1)
+      if (l2.reads.size() == reads_before + 1) begin
         check(l2.reads[reads_before].line == line_of(addr), $sformatf("%s: read of line %h, expected %h", what, l2.reads[reads_before].line, line_of(addr)));
+        note_isolated_miss(p, reads_before, what);
+      end
       bank_model[p].fill(result.slot, inject != 2'b00);
       if (lockstep_mode)
         bank_model[p + 2].fill(result.slot, inject != 2'b00);
@@ -981,6 +1004,69 @@ module tl1_top_tb;
           $sformatf("hit latency %0d cycles over %0d hits, limit 6", max_empty_hit_latency, empty_hits_measured));
   endtask
 
+  // A miss that waits for a tracker entry, and the fill that frees one
+  // The offer is taken no earlier than the cycle in which the freeing fill is driven, which is four cycles
+  // before that fill returns from the head of its queue (fill register, fill cycle, queue entry, bank
+  // return register). An isolated miss is taken five cycles after it was accepted, so its latency less
+  // five is the delay from a take to the read address.
+  task automatic tracker_reuse();
+    logic [35:0] waiting;
+    logic [35:0] first_line;
+    int unsigned returned_before;
+    int reads_before;
+    int waited;
+    int record;
+    longint unsigned freed_return;
+    int earliest;
+    $display("[%0d] misses: an offer waiting for a free tracker entry", cycle);
+    check(isolated_miss_latency > 0, "tracker reuse: no isolated miss latency measured before");
+    l2_settings(2, 10, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    l2.manual = 1;
+
+    // Fill the tracker from a0 and a1
+    first_line = address(28'h0540, 0, 0);
+    for (int i = 0; i < 8; i++) begin
+      push(0, address(28'h0550 + i, 8 + i, 1));
+      push(1, i == 0 ? first_line : address(28'h0540 + i, 8 + i, 2));
+    end
+    waited = 0;
+    while (l2.outstanding() < 16 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(l2.outstanding() == 16, $sformatf("tracker reuse: %0d reads outstanding, expected 16", l2.outstanding()));
+
+    // Offer one more miss from b0, then free the entry of the head of a1
+    waiting = address(28'h0560, 30, 3);
+    reads_before = l2.reads.size();
+    push(2, waiting);
+    cycles(30);
+    check(l2.reads.size() == reads_before, "tracker reuse: a read was sent with every entry in use");
+    returned_before = returned_count[1];
+    l2.schedule(line_of(first_line), cycle + 2, cycle + 3);
+    waited = 0;
+    while ((returned_count[1] == returned_before || l2.reads.size() == reads_before) && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    record = l2.find_record(line_of(waiting));
+    if (returned_count[1] == returned_before || record < 0) begin
+      fail("tracker reuse: the freed entry was not used again or its line did not return");
+    end else begin
+      freed_return = last_return_cycle[1];
+      earliest = int'(freed_return) - 4 + isolated_miss_latency - 5;
+      $display("[%0d] tracker reuse: freeing line returned in cycle %0d, waiting read sent in cycle %0d, earliest %0d",
+               cycle, freed_return, l2.reads[record].ar_cycle, earliest);
+      check(longint'(l2.reads[record].ar_cycle) >= longint'(earliest),
+            $sformatf("tracker reuse: read of the waiting miss sent in cycle %0d, before its entry was free (earliest %0d)",
+                      l2.reads[record].ar_cycle, earliest));
+    end
+    l2.manual = 0;
+    l2.release_all();
+    drain("tracker reuse");
+  endtask
+
   // Random misses with random L2 latency and order, then one set overloaded with the tracker full
   task automatic test_misses();
     $display("[%0d] misses: random traffic, reordered and interleaved L2", cycle);
@@ -1021,6 +1107,7 @@ module tl1_top_tb;
     for (int p = 0; p < 4; p++)
       model_set_sweep(p, 20 + p, 28'h0500 + 16 * p, 7);
 
+    tracker_reuse();
     set_sweep();
   endtask
 
@@ -1074,6 +1161,80 @@ module tl1_top_tb;
         return i;
     return -1;
   endfunction
+
+  // Wait until a port has nothing left to send or return
+  task automatic port_drain(int p, string what, int limit = 2000);
+    int waited;
+    waited = 0;
+    while ((send_queue[p].size() != 0 || expected_queue[p].size() != 0) && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(send_queue[p].size() == 0 && expected_queue[p].size() == 0,
+          $sformatf("%s: port %0d has %0d requests left after %0d cycles", what, p,
+                    send_queue[p].size() + expected_queue[p].size(), limit));
+  endtask
+
+  // After a divergence, b0's own misses hold slots in bank 2 that a0's reads hold in bank 0. The fills
+  // of a0's reads land in both banks and free those slots in both, whatever their state in bank 2. Three
+  // mirrored misses in flight together then use the same slots in both banks and return on both ports.
+  task automatic mirror_slot_reuse();
+    int waited;
+    $display("[%0d] lockstep: fills that free the slots of b0's own misses", cycle);
+    flush_quiet();
+    l2_settings(2, 10, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    pair_gate = 1;
+
+    // Warm three lines in both banks
+    for (int i = 0; i < 3; i++)
+      push_pair(0, address(28'h0840 + i, 40 + i, 0));
+    drain("mirror slots, warm lines");
+
+    // Let a0 miss where b0 hits, with the reads held
+    port_unchecked[2] = 1;
+    l2.manual = 1;
+    for (int i = 0; i < 3; i++) begin
+      push(0, address(28'h0850 + i, 44 + i, 1));
+      push(2, address(28'h0840 + i, 40 + i, 1));
+    end
+    waited = 0;
+    while (l2.outstanding() < 3 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(l2.outstanding() == 3, $sformatf("mirror slots: %0d reads of a0's misses outstanding, expected 3", l2.outstanding()));
+
+    // Let b0 miss where a0 hits; bank 2 allocates slots that bank 0 holds for a0
+    for (int i = 0; i < 3; i++) begin
+      push(0, address(28'h0840 + i, 40 + i, 2));
+      push(2, address(28'h0860 + i, 48 + i, 2));
+    end
+    cycles(40);
+    check(l2.outstanding() == 3, $sformatf("mirror slots: %0d reads outstanding, b0's own misses must not be sent", l2.outstanding()));
+
+    // Land a0's reads, which also serve b0's misses with other lines
+    l2.manual = 0;
+    l2.release_all();
+    port_drain(0, "mirror slots, a0 after the divergence");
+    cycles(20);
+    discard_outstanding();
+    port_unchecked[2] = 0;
+
+    // Send three mirrored misses together
+    l2.manual = 1;
+    for (int i = 0; i < 3; i++)
+      push_pair(0, address(28'h0870 + i, 52 + i, 3));
+    waited = 0;
+    while (l2.outstanding() < 3 && waited < 200) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(l2.outstanding() == 3, $sformatf("mirror slots: %0d mirrored reads outstanding, expected 3", l2.outstanding()));
+    l2.manual = 0;
+    l2.release_all();
+    drain("mirror slots, mirrored misses after the slots were freed", 2000);
+  endtask
 
   // Mirrored traffic, divergence, fault clear and the flush after a divergence
   task automatic test_lockstep();
@@ -1144,6 +1305,7 @@ module tl1_top_tb;
 
     // Flushes in the fault drain with a fill on its way
     flush_during_fill("lockstep: flush during a fill after a divergence", 1);
+    mirror_slot_reuse();
 
     // Clear the fault by command
     clear_faults(2'b01);
@@ -1301,15 +1463,24 @@ module tl1_top_tb;
       model_access(0, {addr[35:2], 2'd2}, 2'b00, "retry after error");
     end
 
-    // R1: an errored fill evicts a valid line of a full set
-    $display("[%0d] axi_error: errored fill into a full set", cycle);
+    // R1: an errored fill evicts a valid line of a full set, and the other three ways stay valid
+    // Repeat it on b0 with lines of its own, to cover a bank of the second pair.
     axi_fault_allowed = 1;
-    for (int i = 0; i < 4; i++)
-      model_access(1, address(28'h0e10 + i, 30, i), 2'b00, "fill the set");
-    model_access(1, address(28'h0e20, 30, 1), 2'b01, "errored fill into the full set");
-    model_access(1, address(28'h0e20, 30, 2), 2'b00, "failed line again");
-    for (int i = 0; i < 4; i++)
-      model_access(1, address(28'h0e10 + i, 30, 3 - i), 2'b00, "old lines of the set");
+    for (int p = 1; p <= 2; p++) begin
+      logic [27:0] base;
+      base = p == 1 ? 28'h0e10 : 28'h0e60;
+      $display("[%0d] axi_error: errored fill into a full set on port %0d", cycle, p);
+      for (int i = 0; i < 4; i++)
+        model_access(p, address(base + i, 30, i), 2'b00, "fill the set");
+      model_access(p, address(base + 28'h10, 30, 1), 2'b01, "errored fill into the full set");
+
+      // Read the kept lines first, because the refill of the failed line takes way 2 next
+      for (int i = 3; i >= 0; i--)
+        model_access(p, address(base + i, 30, i), 2'b00, "old lines after the errored fill");
+      model_access(p, address(base + 28'h10, 30, 2), 2'b00, "failed line again");
+      for (int i = 0; i < 4; i++)
+        model_access(p, address(base + i, 30, 3 - i), 2'b00, "old lines of the set");
+    end
 
     // Errors never block a set
     $display("[%0d] axi_error: five errored lines in one set", cycle);

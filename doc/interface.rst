@@ -338,7 +338,9 @@ address or resource.
      - The beat is dropped and ``fault_axi`` is set. Nothing else changes.
    * - A lockstep mismatch
      - ``fault_lockstep`` is set, and the block does not stop by itself. The returns of the
-       diverged pair can differ or stall until a flush or a core reset.
+       diverged pair can differ or stall until a flush or a core reset. Each fill still frees its
+       slot in both banks of the pair, also where the mirror bank's slot waits to be sent, so
+       misses sent after the divergence return on both ports.
 
 Register ring
 -------------

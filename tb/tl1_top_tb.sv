@@ -1037,30 +1037,44 @@ module tl1_top_tb;
     end
     check(l2.outstanding() == 16, $sformatf("tracker reuse: %0d reads outstanding, expected 16", l2.outstanding()));
 
-    // Offer one more miss from b0, then free the entry of the head of a1
-    waiting = address(28'h0560, 30, 3);
-    reads_before = l2.reads.size();
-    push(2, waiting);
-    cycles(30);
-    check(l2.reads.size() == reads_before, "tracker reuse: a read was sent with every entry in use");
-    returned_before = returned_count[1];
-    l2.schedule(line_of(first_line), cycle + 2, cycle + 3);
-    waited = 0;
-    while ((returned_count[1] == returned_before || l2.reads.size() == reads_before) && waited < 200) begin
-      @(negedge core_clk);
-      waited++;
-    end
-    record = l2.find_record(line_of(waiting));
-    if (returned_count[1] == returned_before || record < 0) begin
-      fail("tracker reuse: the freed entry was not used again or its line did not return");
-    end else begin
-      freed_return = last_return_cycle[1];
-      earliest = int'(freed_return) - 4 + isolated_miss_latency - 5;
-      $display("[%0d] tracker reuse: freeing line returned in cycle %0d, waiting read sent in cycle %0d, earliest %0d",
-               cycle, freed_return, l2.reads[record].ar_cycle, earliest);
-      check(longint'(l2.reads[record].ar_cycle) >= longint'(earliest),
-            $sformatf("tracker reuse: read of the waiting miss sent in cycle %0d, before its entry was free (earliest %0d)",
-                      l2.reads[record].ar_cycle, earliest));
+    // Free every entry once, each time offering one more miss from b0
+    // The heads of a1's queue and then of a0's are released one at a time, so that each freeing fill returns at
+    // once and gives the cycle in which it was driven. The waiting misses keep their reads held, so the tracker
+    // stays full and the next offer must wait for the next entry.
+    for (int k = 0; k < 16; k++) begin
+      int port;
+      logic [35:0] head;
+      port = k < 8 ? 1 : 0;
+      if (k == 0)
+        head = first_line;
+      else if (k < 8)
+        head = address(28'h0540 + k, 8 + k, 2);
+      else
+        head = address(28'h0550 + k - 8, k, 1);
+      waiting = address(28'h0560 + k, 32 + k, 3);
+      reads_before = l2.reads.size();
+      push(2, waiting);
+      cycles(30);
+      check(l2.reads.size() == reads_before, $sformatf("tracker reuse %0d: a read was sent with every entry in use", k));
+      returned_before = returned_count[port];
+      l2.schedule(line_of(head), cycle + 2, cycle + 3);
+      waited = 0;
+      while ((returned_count[port] == returned_before || l2.find_record(line_of(waiting)) < 0) && waited < 200) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      record = l2.find_record(line_of(waiting));
+      if (returned_count[port] == returned_before || record < 0) begin
+        fail($sformatf("tracker reuse %0d: the freed entry was not used again or its line did not return", k));
+      end else begin
+        freed_return = last_return_cycle[port];
+        earliest = int'(freed_return) - 4 + isolated_miss_latency - 5;
+        $display("[%0d] tracker reuse %0d: freeing line returned in cycle %0d, waiting read sent in cycle %0d with ID %0d, earliest %0d",
+                 cycle, k, freed_return, l2.reads[record].ar_cycle, l2.reads[record].id, earliest);
+        check(longint'(l2.reads[record].ar_cycle) >= longint'(earliest),
+              $sformatf("tracker reuse %0d: read of the waiting miss sent in cycle %0d with ID %0d, before its entry was free (earliest %0d)",
+                        k, l2.reads[record].ar_cycle, l2.reads[record].id, earliest));
+      end
     end
     l2.manual = 0;
     l2.release_all();

@@ -415,7 +415,8 @@ the rules that stock blocks also break. The windows that were not drawn were not
      - 231 of 1,152, with another seed
 
 The bank's layout is the same in both revisions, so its runs together have drawn 63 of its 198
-windows.
+windows. The top's two layouts differ in 43 instances, and their runs together have drawn 339 of
+its 1,152 windows.
 
 The kit has no layout of the SRAMs, so DRC and LVS take them as black boxes with their LEF pins.
 The kit has no LVS deck either, so LVS traces the GDS's metal and vias to the cells' pins and

@@ -552,6 +552,24 @@ edges. Area is the die. A record of each run that decided something follows the 
      - not run
      - not run
      - 19,318
+   * - release-1
+     - both, both revisions
+     - make signoff from a clean clone of ca39868: SIGNOFF PASS at all four configurations, 23 checks passed
+     - bank +115.4, top +36.3
+     - bank +78.2, top +35.6
+     - bank +6.3, top +6.6 (960 MHz); bank +6.3, top +7.5 (1.0 GHz)
+     - 0
+     - 0
+     - 19,318 and 114,737
+   * - fn-1
+     - both
+     - function group of the bench after the release (ae42d79): bench, coverage, gatesim and mutants passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Runs place-0 to place-4 have the queue depth of 16; from cts-1 on it is 20. The top's area in top-1 to top-10
 is approximate, since its outline follows the bank's. Rows h5-1 to top-13 give the flow's own reports for the
@@ -1036,3 +1054,101 @@ configuration now starts from the base's routed netlist with those three kept, a
 pin shapes, the die and core outlines (added to its dump for this), the macro places and the supply shapes; its
 bad case now also widens the die, and fails there. ``signoff run signoff/tl1_bank_eco.toml --only frozen`` passed
 (3 of 3 items, 55 s), and the pending row was removed.
+
+bench-1
+-------
+
+The sign-off's mutant runs left nine survivors over their draws: five in the base runs with seed 0 (three in the
+bank, two in the top) and four in signoff-top-eco-2 with seed 1. Each survivor was applied by hand to a copy of the
+RTL and run in the simulator. Four change what the ports show, and the bench now catches them (commit 70761b7):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - New case
+     - Failing run and message with the mutant
+   * - ``tl1_bank_slots.sv:131``, ``fill_onehot[2]`` stuck at 0 in the slot's send state
+     - lockstep: after a divergence leaves slots waiting to be sent in the mirror bank, three mirrored misses
+       must return on both ports, since each fill frees its slot in both banks
+     - ``test=lockstep``: mirrored misses after the slots were freed, requests left after 2000 cycles
+   * - ``tl1_miss_tracker.sv:166``, the condition that frees an entry after its fill inverted
+     - misses: a miss waiting for a full tracker goes out no earlier than its freed entry allows
+     - ``test=misses``, both seeds: read of the waiting miss sent in cycle 8922, before its entry was free
+       (earliest 8923)
+   * - ``tl1_bank_lookup.sv:335``, bit 2 of ``~fill_way_onehot`` inverted
+     - AXI error: the set's other lines are read before the failed line is fetched again, on ports a0 and b0
+     - ``test=axi_error``: old lines after the errored fill, 1 read for a predicted hit
+   * - ``tl1_miss_tracker.sv:220``, a bank's offer stuck at 1 in the grant search
+     - every isolated miss must show the same accept-to-read latency (7 cycles)
+     - ``test=misses`` and ``test=axi_error``: read address 6 cycles after the request was taken, the first
+       isolated miss took 7
+
+All twelve runs pass on the RTL at both periods, in the simulator and in the sign-off's bench check at both levels
+(16 of 16 and 15 of 15 items). The other four change nothing that the ports or the ring show, so no test was added:
+
+- ``tl1_clock_gate.sv:9``, the clock of queue entry 6's gate inverted. The entry then loads at the falling edge the
+  values it would load at the next rising edge, since every bank input and SRAM output changes at rising edges,
+  and the credit limit never lets the entry be read in the cycle it is written. A zero-delay simulation cannot see
+  it; it is a timing fault, which the layout's own clock tree and sign-off timing cover.
+- ``tl1_bank_lookup.sv:283``, ``s2_advance`` stuck at 1 for ``s3_hit``. ``lookup_hit`` then differs only while
+  ``lookup_valid`` is low, and its one reader, the lockstep comparator, ignores it then.
+- ``tl1_top.sv:499``, the flush's ``fill_busy`` without ``crossbar_read | read_valid``. Both terms imply a tracker
+  entry in its fill state, so the flush's drain condition is unchanged.
+- ``tl1_bank_fill.sv:41``, the fill register's ``clear`` stuck at 0. At a flush's clear no fill is valid, and in a
+  core reset the only effect is one write of the data SRAMs, which the cleared valid bits make unreadable.
+
+The second and third were also checked by induction proofs of scratch harnesses, which are not kept in the
+repository, so the reasoning above is what stands. The sign-off's mutant check was not run again on the new bench.
+
+release-1
+---------
+
+``make signoff`` ran on commit ca39868 in a clean clone with an empty build folder, in 123 minutes. It rebuilt both
+levels of both revisions to GDS, and every rebuilt layout equals the one in the records above byte for byte (final
+DEF and netlist of the bank, the top and both ECO levels, and the top's synthesized netlist, compared with ``cmp``).
+The two revisions of each level were signed off side by side at seven jobs each, the banks first:
+
+::
+
+    == pass tl1_bank-signoff (1312 s)         SIGNOFF PASS tl1_bank: 29 passed
+    == pass tl1_bank-eco-signoff (1338 s)     SIGNOFF PASS tl1_bank_eco: 30 passed
+    == pass tl1_top-signoff (2082 s)          SIGNOFF PASS tl1_top: 30 passed
+    == pass tl1_top-eco-signoff (2123 s)      SIGNOFF PASS tl1_top_eco: 31 passed
+    == pass check-floorplan, scan-sim, xprop, fault-inject, eco-equiv, touch-count, touch-count-bad
+    == pass flat-timing (936 s), flat-timing-eco (1056 s), flat-timing-bad (461 s)
+    == pass port-clock (335 s), port-clock-eco (404 s), port-clock-bad
+    == pass check-vt, check-vt-eco, check-vt-bad, check-ir-share, check-ir-share-eco, check-ir-share-bad
+    checks: 23 passed, 0 failed
+
+The sign-off figures equal those of signoff-3, signoff-top-4, signoff-bank-eco-2 and signoff-top-eco-2, and each
+run's record check compared them with ``runs/signoff.csv`` (17 of 17 at the tops). The 1.0 GHz bank's frozen check
+passed from the base's netlist, so the top's levels check read a PASS. Flat timing from the sign-off runs' own
+netlists and parasitics:
+
+::
+
+    revision   period   setup WNS at SS   hold WNS at FF   worst setup endpoint
+    base       1041.7   +15.8 ps          +6.6 ps          axi_arready -> u_miss_tracker.order_count[0]
+    1.0 GHz    1000.0   +15.2 ps          +7.5 ps          axi_arready -> u_axi_read.ar_line_q[27]
+
+The known flat miss at 1.0 GHz (-1.7 ps on the sign-off's parasitics before the round) is closed with 15.2 ps to
+spare. The port registers' clocks lie within 29.5 ps of their group's mean in both revisions (own bar 30 ps). The
+IR share check reads 0.74 % and 0.73 % (base) and 0.76 % and 0.74 % (1.0 GHz) for the bank and the top.
+
+``make handoff`` in the same clone then wrote the four hand-off folders in 11 s; each manifest names commit
+ca39868 and the PASS of its level's run. The release bars of ``signoff run --release`` are recorded in
+release-bars-1.
+
+fn-1 and the CI trial
+---------------------
+
+After the release the bench gained the cases of bench-1 and a wider tracker reuse case (commit ae42d79). ``signoff
+run --only function`` then passed at both levels on the base configurations: bench, coverage, gatesim and mutants.
+The top's draw caught 29 of 30 and 20 of 20 (the tracker's free condition, which survived before, is now caught;
+``tl1_top.sv:499`` survives), and the bank's 29 of 30 and 19 of 20 (``tl1_bank_slots.sv:131`` is now caught;
+``tl1_clock_gate.sv:9`` and ``tl1_bank_lookup.sv:283`` survive). The three survivors are the unobservable ones of
+bench-1.
+
+A CI trial of commit 5f8c00c ran ``.ci/run`` from a clean clone with an empty HOME: 16 checks passed, 0 failed, in
+about 15 minutes.

@@ -20,44 +20,52 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**The base revision at 960 MHz is signed off:** the bank `tl1_bank` gives SIGNOFF PASS in run signoff-3 and the top
-`tl1_top` in run signoff-top-4, and the project's own checks of the routed layouts (flat timing, clock at the port
-registers, SLVT and IR shares) pass on the same layouts. The 1.0 GHz revision (timing ECO) has not started, so the
-design as a whole is not signed off. `make signoff` at commit 250bc9c ran both whole sign-offs again (SIGNOFF PASS
-at both levels) and every own check, and ended with 14 passed and 0 failed in 112 minutes. The RTL is frozen at
-commit a3149f2 (see the specification, section RTL freeze). `signoff/pending` lists no open item. The run records
-are in `runs/`, and each figure below names its run and the commit whose files made it.
+**Release 1.0 is commit ca39868, and both revisions are signed off at both levels.** The release run (release-1
+in `runs/`) rebuilt every level of both revisions from a clean clone with an empty build folder and gave SIGNOFF
+PASS for the bank and the top at 960 MHz (`signoff/tl1_bank.toml`, `signoff/tl1_top.toml`) and at 1.0 GHz
+(`signoff/tl1_bank_eco.toml`, `signoff/tl1_top_eco.toml`), then ran every own check: 23 checks passed, 0 failed, in 123 minutes. The 1.0 GHz
+revision was built by one timing ECO round at each level on the routed base (scripts in `eco/`). The bank meets
+1.0 GHz as routed and its round changes nothing; the top's round touched 43 of its 16,572 instances (0.26 %,
+against 4 %). Both rounds are proved equal to the base's routed netlists, register by register. The RTL is frozen
+at commit a3149f2 (see the specification, section RTL freeze). `signoff/pending` lists no open item.
 
-| Target | Limit | Measured | Run | Commit |
-|---|---|---|---|---|
-| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | signoff-top-3, bench `test=workload` | 9368567 |
-| Hit latency, request port to return port | at most 6 cycles | 5 | signoff-top-3, bench `test=workload` | 9368567 |
-| Bank cells (synthesized, depth 20) | about 21,000; at most 42,000 | 20,865 | signoff-3 | 03adb1a |
-| Top cells (synthesized, banks apart) | about 15,000; at most 30,000 | 9,153 | signoff-top-3 | 9368567 |
-| Bank setup / hold at 960 MHz, routed and extracted | 0 ps or more | +115.4 ps at SS, +6.3 ps at FF | signoff-3 | 03adb1a |
-| Top setup / hold at 960 MHz, routed and extracted | 0 ps or more | +36.3 ps at SS, +6.6 ps at FF; clock skew 31.8 ps, port skew 15.0 ps | signoff-top-4 | ee717bc |
-| Flat setup / hold across the levels, 960 MHz | 0 ps or more | +16.1 ps at SS, +6.8 ps at FF, both modes | `make flat-timing` on top-13 and h5-1 | 89bc3ef |
-| Setup at 1.0 GHz, SS, routed | 0 ps or more after the ECO | bank +72.4 ps, top +17.8 ps alone, flat -1.4 ps (1 endpoint) | `make eco-size`, `make flat-timing` | 89bc3ef |
-| Clock at the port registers | within 30 ps of the group's mean (own script) | 29.2 ps at SS, top's core_clk port registers | `make port-clock` | 89bc3ef |
-| Static IR drop, bank / top | 1.0 % / 2.0 % | 0.74 % / 0.73 %; a bank cell sees at most 1.46 % of the 3 % | signoff-3, signoff-top-3, `make check-ir-share` | 89bc3ef |
-| Partition utilization | 52 % | 51.9 % at the floorplan, 54.8 % routed | floorplan check, signoff-3 | 03adb1a |
-| Top outline | 2:1, channels at most 12 um | 2.000, channels 10.0 um | floorplan check of top-13 | 9368567 |
-| SLVT share | at most 32 % of cells | bank 0.24 %, top 6.54 %, whole block 1.10 % | `make check-vt` | 89bc3ef |
-| DRC, LVS | no error beyond a stock block's | none beyond the stock markers (bank 40 of 198 windows, top 231 of 1,152); LVS pass | signoff-3, signoff-top-3 | 03adb1a, 9368567 |
-| Sign-off at 960 MHz | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | signoff-3, signoff-top-4, make-signoff-1 | 03adb1a, ee717bc, 250bc9c |
-| Sign-off at 1.0 GHz (ECO) | SIGNOFF PASS at every level | not started | | |
+Every figure below comes from release-1 at commit ca39868 unless its row names another run. The run records are
+in `runs/`.
 
-**Closed:** the base revision's sign-off at 960 MHz at both levels, flat timing across the levels, the clock at the
-port registers, the SLVT share and the IR share of each level, throughput and latency, cell counts and the floorplan
-targets. **Open:** the whole 1.0 GHz revision. Its size is known: the bank meets 1.0 GHz as routed, and the top
-misses by 1.4 ps at one endpoint in flat timing (`axi_arready` into the miss tracker), against a touch limit of
-662 instances. Its sign-off configuration needs the specification's limits for the 1.0 GHz clock, which the locked
-limit files in `signoff/` do not hold yet (they give `core_clk` its 960 MHz period).
+| Target | Limit | Base, 960 MHz | 1.0 GHz revision |
+|---|---|---|---|
+| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | 4.00 |
+| Hit latency, request port to return port | at most 6 cycles | 5 | 5 |
+| Bank cells | about 21,000; at most 42,000 | 20,871 synthesized (depth 20) | 26,172 in the routed netlist that the round starts from |
+| Top cells, banks apart | about 15,000; at most 30,000 | 9,153 synthesized | 16,566 in the routed netlist that the round starts from |
+| Bank setup / hold, routed and extracted | 0 ps or more | +115.4 ps at SS, +6.3 ps at FF | +78.2 ps at SS, +6.3 ps at FF |
+| Top setup / hold, routed and extracted | 0 ps or more | +36.3 ps at SS, +6.6 ps at FF | +35.6 ps at SS, +7.5 ps at FF |
+| Top clock skew / port skew / clock slew | within the sign-off's bars | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps |
+| Flat setup / hold across the levels, both modes | 0 ps or more | +15.8 ps at SS, +6.6 ps at FF | +15.2 ps at SS, +7.5 ps at FF |
+| Clock at the port registers (own script) | within 30 ps of the group's mean | 29.5 ps at SS | 29.5 ps at SS |
+| Static IR drop, bank / top | 1.0 % / 2.0 % | 0.74 % / 0.73 % | 0.76 % / 0.74 % |
+| Power on the workload (estimate) | | bank 53.4 mW, top with banks 241.3 mW | bank 54.4 mW, top with banks 245.8 mW |
+| SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 6.54 % / 1.10 % | 0.24 % / 6.55 % / 1.10 % |
+| ECO touch count | at most 4 % of a level's instances | | bank 0 of 26,180, top 43 of 16,572 (0.26 %) |
+| Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the frozen check and the touch count |
+| Mutants caught, all / control | 85 % / 70 % | bank 93.3 % / 95 %, top 96.7 % / 95 % | bank 100 % / 100 %, top 93.3 % / 90 % (another draw) |
+| Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same |
+| DRC, LVS | no error beyond a stock block's | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
 
-The SRAMs have typical timing views only, and their power comes from the specification's figures, so the
-slack on SRAM paths, the power and the IR drop are estimates. The sign-off's DRC draws a sample of windows (40 of
-the bank's 198 and 231 of the top's 1,152); the rest was not checked. The flat timing and the 1.0 GHz figures use
-the flow's own extraction, not the sign-off's.
+The outline's utilization and 2:1 figures come from the floorplan check of top-13 (commit 9368567). After the
+release the bench gained cases that catch four mutants which had survived the sign-off's draws (commits 70761b7
+and ae42d79, records bench-1 and fn-1 in `runs/`). With them the function checks of both levels pass again (run
+fn-1): mutants caught 29 of 30 and 20 of 20 at the top, 29 of 30 and 19 of 20 in the bank. The release's own
+figures above were made before these cases.
+
+The DRC deck of the sign-off draws a sample of 10 um windows in each run, and the 1.0 GHz runs draw with another
+seed. Over the runs of the released layouts it has drawn 63 of the bank's 198 windows (whose layout is the same in
+both revisions) and 339 of the top's 1,152 (231 in each revision, whose layouts differ in 43 instances), counted by
+`make drc-windows` on release-1; the rest was not checked. The SRAMs have typical timing views only, and their power comes from the
+specification's figures, so the slack on SRAM paths, the power and the IR drop are estimates. Four mutants that
+survived the sign-off's draws change nothing visible at the ports or the ring, and stand listed with their
+reasons in the record bench-1.
 
 ## Building and testing
 
@@ -70,23 +78,27 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the lock, design and bench checks of `signoff` at both levels, the flow of the bank through placement
-with its equivalence check and early sign-off, the early sign-off of the top, the floorplan and scan target
-check of both placed levels (and its failure on a broken layout), the scan shift simulation, the four-state
-reset simulation and the lockstep fault injection, each with its failing counterpart, and ends with a count of
-passed and failed checks. Other targets:
+It runs the lock, design and bench checks of `signoff` at both levels and the lock check of the 1.0 GHz
+configurations, the flow of the bank through placement with its equivalence check and early sign-off, the early
+sign-off of the top, the floorplan and scan target check of both placed levels (and its failure on a broken
+layout), the scan shift simulation, the four-state reset simulation and the lockstep fault injection, each with
+its failing counterpart, and ends with a count of passed and failed checks. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make tl1_bank-place`, `make tl1_top-place` | synthesis, floorplan and placement of a level, into `build/<level>/` |
 | `make tl1_bank-equiv`, `make tl1_top-equiv` | proves a placed netlist equal to the RTL |
+| `make tl1_bank-eco-gds`, `make tl1_top-eco-gds` | the 1.0 GHz revision: ECO rounds on the routed base, final views and GDS, into `build/<level>_eco/` |
+| `make eco-equiv` | proves each ECO round equal to the base's routed netlist |
+| `make touch-count` | counts the instances that the ECO rounds touched, against 4 %, and compares the frozen outline, pins, macros, grid and clock tree |
 | `make model` | checks the two protocol models in `model/` (outside CI) |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
-| `make flat-timing` | times the top with the four banks' routed netlists linked in, both modes at SS and FF, beside the hierarchical timing |
-| `make port-clock` | reports the clock arrival at the port registers of both levels, seen flat |
-| `make check-vt`, `make check-ir-share` | hold each level to the SLVT cap and to its share of the static IR drop |
-| `make eco-size` | counts the failing endpoints and the cells on their paths at 1.0 GHz, against the 4 % touch limit |
-| `make signoff` | rebuilds both levels to GDS, runs the whole sign-off of each and then every own check (outside CI) |
+| `make flat-timing`, `make flat-timing-eco` | times the top with the four banks' routed netlists linked in, from the sign-off runs' netlists and parasitics, both modes at SS and FF |
+| `make port-clock`, `make port-clock-eco` | reports the clock arrival at the port registers of both levels, seen flat |
+| `make check-vt`, `make check-ir-share` (and `-eco`) | hold each level to the SLVT cap and to its share of the static IR drop |
+| `make drc-windows` | counts the DRC windows that the whole sign-off runs drew on each die |
+| `make handoff` | writes the hand-off views of both levels and revisions, with manifests, into `build/handoff/` |
+| `make signoff` | rebuilds both revisions of both levels to GDS, runs the four whole sign-offs and then every own check (outside CI) |
 
 `build/` may be a link to a cache folder. Each stage keeps a hash of its inputs and is redone only when they
 change.

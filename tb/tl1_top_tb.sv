@@ -1494,7 +1494,45 @@ module tl1_top_tb;
       model_access(p, address(base + 28'h10, 30, 2), 2'b00, "failed line again");
       for (int i = 0; i < 4; i++)
         model_access(p, address(base + i, 30, 3 - i), 2'b00, "old lines of the set");
+
+      // Move the victim to other ways: each round fails a fill into the full set, reads every line the set
+      // should still hold, and fetches the failed line again, which leaves another way least recently used.
+      for (int j = 0; j < 4; j++) begin
+        model_access(p, address(base + 28'h20 + j, 30, j), 2'b10, "errored fill, victim moved");
+        for (int i = 0; i < 4; i++)
+          model_access(p, address(base + i, 30, i), 2'b00, "old lines after an errored fill");
+        model_access(p, address(base + 28'h10, 30, 0), 2'b00, "old failed line after an errored fill");
+        model_access(p, address(base + 28'h20 + j, 30, 3), 2'b00, "failed line fetched again");
+      end
     end
+
+    // R2: an errored fill in every set of every bank leaves the set's other ways valid
+    // After a flush a set takes its ways in the order 0, 2, 1, 3, so a fifth line fails into way 0 while ways
+    // 1 to 3 hold lines, and each of those must still hit. Batches on all four ports take 16 sets at a time,
+    // since a bank has 16 fill slots.
+    $display("[%0d] axi_error: an errored fill in every set of every bank", cycle);
+    flush_quiet();
+    clear_models();
+    reads_checked = l2.reads.size();
+    for (int group = 0; group < 64; group += 16) begin
+      for (int k = 0; k < 4; k++) begin
+        for (int set = group; set < group + 16; set++)
+          for (int p = 0; p < 4; p++)
+            void'(model_push(p, address(28'h0f00 + k, set, k), "fill every set"));
+        model_settle("fill every set");
+      end
+      for (int set = group; set < group + 16; set++)
+        for (int p = 0; p < 4; p++)
+          model_access(p, address(28'h0f10, set, 0), 2'b01, "errored fill in every set");
+      reads_checked = l2.reads.size();
+      for (int k = 1; k < 4; k++) begin
+        for (int set = group; set < group + 16; set++)
+          for (int p = 0; p < 4; p++)
+            void'(model_push(p, address(28'h0f00 + k, set, 3 - k), "other ways after an errored fill"));
+        model_settle("other ways after an errored fill");
+      end
+    end
+    clear_faults(2'b10);
 
     // Errors never block a set
     $display("[%0d] axi_error: five errored lines in one set", cycle);

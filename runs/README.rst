@@ -561,6 +561,15 @@ edges. Area is the die. A record of each run that decided something follows the 
      - 0
      - 0
      - 19,318 and 114,737
+   * - release-bars-1
+     - both, both revisions
+     - signoff run --release on the layouts of release-1: SIGNOFF PASS at all four configurations
+     - bank +115.4, top +36.3
+     - bank +78.2, top +35.6
+     - bank +6.3, top +6.6 (960 MHz); bank +6.3, top +7.5 (1.0 GHz)
+     - 0
+     - 0
+     - 19,318 and 114,737
    * - fn-1
      - both
      - function group of the bench after the release (ae42d79): bench, coverage, gatesim and mutants passed
@@ -1099,7 +1108,14 @@ All twelve runs pass on the RTL at both periods, in the simulator and in the sig
   core reset the only effect is one write of the data SRAMs, which the cleared valid bits make unreadable.
 
 The second and third were also checked by induction proofs of scratch harnesses, which are not kept in the
-repository, so the reasoning above is what stands. The sign-off's mutant check was not run again on the new bench.
+repository, so the reasoning above is what stands.
+
+Two of the four catches above held only for the hand-made mutants, which acted on every instance. The sign-off's
+mutants act on one copy of the logic: the tracker's free condition in one entry, and the errored fill's mask in one
+set of one bank. Commit ae42d79 frees every tracker entry once in the tracker reuse case, and commit cc2f677 fails a
+fill in every set of every bank and reads the set's other ways after it; each was then seen failing on the
+sign-off's own mutant (``+signoff_mutant=100`` of the seed 0 draw and ``+signoff_mutant=22`` of the seed 1 draw, in
+the sign-off's mutant bench rebuilt with the new cases) and passing on the RTL.
 
 release-1
 ---------
@@ -1137,8 +1153,22 @@ spare. The port registers' clocks lie within 29.5 ps of their group's mean in bo
 IR share check reads 0.74 % and 0.73 % (base) and 0.76 % and 0.74 % (1.0 GHz) for the bank and the top.
 
 ``make handoff`` in the same clone then wrote the four hand-off folders in 11 s; each manifest names commit
-ca39868 and the PASS of its level's run. The release bars of ``signoff run --release`` are recorded in
-release-bars-1.
+ca39868 and the PASS of its level's run.
+
+release-bars-1
+--------------
+
+``signoff run --release`` ran on each configuration in the same clone, on the layouts of release-1, the two banks
+side by side and then the two tops. Nothing may stand open under the release bars, and each gave SIGNOFF PASS:
+
+::
+
+    SIGNOFF PASS tl1_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS tl1_bank_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tl1_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS tl1_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+Their figures equal release-1's. The verdict lines of both are in ``release-1.txt``.
 
 fn-1 and the CI trial
 ---------------------

@@ -23,7 +23,9 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 **Release 1.0 is commit ca39868, and both revisions are signed off at both levels.** The release run (release-1
 in `runs/`) rebuilt every level of both revisions from a clean clone with an empty build folder and gave SIGNOFF
 PASS for the bank and the top at 960 MHz (`signoff/tl1_bank.toml`, `signoff/tl1_top.toml`) and at 1.0 GHz
-(`signoff/tl1_bank_eco.toml`, `signoff/tl1_top_eco.toml`), then ran every own check: 23 checks passed, 0 failed, in 123 minutes. The 1.0 GHz
+(`signoff/tl1_bank_eco.toml`, `signoff/tl1_top_eco.toml`), then ran every own check: 23 checks passed, 0 failed, in 123 minutes. `signoff run --release` on the same layouts
+gave SIGNOFF PASS at all four configurations (release-bars-1), and `make handoff` there wrote the views of both
+levels and revisions with their manifests. The 1.0 GHz
 revision was built by one timing ECO round at each level on the routed base (scripts in `eco/`). The bank meets
 1.0 GHz as routed and its round changes nothing; the top's round touched 43 of its 16,572 instances (0.26 %,
 against 4 %). Both rounds are proved equal to the base's routed netlists, register by register. The RTL is frozen

@@ -1177,8 +1177,10 @@ After the release the bench gained the cases of bench-1 and a wider tracker reus
 run --only function`` then passed at both levels on the base configurations: bench, coverage, gatesim and mutants.
 The top's draw caught 29 of 30 and 20 of 20 (the tracker's free condition, which survived before, is now caught;
 ``tl1_top.sv:499`` survives), and the bank's 29 of 30 and 19 of 20 (``tl1_bank_slots.sv:131`` is now caught;
-``tl1_clock_gate.sv:9`` and ``tl1_bank_lookup.sv:283`` survive). The three survivors are the unobservable ones of
-bench-1.
+``tl1_clock_gate.sv:9`` and ``tl1_bank_lookup.sv:283`` survive). After commit cc2f677, ``signoff run
+signoff/tl1_top_eco.toml --only mutants --seed 1`` drew the set of signoff-top-eco-2 again and caught 29 of 30 and
+19 of 20: only the fill register's ``clear`` (``tl1_bank_fill.sv:41``, in u_bank2 and u_bank1) survives. The
+survivors of both draws are the four unobservable ones of bench-1.
 
 A CI trial of commit 5f8c00c ran ``.ci/run`` from a clean clone with an empty HOME: 16 checks passed, 0 failed, in
 about 15 minutes.

@@ -58,8 +58,8 @@ in `runs/`.
 The outline's utilization and 2:1 figures come from the floorplan check of top-13 (commit 9368567). After the
 release the bench gained cases that catch four mutants which had survived the sign-off's draws (commits 70761b7
 and ae42d79, records bench-1 and fn-1 in `runs/`). With them the function checks of both levels pass again (run
-fn-1): mutants caught 29 of 30 and 20 of 20 at the top, 29 of 30 and 19 of 20 in the bank. The release's own
-figures above were made before these cases.
+fn-1): mutants caught 29 of 30 and 20 of 20 at the top, 29 of 30 and 19 of 20 in the bank, and 29 of 30 and
+19 of 20 in the 1.0 GHz top's draw. The release's own figures above were made before these cases.
 
 The DRC deck of the sign-off draws a sample of 10 um windows in each run, and the 1.0 GHz runs draw with another
 seed. Over the runs of the released layouts it has drawn 63 of the bank's 198 windows (whose layout is the same in

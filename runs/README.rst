@@ -552,6 +552,16 @@ edges. Area is the die. A record of each run that decided something follows the 
      - not run
      - not run
      - 19,318
+   * - signoff-bank-eco-3
+     - tl1_bank
+     - whole 1.0 GHz sign-off with the frozen table from the netlist, stopped after about ten minutes (every check
+       run by then passed), since release-1 ran the same configuration on the same layout
+     - not run
+     - not read
+     - not read
+     - not run
+     - not run
+     - 19,318
    * - release-1
      - both, both revisions
      - make signoff from a clean clone of ca39868: SIGNOFF PASS at all four configurations, 23 checks passed

@@ -562,6 +562,16 @@ edges. Area is the die. A record of each run that decided something follows the 
      - not run
      - not run
      - 19,318
+   * - release-0
+     - both
+     - make signoff from a clean clone of 60b3caf, stopped in the bank's clock tree after a minute, to take the
+       change that writes the top's views without driving cells (ca39868)
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not reached
    * - release-1
      - both, both revisions
      - make signoff from a clean clone of ca39868: SIGNOFF PASS at all four configurations, 23 checks passed

@@ -1203,4 +1203,5 @@ signoff/tl1_top_eco.toml --only mutants --seed 1`` drew the set of signoff-top-e
 survivors of both draws are the four unobservable ones of bench-1.
 
 A CI trial of commit 5f8c00c ran ``.ci/run`` from a clean clone with an empty HOME: 16 checks passed, 0 failed, in
-about 15 minutes.
+about 15 minutes. A second trial, of commit b24739e with the final bench, also passed 16 checks with none failed,
+in about 12 minutes.

@@ -393,6 +393,17 @@ module tl1_top_tb;
   endtask
 
   // Drop requests that the design discards
+  // Wait for the reads of held misses to reach L2, and check their count
+  task automatic wait_outstanding(int count, int limit, string what);
+    int waited;
+    waited = 0;
+    while (l2.outstanding() < count && waited < limit) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(l2.outstanding() == count, $sformatf("%s: %0d reads outstanding, expected %0d", what, l2.outstanding(), count));
+  endtask
+
   task automatic discard_outstanding();
     for (int p = 0; p < 4; p++) begin
       send_queue[p].delete();
@@ -803,12 +814,7 @@ module tl1_top_tb;
         result = model_push(p, lines[p][i], "fill order miss");
         slots[p][i] = result.slot;
       end
-    waited = 0;
-    while (l2.outstanding() < 16 && waited < 150) begin
-      @(negedge core_clk);
-      waited++;
-    end
-    check(l2.outstanding() == 16, $sformatf("fill order round %0d: %0d reads outstanding, expected 16", round, l2.outstanding()));
+    wait_outstanding(16, 150, $sformatf("fill order round %0d", round));
     if (quick || l2.outstanding() != 16) begin
       l2.manual = 0;
       l2.release_all();
@@ -898,12 +904,7 @@ module tl1_top_tb;
         else
           push(ports[i], moving[ports[i]]);
       end
-      waited = 0;
-      while (l2.outstanding() < ports.size() && waited < 200) begin
-        @(negedge core_clk);
-        waited++;
-      end
-      check(l2.outstanding() == ports.size(), $sformatf("%s: %0d reads outstanding, expected %0d", what, l2.outstanding(), ports.size()));
+      wait_outstanding(ports.size(), 200, what);
 
       // Start the flush and send the beats after the hold starts
       flush_written = 0;
@@ -1030,12 +1031,7 @@ module tl1_top_tb;
       push(0, address(28'h0550 + i, 8 + i, 1));
       push(1, i == 0 ? first_line : address(28'h0540 + i, 8 + i, 2));
     end
-    waited = 0;
-    while (l2.outstanding() < 16 && waited < 200) begin
-      @(negedge core_clk);
-      waited++;
-    end
-    check(l2.outstanding() == 16, $sformatf("tracker reuse: %0d reads outstanding, expected 16", l2.outstanding()));
+    wait_outstanding(16, 200, "tracker reuse");
 
     // Free every entry once, each time offering one more miss from b0
     // The heads of a1's queue and then of a0's are released one at a time, so that each freeing fill returns at
@@ -1193,7 +1189,6 @@ module tl1_top_tb;
   // of a0's reads land in both banks and free those slots in both, whatever their state in bank 2. Three
   // mirrored misses in flight together then use the same slots in both banks and return on both ports.
   task automatic mirror_slot_reuse();
-    int waited;
     $display("[%0d] lockstep: fills that free the slots of b0's own misses", cycle);
     flush_quiet();
     l2_settings(2, 10, 100, 100, 1, 1);
@@ -1212,12 +1207,7 @@ module tl1_top_tb;
       push(0, address(28'h0850 + i, 44 + i, 1));
       push(2, address(28'h0840 + i, 40 + i, 1));
     end
-    waited = 0;
-    while (l2.outstanding() < 3 && waited < 200) begin
-      @(negedge core_clk);
-      waited++;
-    end
-    check(l2.outstanding() == 3, $sformatf("mirror slots: %0d reads of a0's misses outstanding, expected 3", l2.outstanding()));
+    wait_outstanding(3, 200, "mirror slots, a0's misses");
 
     // Let b0 miss where a0 hits; bank 2 allocates slots that bank 0 holds for a0
     for (int i = 0; i < 3; i++) begin
@@ -1239,12 +1229,7 @@ module tl1_top_tb;
     l2.manual = 1;
     for (int i = 0; i < 3; i++)
       push_pair(0, address(28'h0870 + i, 52 + i, 3));
-    waited = 0;
-    while (l2.outstanding() < 3 && waited < 200) begin
-      @(negedge core_clk);
-      waited++;
-    end
-    check(l2.outstanding() == 3, $sformatf("mirror slots: %0d mirrored reads outstanding, expected 3", l2.outstanding()));
+    wait_outstanding(3, 200, "mirror slots, mirrored misses");
     l2.manual = 0;
     l2.release_all();
     drain("mirror slots, mirrored misses after the slots were freed", 2000);

@@ -61,6 +61,11 @@ and ae42d79, records bench-1 and fn-1 in `runs/`). With them the function checks
 fn-1): mutants caught 29 of 30 and 20 of 20 at the top, 29 of 30 and 19 of 20 in the bank, and 29 of 30 and
 19 of 20 in the 1.0 GHz top's draw. The release's own figures above were made before these cases.
 
+**Closed:** every target of the table at both revisions, the four whole sign-offs and the release bars, the ECO
+touch limit, flat timing across the levels and the hand-off of both revisions. **Open:** nothing fails, and
+`signoff/pending` is empty. What was not checked or rests on estimates is listed below. The own port-clock check
+passes with 0.5 ps to spare against its 30 ps bar.
+
 The DRC deck of the sign-off draws a sample of 10 um windows in each run, and the 1.0 GHz runs draw with another
 seed. Over the runs of the released layouts it has drawn 63 of the bank's 198 windows (whose layout is the same in
 both revisions) and 339 of the top's 1,152 (231 in each revision, whose layouts differ in 43 instances), counted by

@@ -1,22 +1,22 @@
 # Equivalence of each ECO round with the routed base netlist
 
 # Netlists of a level for the proof: the top carries its partitions' netlists with it, so that the whole hierarchy
-# is compared and no partition stands as a black box.
+# is compared and no partition stands as a black box. Every round of every revision is compared with the base.
 eco_equiv_base_tl1_bank := $(BUILD)/tl1_bank/final/final.v
 eco_equiv_base_tl1_top := $(BUILD)/tl1_top/final/final.v $(BUILD)/tl1_bank/final/final.v
-eco_equiv_round_tl1_bank = $(BUILD)/tl1_bank_eco/round$(1)/tl1_bank.v
-eco_equiv_round_tl1_top = $(BUILD)/tl1_top_eco/round$(1)/tl1_top.v $(BUILD)/tl1_bank_eco/final/final.v
+eco_equiv_round_tl1_bank = $(BUILD)/tl1_bank_$(1)/round$(2)/tl1_bank.v
+eco_equiv_round_tl1_top = $(BUILD)/tl1_top_$(1)/round$(2)/tl1_top.v $(BUILD)/tl1_bank_$(1)/final/final.v
 
 # Both netlists hold the same scan chains, so no input is held and every register is paired by name.
 define eco_equiv_rule
-$(call stamp,$(1)_eco,round$(2)/equiv): $(call stamp,$(1)_eco,round$(2)) $(if $(filter tl1_top,$(1)),$(call stamp,tl1_bank_eco,final)) tools/eco.mk force
-	$$(call stage_begin,$$(call stamp,$(1)_eco,round$(2)/equiv),$(eco_equiv_base_$(1)) $(call eco_equiv_round_$(1),$(2)) tools/eco.mk,,\
-	  $(BUILD)/$(1)_eco/round$(2)/equiv/equiv.log,equivalence of ECO round $(2) of $(1) with the base)
-	work=$$$$(realpath -m $(BUILD)/$(1)_eco/round$(2)/equiv)
+$(call stamp,$(1)_$(2),round$(3)/equiv): $(call stamp,$(1)_$(2),round$(3)) $(if $(filter tl1_top,$(1)),$(call stamp,tl1_bank_$(2),final)) tools/eco.mk force
+	$$(call stage_begin,$$(call stamp,$(1)_$(2),round$(3)/equiv),$(eco_equiv_base_$(1)) $(call eco_equiv_round_$(1),$(2),$(3)) tools/eco.mk,,\
+	  $(BUILD)/$(1)_$(2)/round$(3)/equiv/equiv.log,equivalence of ECO round $(3) of the $(eco_clock_$(2)) $(1) with the base)
+	work=$$$$(realpath -m $(BUILD)/$(1)_$(2)/round$(3)/equiv)
 	rm -rf $$$$work/inputs $$$$work/report.json
 	mkdir -p $$$$work/inputs/base $$$$work/inputs/round
 	i=0; for file in $(eco_equiv_base_$(1)); do i=$$$$((i + 1)); cp $$$$file $$$$work/inputs/base/netlist$$$$i.v; done
-	i=0; for file in $(call eco_equiv_round_$(1),$(2)); do i=$$$$((i + 1)); cp $$$$file $$$$work/inputs/round/netlist$$$$i.v; done
+	i=0; for file in $(call eco_equiv_round_$(1),$(2),$(3)); do i=$$$$((i + 1)); cp $$$$file $$$$work/inputs/round/netlist$$$$i.v; done
 	{
 	  echo "input_paths:"
 	  echo "  - [$$$$(cd $$$$work && ls inputs/base/netlist*.v | sed "s/.*/'&'/" | paste -sd, -)]"
@@ -31,12 +31,15 @@ $(call stamp,$(1)_eco,round$(2)/equiv): $(call stamp,$(1)_eco,round$(2)) $(if $(
 	  echo "budget_wall_s: $(EQUIV_WALL)"
 	  echo "report_json: report.json"
 	} > $$$$work/job.yaml
-	echo "equivalence check of ECO round $(2) of $(1), wall budget $(EQUIV_WALL) s"
+	echo "equivalence check of ECO round $(3) of the $(eco_clock_$(2)) $(1), wall budget $(EQUIV_WALL) s"
 	(cd $$$$work && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log)
-	$$(call stage_end,$$(call stamp,$(1)_eco,round$(2)/equiv))
-$(1)-eco-round$(2)-equiv: $(call stamp,$(1)_eco,round$(2)/equiv)
-.PHONY: $(1)-eco-round$(2)-equiv
+	$$(call stage_end,$$(call stamp,$(1)_$(2),round$(3)/equiv))
+$(1)-$(2)-round$(3)-equiv: $(call stamp,$(1)_$(2),round$(3)/equiv)
+.PHONY: $(1)-$(2)-round$(3)-equiv
 endef
-$(foreach level,$(LEVELS),$(foreach round,$(call eco_rounds,$(level)),$(eval $(call eco_equiv_rule,$(level),$(round)))))
-eco-equiv: $(foreach level,$(LEVELS),$(foreach round,$(call eco_rounds,$(level)),$(level)-eco-round$(round)-equiv))
-.PHONY: eco-equiv
+$(foreach level,$(LEVELS),$(foreach revision,$(ECO_REVISIONS),$(foreach round,$(call eco_rounds,$(level),$(revision)),\
+  $(eval $(call eco_equiv_rule,$(level),$(revision),$(round))))))
+eco_equiv_targets = $(foreach level,$(LEVELS),$(foreach round,$(call eco_rounds,$(level),$(1)),$(level)-$(1)-round$(round)-equiv))
+eco-equiv: $(call eco_equiv_targets,eco)
+eco-equiv-1050: $(call eco_equiv_targets,1050)
+.PHONY: eco-equiv eco-equiv-1050

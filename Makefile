@@ -56,6 +56,11 @@ endef
 # Record the hash of a stage that ended well
 stage_end = mv $(1).$(call_id) $(1)
 
+# Clock period in ps of a revision made by ECO, as its sign-off configuration $(1) sets it for the functional mode
+# The configuration is the one place that holds the period: the rounds, the final stage, the written constraints and
+# the own checks of the revision all take it from here.
+revision_period = $(shell sed -nE 's/^vars = \{ core_period = "([0-9.]+)" \}$$/\1/p' signoff/$(1).toml)
+
 STAGE_TARGETS := synth floorplan place picture equiv early cts route final views gds layout-picture signoff-slack signoff
 .PHONY: all force model ci-flow handoff \
   $(foreach level,$(LEVELS),$(foreach stage,$(STAGE_TARGETS),$(level)-$(stage)))
@@ -110,65 +115,72 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rule,$(level))))
 
 # Hand-off views of each level and revision: GDS, abstract, Liberty by corner, routed netlist, SPEF by corner and
 # constraints by mode, with a manifest that names the commit and the sign-off run
-# The 1.0 GHz revision also carries its ECO scripts and each round's list of changes and figures.
+# The ECO revisions also carry their ECO scripts and each round's list of changes and figures.
 HANDOFF := $(BUILD)/handoff
 CORNER_CODES := SS TT FF
-handoff_build_base = $(BUILD)/$(1)
-handoff_build_eco = $(BUILD)/$(1)_eco
-handoff_sdc_base = $(call mode_sdc,$(1))
-handoff_sdc_eco = $(foreach mode,$(MODES),$(BUILD)/$(1)_eco/sdc/$(1).$(mode).sdc)
+HANDOFF_REVISIONS := base eco 1050
+handoff_build = $(BUILD)/$(1)$(if $(filter-out base,$(2)),_$(2))
+handoff_sdc = $(if $(filter base,$(2)),$(call mode_sdc,$(1)),$(foreach mode,$(MODES),$(BUILD)/$(1)_$(2)/sdc/$(1).$(mode).sdc))
 handoff_clock_base := 960 MHz
 handoff_clock_eco := 1.0 GHz
-handoff_report_base = $(BUILD)/signoff/$(1)/report.json
-handoff_report_eco = $(BUILD)/signoff/$(1)_eco/report.json
-handoff_stamps_base = $(call stamp,$(1),gds) $(call stamp,$(1),final) $(call stamp,$(1),views)
-handoff_stamps_eco = $(call stamp,$(1)_eco,gds) $(call stamp,$(1)_eco,final) $(call stamp,$(1)_eco,views) $(call handoff_sdc_eco,$(1))
+handoff_clock_1050 := 1.05 GHz
+# Rounds that a revision is built from, in order: the 1.05 GHz grade carries the 1.0 GHz revision's rounds too
+handoff_chain_eco := eco
+handoff_chain_1050 := eco 1050
+handoff_report = $(BUILD)/signoff/$(1)$(if $(filter-out base,$(2)),_$(2))/report.json
+handoff_stamps = $(foreach stage,gds final views,$(call stamp,$(1)$(if $(filter-out base,$(2)),_$(2)),$(stage))) \
+  $(if $(filter-out base,$(2)),$(call handoff_sdc,$(1),$(2)))
 define handoff_rule
-handoff-$(1)-$(2): $(call handoff_stamps_$(2),$(1))
+handoff-$(1)-$(2): $(call handoff_stamps,$(1),$(2))
 	rm -rf $(HANDOFF)/$(1)_$(2)
 	mkdir -p $(HANDOFF)/$(1)_$(2)
 	cd $(HANDOFF)/$(1)_$(2)
-	from=$(abspath $(call handoff_build_$(2),$(1)))
+	from=$(abspath $(call handoff_build,$(1),$(2)))
 	cp $$$$from/final/final.gds $(1).gds
 	cp $$$$from/views/$(1).lef $(foreach code,$(CORNER_CODES),$$$$from/views/$(1)_$(code).lib) .
 	cp $$$$from/final/final.v $(1).v
 	cp $(foreach code,$(CORNER_CODES),$$$$from/final/$(1)_$(code).spef) .
-	cp $(abspath $(call handoff_sdc_$(2),$(1))) .
+	cp $(abspath $(call handoff_sdc,$(1),$(2))) .
 	cp $$$$from/final/$(1).sdc $(1).func.written.sdc
-	$(if $(filter eco,$(2)),mkdir -p eco
-	cp $(CURDIR)/eco/eco.tcl $(CURDIR)/eco/final.tcl $(CURDIR)/eco/$(1)/round*.tcl eco/
-	for round in $$$$from/round*; do
-	  cp $$$$round/reports/changes.txt eco/$$$$(basename $$$$round).changes.txt
-	  cp $$$$round/reports/figures.txt eco/$$$$(basename $$$$round).figures.txt
+	$(if $(filter-out base,$(2)),mkdir -p eco
+	cp $(CURDIR)/eco/eco.tcl $(CURDIR)/flow/final.tcl eco/
+	for revision in $(handoff_chain_$(2)); do
+	  mkdir -p eco/$$$$revision
+	  cp $(CURDIR)/eco/$(1)_$$$$revision/round*.tcl eco/$$$$revision/
+	  for round in $(abspath $(BUILD))/$(1)_$$$$revision/round*; do
+	    cp $$$$round/reports/changes.txt eco/$$$$revision/$$$$(basename $$$$round).changes.txt
+	    cp $$$$round/reports/figures.txt eco/$$$$revision/$$$$(basename $$$$round).figures.txt
+	  done
 	done)
 	cd $(CURDIR)
 	python3 scripts/handoff_manifest.py --level $(1) --revision $(2) --clock "$(handoff_clock_$(2))" \
-	  --report $(call handoff_report_$(2),$(1)) $(HANDOFF)/$(1)_$(2)
+	  --report $(call handoff_report,$(1),$(2)) $(HANDOFF)/$(1)_$(2)
 endef
-$(foreach level,$(LEVELS),$(foreach revision,base eco,$(eval $(call handoff_rule,$(level),$(revision)))))
-.PHONY: $(foreach level,$(LEVELS),handoff-$(level)-base handoff-$(level)-eco)
-handoff: $(foreach level,$(LEVELS),handoff-$(level)-base handoff-$(level)-eco)
+$(foreach level,$(LEVELS),$(foreach revision,$(HANDOFF_REVISIONS),$(eval $(call handoff_rule,$(level),$(revision)))))
+.PHONY: $(foreach level,$(LEVELS),$(foreach revision,$(HANDOFF_REVISIONS),handoff-$(level)-$(revision)))
+handoff: $(foreach level,$(LEVELS),$(foreach revision,$(HANDOFF_REVISIONS),handoff-$(level)-$(revision)))
 
 # The top is placed round the bank's views
 $(call stamp,tl1_top,floorplan): $(call stamp,tl1_bank,views)
 
 # Sign-off of the routed levels: slack, limits and the clock tree while working, or the whole run
-# Each whole run takes tens of minutes and up to about 10 GB; two can run side by side at seven jobs each.
-SIGNOFF_JOBS ?= 7
+# Each whole run takes tens of minutes and up to about 10 GB; three can run side by side at five jobs each.
+SIGNOFF_JOBS ?= 5
 $(foreach level,$(LEVELS),$(eval $(level)-signoff-slack: $(call stamp,$(level),gds) ; \
   signoff run signoff/$(level).toml --only slack,electrical,clocks --out $(BUILD)/$(level)/signoff_slack))
 $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(call stamp,$(level),gds) ; \
   signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level) -j $(SIGNOFF_JOBS)))
 
-# Rebuild both revisions of every level to GDS and run the whole sign-off of each, then the project's own checks
-# The two revisions of a level are signed off side by side, the banks first, since the top's levels check reads its
+# Rebuild every revision of every level to GDS and run the whole sign-off of each, then the project's own checks
+# The three revisions of a level are signed off side by side, the banks first, since the top's levels check reads its
 # bank's verdict. A failing check does not stop the others, and the closing count names every miss.
-SIGNOFF_CHECKS := tl1_bank-signoff+tl1_bank-eco-signoff tl1_top-signoff+tl1_top-eco-signoff \
-  check-floorplan scan-sim xprop fault-inject eco-equiv touch-count touch-count-bad \
-  flat-timing flat-timing-eco flat-timing-bad port-clock port-clock-eco port-clock-bad \
-  check-vt check-vt-eco check-vt-bad check-ir-share check-ir-share-eco check-ir-share-bad
+SIGNOFF_CHECKS := tl1_bank-signoff+tl1_bank-eco-signoff+tl1_bank-1050-signoff \
+  tl1_top-signoff+tl1_top-eco-signoff+tl1_top-1050-signoff \
+  check-floorplan scan-sim xprop fault-inject eco-equiv eco-equiv-1050 touch-count touch-count-bad \
+  flat-timing flat-timing-eco flat-timing-1050 flat-timing-bad port-clock port-clock-eco port-clock-1050 port-clock-bad \
+  check-vt check-vt-eco check-vt-1050 check-vt-bad check-ir-share check-ir-share-eco check-ir-share-1050 check-ir-share-bad
 .PHONY: signoff
-signoff: tl1_bank-gds tl1_bank-views tl1_top-gds tl1_top-views tl1_bank-eco-gds tl1_bank-eco-views tl1_top-eco-gds tl1_top-eco-views
+signoff: $(foreach level,$(LEVELS),$(foreach stage,gds views,$(level)-$(stage) $(level)-eco-$(stage) $(level)-1050-$(stage)))
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 # Check constraints and taps before routing
@@ -196,6 +208,6 @@ ci-flow:
 model:
 	$(MAKE) -C model
 
-# 1.0 GHz revision
+# Revisions made by timing ECO
 include eco/eco.mk
 include tools/eco.mk

@@ -39,11 +39,13 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call signoff_source_check,$(level))))
 .PHONY: $(foreach level,$(LEVELS),signoff-source-$(level))
 
-# The 1.0 GHz configurations read the same sources, so a landing checks only that they include the locked limits
+# The configurations of the ECO revisions read the same sources, so a landing checks only that they include the
+# locked limits
 .PHONY: signoff-lock-eco
 signoff-lock-eco:
-	$(foreach level,$(LEVELS),signoff run signoff/$(level)_eco.toml --only lock --out $(BUILD)/ci/$(level)_eco
-	)
+	$(foreach level,$(LEVELS),$(foreach revision,eco 1050,signoff run signoff/$(level)_$(revision).toml --only lock \
+	  --out $(BUILD)/ci/$(level)_$(revision)
+	))
 
 # Every check of a landing, with a closing count
 # The sign-off runs take about ten minutes each on four cores, so they run beside the flow.

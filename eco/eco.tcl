@@ -6,10 +6,10 @@ set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
 
 # Check the raised clock
-# The constraints take the period from core_period, which the round sets before they are read.
+# The constraints take the period from core_period, which the round sets from make before they are read.
 set period [get_property [get_clocks core_clk] period]
-if {abs($period - 1000.0) > 0.01} {
-  error "eco: core_clk has a period of $period ps, not 1000 ps"
+if {abs($period - $::env(CORE_PERIOD)) > 0.01} {
+  error "eco: core_clk has a period of $period ps, not $::env(CORE_PERIOD) ps"
 }
 
 # Extract the routed wires, time both corners on them and keep one line of figures

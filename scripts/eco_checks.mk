@@ -8,13 +8,14 @@ BUILD ?= build
 TOUCH_BUILD := $(BUILD)/touch
 TOUCH_LEVELS := tl1_bank tl1_top
 
-# Base and last round of each level
+# Base of each level, and the database of every ECO round of every revision, in the order they were made
+# The 1.05 GHz grade starts from the 1.0 GHz revision, so each of its rounds holds the changes of both, and every round
+# is compared with the base.
 BASE_DB_tl1_bank ?= $(BUILD)/tl1_bank/route/tl1_bank.odb
 BASE_DB_tl1_top ?= $(BUILD)/tl1_top/route/tl1_top.odb
 BASE_NETLIST_tl1_bank ?= $(BUILD)/tl1_bank/final/final.v
 BASE_NETLIST_tl1_top ?= $(BUILD)/tl1_top/final/final.v
-ECO_DB_tl1_bank ?= $(BUILD)/tl1_bank_eco/final/tl1_bank.odb
-ECO_DB_tl1_top ?= $(BUILD)/tl1_top_eco/final/tl1_top.odb
+touch_rounds = $(foreach revision,$(ECO_REVISIONS),$(foreach round,$(call eco_rounds,$(1),$(revision)),$(revision)/round$(round)))
 
 .PHONY: touch-count touch-count-bad $(addprefix touch-count-,$(TOUCH_LEVELS))
 
@@ -39,15 +40,28 @@ if [ ! -s $(1) ]; then
 	fi
 endef
 
-# Compare the last round of a level with its base
+# Compare every round of a level with its base
 define touch_rule
 touch-count-$(1):
 	@start=$$$$(date +%s)
 	$$(call layout_dump,$(BASE_DB_$(1)),$(TOUCH_BUILD)/$(1)/base.dump,base of $(1))
-	$$(call layout_dump,$(ECO_DB_$(1)),$(TOUCH_BUILD)/$(1)/round.dump,last round of $(1))
-	python3 scripts/touch_count.py --level $(1) --netlist $(BASE_NETLIST_$(1)) \
-	  $(TOUCH_BUILD)/$(1)/base.dump $(TOUCH_BUILD)/$(1)/round.dump | tee $(TOUCH_BUILD)/$(1)/touch_count.log
+	failed=0
+	for round in $$(call touch_rounds,$(1)); do
+	  revision=$$$${round%/*}
+	  name=$$$${round/\//_}
+	  $$(call layout_dump,$(BUILD)/$(1)_$$$$revision/$$$${round#*/}/$(1).odb,$(TOUCH_BUILD)/$(1)/$$$$name.dump,$$$$round of $(1))
+	  echo "$$$$round of $(1) against the base"
+	  if ! python3 scripts/touch_count.py --level $(1) --netlist $(BASE_NETLIST_$(1)) \
+	      $(TOUCH_BUILD)/$(1)/base.dump $(TOUCH_BUILD)/$(1)/$$$$name.dump | tee $(TOUCH_BUILD)/$(1)/$$$$name.log; then
+	    failed=$$$$((failed + 1))
+	  fi
+	done
 	echo "touch count of $(1) took $$$$(( $$$$(date +%s) - start )) s"
+	if [ $$$$failed -gt 0 ]; then
+	  echo "touch count of $(1): $$$$failed rounds failed"
+	  exit 1
+	fi
+	echo "touch count of $(1): every round passed"
 endef
 $(foreach level,$(TOUCH_LEVELS),$(eval $(call touch_rule,$(level))))
 
@@ -107,11 +121,11 @@ touch-count-bad:
 	done
 	echo "the touch count failed every bad round, as it should"
 
-# Count the DRC windows that the whole sign-off runs of both revisions drew on each die
-# The revisions share each die's outline, and the 1.0 GHz runs draw with another seed. A report, not a check: a
+# Count the DRC windows that the whole sign-off runs of every revision drew on each die
+# The revisions share each die's outline, and each revision's runs draw with a seed of their own. A report, not a check: a
 # run folder without its window cuts fails it.
-DRC_WINDOW_RUNS_tl1_bank := $(BUILD)/signoff/tl1_bank $(BUILD)/signoff/tl1_bank_eco
-DRC_WINDOW_RUNS_tl1_top := $(BUILD)/signoff/tl1_top $(BUILD)/signoff/tl1_top_eco
+DRC_WINDOW_RUNS_tl1_bank := $(BUILD)/signoff/tl1_bank $(BUILD)/signoff/tl1_bank_eco $(BUILD)/signoff/tl1_bank_1050
+DRC_WINDOW_RUNS_tl1_top := $(BUILD)/signoff/tl1_top $(BUILD)/signoff/tl1_top_eco $(BUILD)/signoff/tl1_top_1050
 PYTHON_EXE ?= python3
 .PHONY: drc-windows
 drc-windows:

@@ -95,9 +95,12 @@ if {[llength $unannotated] > 0} {
   error "eco size: [llength $unannotated] drivers without parasitics in $spef, first [lrange $unannotated 0 4]"
 }
 
-# Read the functional constraints at 1.0 GHz
+# Read the functional constraints at the revision's period
 # Stop on a constraint that names an object the design lacks, as the flow does.
-set core_period 1000.0
+set core_period [setting CORE_PERIOD ""]
+if {![string is double -strict $core_period]} {
+  error "eco size: CORE_PERIOD '$core_period' is no clock period"
+}
 set ::clock_tree_built 1
 set sdc_messages [captured {read_sdc $sdc_file}]
 puts -nonewline $sdc_messages

@@ -10,15 +10,20 @@ FLAT_BANK_OUT ?= $(BUILD)/signoff/tl1_bank
 FLAT_TOP_OUT ?= $(BUILD)/signoff/tl1_top
 FLAT_BANK_VIEWS ?= $(BUILD)/tl1_bank/views
 
-# Sign-off runs of the ECO revision, judged at 1.0 GHz
+# Sign-off runs of the ECO revisions, each judged at the period of its top's sign-off configuration
 FLAT_ECO_BANK_OUT ?= $(BUILD)/signoff/tl1_bank_eco
 FLAT_ECO_TOP_OUT ?= $(BUILD)/signoff/tl1_top_eco
 FLAT_ECO_BANK_VIEWS ?= $(BUILD)/tl1_bank_eco/views
-FLAT_ECO_PERIOD ?= 1000
+FLAT_ECO_PERIOD ?= $(call revision_period,tl1_top_eco)
+FLAT_1050_BANK_OUT ?= $(BUILD)/signoff/tl1_bank_1050
+FLAT_1050_TOP_OUT ?= $(BUILD)/signoff/tl1_top_1050
+FLAT_1050_BANK_VIEWS ?= $(BUILD)/tl1_bank_1050/views
+FLAT_1050_PERIOD ?= $(call revision_period,tl1_top_1050)
 
 FLAT_BASE_TARGETS := flat-timing flat-timing-bad flat-summary port-clock port-clock-bad
 FLAT_ECO_TARGETS := $(addsuffix -eco,$(FLAT_BASE_TARGETS))
-.PHONY: $(FLAT_BASE_TARGETS) $(FLAT_ECO_TARGETS)
+FLAT_1050_TARGETS := flat-timing-1050 flat-summary-1050 port-clock-1050
+.PHONY: $(FLAT_BASE_TARGETS) $(FLAT_ECO_TARGETS) $(FLAT_1050_TARGETS)
 
 # Give each target its revision's inputs
 $(FLAT_BASE_TARGETS): flat_revision = base
@@ -30,7 +35,7 @@ $(FLAT_BASE_TARGETS): flat_top_out = $(FLAT_TOP_OUT)
 $(FLAT_BASE_TARGETS): flat_bank_views = $(FLAT_BANK_VIEWS)
 $(FLAT_BASE_TARGETS): flat_bank_out_name = FLAT_BANK_OUT
 $(FLAT_BASE_TARGETS): flat_top_out_name = FLAT_TOP_OUT
-$(FLAT_ECO_TARGETS): flat_revision = ECO
+$(FLAT_ECO_TARGETS): flat_revision = 1.0 GHz
 $(FLAT_ECO_TARGETS): flat_suffix = -eco
 $(FLAT_ECO_TARGETS): flat_build = $(BUILD)/flat_eco
 $(FLAT_ECO_TARGETS): flat_period = $(FLAT_ECO_PERIOD)
@@ -39,6 +44,15 @@ $(FLAT_ECO_TARGETS): flat_top_out = $(FLAT_ECO_TOP_OUT)
 $(FLAT_ECO_TARGETS): flat_bank_views = $(FLAT_ECO_BANK_VIEWS)
 $(FLAT_ECO_TARGETS): flat_bank_out_name = FLAT_ECO_BANK_OUT
 $(FLAT_ECO_TARGETS): flat_top_out_name = FLAT_ECO_TOP_OUT
+$(FLAT_1050_TARGETS): flat_revision = 1.05 GHz
+$(FLAT_1050_TARGETS): flat_suffix = -1050
+$(FLAT_1050_TARGETS): flat_build = $(BUILD)/flat_1050
+$(FLAT_1050_TARGETS): flat_period = $(FLAT_1050_PERIOD)
+$(FLAT_1050_TARGETS): flat_bank_out = $(FLAT_1050_BANK_OUT)
+$(FLAT_1050_TARGETS): flat_top_out = $(FLAT_1050_TOP_OUT)
+$(FLAT_1050_TARGETS): flat_bank_views = $(FLAT_1050_BANK_VIEWS)
+$(FLAT_1050_TARGETS): flat_bank_out_name = FLAT_1050_BANK_OUT
+$(FLAT_1050_TARGETS): flat_top_out_name = FLAT_1050_TOP_OUT
 
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/port_clock.tcl scripts/report.tcl flow/settings.tcl \
@@ -55,6 +69,10 @@ FLAT_STA = $(STA) -no_init -no_splash -threads $(FLAT_THREADS) -exit
 # The inputs are not make prerequisites, so that no target here starts the flow or a sign-off run.
 define flat_check_inputs
 echo "$@: $(flat_revision) revision, sign-off runs $(flat_top_out) and $(flat_bank_out)"
+if [ "$(flat_revision)" != base ] && ! [[ "$(flat_period)" =~ ^[0-9]+(\.[0-9]+)?$$ ]]; then
+  echo "FAIL  inputs: no single clock period for the $(flat_revision) revision (read '$(flat_period)')"
+  exit 1
+fi
 missing=0
 for file in $(1); do
   if [ ! -s $$file ]; then
@@ -188,7 +206,7 @@ echo "$(subst summary,timing,$@): all $(words $(FLAT_RUNS)) runs passed"
 endef
 
 # Time both modes at both corners, functional mode at the revision's clock
-flat-timing flat-timing-eco:
+flat-timing flat-timing-eco flat-timing-1050:
 	@$(call flat_check_inputs,$(flat_inputs) $(flat_view_inputs))
 	rm -f $(flat_build)/summary.txt
 	$(flat_session)
@@ -199,7 +217,7 @@ flat-timing flat-timing-eco:
 	$(flat_summary)
 
 # Write the summary again from the logs of earlier runs
-flat-summary flat-summary-eco:
+flat-summary flat-summary-eco flat-summary-1050:
 	@$(flat_summary)
 
 # Show the flat check failing on a clock it cannot meet, on a partition left without its parasitics and on a missing
@@ -227,7 +245,7 @@ flat-timing-bad flat-timing-bad-eco:
 	[ $$status = pass ]
 
 # Measure the clock at the port registers at both corners in functional mode
-port-clock port-clock-eco:
+port-clock port-clock-eco port-clock-1050:
 	@$(call flat_check_inputs,$(flat_inputs))
 	$(port_clock_session)
 	failed=0

@@ -1,4 +1,4 @@
-# Target checks: Vt mix, IR drop shares and the ECO size at 1.0 GHz
+# Target checks: Vt mix, IR drop shares and the ECO size
 
 SHELL := bash
 .SHELLFLAGS := -o pipefail -ec
@@ -23,8 +23,13 @@ ECO_BANK_FINAL ?= $(BUILD)/tl1_bank_eco/final
 ECO_TOP_FINAL ?= $(BUILD)/tl1_top_eco/final
 ECO_BANK_IR ?= $(BUILD)/signoff/tl1_bank_eco/ir
 ECO_TOP_IR ?= $(BUILD)/signoff/tl1_top_eco/ir
+ECO_1050_BANK_FINAL ?= $(BUILD)/tl1_bank_1050/final
+ECO_1050_TOP_FINAL ?= $(BUILD)/tl1_top_1050/final
+ECO_1050_BANK_IR ?= $(BUILD)/signoff/tl1_bank_1050/ir
+ECO_1050_TOP_IR ?= $(BUILD)/signoff/tl1_top_1050/ir
 
-.PHONY: check-vt check-vt-bad check-ir-share check-ir-share-bad eco-size check-vt-eco check-ir-share-eco
+.PHONY: check-vt check-vt-bad check-ir-share check-ir-share-bad eco-size check-vt-eco check-ir-share-eco check-vt-1050 \
+  check-ir-share-1050
 
 # Hold the SLVT share of each level and of the whole block to the specification's cap
 check-vt:
@@ -39,6 +44,15 @@ check-vt-eco:
 	echo "Vt check of the ECO revision, $(ECO_BANK_FINAL) and $(ECO_TOP_FINAL)"
 	start=$$(date +%s)
 	BANK_FINAL=$(ECO_BANK_FINAL) TOP_FINAL=$(ECO_TOP_FINAL) python3 scripts/check_vt.py | tee $(TARGETS_BUILD)/check_vt_eco.log
+	echo "Vt check took $$(( $$(date +%s) - start )) s"
+
+# Hold the 1.05 GHz grade to the same cap
+check-vt-1050:
+	@mkdir -p $(TARGETS_BUILD)
+	echo "Vt check of the 1.05 GHz grade, $(ECO_1050_BANK_FINAL) and $(ECO_1050_TOP_FINAL)"
+	start=$$(date +%s)
+	BANK_FINAL=$(ECO_1050_BANK_FINAL) TOP_FINAL=$(ECO_1050_TOP_FINAL) python3 scripts/check_vt.py \
+	  | tee $(TARGETS_BUILD)/check_vt_1050.log
 	echo "Vt check took $$(( $$(date +%s) - start )) s"
 
 # Show that the Vt check fails a bank whose every cell is SLVT
@@ -78,6 +92,15 @@ check-ir-share-eco:
 	  | tee $(TARGETS_BUILD)/check_ir_share_eco.log
 	echo "IR share check took $$(( $$(date +%s) - start )) s"
 
+# Hold the 1.05 GHz grade to the same shares
+check-ir-share-1050:
+	@mkdir -p $(TARGETS_BUILD)
+	echo "IR share check of the 1.05 GHz grade, $(ECO_1050_BANK_IR) and $(ECO_1050_TOP_IR)"
+	start=$$(date +%s)
+	BANK_IR=$(ECO_1050_BANK_IR) TOP_IR=$(ECO_1050_TOP_IR) TOP_FINAL=$(ECO_1050_TOP_FINAL) python3 scripts/check_ir_share.py \
+	  | tee $(TARGETS_BUILD)/check_ir_share_1050.log
+	echo "IR share check took $$(( $$(date +%s) - start )) s"
+
 # Show that the IR share check fails deeper drops
 # One bank VDD node is lowered to 7.5 mV of drop (1.07 %), and the top's VSS node of u_bank0 is raised to 17 mV, which
 # breaks the top's share and, with the bank's own drop, the 3 % of the whole.
@@ -104,19 +127,22 @@ check-ir-share-bad:
 	done
 	echo "the IR share check failed the deeper drops, as it should"
 
-# Size the ECO at 1.0 GHz: setup at the slow corner and hold at the fast one, one timer session each
+# Size the ECO of a revision from the layout that it starts from: setup at the slow corner and hold at the fast one,
+# one timer session each
 # The sessions are independent, so make -j4 runs all four at once, one thread each.
 ECO_LEVELS := tl1_bank tl1_top
 ECO_CORNERS := slow fast
+ECO_SIZE_REVISION ?= 1050
 ECO_STA = $(STA) -no_init -no_splash -threads 1 -exit
-final_dir_tl1_bank = $(BANK_FINAL)
-final_dir_tl1_top = $(TOP_FINAL)
+eco_size_start = $(eco_start_$(ECO_SIZE_REVISION))
+eco_size_build = $(BUILD)/$(1)$(if $(filter-out base,$(eco_size_start)),_$(eco_size_start))
 
 define eco_size_rule
 eco-size-$(1)-$(2):
 	@mkdir -p $(TARGETS_BUILD)/eco
 	start=$$$$(date +%s)
-	LEVEL=$(1) CORNER=$(2) FINAL_DIR=$(final_dir_$(1)) BANK_VIEWS=$(BANK_VIEWS) FLOW_HOME=$(FLOW_HOME) \
+	LEVEL=$(1) CORNER=$(2) FINAL_DIR=$$(call eco_size_build,$(1))/final BANK_VIEWS=$$(call eco_size_build,tl1_bank)/views \
+	  CORE_PERIOD=$$(call revision_period,$(1)_$$(ECO_SIZE_REVISION)) FLOW_HOME=$(FLOW_HOME) \
 	  CANDIDATES_FILE=$(TARGETS_BUILD)/eco/$(1)_$(2).candidates $(ECO_STA) scripts/eco_size.tcl \
 	  | tee $(TARGETS_BUILD)/eco/$(1)_$(2).log
 	echo "eco size of $(1) at the $(2) corner took $$$$(( $$$$(date +%s) - start )) s"

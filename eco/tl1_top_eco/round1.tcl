@@ -1,7 +1,7 @@
 # Top, ECO round 1
 
 source $::env(FLOW_DIR)/settings.tcl
-set core_period 1000.0
+set core_period $::env(CORE_PERIOD)
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read.tcl
 source $::env(ECO_DIR)/eco.tcl

@@ -11,6 +11,7 @@ BUILD := build
 RTL_DIR ?= rtl
 SDC_DIR ?= constraints
 FLOW_DIR ?= flow
+TOOLS_DIR ?= tools
 LEVELS := tl1_bank tl1_top
 MODES := func shift
 
@@ -18,13 +19,14 @@ MODES := func shift
 GLOBAL_ONLY ?= 0
 
 RTL_FILES := $(wildcard $(RTL_DIR)/tl1_pkg.sv) $(filter-out %/tl1_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+ROUTER_PROCS := $(TOOLS_DIR)/router.tcl
 COMMON_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl read.tcl checks.tcl scan.tcl)
-FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl)
-PLACE_SCRIPTS := $(COMMON_SCRIPTS) $(addprefix $(FLOW_DIR)/,place.tcl constraints.tcl)
-CTS_SCRIPTS := $(COMMON_SCRIPTS) $(FLOW_DIR)/cts.tcl
-ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl read.tcl checks.tcl route.tcl)
+FLOORPLAN_SCRIPTS := $(COMMON_SCRIPTS) $(addprefix $(FLOW_DIR)/,floorplan.tcl macros.tcl pins.tcl pdn.tcl) $(ROUTER_PROCS)
+PLACE_SCRIPTS := $(COMMON_SCRIPTS) $(addprefix $(FLOW_DIR)/,place.tcl constraints.tcl) $(ROUTER_PROCS)
+CTS_SCRIPTS := $(COMMON_SCRIPTS) $(FLOW_DIR)/cts.tcl $(ROUTER_PROCS)
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl read.tcl checks.tcl route.tcl) $(ROUTER_PROCS)
 FINAL_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl read.tcl checks.tcl final.tcl)
-VIEW_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl read.tcl views.tcl)
+VIEW_SCRIPTS := $(addprefix $(FLOW_DIR)/,settings.tcl read.tcl views.tcl) $(ROUTER_PROCS)
 mode_sdc = $(foreach mode,$(MODES),$(SDC_DIR)/$(1).$(mode).sdc)
 
 BANK_VIEWS := $(BUILD)/tl1_bank/views

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/read.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(TOOLS_DIR)/router.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set reports $::env(STAGE_DIR)/reports
@@ -34,8 +35,7 @@ if {$level eq "tl1_top"} {
 }
 
 # Build the tree
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_slew $clock_max_slew \
-  -max_skew $clock_max_skew {*}$clock_tree_options {*}$clock_net_options
+build_clock_tree $clock_buffers $clock_root_buffer $clock_max_slew $clock_max_skew $clock_net_options
 
 # Cut the top's long nets between tree buffers with a buffer midway
 # The tree prices these nets too lightly: routed under their spacing rule through the band above the staging SRAMs,

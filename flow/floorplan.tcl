@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/read.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(TOOLS_DIR)/router.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -55,7 +56,7 @@ if {$level eq "tl1_bank"} {
   set sites [expr {int(ceil(($die_width - 2 * $core_margin) / $site_width))}]
   set rows [expr {int(round(($die_width / 2.0 - 2 * $core_margin) / $row_height))}]
 }
-initialize_floorplan -site $site -rows $rows -sites $sites -core_space $core_margin
+initialize_core_rows $site $rows $sites $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 
 set die [$block getDieArea]

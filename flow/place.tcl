@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/read.tcl
 source $::env(FLOW_DIR)/scan.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(TOOLS_DIR)/router.tcl
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
@@ -51,7 +52,7 @@ if {$level eq "tl1_bank"} {
 
 # Buffer the scan enable and repair slew, load and fanout
 # The scan enable port is held by case analysis in the functional mode, which repair would otherwise leave unbuffered.
-repair_design -case_ports
+repair_design_with_held_ports
 
 # Repair setup against the raised clock
 repair_against_raised_clock -placement

@@ -4,6 +4,7 @@ source $::env(FLOW_DIR)/settings.tcl
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read.tcl
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(TOOLS_DIR)/router.tcl
 set block [ord::get_db_block]
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
@@ -26,7 +27,7 @@ write_summary $reports/global_route.rpt "global route" global
 # from neighbouring wires, which no limit asks for, they took 15,000 buffers and a 29 % SLVT share in the strip.
 global_route -start_incremental
 if {$level eq "tl1_top"} {
-  set_signoff_parts -noise_cures 0
+  skip_noise_repair
 }
 repair_design
 repair_against_raised_clock -global_routing 1
@@ -37,7 +38,7 @@ estimate_parasitics -global_routing
 write_summary $reports/repaired.rpt "global route, repaired" global
 
 # Route globally anew, without the layer reserves, where the incremental routes of the repairs overflow
-# Such overflow lies within the tracks that the reserves hold back (GRT-9010), which detailed routing can use.
+# Such overflow lies within the tracks that the reserves hold back, which detailed routing can use.
 set channel [open $reports/repaired.rpt]
 regexp -line {^overflow, tracks +([0-9]+)} [read $channel] -> overflow
 close $channel
@@ -84,11 +85,9 @@ if {$antennas > 0} {
 # Repair setup and hold on the extracted wires, and route the changes
 # The routed clock moves the registers' arrivals by 10 to 20 ps against the estimates, and with them the mean arrival
 # that the port budgets count from, so the constraints are read again on the extracted wires before the repair.
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed_wires $platform_dir/rcx_patterns.rules
 read_sdc $::env(SDC_FILE)
-repair_routed_timing -setup_margin 0.0 -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -route_args [list -droute_end_iter $route_end_iteration]
+repair_after_route 0.0 $hold_margin $platform_dir/rcx_patterns.rules $route_end_iteration
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 if {$antennas > 0} {
   error "routing: $antennas antenna violations after the timing repair"
@@ -100,7 +99,7 @@ global_connect
 check_placement
 
 # Mend and count what the router's checker finds on the filled layout
-set markers [finish_route]
+set markers [mend_route]
 puts "Router check: $markers violations"
 if {$markers > 0} {
   error "routing: $markers violations left"

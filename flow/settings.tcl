@@ -110,7 +110,6 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx1
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_slew 45.0
 set clock_max_skew 25.0
-set clock_tree_options {-no_inverters}
 set sram_clock_pin clk
 set trunk_buffer BUFx16f_ASAP7_75t_L
 set trunk_step 60.0

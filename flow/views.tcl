@@ -8,13 +8,13 @@ set corners [list $view_corner]
 set port_drivers 0
 set ::clock_tree_built 1
 source $::env(FLOW_DIR)/read.tcl
+source $::env(TOOLS_DIR)/router.tcl
 
 # Time the routed wires, with the port budgets taken from the tree's mean arrival
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed_wires $platform_dir/rcx_patterns.rules
 read_sdc $::env(SDC_FILE)
 
-write_timing_model -corner $view_corner -library_name ${level}_$view_corner \
-  $::env(STAGE_DIR)/${level}_$corner_code($view_corner).lib
+write_corner_model $view_corner ${level}_$view_corner $::env(STAGE_DIR)/${level}_$corner_code($view_corner).lib
 if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(STAGE_DIR)/$level.lef
 }

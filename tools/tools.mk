@@ -12,8 +12,8 @@ PICTURE := openroad -no_splash -exit
 EQUIV_WALL ?= 1800
 
 # Environment of a flow stage: level $(1), stage folder $(2)
-router_env = LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_DIR)) STAGE_DIR=$(abspath $(2)) \
-  BANK_VIEWS=$(abspath $(BANK_VIEWS))
+router_env = LEVEL=$(1) FLOW_HOME=$(FLOW_HOME) FLOW_DIR=$(abspath $(FLOW_DIR)) TOOLS_DIR=$(abspath $(TOOLS_DIR)) \
+  STAGE_DIR=$(abspath $(2)) BANK_VIEWS=$(abspath $(BANK_VIEWS))
 
 # Slow corner libraries, as synthesis reads them
 SLOW_LIBS = $(foreach vt,L R SL,$(foreach group,SEQ INVBUF SIMPLE AO OA,\

@@ -12,16 +12,28 @@ time_round start
 note_instances
 hold_clock_tree
 
-# Repair setup with a margin of 45 ps
-# At 952.38 ps the top alone keeps +10.1 ps on the sign-off parasitics, but flat timing misses by 4.8 ps on eight AXI
-# input paths (axi_arready into u_axi_read.ar_line_q, axi_rdata into beat_data). Flat timing counts the port budgets
-# from the mean arrival over the banks' registers too, which lies 20.7 ps after the top's own mean, and the
-# u_axi_read registers are clocked about 80 ps before it. The margin covers that offset, the 12 ps that the 1.0 GHz
-# round lost from repair to routing and 10 ps to spare. Of the 143 endpoints under 40 ps all but five start at an
-# input port, so the margin falls almost only on the paths that flat timing judges more strictly.
+# Count the input budgets from the flat design's mean clock arrival
+# Flat timing of the 1.0 GHz layout at 952.38 ps misses by 4.8 ps on eight AXI inputs (axi_arready into
+# u_axi_read.ar_line_q, axi_rdata into beat_data), where the top alone keeps +16 ps. Flat timing counts the port
+# budgets from the mean arrival over the banks' registers too, which lies 20.7 ps after the top's own mean at SS. A
+# second input budget 21 ps later lets the repair see the same paths as flat timing. Output budgets gain from the later
+# mean, so they keep the top's own.
+proc add_flat_input_budgets {} {
+  global core_reference core_period request_inputs axi_inputs
+  set flat_offset 21.0
+  set_input_delay {*}$core_reference -max [expr {0.35 * $core_period + $flat_offset}] -add_delay $request_inputs
+  set_input_delay {*}$core_reference -max [expr {0.55 * $core_period + $flat_offset}] -add_delay $axi_inputs
+}
+add_flat_input_budgets
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 > $reports/start_flat_inputs.rpt
+
+# Repair setup with a margin of 10 ps, which extraction and routing take back in part
+# A first run with the top's own budgets and a margin of 45 ps stopped on scan_out[1] at +5.5 ps and left the AXI
+# inputs as they were. Margins of 10 and 20 ps against the flat budgets both left every input above +10 ps after
+# routing, and 10 ps touched 92 instances against 179.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 45.0 -sequence {size vt_swap buffer} -skip_last_gasp -skip_pin_swap \
+repair_timing -setup -setup_margin 10.0 -sequence {size vt_swap buffer} -skip_last_gasp -skip_pin_swap \
   -skip_gate_cloning -max_utilization $max_utilization($level)
 
 # Repair hold at the fast corner
@@ -33,6 +45,9 @@ release_clock_tree
 set changes [list_changes $reports/changes.txt]
 route_round
 
-# Time the round on its extracted wires
+# Time the round on its extracted wires, with the top's own budgets and then with the flat ones
 time_round round1
+add_flat_input_budgets
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 > $reports/round1_flat_inputs.rpt
+puts [format "figures tl1_top round1 with flat input budgets setup_wns=%.1f" [sta::worst_slack -max -scene slow]]
 write_round

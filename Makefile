@@ -175,11 +175,12 @@ $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(call stamp,$(level),gds) ; 
 
 # Rebuild every revision of every level to GDS and run the whole sign-off of each, then the project's own checks
 # The three revisions of a level are signed off side by side, the banks first, since the top's levels check reads its
-# bank's verdict. A failing check does not stop the others, and the closing count names every miss.
+# bank's verdict. The revisions' flat timing and port clock checks also run side by side, at four threads each. A
+# failing check does not stop the others, and the closing count names every miss.
 SIGNOFF_CHECKS := tl1_bank-signoff+tl1_bank-eco-signoff+tl1_bank-1050-signoff \
   tl1_top-signoff+tl1_top-eco-signoff+tl1_top-1050-signoff \
   check-floorplan scan-sim xprop fault-inject eco-equiv eco-equiv-1050 touch-count touch-count-bad \
-  flat-timing flat-timing-eco flat-timing-1050 flat-timing-bad port-clock port-clock-eco port-clock-1050 port-clock-bad \
+  flat-timing+flat-timing-eco+flat-timing-1050 flat-timing-bad port-clock+port-clock-eco+port-clock-1050 port-clock-bad \
   check-vt check-vt-eco check-vt-1050 check-vt-bad check-ir-share check-ir-share-eco check-ir-share-1050 check-ir-share-bad
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(foreach stage,gds views,$(level)-$(stage) $(level)-eco-$(stage) $(level)-1050-$(stage)))

@@ -690,8 +690,9 @@ proved equivalent to the base and signed off with the same limits.
 
 **ECO as built.** The 1.0 GHz revision took one round at each level. Each round is a script in
 ``eco/`` that make runs on the routed base layout and saves as a layout of its own, and a later
-round would start from it. A round reads the functional constraints with ``core_period`` at
-1000 ps and times the level on the router's extraction before and after its changes.
+round would start from it. A round reads the functional constraints with ``core_period`` at the
+revision's period, which make takes from the revision's sign-off configuration, and times the level
+on the router's extraction before and after its changes.
 
 The bank's round changes nothing. The base flow repaired setup against 1.0 GHz, so the routed
 bank meets it with 60 ps to spare (78 ps in the sign-off's own extraction), and hold is the base's.
@@ -739,6 +740,47 @@ netlist, and the touch count holds the pins, outline, macros and grid. Every rou
 the base's routed netlist, register by register, and at the top with the partitions' netlists
 included.
 
+**The 1.05 GHz grade.** The grade runs ``core_clk`` at 952.38 ps with the same limits, and is built by one more
+round at each level on the 1.0 GHz revision's final layout. Its rounds obey the rules above, and the 4 % counts
+the rounds of both revisions together, compared with the routed base after every round. Timed at 952.38 ps on
+the 1.0 GHz sign-off runs' own netlists and parasitics, the bank keeps +32.0 ps (the credit count into
+``req_ready``) and the top alone +10.1 ps, but the flat design misses by 4.8 ps on eight AXI inputs, from
+``axi_arready`` into ``u_axi_read.ar_line_q`` and from ``axi_rdata`` into ``beat_data``. The registers of
+``u_axi_read`` are clocked about 80 ps before the mean arrival, and flat timing counts the port budgets from the
+mean over the banks' registers as well, which lies 20.7 ps later than the top's own. The way rotation after the
+data SRAM read keeps more than 45 ps in the bank and is not among the worst paths.
+
+The bank's round changes nothing. The top's round adds to every input budget a second one 21 ps later, so that
+the repair sees the paths as flat timing does, and repairs setup to a margin of 10 ps with sizes, Vt swaps and
+buffers, then hold, as the 1.0 GHz round does. A first version with the top's own budgets and a 45 ps margin
+stopped on ``scan_out[1]`` and left the AXI inputs as they were.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Touched in the grade's round
+     - Touched since the base, of the 4 %
+     - Setup at 1.05 GHz, before and after
+     - Setup with the flat input budgets, before and after
+     - Hold at FF, before and after
+   * - bank
+     - 0
+     - 0 of 1,047
+     - +13.9 ps, unchanged
+     - (no input budget changed)
+     - +7.1 ps, unchanged
+   * - top
+     - 92 (10 hold buffers added, 10 resized, 69 Vt-swapped, 3 both, 2 moved)
+     - 133 of 662
+     - +5.5 ps to +4.9 ps
+     - -7.6 ps to +4.9 ps
+     - +7.6 ps, unchanged
+
+The figures in this table are the router's, at SS for setup and FF for hold. The top's worst endpoint is
+``scan_out[1]`` in both columns after the round, and every AXI input lies above +10 ps against the flat budgets. The
+sign-off figures of the grade are in the README and in the run records.
+
 RTL freeze
 ----------
 
@@ -746,7 +788,7 @@ The RTL is frozen at commit a3149f2, which set the queue depth to 20. The first 
 both levels from that RTL through scan, clock trees, routing and GDS to a whole sign-off run, and
 none of its reports called for another RTL change. Any later change to ``rtl/`` needs a reason
 from a sign-off report, a review finding or a failing test, and is listed in this section with
-that reason. The 1.0 GHz revision leaves the RTL as it is.
+that reason. The 1.0 GHz revision and the 1.05 GHz grade leave the RTL as it is.
 
 Protocol models
 ---------------

@@ -6,7 +6,7 @@ FORMAL_BUILD := $(BUILD)/formal
 FORMAL_RUN := tests/formal/run_proof.sh
 FORMAL_MUTANT := $(FORMAL_BUILD)/survivor/tl1_bank_lookup_mutant.sv
 FORMAL_OBSERVABLE := $(FORMAL_BUILD)/observable/tl1_bank_lookup_mutant.sv
-FORMAL_BROKEN := $(FORMAL_BUILD)/broken/tl1_bank_queue.sv
+FORMAL_BROKEN := $(addprefix $(FORMAL_BUILD)/broken/,tl1_bank_queue.sv tl1_miss_tracker.sv tl1_top.sv)
 
 # Stop unless the edit of $(1) into $(2) changed exactly $(3) lines
 define formal_edit_check
@@ -37,7 +37,26 @@ $(FORMAL_BUILD)/broken/tl1_bank_queue.sv: rtl/tl1_bank_queue.sv tests/formal/for
 	sed "s/head == LAST_INDEX/head == 5'd31/" $< > $@
 	$(call formal_edit_check,$<,$@,2)
 
-# Prove the queue pointers and the lookup against its surviving mutant
+# Copy the tracker with an entry freed when its staging read starts instead of after its fill read
+$(FORMAL_BUILD)/broken/tl1_miss_tracker.sv: rtl/tl1_miss_tracker.sv tests/formal/formal.mk
+	@mkdir -p $(@D)
+	sed "s/read_valid && read_entry == 4'(entry)/crossbar_read \&\& crossbar_entry == 4'(entry)/" $< > $@
+	$(call formal_edit_check,$<,$@,2)
+
+# Copy the top with the flush's fill term cut to the fill register, as the mutant of its line 499 has it
+$(FORMAL_BUILD)/broken/tl1_top.sv: rtl/tl1_top.sv tests/formal/formal.mk
+	@mkdir -p $(@D)
+	sed 's/assign fill_busy = crossbar_read | read_valid | (|fill_valid);/assign fill_busy = |fill_valid;/' $< > $@
+	$(call formal_edit_check,$<,$@,2)
+
+# Succeed while the top $(1) and the flush sequencer $(2) form the drain condition that fill_drain.sv restates
+formal_drain_lines = grep -qF 'assign fill_busy = crossbar_read | read_valid | (|fill_valid);' $(1) \
+  && grep -qE '\.empty +\(tracker_empty\)' $(1) && grep -qE '\.tracker_empty +\(tracker_empty\)' $(1) \
+  && grep -qE '\.fill_busy +\(fill_busy\)' $(1) && grep -qE '^ +& tracker_empty$$' $(2) \
+  && grep -qE '^ +& ~fill_busy$$' $(2)
+
+# Prove the queue pointers, the lookup against its surviving mutant and the fill drain terms
+# The fill drain proof restates the top's fill term, so it runs only while the lines it stands for are unchanged.
 formal: $(FORMAL_MUTANT)
 	@start=$$(date +%s)
 	failed=0
@@ -46,15 +65,25 @@ formal: $(FORMAL_MUTANT)
 	FORMAL_COPY=$(dir $(FORMAL_MUTANT)) $(FORMAL_RUN) "lookup against its surviving mutant" \
 	  tests/formal/lookup_miter.sby survivor $(FORMAL_BUILD)/lookup_miter PASS || failed=$$((failed + 1))
 
+	echo "fill drain: checking the lines it stands for"
+	if $(call formal_drain_lines,rtl/tl1_top.sv,rtl/tl1_flush_seq.sv); then
+	  $(FORMAL_RUN) "fill drain" tests/formal/fill_drain.sby rtl $(FORMAL_BUILD)/fill_drain PASS \
+	    || failed=$$((failed + 1))
+	else
+	  echo "fill drain: FAIL, the top's fill term or the flush's drain condition has changed"
+	  failed=$$((failed + 1))
+	fi
+
 	seconds=$$(( $$(date +%s) - start ))
 	if [ $$failed -eq 0 ]; then
-	  echo "formal: pass, 2 of 2 proved in $$seconds s"
+	  echo "formal: pass, 3 of 3 proved in $$seconds s"
 	else
-	  echo "formal: FAIL, $$failed of 2 not proved, in $$seconds s"
+	  echo "formal: FAIL, $$failed of 3 not proved, in $$seconds s"
 	  exit 1
 	fi
 
-# Show each proof failing on a broken copy, and the mutant's hit bit differing when every cycle is compared
+# Show each proof failing on a broken copy, the mutant's hit bit differing when every cycle is compared, and the
+# line check refusing the top's mutant
 formal-bad: $(FORMAL_MUTANT) $(FORMAL_OBSERVABLE) $(FORMAL_BROKEN)
 	@start=$$(date +%s)
 	failed=0
@@ -67,11 +96,22 @@ formal-bad: $(FORMAL_MUTANT) $(FORMAL_OBSERVABLE) $(FORMAL_BROKEN)
 	FORMAL_COPY=$(dir $(FORMAL_MUTANT)) $(FORMAL_RUN) "surviving mutant, hit compared in every cycle" \
 	  tests/formal/lookup_miter.sby survivor_every_cycle $(FORMAL_BUILD)/bad/lookup_every_cycle FAIL hit_equal \
 	  || failed=$$((failed + 1))
+	FORMAL_COPY=$(FORMAL_BUILD)/broken $(FORMAL_RUN) "fill drain, entry freed at its staging read" \
+	  tests/formal/fill_drain.sby broken $(FORMAL_BUILD)/bad/fill_drain FAIL drain_equal \
+	  || failed=$$((failed + 1))
+
+	echo "fill drain lines, top with the mutant of its line 499: checking"
+	if $(call formal_drain_lines,$(FORMAL_BUILD)/broken/tl1_top.sv,rtl/tl1_flush_seq.sv); then
+	  echo "fill drain lines, top with the mutant of its line 499: FAIL, taken as unchanged"
+	  failed=$$((failed + 1))
+	else
+	  echo "fill drain lines, top with the mutant of its line 499: pass, refused as it should"
+	fi
 
 	seconds=$$(( $$(date +%s) - start ))
 	if [ $$failed -eq 0 ]; then
-	  echo "formal-bad: pass, 3 of 3 failed with a counterexample, in $$seconds s"
+	  echo "formal-bad: pass, 5 of 5 bad inputs refused, in $$seconds s"
 	else
-	  echo "formal-bad: FAIL, $$failed of 3 gave no counterexample, in $$seconds s"
+	  echo "formal-bad: FAIL, $$failed of 5 bad inputs taken, in $$seconds s"
 	  exit 1
 	fi

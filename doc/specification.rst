@@ -192,6 +192,15 @@ This includes the entry that S3 writes in the same cycle. The head leaves when i
 one entry a cycle, into the bank return register, which holds each return for exactly one
 cycle.
 
+Pointer range
+~~~~~~~~~~~~~
+
+``head`` and ``tail`` are five bits wide, so synthesis warns that the reads of the entries at
+``head`` could pass entry 19. Neither pointer can reach 20 to 31. Reset and the clear of a
+flush set both to 0, and each pointer steps by one and wraps to 0 at the last entry
+(``QUEUE_DEPTH - 1``). ``make formal`` proves this bound on the queue module alone at the
+depth of 20, from reset and from every later clear.
+
 Fill slots and pseudo-LRU
 -------------------------
 

@@ -179,7 +179,7 @@ $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(call stamp,$(level),gds) ; 
 # failing check does not stop the others, and the closing count names every miss.
 SIGNOFF_CHECKS := tl1_bank-signoff+tl1_bank-eco-signoff+tl1_bank-1050-signoff \
   tl1_top-signoff+tl1_top-eco-signoff+tl1_top-1050-signoff \
-  check-floorplan scan-sim xprop fault-inject eco-equiv eco-equiv-1050 touch-count touch-count-bad \
+  check-floorplan scan-sim xprop fault-inject formal formal-bad eco-equiv eco-equiv-1050 touch-count touch-count-bad \
   flat-timing+flat-timing-eco+flat-timing-1050 flat-timing-bad port-clock+port-clock-eco+port-clock-1050 port-clock-bad \
   check-vt check-vt-eco check-vt-1050 check-vt-bad check-ir-share check-ir-share-eco check-ir-share-1050 check-ir-share-bad
 .PHONY: signoff
@@ -214,3 +214,4 @@ model:
 # Revisions made by timing ECO
 include eco/eco.mk
 include tools/eco.mk
+include tests/formal/formal.mk

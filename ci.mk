@@ -49,8 +49,8 @@ signoff-lock-eco:
 
 # Every check of a landing, with a closing count
 # The sign-off runs take about ten minutes each on four cores, so they run beside the flow.
-CI_CHECKS := bg:signoff-source-tl1_top bg:signoff-source-tl1_bank signoff-lock-eco tl1_bank-place tl1_bank-equiv tl1_bank-early \
+CI_CHECKS := bg:signoff-source-tl1_top bg:signoff-source-tl1_bank bg:formal signoff-lock-eco tl1_bank-place tl1_bank-equiv tl1_bank-early \
   tl1_top-place tl1_top-early check-floorplan check-floorplan-bad \
-  scan-sim scan-sim-bad xprop xprop-bad fault-inject fault-inject-bad
+  scan-sim scan-sim-bad xprop xprop-bad fault-inject fault-inject-bad formal-bad
 ci:
 	scripts/run_checks.sh $(CI_CHECKS)

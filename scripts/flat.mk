@@ -220,8 +220,8 @@ flat-timing flat-timing-eco flat-timing-1050:
 flat-summary flat-summary-eco flat-summary-1050:
 	@$(flat_summary)
 
-# Show the flat check failing on a clock it cannot meet, on a partition left without its parasitics and on a missing
-# SPEF
+# Show the flat check failing on a clock it cannot meet, on a partition left without its parasitics, on a missing
+# SPEF and on a revision without a clock period
 flat-timing-bad flat-timing-bad-eco:
 	@$(call flat_check_inputs,$(flat_inputs) $(flat_view_inputs))
 	$(flat_session)
@@ -240,6 +240,18 @@ flat-timing-bad flat-timing-bad-eco:
 	fi
 
 	$(call flat_missing_spef,flat-timing,bank)
+
+	# Require the 1.05 GHz check to stop when it finds no period for its revision
+	echo "flat-timing-1050 with no clock period"
+	if $(MAKE) --no-print-directory flat-timing-1050 FLAT_1050_PERIOD= > $(flat_build)/no_period.log 2>&1; then
+	  echo "flat-timing-1050 passed without a clock period"
+	  status=FAIL
+	elif ! grep -q '^FAIL  inputs: no single clock period' $(flat_build)/no_period.log; then
+	  echo "flat-timing-1050 failed, but not on the missing period, see $(flat_build)/no_period.log"
+	  status=FAIL
+	else
+	  grep '^FAIL' $(flat_build)/no_period.log
+	fi
 
 	echo "$@: $$status"
 	[ $$status = pass ]

@@ -168,10 +168,12 @@ $(call stamp,tl1_top,floorplan): $(call stamp,tl1_bank,views)
 # Sign-off of the routed levels: slack, limits and the clock tree while working, or the whole run
 # Each whole run takes tens of minutes and up to about 10 GB; three can run side by side at five jobs each.
 SIGNOFF_JOBS ?= 5
+# SIGNOFF_FLAGS=--release makes every whole run judge the release bars as well
+SIGNOFF_FLAGS ?=
 $(foreach level,$(LEVELS),$(eval $(level)-signoff-slack: $(call stamp,$(level),gds) ; \
   signoff run signoff/$(level).toml --only slack,electrical,clocks --out $(BUILD)/$(level)/signoff_slack))
 $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(call stamp,$(level),gds) ; \
-  signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level) -j $(SIGNOFF_JOBS)))
+  signoff run signoff/$(level).toml --out $(BUILD)/signoff/$(level) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)))
 
 # Rebuild every revision of every level to GDS and run the whole sign-off of each, then the project's own checks
 # The three revisions of a level are signed off side by side, the banks first, since the top's levels check reads its

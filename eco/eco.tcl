@@ -75,12 +75,77 @@ proc release_clock_tree {} {
   }
 }
 
-# Note each instance's cell and place, to list the round's changes
+# Note each instance's cell and place, to list the round's changes, and the wires of each clock net
 proc note_instances {} {
-  global block noted
+  global block noted clock_wires
   array unset noted
   foreach inst [$block getInsts] {
     set noted([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set clock_wires [clock_wire_shapes]
+}
+
+# Give each clock net's wire as its length, shape count and bounding box
+proc clock_wire_shapes {} {
+  global block
+  set shapes [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set shapes [$net getName] none
+      continue
+    }
+    set box [$wire getBBox]
+    dict set shapes [$net getName] [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $shapes
+}
+
+# Tell whether a clock net feeds a cell that drives another clock net
+proc drives_clock_net {name} {
+  global block
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      set driven [$output getNet]
+      if {[$output isOutputSignal] && $driven ne "NULL" && [$driven getSigType] eq "CLOCK"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Stop if routing rewired a clock net above the leaves
+# The router may rip up clock wires next to the nets it routes, whatever their dont-touch. A leaf net that changes
+# moves only its own registers, and the port clock and timing checks judge that. A changed trunk net moves every
+# register below it, so the round stops.
+proc check_clock_wires {} {
+  global clock_wires
+  set now [clock_wire_shapes]
+  set leaves {}
+  set trunks {}
+  dict for {name shape} $clock_wires {
+    if {![dict exists $now $name] || [dict get $now $name] ne $shape} {
+      if {[drives_clock_net $name]} {
+        lappend trunks $name
+      } else {
+        lappend leaves $name
+      }
+    }
+  }
+  puts "eco: clock wires changed on [llength $leaves] leaf nets ([join $leaves {, }]) and [llength $trunks] others"
+  if {[llength $trunks] > 0} {
+    error "eco: routing rewired the clock nets [join $trunks {, }] above the leaves"
   }
 }
 
@@ -152,6 +217,7 @@ proc route_round {} {
   if {$markers > 0} {
     error "eco: $markers router markers left, see $reports/route_drc.rpt"
   }
+  check_clock_wires
 }
 
 # Write the round's layout and netlist

@@ -27,13 +27,16 @@ proc add_flat_input_budgets {} {
 add_flat_input_budgets
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 > $reports/start_flat_inputs.rpt
 
-# Repair setup with a margin of 10 ps, which extraction and routing take back in part
+# Repair setup with a margin of 10 ps, with sizes and Vt swaps only
 # A first run with the top's own budgets and a margin of 45 ps stopped on scan_out[1] at +5.5 ps and left the AXI
 # inputs as they were. Margins of 10 and 20 ps against the flat budgets both left every input above +10 ps after
-# routing, and 10 ps touched 92 instances against 179.
+# routing, and 10 ps touched 92 instances against 179. With buffers allowed the repair made the same changes under
+# other hold buffer names, and the router then rewired the trunk net clock_repeater_net_06808 near (260, 38) um,
+# which moved the port registers' clocks by up to 0.9 ps. Without buffers the names and the router's order differ,
+# and the trunk keeps its wires. route_round stops any round that rewires a trunk.
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin 10.0 -sequence {size vt_swap buffer} -skip_last_gasp -skip_pin_swap \
+repair_timing -setup -setup_margin 10.0 -sequence {size vt_swap} -skip_last_gasp -skip_pin_swap \
   -skip_gate_cloning -max_utilization $max_utilization($level)
 
 # Repair hold at the fast corner

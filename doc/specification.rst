@@ -760,9 +760,13 @@ mean over the banks' registers as well, which lies 20.7 ps later than the top's 
 data SRAM read keeps more than 45 ps in the bank and is not among the worst paths.
 
 The bank's round changes nothing. The top's round adds to every input budget a second one 21 ps later, so that
-the repair sees the paths as flat timing does, and repairs setup to a margin of 10 ps with sizes, Vt swaps and
-buffers, then hold, as the 1.0 GHz round does. A first version with the top's own budgets and a 45 ps margin
-stopped on ``scan_out[1]`` and left the AXI inputs as they were.
+the repair sees the paths as flat timing does, and repairs setup to a margin of 10 ps with sizes and Vt swaps,
+then hold, as the 1.0 GHz round does. A first version with the top's own budgets and a 45 ps margin stopped on
+``scan_out[1]`` and left the AXI inputs as they were. A second, with buffer moves allowed as well, made the same
+changes, but its routing rewired the clock trunk net ``clock_repeater_net_06808`` and moved the port registers'
+clocks by up to 0.9 ps, which failed the port clock check by 0.3 ps. Every round's routing now compares the wires
+of each clock net with the round's start and stops on a changed net that feeds another clock buffer. A changed
+leaf net moves only its own registers, and the timing and port clock checks judge that.
 
 .. list-table::
    :header-rows: 1

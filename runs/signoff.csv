@@ -13,6 +13,20 @@ tl1_bank,setup_slack_ns,0.115441
 tl1_bank,synth_cells,20871
 tl1_bank,timed_endpoints,22150
 tl1_bank,wire_length_um,282054
+tl1_bank_1050,bench_hit_latency_cycles,5
+tl1_bank_1050,bench_split_hit_chunks_per_cycle,4
+tl1_bank_1050,cell_area_um2,4200.73
+tl1_bank_1050,core_area_um2,18704.8
+tl1_bank_1050,die_area_um2,19317.6
+tl1_bank_1050,excepted_endpoints,0
+tl1_bank_1050,exceptions,2
+tl1_bank_1050,hold_slack_ns,0.006327
+tl1_bank_1050,period_ns,0.95238
+tl1_bank_1050,power_mw,57.1016
+tl1_bank_1050,setup_slack_ns,0.032037
+tl1_bank_1050,synth_cells,26172
+tl1_bank_1050,timed_endpoints,22150
+tl1_bank_1050,wire_length_um,282054
 tl1_bank_eco,bench_hit_latency_cycles,5
 tl1_bank_eco,bench_split_hit_chunks_per_cycle,4
 tl1_bank_eco,cell_area_um2,4200.73
@@ -42,6 +56,21 @@ tl1_top,setup_slack_ns,0.03633
 tl1_top,synth_cells,9153
 tl1_top,timed_endpoints,16772
 tl1_top,wire_length_um,522773
+tl1_top_1050,bench_hit_latency_cycles,5
+tl1_top_1050,bench_split_hit_chunks_per_cycle,4
+tl1_top_1050,cell_area_um2,2062.25
+tl1_top_1050,core_area_um2,107093
+tl1_top_1050,die_area_um2,114737
+tl1_top_1050,excepted_endpoints,5026
+tl1_top_1050,exceptions,17
+tl1_top_1050,hold_slack_ns,0.007513
+tl1_top_1050,max_delays_ns,10.9524
+tl1_top_1050,period_ns,0.95238
+tl1_top_1050,power_mw,257.902
+tl1_top_1050,setup_slack_ns,0.010075
+tl1_top_1050,synth_cells,16566
+tl1_top_1050,timed_endpoints,16772
+tl1_top_1050,wire_length_um,522454
 tl1_top_eco,bench_hit_latency_cycles,5
 tl1_top_eco,bench_split_hit_chunks_per_cycle,4
 tl1_top_eco,cell_area_um2,2061.8

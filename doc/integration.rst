@@ -10,9 +10,10 @@ chosen by its position and not by a strap. Place each instance with its south ed
 shader-core pair (texture address unit and filter) and its L2 link, and its north edge toward the
 register ring, the clocks and the safety controller.
 
-Two revisions are delivered. The base revision runs ``core_clk`` at 960 MHz, and the 1.0 GHz
-revision is made from the routed base by timing ECO rounds. Both have the same outline, pins and
-abstract, so one chip floorplan serves both.
+Three revisions are delivered. The base revision runs ``core_clk`` at 960 MHz, the 1.0 GHz
+revision is made from the routed base by timing ECO rounds, and the 1.05 GHz grade by one more
+round on the 1.0 GHz revision. All three have the same outline, pins and abstract, so one chip
+floorplan serves every revision.
 
 Outline and pins
 ----------------
@@ -65,8 +66,9 @@ scan pins of each bank lie above that bank. The exact coordinates are in the LEF
 Clocks
 ------
 
-``core_clk`` runs at 960 MHz (1041.666 ps) in the base revision and at 1.0 GHz (1000 ps) in the
-1.0 GHz revision. ``ring_clk`` runs at 100 MHz in both and is asynchronous to ``core_clk``. In shift
+``core_clk`` runs at 960 MHz (1041.666 ps) in the base revision, at 1.0 GHz (1000 ps) in the
+1.0 GHz revision and at 1.05 GHz (952.38 ps) in the 1.05 GHz grade. ``ring_clk`` runs at 100 MHz in
+every revision and is asynchronous to ``core_clk``. In shift
 mode both clocks run at 100 MHz from the tester.
 
 The port budgets below count from the mean clock arrival at the block's registers, not from the
@@ -84,8 +86,12 @@ the input of the BUFx4 cell that the constraints place on each clock pin.
      - Base, FF
      - 1.0 GHz, SS
      - 1.0 GHz, FF
+     - 1.05 GHz, SS
+     - 1.05 GHz, FF
    * - ``core_clk``
      - ``tl1_top``
+     - 507.4
+     - 318.8
      - 507.4
      - 318.8
      - 507.4
@@ -96,14 +102,18 @@ the input of the BUFx4 cell that the constraints place on each clock pin.
      - 101.8
      - 161.7
      - 101.8
+     - 161.7
+     - 101.8
    * - ``core_clk``
      - ``tl1_bank``
      - 175.3
      - 102.7
      - 175.3
      - 102.7
+     - 175.3
+     - 102.7
 
-In both revisions the top's ``core_clk`` registers lie within 31.8 ps of each other at SS, and
+In every revision the top's ``core_clk`` registers lie within 31.8 ps of each other at SS, and
 every port register within 15.0 ps of the mean. The Liberty views carry the insertion delay as
 clock tree path tables on each clock pin. Each corner's view is written in a session of its own, so
 each keeps its own delays. Both levels' views are written without a driving cell on their ports,
@@ -128,34 +138,40 @@ interface specification, section Ports.
      - Share
      - func, 960 MHz
      - func, 1.0 GHz
+     - func, 1.05 GHz
      - shift
    * - requests (``req_XP_valid``, ``addr``, ``id`` in, ``req_XP_ready`` out)
      - ``core_clk``
      - 35 %
      - 365
      - 350
+     - 333
      - 3,500
    * - returns (``ret_XP_*`` out)
      - ``core_clk``
      - 40 %
      - 417
      - 400
+     - 381
      - 4,000
    * - AXI read channels (``axi_*``, both directions)
      - ``core_clk``
      - 55 %
      - 573
      - 550
+     - 524
      - 5,500
    * - fault pins (``fault_lockstep``, ``fault_axi``)
      - ``core_clk``
      - 50 %
      - 521
      - 500
+     - 476
      - 5,000
    * - register ring (``ring_in_*``, ``ring_out_*``)
      - ``ring_clk``
      - 50 %
+     - 5,000
      - 5,000
      - 5,000
      - 5,000
@@ -164,10 +180,12 @@ interface specification, section Ports.
      - 50 %
      - 521
      - 500
+     - 476
      - 5,000
    * - ``scan_in[23]`` and ``scan_out[23]``
      - ``ring_clk``
      - 50 %
+     - 5,000
      - 5,000
      - 5,000
      - 5,000
@@ -250,7 +268,7 @@ M1 to M7, and the chip's grid and routing lie above M7. The block keeps its stat
 top. The drop of the chip's own grid down to those pins comes on top and is the chip's share. The
 IR analysis uses 6 mW for each ``fakeram_256x128``, 1 mW for each ``fakeram7_64x28`` and 8 mW for
 each ``fakeram7_64x256`` at 1.0 GHz, which is 128 mW of SRAM power for the 34 macros of one
-instance.
+instance, and 5 % more in the 1.05 GHz grade (134.4 mW).
 
 .. list-table:: Static IR drop and power
    :header-rows: 1
@@ -280,17 +298,27 @@ instance.
      - 0.745 % (5.21 mV)
      - 0.682 % (4.77 mV)
      - 245.8 mW
+   * - ``tl1_bank``, 1.05 GHz
+     - 1.0 %
+     - 0.789 % (5.52 mV)
+     - 0.797 % (5.58 mV)
+     - 57.1 mW
+   * - ``tl1_top``, 1.05 GHz
+     - 2.0 %
+     - 0.781 % (5.47 mV)
+     - 0.716 % (5.01 mV)
+     - 257.9 mW
 
 Power is taken on the workload test at each revision's own core clock, and the top's figure
-includes its four banks. In the base revision the two levels' drops add up to at
-most 1.46 % of the supply at a bank's cells, against the 3 % of the block.
+includes its four banks. The two levels' drops add up to at most 1.46 % of the supply at a
+bank's cells in the base revision and 1.57 % in the 1.05 GHz grade, against the 3 % of the block.
 
 Views
 -----
 
 ``make handoff`` builds the views of each level and revision and copies them into one folder each,
-``build/handoff/tl1_top_base/``, ``build/handoff/tl1_top_eco/``, ``build/handoff/tl1_bank_base/``
-and ``build/handoff/tl1_bank_eco/``. Every folder holds the same set of files, named after its
+``build/handoff/<level>_base/``, ``build/handoff/<level>_eco/`` (1.0 GHz) and
+``build/handoff/<level>_1050/`` (1.05 GHz), for ``tl1_top`` and ``tl1_bank``. Every folder holds the same set of files, named after its
 level (``tl1_top`` below).
 
 .. list-table::
@@ -312,16 +340,17 @@ level (``tl1_top`` below).
      - constraints of each mode
    * - ``tl1_top.func.written.sdc``
      - functional constraints as written out by the flow from the routed layout
-   * - ``eco/`` (1.0 GHz revision only)
-     - the ECO scripts, and for each round its list of changes (``roundN.changes.txt``) and its
-       slack figures (``roundN.figures.txt``)
+   * - ``eco/`` (ECO revisions only)
+     - the ECO scripts, and in a folder for each revision that the views are built from (``eco/eco/``,
+       and ``eco/1050/`` in the grade) each round's script, its list of changes
+       (``roundN.changes.txt``) and its slack figures (``roundN.figures.txt``)
    * - ``MANIFEST.txt``
      - commit, sign-off run and a hash of every file
 
 The kit's extraction rules hold a single model, so the three SPEF files of a folder carry the same
 wires and differ only in their names. In the base revision the mode constraints are the committed
-files. In the 1.0 GHz revision they are the committed files with ``set core_period 1000.0`` put
-ahead, generated by make, and their first lines say so. The mode constraints find the mean clock
+files. In the ECO revisions they are the committed files with the revision's period put ahead
+(``set core_period 1000.0`` or ``952.38``), generated by make, and their first lines say so. The mode constraints find the mean clock
 arrival through the sign-off installation's ``sdc.tcl``, so they read only where it is installed.
 The written constraints name the register clock pin that stands for the mean arrival and read
 without that file, but they hold func mode only.
@@ -342,58 +371,78 @@ Revisions
 ---------
 
 The 1.0 GHz revision is made from the routed base by timing ECO rounds that may only resize cells,
-swap their Vt, add buffers and move cells. Each round is proved equivalent to the base and counted
-against the base layout. The RTL, the macro placement, the pins, the power grid and the clock tree
-are the same in both revisions.
+swap their Vt, add buffers and move cells, and the 1.05 GHz grade by one more such round on the
+1.0 GHz revision's final layout. Each round is proved equivalent to the base and counted against the
+base layout, the rounds of both ECO revisions together. The RTL, the macro placement, the pins, the
+power grid and the clock tree are the same in every revision.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - 1.0 GHz revision against base
+     - 1.05 GHz grade against the 1.0 GHz revision
    * - core period in the constraints
      - 1000 ps in place of 1041.666 ps
+     - 952.38 ps in place of 1000 ps
    * - netlist and SPEF
+     - the top's differ, the bank's are the same files
      - the top's differ, the bank's are the same files
    * - Liberty
      - written again from the 1.0 GHz constraints at both levels
+     - written again from the 1.05 GHz constraints at both levels
    * - GDS
+     - the top's differs, the bank's is written again from the same layout
      - the top's differs, the bank's is written again from the same layout
    * - LEF, pins, outline, clock tree, power grid
      - the same
+     - the same
 
-.. list-table:: Instances touched by the ECO rounds
+.. list-table:: Instances touched by the ECO rounds, counted against the base
    :header-rows: 1
 
    * - Change
-     - ``tl1_bank``
-     - ``tl1_top``
-   * - hold buffers added
+     - ``tl1_bank``, both revisions
+     - ``tl1_top``, 1.0 GHz
+     - ``tl1_top``, 1.05 GHz
+   * - buffers added
      - 0
      - 24
+     - 34
    * - resized
      - 0
      - 8
+     - 18
    * - Vt-swapped
      - 0
      - 7
+     - 75
    * - resized and Vt-swapped
      - 0
      - 4
+     - 6
    * - moved
      - 0
      - 1
+     - 3
    * - removed
+     - 0
      - 0
      - 0
    * - touched, of the base's instances
      - 0 of 26,180
      - 43 of 16,572 (0.26 %)
+     - 133 of 16,572 (0.80 %)
    * - limit (4 %)
      - 1,047
      - 662
+     - 662
 
-Each level had one round. The bank meets 1.0 GHz as routed, so its round changed nothing.
+Each level had one round in each ECO revision. The bank meets 1.05 GHz as routed, so both of its
+rounds changed nothing. The top's 1.05 GHz round gives the AXI inputs about 20 ps more than the top
+alone asks for, because flat timing counts the port budgets from the mean clock arrival over the
+banks' registers as well (see the specification, section Timing and Vt plan). If your chip counts
+the budgets from the top's own registers, the AXI inputs keep that time to spare.
 
 What was not checked
 --------------------
@@ -407,12 +456,15 @@ the rules that stock blocks also break. The windows that were not drawn were not
    * - Level
      - Base
      - 1.0 GHz
+     - 1.05 GHz
    * - ``tl1_bank``
      - 40 of 198
      - 40 of 198, with another seed
+     - 40 of 198, with a third seed
    * - ``tl1_top``
      - 231 of 1,152
      - 231 of 1,152, with another seed
+     - 231 of 1,152, with a third seed
 
 The bank's layout is the same in both revisions, so its runs together have drawn 63 of its 198
 windows. The top's two layouts differ in 43 instances, and their runs together have drawn 339 of

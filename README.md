@@ -6,8 +6,8 @@ each) serve two cores, banks 0-1 core A and banks 2-3 core B. The top (`tl1_top`
 the 16-entry miss tracker with its AXI4 read master to L2, two 64x256 fill staging SRAMs with the fill crossbar,
 the lockstep comparators, the mode-switch flush and a node of the chip's register ring. In split mode the banks
 hold 64 KB of independent lines and return four chunks a cycle; in lockstep mode banks 2-3 mirror banks 0-1 and
-every difference raises `fault_lockstep`. The base revision targets 960 MHz; a timing ECO on the routed database
-raises it to 1.0 GHz.
+every difference raises `fault_lockstep`. The base revision targets 960 MHz, a timing ECO on the routed database
+raises it to 1.0 GHz, and one more ECO round on that revision gives the 1.05 GHz grade.
 
 ![Routed top level](doc/layout.png)
 
@@ -85,27 +85,29 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the lock, design and bench checks of `signoff` at both levels and the lock check of the 1.0 GHz
-configurations, the flow of the bank through placement with its equivalence check and early sign-off, the early
-sign-off of the top, the floorplan and scan target check of both placed levels (and its failure on a broken
-layout), the scan shift simulation, the four-state reset simulation and the lockstep fault injection, each with
-its failing counterpart, and ends with a count of passed and failed checks. Other targets:
+It runs the lock, design and bench checks of `signoff` at both levels and the lock check of the ECO revisions'
+configurations, the formal proofs and their failing inputs, the flow of the bank through placement with its
+equivalence check and early sign-off, the early sign-off of the top, the floorplan and scan target check of both
+placed levels (and its failure on a broken layout), the scan shift simulation, the four-state reset simulation and
+the lockstep fault injection, each with its failing counterpart, and ends with a count of passed and failed checks.
+Other targets (`<rev>` is `eco` for the 1.0 GHz revision or `1050` for the 1.05 GHz grade):
 
 | Target | What it does |
 |---|---|
 | `make tl1_bank-place`, `make tl1_top-place` | synthesis, floorplan and placement of a level, into `build/<level>/` |
 | `make tl1_bank-equiv`, `make tl1_top-equiv` | proves a placed netlist equal to the RTL |
-| `make tl1_bank-eco-gds`, `make tl1_top-eco-gds` | the 1.0 GHz revision: ECO rounds on the routed base, final views and GDS, into `build/<level>_eco/` |
-| `make eco-equiv` | proves each ECO round equal to the base's routed netlist |
-| `make touch-count` | counts the instances that the ECO rounds touched, against 4 %, and compares the frozen outline, pins, macros, grid and clock tree |
+| `make tl1_bank-<rev>-gds`, `make tl1_top-<rev>-gds` | an ECO revision: its rounds, final views and GDS, into `build/<level>_<rev>/` |
+| `make eco-equiv`, `make eco-equiv-1050` | proves each ECO round equal to the base's routed netlist |
+| `make touch-count` | counts the instances that every ECO round touched since the base, against 4 %, and compares the frozen outline, pins, macros, grid and clock tree |
+| `make formal`, `make formal-bad` | proves the queue pointers' range and the two kept mutant judgements, and shows each proof failing on a broken copy |
 | `make model` | checks the two protocol models in `model/` (outside CI) |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
-| `make flat-timing`, `make flat-timing-eco` | times the top with the four banks' routed netlists linked in, from the sign-off runs' netlists and parasitics, both modes at SS and FF |
-| `make port-clock`, `make port-clock-eco` | reports the clock arrival at the port registers of both levels, seen flat |
-| `make check-vt`, `make check-ir-share` (and `-eco`) | hold each level to the SLVT cap and to its share of the static IR drop |
+| `make flat-timing`, `make flat-timing-<rev>` | times the top with the four banks' routed netlists linked in, from the sign-off runs' netlists and parasitics, both modes at SS and FF |
+| `make port-clock`, `make port-clock-<rev>` | reports the clock arrival at the port registers of both levels, seen flat |
+| `make check-vt`, `make check-ir-share` (and `-<rev>`) | hold each level to the SLVT cap and to its share of the static IR drop |
 | `make drc-windows` | counts the DRC windows that the whole sign-off runs drew on each die |
-| `make handoff` | writes the hand-off views of both levels and revisions, with manifests, into `build/handoff/` |
-| `make signoff` | rebuilds both revisions of both levels to GDS, runs the four whole sign-offs and then every own check (outside CI) |
+| `make handoff` | writes the hand-off views of both levels and every revision, with manifests, into `build/handoff/` |
+| `make signoff` | rebuilds the three revisions of both levels to GDS, runs the six whole sign-offs and then every own check (outside CI); `SIGNOFF_FLAGS=--release` makes each whole run judge the release bars too |
 
 `build/` may be a link to a cache folder. Each stage keeps a hash of its inputs and is redone only when they
-change.
+change. A revision's clock period is the `core_period` of the functional mode in its sign-off configuration.

@@ -786,8 +786,8 @@ leaf net moves only its own registers, and the timing and port clock checks judg
    * - top
      - 92 (10 hold buffers added, 10 resized, 69 Vt-swapped, 3 both, 2 moved)
      - 133 of 662
-     - +5.5 ps to +4.9 ps
-     - -7.6 ps to +4.9 ps
+     - +5.5 ps, unchanged
+     - -7.6 ps to +5.5 ps
      - +7.6 ps, unchanged
 
 The figures in this table are the router's, at SS for setup and FF for hold. The top's worst endpoint is

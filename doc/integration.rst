@@ -466,9 +466,9 @@ the rules that stock blocks also break. The windows that were not drawn were not
      - 231 of 1,152, with another seed
      - 231 of 1,152, with a third seed
 
-The bank's layout is the same in both revisions, so its runs together have drawn 63 of its 198
-windows. The top's two layouts differ in 43 instances, and their runs together have drawn 339 of
-its 1,152 windows.
+The bank's layout is the same in every revision, so the runs of release 1.1 together have drawn 76
+of its 198 windows. The top's layouts differ in at most 133 instances, and the three runs together
+have drawn 418 of its 1,152 windows.
 
 The kit has no layout of the SRAMs, so DRC and LVS take them as black boxes with their LEF pins.
 The kit has no LVS deck either, so LVS traces the GDS's metal and vias to the cells' pins and

@@ -20,59 +20,67 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Release 1.0 is commit ca39868, and both revisions are signed off at both levels.** The release run (release-1
-in `runs/`) rebuilt every level of both revisions from a clean clone with an empty build folder and gave SIGNOFF
-PASS for the bank and the top at 960 MHz (`signoff/tl1_bank.toml`, `signoff/tl1_top.toml`) and at 1.0 GHz
-(`signoff/tl1_bank_eco.toml`, `signoff/tl1_top_eco.toml`), then ran every own check: 23 checks passed, 0 failed, in 123 minutes. `signoff run --release` on the same layouts
-gave SIGNOFF PASS at all four configurations (release-bars-1), and `make handoff` there wrote the views of both
-levels and revisions with their manifests. The 1.0 GHz
-revision was built by one timing ECO round at each level on the routed base (scripts in `eco/`). The bank meets
-1.0 GHz as routed and its round changes nothing; the top's round touched 43 of its 16,572 instances (0.26 %,
-against 4 %). Both rounds are proved equal to the base's routed netlists, register by register. The RTL is frozen
-at commit a3149f2 (see the specification, section RTL freeze). `signoff/pending` lists no open item.
+**Release 1.1 is commit afd5735: the base, the 1.0 GHz revision and the 1.05 GHz grade, each signed off at
+both levels.** The release run (release-2 in `runs/`) rebuilt every level of the three revisions from a clean clone
+with an empty build folder and ran `make signoff SIGNOFF_FLAGS=--release`. All six whole sign-offs gave SIGNOFF PASS
+with the release bars, and then 32 own checks passed and none failed, in 112 minutes. `make handoff` there wrote the
+views of both levels and the three revisions with their manifests. The same run rebuilt and signed off the two
+revisions of release 1.0 (commit ca39868, records release-1 and release-bars-1), whose layouts came out equal to
+release 1.0's.
 
-Every figure below comes from release-1 at commit ca39868 unless its row names another run. The run records are
-in `runs/`.
+The 1.05 GHz grade is one ECO round at each level on the 1.0 GHz revision's final layout (scripts in `eco/`). The
+bank meets 952.38 ps as routed and its round changes nothing. The top alone met it by 10 ps, but the flat design
+missed by 4.8 ps on eight AXI inputs, because flat timing counts the port budgets from the mean clock arrival over
+the banks' registers too. The top's round repairs setup against input budgets counted that way, with sizes and Vt
+swaps only, and touched 92 instances, 133 of 16,572 (0.80 %) since the base against the 4 %. Every round is proved
+equal to the base's routed netlists, register by register, and `make formal` proves the queue pointers' range and
+the two mutant judgements that record bench-1 rests on. The RTL is frozen at commit a3149f2 (see the
+specification, section RTL freeze).
 
-| Target | Limit | Base, 960 MHz | 1.0 GHz revision |
-|---|---|---|---|
-| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | 4.00 |
-| Hit latency, request port to return port | at most 6 cycles | 5 | 5 |
-| Bank cells | about 21,000; at most 42,000 | 20,871 synthesized (depth 20) | 26,172 in the routed netlist that the round starts from |
-| Top cells, banks apart | about 15,000; at most 30,000 | 9,153 synthesized | 16,566 in the routed netlist that the round starts from |
-| Bank setup / hold, routed and extracted | 0 ps or more | +115.4 ps at SS, +6.3 ps at FF | +78.2 ps at SS, +6.3 ps at FF |
-| Top setup / hold, routed and extracted | 0 ps or more | +36.3 ps at SS, +6.6 ps at FF | +35.6 ps at SS, +7.5 ps at FF |
-| Top clock skew / port skew / clock slew | within the sign-off's bars | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps |
-| Flat setup / hold across the levels, both modes | 0 ps or more | +15.8 ps at SS, +6.6 ps at FF | +15.2 ps at SS, +7.5 ps at FF |
-| Clock at the port registers (own script) | within 30 ps of the group's mean | 29.5 ps at SS | 29.5 ps at SS |
-| Static IR drop, bank / top | 1.0 % / 2.0 % | 0.74 % / 0.73 % | 0.76 % / 0.74 % |
-| Power on the workload (estimate) | | bank 53.4 mW, top with banks 241.3 mW | bank 54.4 mW, top with banks 245.8 mW |
-| SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 6.54 % / 1.10 % | 0.24 % / 6.55 % / 1.10 % |
-| ECO touch count | at most 4 % of a level's instances | | bank 0 of 26,180, top 43 of 16,572 (0.26 %) |
-| Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the frozen check and the touch count |
-| Mutants caught, all / control | 85 % / 70 % | bank 93.3 % / 95 %, top 96.7 % / 95 % | bank 100 % / 100 %, top 93.3 % / 90 % (another draw) |
-| Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same |
-| DRC, LVS | no error beyond a stock block's | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
+Every figure below comes from release-2 at commit afd5735 unless its row names another run. The run records
+are in `runs/`.
 
-The outline's utilization and 2:1 figures come from the floorplan check of top-13 (commit 9368567). After the
-release the bench gained cases that catch four mutants which had survived the sign-off's draws (commits 70761b7
-and ae42d79, records bench-1 and fn-1 in `runs/`). With them the function checks of both levels pass again (run
-fn-1): mutants caught 29 of 30 and 20 of 20 at the top, 29 of 30 and 19 of 20 in the bank, and 29 of 30 and
-19 of 20 in the 1.0 GHz top's draw. The release's own figures above were made before these cases.
+| Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade |
+|---|---|---|---|---|
+| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | 4.00 | 4.00 |
+| Hit latency, request port to return port | at most 6 cycles | 5 | 5 | 5 |
+| Bank cells | about 21,000; at most 42,000 | 20,871 synthesized (depth 20) | 26,172 in the routed netlist that the round starts from | the same |
+| Top cells, banks apart | about 15,000; at most 30,000 | 9,153 synthesized | 16,566 in the routed netlist that the round starts from | the same |
+| Bank setup / hold, routed and extracted | 0 ps or more | +115.4 ps at SS, +6.3 ps at FF | +78.2 ps at SS, +6.3 ps at FF | +32.0 ps at SS, +6.3 ps at FF |
+| Top setup / hold, routed and extracted | 0 ps or more | +36.3 ps at SS, +6.6 ps at FF | +35.6 ps at SS, +7.5 ps at FF | +10.1 ps at SS, +7.5 ps at FF |
+| Top clock skew / port skew / clock slew | within the sign-off's bars | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps |
+| Flat setup / hold across the levels, both modes | 0 ps or more | +15.8 ps at SS, +6.6 ps at FF | +15.2 ps at SS, +7.5 ps at FF | +12.2 ps at SS, +7.5 ps at FF |
+| Clock at the port registers (own script) | within 30 ps of the group's mean | 29.5 ps at SS | 29.5 ps at SS | 29.5 ps at SS |
+| Static IR drop, bank / top | 1.0 % / 2.0 % | 0.74 % / 0.73 % | 0.76 % / 0.74 % | 0.80 % / 0.78 % |
+| Power on the workload (estimate) | | bank 53.4 mW, top with banks 241.3 mW | bank 54.4 mW, top with banks 245.8 mW | bank 57.1 mW, top with banks 257.9 mW |
+| SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 6.54 % / 1.10 % | 0.24 % / 6.55 % / 1.10 % | 0.24 % / 6.62 % / 1.11 % |
+| ECO touch count, since the base | at most 4 % of a level's instances | | bank 0 of 26,180, top 43 of 16,572 (0.26 %) | bank 0, top 133 of 16,572 (0.80 %) |
+| Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the frozen check and the touch count | the same dies |
+| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 93.3 % / 100 %, top 86.7 % / 90 % (a third draw) |
+| Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same |
+| DRC, LVS | no error beyond a stock block's | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
 
-**Closed:** every target of the table at both revisions, the four whole sign-offs and the release bars, the ECO
-touch limit, flat timing across the levels and the hand-off of both revisions. **Open:** nothing fails, and
-`signoff/pending` is empty. What was not checked or rests on estimates is listed below. The own port-clock check
-passes with 0.5 ps to spare against its 30 ps bar.
+The outline's utilization and 2:1 figures come from the floorplan check of top-13 (commit 9368567). The SLVT shares
+come from `make check-vt` on the final netlists of each revision.
 
-The DRC deck of the sign-off draws a sample of 10 um windows in each run, and the 1.0 GHz runs draw with another
-seed. Over the runs of the released layouts it has drawn 63 of the bank's 198 windows (whose layout is the same in
-both revisions) and 339 of the top's 1,152 (231 in each revision, whose layouts differ in 43 instances), counted by
-`make drc-windows` on release-1; the rest was not checked. The SRAMs have typical timing views only, and their power comes from the
-specification's figures, so the slack on SRAM paths, the power and the IR drop are estimates. Four mutants that
-survived the sign-off's draws change nothing visible at the ports or the ring, and stand listed with their
-reasons in the record bench-1.
+**Closed:** every target of the table in the three revisions, the six whole sign-offs with the release bars, the
+ECO touch limit, flat timing across the levels, the port clock check and the hand-off of every revision.
+**Open:** nothing fails. `signoff/pending` holds one row of the project's own, `bench-survivors`: the mutant draws
+of the grade (seed 2) leave seven survivors that no case catches, and the testbench stays locked while the clock is
+pushed, so each waits for a better case or a proof. One more survivor of the top's draw, the flush's `fill_busy`
+term, is proved unobservable by `make formal`. Both mutant scores pass their bars.
+
+The top's flat setup margin at 1.05 GHz is 12.2 ps, and the port clock check passes with 0.5 ps to spare in every
+revision. The ECO routing can rewire clock nets next to the nets it routes, so every round now stops when a clock
+net above the leaves changes. The 1.05 GHz top changed one leaf net (records signoff-top-1050-1 to -3). The DRC deck
+of the sign-off draws a sample of 10 um windows in each run, each revision with a seed of its own. Over the three
+revisions it has drawn 76 of the bank's 198 windows (the bank's layout is the same in all three) and 418 of the
+top's 1,152 (231 in each run, on layouts that differ in at most 133 instances), counted by `make drc-windows` on
+release-2. The rest was not checked. The SRAMs have typical timing views only, and their power comes from the
+specification's figures, so the slack on SRAM paths, the power and the IR drop are estimates. The survivors of the
+base and 1.0 GHz draws (two in the bank, one and two in the tops) are among the four of the record bench-1, which
+change nothing visible at the ports or the ring.
 
 ## Building and testing
 

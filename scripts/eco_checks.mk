@@ -17,7 +17,7 @@ BASE_NETLIST_tl1_bank ?= $(BUILD)/tl1_bank/final/final.v
 BASE_NETLIST_tl1_top ?= $(BUILD)/tl1_top/final/final.v
 touch_rounds = $(foreach revision,$(ECO_REVISIONS),$(foreach round,$(call eco_rounds,$(1),$(revision)),$(revision)/round$(round)))
 
-.PHONY: touch-count touch-count-bad $(addprefix touch-count-,$(TOUCH_LEVELS))
+.PHONY: touch-count touch-count-bad touch-count-selftest $(addprefix touch-count-,$(TOUCH_LEVELS))
 
 # Dump the database $(1) to $(2), unless the dump of the same database and script is there
 # The dump is keyed by the hashes of the database and the script, not by file dates, which change when build
@@ -69,12 +69,53 @@ $(foreach level,$(TOUCH_LEVELS),$(eval $(call touch_rule,$(level))))
 .NOTPARALLEL: touch-count
 touch-count: $(addprefix touch-count-,$(TOUCH_LEVELS))
 
+# Self-test revision of the top, a functional ECO on the grade's final layout
+# Its new logic and repair may touch 2 % of the base's instances beyond the grade, and the top 4 % since the base with
+# the timing rounds. Spare cells are counted apart in both and listed by master.
+SELFTEST_DB ?= $(BUILD)/tl1_top_selftest/final/tl1_top.odb
+SELFTEST_GRADE_DB ?= $(BUILD)/tl1_top_1050/final/tl1_top.odb
+SELFTEST_GRADE_NETLIST ?= $(BUILD)/tl1_top_1050/final/final.v
+SELFTEST_GRADE_SHARE := 2
+SPARE_CELLS := spare_*
+
+touch-count-selftest:
+	@start=$$(date +%s)
+	$(call layout_dump,$(BASE_DB_tl1_top),$(TOUCH_BUILD)/tl1_top/base.dump,base of tl1_top)
+	$(call layout_dump,$(SELFTEST_GRADE_DB),$(TOUCH_BUILD)/tl1_top/1050_final.dump,final 1.05 GHz grade of tl1_top)
+	$(call layout_dump,$(SELFTEST_DB),$(TOUCH_BUILD)/tl1_top/selftest_final.dump,self-test revision of tl1_top)
+	failed=0
+
+	echo "self-test revision of tl1_top against the 1.05 GHz grade"
+	if ! python3 scripts/touch_count.py --level tl1_top --netlist $(SELFTEST_GRADE_NETLIST) \
+	    --share $(SELFTEST_GRADE_SHARE) --share-of $(BASE_NETLIST_tl1_top) --spares '$(SPARE_CELLS)' \
+	    $(TOUCH_BUILD)/tl1_top/1050_final.dump $(TOUCH_BUILD)/tl1_top/selftest_final.dump \
+	    | tee $(TOUCH_BUILD)/tl1_top/selftest_grade.log; then
+	  failed=$$((failed + 1))
+	fi
+
+	echo "self-test revision of tl1_top against the base"
+	if ! python3 scripts/touch_count.py --level tl1_top --netlist $(BASE_NETLIST_tl1_top) --spares '$(SPARE_CELLS)' \
+	    $(TOUCH_BUILD)/tl1_top/base.dump $(TOUCH_BUILD)/tl1_top/selftest_final.dump \
+	    | tee $(TOUCH_BUILD)/tl1_top/selftest_base.log; then
+	  failed=$$((failed + 1))
+	fi
+	echo "touch count of the self-test revision took $$(( $$(date +%s) - start )) s"
+	if [ $$failed -gt 0 ]; then
+	  echo "touch count of the self-test revision: $$failed of 2 comparisons failed"
+	  exit 1
+	fi
+	echo "touch count of the self-test revision: both comparisons passed"
+
 # Show that the touch count fails bad rounds of the bank
 # Each case edits the base dump: every 20th cell moved by one site (5 %), a macro moved with a supply shape
 # dropped, a pin shape shifted and the die widened, one clock buffer resized, and a dump cut short. The closing counts are
-# kept right in the edited dumps, so that only the cut one fails as unreadable.
+# kept right in the edited dumps, so that only the cut one fails as unreadable. The self-test revision's bars add three:
+# every 40th cell moved (2.5 %) against 2 %, 600 spare cells and 600 new cells against 2 %, which must count 600 and
+# not 1,200, and no spare cell where spare cells are expected. A case is NAME:ITEMS:OPTIONS, with commas for spaces.
 TOUCH_BAD := $(TOUCH_BUILD)/bad
-touch_bad_cases := moved:touched frozen:macros,power_grid,pins,outline clock:clock_tree cut:input
+TOUCH_BAD_ADDED := 600
+touch_bad_cases := moved:touched frozen:macros,power_grid,pins,outline clock:clock_tree cut:input \
+  share:touched:--share,2 spares:touched:--share,2,--spares,spare_* no_spares:spare_cells:--spares,spare_*
 
 touch-count-bad:
 	@$(call layout_dump,$(BASE_DB_tl1_bank),$(TOUCH_BUILD)/tl1_bank/base.dump,base of tl1_bank)
@@ -103,22 +144,54 @@ touch-count-bad:
 	# Cut the dump short
 	head -n $$(( $$(wc -l < $$base) / 2 )) $$base > $(TOUCH_BAD)/cut.dump
 
+	# Move every 40th cell
+	awk '$$1 == "inst" && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && ++cells % 40 == 0 { $$4 += 54 } { print }' \
+	  $$base > $(TOUCH_BAD)/share.dump
+
+	# Add spare cells and as many new cells, copies of the first cells of the base
+	awk -v added=$(TOUCH_BAD_ADDED) '
+	  $$1 == "end" { $$3 += 2 * added }
+	  { print }
+	  $$1 == "inst" && $$3 !~ /^(TAPCELL|FILLER|DECAP)/ && copies < 2 * added {
+	    copies++
+	    name = copies <= added ? "spare_" copies : "selftest_" copies
+	    print "inst", name, $$3, $$4 + 54, $$5, $$6, $$7, "-"
+	  }' $$base > $(TOUCH_BAD)/spares.dump
+
+	# Leave the spare cells out
+	cp $$base $(TOUCH_BAD)/no_spares.dump
+
+	set -f
 	for case in $(touch_bad_cases); do
 	  name=$${case%%:*}
-	  echo "touch count of the $$name case"
-	  if python3 scripts/touch_count.py --level tl1_bank --netlist $(BASE_NETLIST_tl1_bank) \
+	  items=$${case#*:}
+	  options=""
+	  if [[ "$$items" == *:* ]]; then
+	    options=$$(tr , ' ' <<< $${items#*:})
+	    items=$${items%%:*}
+	  fi
+	  echo "touch count of the $$name case$${options:+, $$options}"
+	  if python3 scripts/touch_count.py --level tl1_bank --netlist $(BASE_NETLIST_tl1_bank) $$options \
 	      $$base $(TOUCH_BAD)/$$name.dump > $(TOUCH_BAD)/$$name.log 2>&1; then
 	    echo "the touch count passed the $$name case"
 	    exit 1
 	  fi
 	  grep '^FAIL' $(TOUCH_BAD)/$$name.log
-	  for item in $$(tr , ' ' <<< $${case#*:}); do
+	  for item in $$(tr , ' ' <<< $$items); do
 	    if ! grep -q "^FAIL  $${item/_/ }:" $(TOUCH_BAD)/$$name.log; then
 	      echo "the touch count did not fail $${item/_/ } in the $$name case"
 	      exit 1
 	    fi
 	  done
 	done
+
+	# Require the spare cells to be counted apart
+	if ! grep -q "^FAIL  touched: $(TOUCH_BAD_ADDED) of " $(TOUCH_BAD)/spares.log \
+	    || ! grep -q "^note  spare cells: $(TOUCH_BAD_ADDED) added" $(TOUCH_BAD)/spares.log; then
+	  echo "the touch count did not count the $(TOUCH_BAD_ADDED) spare cells apart in the spares case"
+	  exit 1
+	fi
+	grep '^note  spare cells: [0-9]* added' $(TOUCH_BAD)/spares.log
 	echo "the touch count failed every bad round, as it should"
 
 # Count the DRC windows that the whole sign-off runs of every revision drew on each die

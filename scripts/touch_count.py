@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import fnmatch
 import math
 import os
 import re
@@ -11,7 +12,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import NetlistError, read_netlist  # noqa: E402
 
-TOUCH_SHARE = 0.04
+TOUCH_SHARE_PCT = 4.0
 
 # Leave out the physical-only cells
 # Fill is redrawn round every moved cell, so it is counted neither as touched nor in the base. Tie cells stay in,
@@ -179,10 +180,12 @@ def master_change(before, after):
     return "resized_vt"
 
 
-def classify(base, round_):
-    """Names of the instances in each class"""
+def classify(base, round_, spare_pattern):
+    """Names of the instances in each class, and the added spare cells apart"""
     classes = {key: [] for key, _ in CLASSES}
-    classes["added"] = sorted(set(round_.cells) - set(base.cells))
+    added = sorted(set(round_.cells) - set(base.cells))
+    spares = [name for name in added if spare_pattern and fnmatch.fnmatchcase(name, spare_pattern)]
+    classes["added"] = sorted(set(added) - set(spares))
     for name, (master, x, y, orient) in base.cells.items():
         if name not in round_.cells:
             classes["removed"].append(name)
@@ -192,13 +195,12 @@ def classify(base, round_):
             classes[master_change(master, new_master)].append(name)
         if (new_x, new_y, new_orient) != (x, y, orient):
             classes["moved"].append(name)
-    return classes
+    return classes, spares
 
 
-def report_touch(base, classes):
+def report_touch(classes, total, share_pct):
     """Print the class table and hold the touched cells to the limit"""
-    total = len(base.cells)
-    limit = math.floor(TOUCH_SHARE * total)
+    limit = math.floor(share_pct * total / 100.0)
     touched = set()
     for names in classes.values():
         touched.update(names)
@@ -208,13 +210,22 @@ def report_touch(base, classes):
         count = len(classes[key])
         print(f"{label:<24}{count:>8}{100.0 * count / total:>9.2f} %")
     print(f"{'touched':<24}{len(touched):>8}{100.0 * len(touched) / total:>9.2f} %")
-    print(f"{'limit':<24}{limit:>8}{100.0 * TOUCH_SHARE:>9.2f} %")
+    print(f"{'limit':<24}{limit:>8}{share_pct:>9.2f} %")
     print()
     for key, label in CLASSES:
         if classes[key]:
             print(f"note  {label}: {', '.join(classes[key][:SHOWN])}{' ...' if len(classes[key]) > SHOWN else ''}")
     check("touched", len(touched) <= limit,
-          f"{len(touched)} of {total} instances ({100.0 * len(touched) / total:.2f} %), at most {limit} (4 %)")
+          f"{len(touched)} of {total} instances ({100.0 * len(touched) / total:.2f} %), at most {limit} ({share_pct:g} %)")
+
+
+def report_spares(spares, pattern, masters):
+    """Print the added spare cells by master, which the touched count leaves out"""
+    by_master = collections.Counter(masters[name] for name in spares)
+    print(f"note  spare cells: {len(spares)} added as {pattern}, counted apart from the touched cells")
+    for master, count in sorted(by_master.items()):
+        print(f"note  spare cells: {count:>5} {master}")
+    check("spare cells", bool(spares), f"{len(spares)} added instances named {pattern}")
 
 
 def compare_blocks(base, round_):
@@ -269,6 +280,10 @@ def main():
     parser.add_argument("round", help="layout dump of the round's database")
     parser.add_argument("--level", required=True, help="design name both dumps must carry")
     parser.add_argument("--netlist", required=True, help="final netlist of the base, for its instance count")
+    parser.add_argument("--share", type=float, default=TOUCH_SHARE_PCT, help="touched cells allowed, in percent")
+    parser.add_argument("--share-of", metavar="NETLIST",
+                        help="final netlist whose instances the share is taken of, if not the base's")
+    parser.add_argument("--spares", metavar="PATTERN", help="added instances of these names are spare cells, counted apart")
     args = parser.parse_args()
     print(f"touch count of {args.level}")
 
@@ -282,6 +297,7 @@ def main():
         if base.dbu != round_.dbu:
             raise DumpError(f"database units differ: {base.dbu} in the base, {round_.dbu} in the round")
         netlist_total = netlist_instances(args.netlist, args.level)
+        share_total = netlist_instances(args.share_of, args.level) if args.share_of else netlist_total
     except (OSError, UnicodeDecodeError, DumpError, NetlistError) as error:
         print(f"FAIL  input: {error}")
         print(f"FAIL touch count of {args.level}: cannot read its input")
@@ -291,8 +307,13 @@ def main():
     check("base total", len(base.cells) == netlist_total,
           f"{len(base.cells)} instances in the base layout, {netlist_total} in {args.netlist}")
 
-    # Count the touched cells
-    report_touch(base, classify(base, round_))
+    # Count the touched cells, the share taken of the base or of the netlist given
+    if args.share_of:
+        print(f"note  share of {share_total} instances in {args.share_of}")
+    classes, spares = classify(base, round_, args.spares)
+    report_touch(classes, share_total, args.share)
+    if args.spares:
+        report_spares(spares, args.spares, {name: round_.cells[name][0] for name in spares})
 
     # Compare the frozen parts
     check("outline", base.outline == round_.outline,

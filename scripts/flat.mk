@@ -20,10 +20,17 @@ FLAT_1050_TOP_OUT ?= $(BUILD)/signoff/tl1_top_1050
 FLAT_1050_BANK_VIEWS ?= $(BUILD)/tl1_bank_1050/views
 FLAT_1050_PERIOD ?= $(call revision_period,tl1_top_1050)
 
+# Sign-off run of the self-test revision of the top, with the grade's bank, at the period of its configuration
+FLAT_SELFTEST_BANK_OUT ?= $(BUILD)/signoff/tl1_bank_1050
+FLAT_SELFTEST_TOP_OUT ?= $(BUILD)/signoff/tl1_top_selftest
+FLAT_SELFTEST_BANK_VIEWS ?= $(BUILD)/tl1_bank_1050/views
+FLAT_SELFTEST_PERIOD ?= $(call revision_period,tl1_top_selftest)
+
 FLAT_BASE_TARGETS := flat-timing flat-timing-bad flat-summary port-clock port-clock-bad
 FLAT_ECO_TARGETS := $(addsuffix -eco,$(FLAT_BASE_TARGETS))
 FLAT_1050_TARGETS := flat-timing-1050 flat-summary-1050 port-clock-1050
-.PHONY: $(FLAT_BASE_TARGETS) $(FLAT_ECO_TARGETS) $(FLAT_1050_TARGETS)
+FLAT_SELFTEST_TARGETS := $(addsuffix -selftest,$(FLAT_BASE_TARGETS))
+.PHONY: $(FLAT_BASE_TARGETS) $(FLAT_ECO_TARGETS) $(FLAT_1050_TARGETS) $(FLAT_SELFTEST_TARGETS)
 
 # Give each target its revision's inputs
 $(FLAT_BASE_TARGETS): flat_revision = base
@@ -53,6 +60,22 @@ $(FLAT_1050_TARGETS): flat_top_out = $(FLAT_1050_TOP_OUT)
 $(FLAT_1050_TARGETS): flat_bank_views = $(FLAT_1050_BANK_VIEWS)
 $(FLAT_1050_TARGETS): flat_bank_out_name = FLAT_1050_BANK_OUT
 $(FLAT_1050_TARGETS): flat_top_out_name = FLAT_1050_TOP_OUT
+$(FLAT_SELFTEST_TARGETS): flat_revision = self-test
+$(FLAT_SELFTEST_TARGETS): flat_suffix = -selftest
+$(FLAT_SELFTEST_TARGETS): flat_build = $(BUILD)/flat_selftest
+$(FLAT_SELFTEST_TARGETS): flat_period = $(FLAT_SELFTEST_PERIOD)
+$(FLAT_SELFTEST_TARGETS): flat_bank_out = $(FLAT_SELFTEST_BANK_OUT)
+$(FLAT_SELFTEST_TARGETS): flat_top_out = $(FLAT_SELFTEST_TOP_OUT)
+$(FLAT_SELFTEST_TARGETS): flat_bank_views = $(FLAT_SELFTEST_BANK_VIEWS)
+$(FLAT_SELFTEST_TARGETS): flat_bank_out_name = FLAT_SELFTEST_BANK_OUT
+$(FLAT_SELFTEST_TARGETS): flat_top_out_name = FLAT_SELFTEST_TOP_OUT
+
+# Check whose stop on a missing period each revision's bad run shows: the self-test revision its own, the others the
+# 1.05 GHz grade's
+$(FLAT_BASE_TARGETS) $(FLAT_ECO_TARGETS): flat_period_target = flat-timing-1050
+$(FLAT_BASE_TARGETS) $(FLAT_ECO_TARGETS): flat_period_name = FLAT_1050_PERIOD
+$(FLAT_SELFTEST_TARGETS): flat_period_target = flat-timing-selftest
+$(FLAT_SELFTEST_TARGETS): flat_period_name = FLAT_SELFTEST_PERIOD
 
 FLAT_RUNS := func_SS func_FF shift_SS shift_FF
 FLAT_SCRIPTS := scripts/flat_timing.tcl scripts/port_clock.tcl scripts/report.tcl flow/settings.tcl \
@@ -206,7 +229,7 @@ echo "$(subst summary,timing,$@): all $(words $(FLAT_RUNS)) runs passed"
 endef
 
 # Time both modes at both corners, functional mode at the revision's clock
-flat-timing flat-timing-eco flat-timing-1050:
+flat-timing flat-timing-eco flat-timing-1050 flat-timing-selftest:
 	@$(call flat_check_inputs,$(flat_inputs) $(flat_view_inputs))
 	rm -f $(flat_build)/summary.txt
 	$(flat_session)
@@ -217,12 +240,12 @@ flat-timing flat-timing-eco flat-timing-1050:
 	$(flat_summary)
 
 # Write the summary again from the logs of earlier runs
-flat-summary flat-summary-eco flat-summary-1050:
+flat-summary flat-summary-eco flat-summary-1050 flat-summary-selftest:
 	@$(flat_summary)
 
 # Show the flat check failing on a clock it cannot meet, on a partition left without its parasitics, on a missing
 # SPEF and on a revision without a clock period
-flat-timing-bad flat-timing-bad-eco:
+flat-timing-bad flat-timing-bad-eco flat-timing-bad-selftest:
 	@$(call flat_check_inputs,$(flat_inputs) $(flat_view_inputs))
 	$(flat_session)
 	status=pass
@@ -241,13 +264,13 @@ flat-timing-bad flat-timing-bad-eco:
 
 	$(call flat_missing_spef,flat-timing,bank)
 
-	# Require the 1.05 GHz check to stop when it finds no period for its revision
-	echo "flat-timing-1050 with no clock period"
-	if $(MAKE) --no-print-directory flat-timing-1050 FLAT_1050_PERIOD= > $(flat_build)/no_period.log 2>&1; then
-	  echo "flat-timing-1050 passed without a clock period"
+	# Require a revision's check to stop when it finds no period for its revision
+	echo "$(flat_period_target) with no clock period"
+	if $(MAKE) --no-print-directory $(flat_period_target) $(flat_period_name)= > $(flat_build)/no_period.log 2>&1; then
+	  echo "$(flat_period_target) passed without a clock period"
 	  status=FAIL
 	elif ! grep -q '^FAIL  inputs: no single clock period' $(flat_build)/no_period.log; then
-	  echo "flat-timing-1050 failed, but not on the missing period, see $(flat_build)/no_period.log"
+	  echo "$(flat_period_target) failed, but not on the missing period, see $(flat_build)/no_period.log"
 	  status=FAIL
 	else
 	  grep '^FAIL' $(flat_build)/no_period.log
@@ -257,7 +280,7 @@ flat-timing-bad flat-timing-bad-eco:
 	[ $$status = pass ]
 
 # Measure the clock at the port registers at both corners in functional mode
-port-clock port-clock-eco port-clock-1050:
+port-clock port-clock-eco port-clock-1050 port-clock-selftest:
 	@$(call flat_check_inputs,$(flat_inputs))
 	$(port_clock_session)
 	failed=0
@@ -276,7 +299,7 @@ port-clock port-clock-eco port-clock-1050:
 # Show the port clock check failing on a spread bar that the registers cannot meet and on a missing SPEF
 # Every group at FF, the tighter corner, lies more than 5 ps off its mean, so a 5 ps bar must fail.
 PORT_CLOCK_BAD_LIMIT ?= 5.0
-port-clock-bad port-clock-bad-eco:
+port-clock-bad port-clock-bad-eco port-clock-bad-selftest:
 	@$(call flat_check_inputs,$(flat_inputs))
 	$(port_clock_session)
 	status=pass

@@ -72,29 +72,29 @@ touch-count: $(addprefix touch-count-,$(TOUCH_LEVELS))
 # Self-test revision of the top, a functional ECO on the grade's final layout
 # Its new logic and repair may touch 2 % of the base's instances beyond the grade, and the top 4 % since the base with
 # the timing rounds. Spare cells are counted apart in both and listed by master.
-SELFTEST_DB ?= $(BUILD)/tl1_top_selftest/final/tl1_top.odb
-SELFTEST_GRADE_DB ?= $(BUILD)/tl1_top_1050/final/tl1_top.odb
-SELFTEST_GRADE_NETLIST ?= $(BUILD)/tl1_top_1050/final/final.v
-SELFTEST_GRADE_SHARE := 2
-SPARE_CELLS := spare_*
+TOUCH_SELFTEST_DB ?= $(BUILD)/tl1_top_selftest/final/tl1_top.odb
+TOUCH_GRADE_DB ?= $(BUILD)/tl1_top_1050/final/tl1_top.odb
+TOUCH_GRADE_NETLIST ?= $(BUILD)/tl1_top_1050/final/final.v
+TOUCH_GRADE_SHARE := 2
+TOUCH_SPARES := spare_*
 
 touch-count-selftest:
 	@start=$$(date +%s)
 	$(call layout_dump,$(BASE_DB_tl1_top),$(TOUCH_BUILD)/tl1_top/base.dump,base of tl1_top)
-	$(call layout_dump,$(SELFTEST_GRADE_DB),$(TOUCH_BUILD)/tl1_top/1050_final.dump,final 1.05 GHz grade of tl1_top)
-	$(call layout_dump,$(SELFTEST_DB),$(TOUCH_BUILD)/tl1_top/selftest_final.dump,self-test revision of tl1_top)
+	$(call layout_dump,$(TOUCH_GRADE_DB),$(TOUCH_BUILD)/tl1_top/1050_final.dump,final 1.05 GHz grade of tl1_top)
+	$(call layout_dump,$(TOUCH_SELFTEST_DB),$(TOUCH_BUILD)/tl1_top/selftest_final.dump,self-test revision of tl1_top)
 	failed=0
 
 	echo "self-test revision of tl1_top against the 1.05 GHz grade"
-	if ! python3 scripts/touch_count.py --level tl1_top --netlist $(SELFTEST_GRADE_NETLIST) \
-	    --share $(SELFTEST_GRADE_SHARE) --share-of $(BASE_NETLIST_tl1_top) --spares '$(SPARE_CELLS)' \
+	if ! python3 scripts/touch_count.py --level tl1_top --netlist $(TOUCH_GRADE_NETLIST) \
+	    --share $(TOUCH_GRADE_SHARE) --share-of $(BASE_NETLIST_tl1_top) --spares '$(TOUCH_SPARES)' \
 	    $(TOUCH_BUILD)/tl1_top/1050_final.dump $(TOUCH_BUILD)/tl1_top/selftest_final.dump \
 	    | tee $(TOUCH_BUILD)/tl1_top/selftest_grade.log; then
 	  failed=$$((failed + 1))
 	fi
 
 	echo "self-test revision of tl1_top against the base"
-	if ! python3 scripts/touch_count.py --level tl1_top --netlist $(BASE_NETLIST_tl1_top) --spares '$(SPARE_CELLS)' \
+	if ! python3 scripts/touch_count.py --level tl1_top --netlist $(BASE_NETLIST_tl1_top) --spares '$(TOUCH_SPARES)' \
 	    $(TOUCH_BUILD)/tl1_top/base.dump $(TOUCH_BUILD)/tl1_top/selftest_final.dump \
 	    | tee $(TOUCH_BUILD)/tl1_top/selftest_base.log; then
 	  failed=$$((failed + 1))

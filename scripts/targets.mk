@@ -29,8 +29,8 @@ ECO_1050_BANK_IR ?= $(BUILD)/signoff/tl1_bank_1050/ir
 ECO_1050_TOP_IR ?= $(BUILD)/signoff/tl1_top_1050/ir
 
 # Inputs of the self-test revision of the top, which keeps the grade's bank
-SELFTEST_TOP_FINAL ?= $(BUILD)/tl1_top_selftest/final
-SELFTEST_TOP_IR ?= $(BUILD)/signoff/tl1_top_selftest/ir
+ECO_SELFTEST_TOP_FINAL ?= $(BUILD)/tl1_top_selftest/final
+ECO_SELFTEST_TOP_IR ?= $(BUILD)/signoff/tl1_top_selftest/ir
 
 .PHONY: check-vt check-vt-bad check-ir-share check-ir-share-bad eco-size check-vt-eco check-ir-share-eco check-vt-1050 \
   check-ir-share-1050 check-vt-selftest check-vt-bad-selftest check-ir-share-selftest check-ir-share-bad-selftest
@@ -62,9 +62,9 @@ check-vt-1050:
 # Hold the self-test revision to the same cap, with the grade's bank
 check-vt-selftest:
 	@mkdir -p $(TARGETS_BUILD)
-	echo "Vt check of the self-test revision, $(ECO_1050_BANK_FINAL) and $(SELFTEST_TOP_FINAL)"
+	echo "Vt check of the self-test revision, $(ECO_1050_BANK_FINAL) and $(ECO_SELFTEST_TOP_FINAL)"
 	start=$$(date +%s)
-	BANK_FINAL=$(ECO_1050_BANK_FINAL) TOP_FINAL=$(SELFTEST_TOP_FINAL) python3 scripts/check_vt.py \
+	BANK_FINAL=$(ECO_1050_BANK_FINAL) TOP_FINAL=$(ECO_SELFTEST_TOP_FINAL) python3 scripts/check_vt.py \
 	  | tee $(TARGETS_BUILD)/check_vt_selftest.log
 	echo "Vt check took $$(( $$(date +%s) - start )) s"
 
@@ -80,7 +80,7 @@ check-vt-bad-selftest: vt_bad_level = tl1_top
 check-vt-bad-selftest: vt_bad_items = tl1_top/slvt_share
 check-vt-bad-selftest: vt_bad_folder = $(TARGETS_BUILD)/bad/vt_selftest
 check-vt-bad-selftest: vt_bad_finals = BANK_FINAL=$(ECO_1050_BANK_FINAL) TOP_FINAL=$(TARGETS_BUILD)/bad/vt_selftest/tl1_top
-check-vt-bad-selftest: vt_bad_source = $(SELFTEST_TOP_FINAL)
+check-vt-bad-selftest: vt_bad_source = $(ECO_SELFTEST_TOP_FINAL)
 check-vt-bad check-vt-bad-selftest:
 	@rm -rf $(vt_bad_folder)
 	mkdir -p $(vt_bad_folder)/$(vt_bad_level)
@@ -129,9 +129,9 @@ check-ir-share-1050:
 # Hold the self-test revision to the same shares, with the grade's bank
 check-ir-share-selftest:
 	@mkdir -p $(TARGETS_BUILD)
-	echo "IR share check of the self-test revision, $(ECO_1050_BANK_IR) and $(SELFTEST_TOP_IR)"
+	echo "IR share check of the self-test revision, $(ECO_1050_BANK_IR) and $(ECO_SELFTEST_TOP_IR)"
 	start=$$(date +%s)
-	BANK_IR=$(ECO_1050_BANK_IR) TOP_IR=$(SELFTEST_TOP_IR) TOP_FINAL=$(SELFTEST_TOP_FINAL) python3 scripts/check_ir_share.py \
+	BANK_IR=$(ECO_1050_BANK_IR) TOP_IR=$(ECO_SELFTEST_TOP_IR) TOP_FINAL=$(ECO_SELFTEST_TOP_FINAL) python3 scripts/check_ir_share.py \
 	  | tee $(TARGETS_BUILD)/check_ir_share_selftest.log
 	echo "IR share check took $$(( $$(date +%s) - start )) s"
 
@@ -144,8 +144,8 @@ check-ir-share-bad: ir_bad_top = $(TOP_IR)
 check-ir-share-bad: ir_bad_final = $(TOP_FINAL)
 check-ir-share-bad-selftest: ir_bad_folder = $(TARGETS_BUILD)/bad/ir_selftest
 check-ir-share-bad-selftest: ir_bad_bank = $(ECO_1050_BANK_IR)
-check-ir-share-bad-selftest: ir_bad_top = $(SELFTEST_TOP_IR)
-check-ir-share-bad-selftest: ir_bad_final = $(SELFTEST_TOP_FINAL)
+check-ir-share-bad-selftest: ir_bad_top = $(ECO_SELFTEST_TOP_IR)
+check-ir-share-bad-selftest: ir_bad_final = $(ECO_SELFTEST_TOP_FINAL)
 check-ir-share-bad check-ir-share-bad-selftest:
 	@rm -rf $(ir_bad_folder)
 	mkdir -p $(ir_bad_folder)/tl1_bank $(ir_bad_folder)/tl1_top

@@ -2,7 +2,8 @@
 
 include tools/sim.mk
 
-.PHONY: scan-sim scan-sim-bad xprop xprop-bad scan-sim-tl1_bank scan-sim-tl1_top
+.PHONY: scan-sim scan-sim-bad xprop xprop-bad scan-sim-tl1_bank scan-sim-tl1_top scan-sim-selftest scan-sim-bad-selftest \
+  xprop-selftest xprop-bad-selftest
 
 SCAN_BUILD := $(BUILD)/scan
 XPROP_BUILD := $(BUILD)/xprop
@@ -61,45 +62,107 @@ scan-sim:
 	echo "scan-sim: $$status"
 	[ $$status = pass ]
 
-# Show that both checks fail on a bank netlist with the scan inputs of two flops in chains 1 and 3 swapped
+# Self-test revision of the top: its final netlist with the grade bank's final netlist inside
+# The spare cells that still drive nothing stay off the chains, and every other flop, the new ones too, must be on one.
+SCAN_SELFTEST_TOP ?= $(BUILD)/tl1_top_selftest/final/final.v
+SCAN_SELFTEST_BANK ?= $(BUILD)/tl1_bank_1050/final/final.v
+SCAN_SPARES := spare_*
+SCAN_SELFTEST := $(SCAN_BUILD)/selftest
+scan_selftest_trace = python3 scripts/scan_chains.py --netlist $(1) --top tl1_top --chains $(scan_chains_tl1_top) \
+  --block tl1_bank $(SCAN_SELFTEST_BANK) core_clk=0-4 --spares '$(SCAN_SPARES)' --models $(CELL_MODELS) $(SRAM_MODELS)
+
+# Stop when a netlist of the revision is missing
+# The netlists are not make prerequisites, so that no check starts the revision's flow.
+define require_inputs
+missing=0
+for file in $(1); do
+  if [ ! -s $$file ]; then
+    echo "FAIL  inputs: $$file is missing or empty"
+    missing=$$((missing + 1))
+  fi
+done
+if [ $$missing -gt 0 ]; then
+  echo "$@: FAIL, $$missing inputs missing"
+  exit 1
+fi
+endef
+
+scan-sim-selftest: $(SCAN_BUILD)/kit_flavours.v tests/scan/scan_shift_tb.sv
+	@$(call require_inputs,$(SCAN_SELFTEST_TOP) $(SCAN_SELFTEST_BANK))
+	start=$$(date +%s)
+	rm -rf $(SCAN_SELFTEST)
+	mkdir -p $(SCAN_SELFTEST)
+	echo "scan trace of the self-test revision, $(SCAN_SELFTEST_TOP) with $(SCAN_SELFTEST_BANK)"
+	$(call scan_selftest_trace,$(SCAN_SELFTEST_TOP)) --json $(SCAN_SELFTEST)/chains.json \
+	  --header $(SCAN_SELFTEST)/chains.svh 2>&1 | tee $(SCAN_SELFTEST)/trace.log
+	echo "scan shift simulation of the self-test revision"
+	if $(call simulate,scan_shift_tb,SCAN_TOP,$(SCAN_SELFTEST),$(CELL_MODELS) $(SCAN_BUILD)/kit_flavours.v $(SRAM_MODELS) \
+	    $(SCAN_SELFTEST_BANK) $(SCAN_SELFTEST_TOP) tests/scan/scan_shift_tb.sv) 2>&1 | tee $(SCAN_SELFTEST)/shift.log \
+	    && grep -q '^scan shift: pass' $(SCAN_SELFTEST)/shift.log; then
+	  echo "scan shift of the self-test revision passed in $$(( $$(date +%s) - start )) s"
+	else
+	  echo "scan shift of the self-test revision: FAIL"
+	  exit 1
+	fi
+
+# Show that both checks fail on a netlist with the scan inputs of two flops swapped: two flops of the bank in chains 1
+# and 3, and in the self-test revision two top flops in chains 21 and 23, one on each clock
 # The simulation of the bad copy expects the chains traced in the good netlist.
-scan-sim-bad: $(SCAN_BUILD)/tl1_bank/chains.svh $(SCAN_BUILD)/kit_flavours.v tests/scan/scan_shift_tb.sv
-	@rm -rf $(SCAN_BUILD)/bad
-	mkdir -p $(SCAN_BUILD)/bad
-	echo "bank netlist with two scan inputs swapped"
-	python3 scripts/swap_scan_inputs.py --netlist $(SCAN_BUILD)/tl1_bank.v --chains $(SCAN_BUILD)/tl1_bank/chains.json \
-	  --swap 1 3 --output $(SCAN_BUILD)/bad/tl1_bank.v
-	cp $(SCAN_BUILD)/tl1_bank/chains.svh $(SCAN_BUILD)/bad/chains.svh
+scan-sim-bad: scan_bad_name = bank netlist
+scan-sim-bad: scan_bad_folder = $(SCAN_BUILD)/bad
+scan-sim-bad: scan_bad_good = $(SCAN_BUILD)/tl1_bank.v
+scan-sim-bad: scan_bad_chains = $(SCAN_BUILD)/tl1_bank
+scan-sim-bad: scan_bad_swap = 1 3
+scan-sim-bad: scan_bad_defines =
+scan-sim-bad: scan_bad_blocks =
+scan-sim-bad: scan_bad_trace = python3 scripts/scan_chains.py --netlist $(SCAN_BUILD)/bad/bad.v --top tl1_bank \
+  --chains $(scan_chains_tl1_bank) --models $(CELL_MODELS) $(SRAM_MODELS)
+scan-sim-bad-selftest: scan_bad_name = self-test revision's netlist
+scan-sim-bad-selftest: scan_bad_folder = $(SCAN_BUILD)/bad_selftest
+scan-sim-bad-selftest: scan_bad_good = $(SCAN_SELFTEST_TOP)
+scan-sim-bad-selftest: scan_bad_chains = $(SCAN_SELFTEST)
+scan-sim-bad-selftest: scan_bad_swap = 21 23
+scan-sim-bad-selftest: scan_bad_defines = SCAN_TOP
+scan-sim-bad-selftest: scan_bad_blocks = $(SCAN_SELFTEST_BANK)
+scan-sim-bad-selftest: scan_bad_trace = $(call scan_selftest_trace,$(SCAN_BUILD)/bad_selftest/bad.v)
+scan-sim-bad: $(SCAN_BUILD)/tl1_bank/chains.svh
+scan-sim-bad scan-sim-bad-selftest: $(SCAN_BUILD)/kit_flavours.v tests/scan/scan_shift_tb.sv
+	@$(call require_inputs,$(scan_bad_good) $(scan_bad_chains)/chains.json $(scan_bad_chains)/chains.svh)
+	rm -rf $(scan_bad_folder)
+	mkdir -p $(scan_bad_folder)
+	echo "$(scan_bad_name) with two scan inputs swapped"
+	python3 scripts/swap_scan_inputs.py --netlist $(scan_bad_good) --chains $(scan_bad_chains)/chains.json \
+	  --swap $(scan_bad_swap) --output $(scan_bad_folder)/bad.v
+	cp $(scan_bad_chains)/chains.svh $(scan_bad_folder)/chains.svh
 	status=pass
 
 	echo "scan trace of the bad netlist"
-	if python3 scripts/scan_chains.py --netlist $(SCAN_BUILD)/bad/tl1_bank.v --top tl1_bank --chains $(scan_chains_tl1_bank) \
-	    --models $(CELL_MODELS) $(SRAM_MODELS) --json $(SCAN_BUILD)/bad/trace.json --header $(SCAN_BUILD)/bad/trace.svh \
-	    > $(SCAN_BUILD)/bad/trace.log 2>&1; then
+	if $(scan_bad_trace) --json $(scan_bad_folder)/trace.json --header $(scan_bad_folder)/trace.svh \
+	    > $(scan_bad_folder)/trace.log 2>&1; then
 	  echo "the scan trace passed the bad netlist"
 	  status=FAIL
-	elif grep '^FAIL' $(SCAN_BUILD)/bad/trace.log; then
+	elif grep '^FAIL' $(scan_bad_folder)/trace.log; then
 	  echo "the scan trace failed the bad netlist, as it should"
 	else
 	  echo "the scan trace stopped without a verdict"
-	  tail -5 $(SCAN_BUILD)/bad/trace.log
+	  tail -5 $(scan_bad_folder)/trace.log
 	  status=FAIL
 	fi
 
 	echo "scan shift simulation of the bad netlist"
-	if $(call simulate,scan_shift_tb,,$(SCAN_BUILD)/bad,$(CELL_MODELS) $(SCAN_BUILD)/kit_flavours.v $(SRAM_MODELS) \
-	    $(SCAN_BUILD)/bad/tl1_bank.v tests/scan/scan_shift_tb.sv) > $(SCAN_BUILD)/bad/shift.log 2>&1; then
+	if $(call simulate,scan_shift_tb,$(scan_bad_defines),$(scan_bad_folder),$(CELL_MODELS) $(SCAN_BUILD)/kit_flavours.v \
+	    $(SRAM_MODELS) $(scan_bad_blocks) $(scan_bad_folder)/bad.v tests/scan/scan_shift_tb.sv) > $(scan_bad_folder)/shift.log 2>&1; then
 	  echo "the scan shift simulation passed the bad netlist"
 	  status=FAIL
-	elif grep -q '^scan shift: chain .* FAIL$$' $(SCAN_BUILD)/bad/shift.log; then
-	  grep '^scan shift: chain .* FAIL$$' $(SCAN_BUILD)/bad/shift.log
+	elif grep -q '^scan shift: chain .* FAIL$$' $(scan_bad_folder)/shift.log; then
+	  grep '^scan shift: chain .* FAIL$$' $(scan_bad_folder)/shift.log
 	  echo "the scan shift simulation failed the bad netlist, as it should"
 	else
 	  echo "the scan shift simulation stopped without a verdict"
-	  tail -5 $(SCAN_BUILD)/bad/shift.log
+	  tail -5 $(scan_bad_folder)/shift.log
 	  status=FAIL
 	fi
-	echo "scan-sim-bad: $$status"
+	echo "$@: $$status"
 	[ $$status = pass ]
 
 # Reset both domains from the unknown start and check the control outputs
@@ -146,42 +209,67 @@ xprop: $(SCAN_BUILD)/kit_flavours.v tests/xprop/xprop_tb.sv
 	echo "xprop: $$status, $$failed of $$runs runs failed"
 	[ $$status = pass ]
 
-# Show that the check fails on a copy of the RTL whose AR valid register has lost its reset
-XPROP_MUTANT := $(XPROP_BUILD)/bad/rtl
-xprop-bad: tests/xprop/xprop_tb.sv
-	@rm -rf $(XPROP_BUILD)/bad
-	mkdir -p $(XPROP_MUTANT)
-	cp rtl/*.sv $(XPROP_MUTANT)/
-	sed -i "/^      arvalid_q <= 1'b0;$$/d" $(XPROP_MUTANT)/tl1_axi_read.sv
-	if cmp -s rtl/tl1_axi_read.sv $(XPROP_MUTANT)/tl1_axi_read.sv; then
-	  echo "the reset of arvalid_q was not found in rtl/tl1_axi_read.sv"
-	  echo "xprop-bad: FAIL"
+# Self-test revision: the patched copy of the RTL, and the synthesized netlists of the base's bank, which the grade
+# keeps, and of the patched top
+# The copy is listed in the order of the RTL folder, the package first, when the recipe runs.
+TEST_SELFTEST_SRC ?= $(BUILD)/tl1_top_selftest/src
+XPROP_SELFTEST_SYNTH ?= $(BUILD)/tl1_top_selftest/synth/netlist.v
+selftest_rtl = $$(ls $(TEST_SELFTEST_SRC)/rtl/tl1_pkg.sv; ls $(TEST_SELFTEST_SRC)/rtl/*.sv | grep -v '/tl1_pkg\.sv$$' | sort)
+
+xprop-selftest: $(SCAN_BUILD)/kit_flavours.v tests/xprop/xprop_tb.sv
+	@$(call require_inputs,$(TEST_SELFTEST_SRC)/rtl/tl1_pkg.sv $(TEST_SELFTEST_SRC)/rtl/tl1_top.sv $(BUILD)/tl1_bank/synth/netlist.v \
+	  $(XPROP_SELFTEST_SYNTH))
+	mkdir -p $(XPROP_BUILD)
+	status=pass
+	runs=0
+	failed=0
+	sources="$(selftest_rtl)"
+	$(call xprop_runs,selftest_rtl,XPROP_STATE,$$sources)
+	$(call xprop_runs,selftest_netlist,,$(SCAN_BUILD)/kit_flavours.v $(BUILD)/tl1_bank/synth/netlist.v $(XPROP_SELFTEST_SYNTH))
+	echo "$@: $$status, $$failed of $$runs runs failed"
+	[ $$status = pass ]
+
+# Show that the check fails on a copy of the RTL whose register has lost its reset: the AR valid register in the RTL,
+# and in the self-test revision's patched copy as well
+xprop-bad: xprop_bad_folder = $(XPROP_BUILD)/bad
+xprop-bad: xprop_bad_source = rtl
+xprop-bad-selftest: xprop_bad_folder = $(XPROP_BUILD)/bad_selftest
+xprop-bad-selftest: xprop_bad_source = $(TEST_SELFTEST_SRC)/rtl
+xprop-bad xprop-bad-selftest: tests/xprop/xprop_tb.sv
+	@rm -rf $(xprop_bad_folder)
+	mkdir -p $(xprop_bad_folder)/rtl
+	cp $(xprop_bad_source)/*.sv $(xprop_bad_folder)/rtl/
+	sed -i "/^      arvalid_q <= 1'b0;$$/d" $(xprop_bad_folder)/rtl/tl1_axi_read.sv
+	if cmp -s $(xprop_bad_source)/tl1_axi_read.sv $(xprop_bad_folder)/rtl/tl1_axi_read.sv; then
+	  echo "the reset of arvalid_q was not found in $(xprop_bad_source)/tl1_axi_read.sv"
+	  echo "$@: FAIL"
 	  exit 1
 	fi
-	diff rtl/tl1_axi_read.sv $(XPROP_MUTANT)/tl1_axi_read.sv || true
-	echo "xprop of the RTL without the reset of arvalid_q"
-	if $(call simulate,xprop_tb,XPROP_STATE,,$(CELL_MODELS) $(SRAM_MODELS) $(patsubst rtl/%,$(XPROP_MUTANT)/%,$(TEST_RTL)) \
-	    tests/xprop/xprop_tb.sv) > $(XPROP_BUILD)/bad/xprop.log 2>&1; then
+	diff $(xprop_bad_source)/tl1_axi_read.sv $(xprop_bad_folder)/rtl/tl1_axi_read.sv || true
+	echo "xprop of $(xprop_bad_source) without the reset of arvalid_q"
+	sources="$$(ls $(xprop_bad_folder)/rtl/tl1_pkg.sv; ls $(xprop_bad_folder)/rtl/*.sv | grep -v '/tl1_pkg\.sv$$' | sort)"
+	if $(call simulate,xprop_tb,XPROP_STATE,,$(CELL_MODELS) $(SRAM_MODELS) $$sources \
+	    tests/xprop/xprop_tb.sv) > $(xprop_bad_folder)/xprop.log 2>&1; then
 	  echo "xprop passed the RTL without the reset"
-	  echo "xprop-bad: FAIL"
+	  echo "$@: FAIL"
 	  exit 1
 	fi
-	if ! grep -q 'xprop: axi_arvalid is unknown' $(XPROP_BUILD)/bad/xprop.log; then
+	if ! grep -q 'xprop: axi_arvalid is unknown' $(xprop_bad_folder)/xprop.log; then
 	  echo "xprop failed without naming axi_arvalid"
-	  tail -5 $(XPROP_BUILD)/bad/xprop.log
-	  echo "xprop-bad: FAIL"
+	  tail -5 $(xprop_bad_folder)/xprop.log
+	  echo "$@: FAIL"
 	  exit 1
 	fi
-	grep -m 3 'is unknown' $(XPROP_BUILD)/bad/xprop.log
-	grep 'xprop: FAIL' $(XPROP_BUILD)/bad/xprop.log
+	grep -m 3 'is unknown' $(xprop_bad_folder)/xprop.log
+	grep 'xprop: FAIL' $(xprop_bad_folder)/xprop.log
 	echo "xprop failed the RTL without the reset, as it should"
-	echo "xprop-bad: pass"
+	echo "$@: pass"
 
 # Lockstep fault injection on the RTL, which forces bank signals and so stands outside the sign-off bench
 FAULT_BUILD := $(BUILD)/fault_inject
 FAULT_SOURCES = $(TEST_RTL) $(SRAM_MODELS) $(addprefix -v ,$(CELL_MODELS)) tb/tl1_ref_pkg.sv tb/tl1_axi_l2.sv \
   tb/tl1_ring_driver.sv tests/fault_inject_tb.sv
-.PHONY: fault-inject fault-inject-bad
+.PHONY: fault-inject fault-inject-bad fault-inject-selftest fault-inject-bad-selftest
 fault-inject:
 	@mkdir -p $(FAULT_BUILD)
 	echo "lockstep fault injection"
@@ -205,3 +293,36 @@ fault-inject-bad:
 	fi
 	grep -m 3 'BENCH FAIL' $(FAULT_BUILD)/bad.log
 	echo "fault-inject-bad: pass, the test failed with the compare off, as it should"
+
+# Lockstep fault injection on the self-test revision's patched copy of the RTL and testbench, with the compare on and
+# forced off
+FAULT_SELFTEST_MODELS = $(SRAM_MODELS) $(addprefix -v ,$(CELL_MODELS)) $(addprefix $(TEST_SELFTEST_SRC)/tb/,tl1_ref_pkg.sv \
+  tl1_axi_l2.sv tl1_ring_driver.sv) tests/fault_inject_tb.sv
+fault-inject-selftest fault-inject-bad-selftest:
+	@$(call require_inputs,$(TEST_SELFTEST_SRC)/rtl/tl1_top.sv $(TEST_SELFTEST_SRC)/tb/tl1_ring_driver.sv)
+	mkdir -p $(FAULT_BUILD)
+	sources="$(selftest_rtl)"
+	if [ $@ = fault-inject-selftest ]; then
+	  echo "lockstep fault injection on the self-test revision"
+	  if $(call simulate,fault_inject_tb,,,$$sources $(FAULT_SELFTEST_MODELS)) > $(FAULT_BUILD)/selftest.log 2>&1 \
+	      && grep -q '^BENCH PASS' $(FAULT_BUILD)/selftest.log; then
+	    echo "$@: pass"
+	  else
+	    grep -E 'BENCH FAIL|Error' $(FAULT_BUILD)/selftest.log | head -5
+	    echo "$@: FAIL"
+	    exit 1
+	  fi
+	else
+	  echo "lockstep fault injection on the self-test revision with the compare forced off"
+	  if $(call simulate,fault_inject_tb,,,$$sources $(FAULT_SELFTEST_MODELS) +compare_off) > $(FAULT_BUILD)/selftest_bad.log 2>&1; then
+	    echo "the fault injection passed the self-test revision with the compare off"
+	    echo "$@: FAIL"
+	    exit 1
+	  fi
+	  if ! grep -m 3 'BENCH FAIL' $(FAULT_BUILD)/selftest_bad.log; then
+	    echo "the fault injection stopped without a bench verdict, see $(FAULT_BUILD)/selftest_bad.log"
+	    echo "$@: FAIL"
+	    exit 1
+	  fi
+	  echo "$@: pass, the test failed with the compare off, as it should"
+	fi

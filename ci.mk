@@ -40,16 +40,25 @@ $(foreach level,$(LEVELS),$(eval $(call signoff_source_check,$(level))))
 .PHONY: $(foreach level,$(LEVELS),signoff-source-$(level))
 
 # The configurations of the ECO revisions read the same sources, so a landing checks only that they include the
-# locked limits
+# locked limits, and the self-test revision's with them
 .PHONY: signoff-lock-eco
 signoff-lock-eco:
 	$(foreach level,$(LEVELS),$(foreach revision,eco 1050,signoff run signoff/$(level)_$(revision).toml --only lock \
 	  --out $(BUILD)/ci/$(level)_$(revision)
 	))
+	signoff run signoff/tl1_top_selftest.toml --only lock --out $(BUILD)/ci/tl1_top_selftest_lock
+
+# The self-test revision reads the copy of the sources that make patches, so a landing makes the copy and checks its
+# design description and testbench
+.PHONY: signoff-source-selftest
+signoff-source-selftest:
+	$(MAKE) --no-print-directory tl1_top-selftest-src
+	signoff run signoff/tl1_top_selftest.toml --only lock,design,bench --out $(BUILD)/ci/tl1_top_selftest -j 4
 
 # Every check of a landing, with a closing count
 # The sign-off runs take about ten minutes each on four cores, so they run beside the flow.
-CI_CHECKS := bg:signoff-source-tl1_top bg:signoff-source-tl1_bank bg:formal signoff-lock-eco tl1_bank-place tl1_bank-equiv tl1_bank-early \
+CI_CHECKS := bg:signoff-source-tl1_top bg:signoff-source-tl1_bank bg:signoff-source-selftest bg:formal signoff-lock-eco \
+  tl1_bank-place tl1_bank-equiv tl1_bank-early \
   tl1_top-place tl1_top-early check-floorplan check-floorplan-bad \
   scan-sim scan-sim-bad xprop xprop-bad fault-inject fault-inject-bad formal-bad
 ci:

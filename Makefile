@@ -180,12 +180,16 @@ $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(call stamp,$(level),gds) ; 
 # bank's verdict. The revisions' flat timing and port clock checks also run side by side, at four threads each. A
 # failing check does not stop the others, and the closing count names every miss.
 SIGNOFF_CHECKS := tl1_bank-signoff+tl1_bank-eco-signoff+tl1_bank-1050-signoff \
-  tl1_top-signoff+tl1_top-eco-signoff+tl1_top-1050-signoff \
+  tl1_top-signoff+tl1_top-eco-signoff+tl1_top-1050-signoff tl1_top-selftest-signoff \
   check-floorplan scan-sim xprop fault-inject formal formal-bad eco-equiv eco-equiv-1050 touch-count touch-count-bad \
-  flat-timing+flat-timing-eco+flat-timing-1050 flat-timing-bad port-clock+port-clock-eco+port-clock-1050 port-clock-bad \
-  check-vt check-vt-eco check-vt-1050 check-vt-bad check-ir-share check-ir-share-eco check-ir-share-1050 check-ir-share-bad
+  scan-sim-selftest scan-sim-bad-selftest xprop-selftest xprop-bad-selftest fault-inject-selftest fault-inject-bad-selftest \
+  touch-count-selftest flat-timing+flat-timing-eco+flat-timing-1050+flat-timing-selftest flat-timing-bad \
+  flat-timing-bad-selftest port-clock+port-clock-eco+port-clock-1050+port-clock-selftest port-clock-bad \
+  port-clock-bad-selftest check-vt check-vt-eco check-vt-1050 check-vt-selftest check-vt-bad check-vt-bad-selftest \
+  check-ir-share check-ir-share-eco check-ir-share-1050 check-ir-share-selftest check-ir-share-bad check-ir-share-bad-selftest
 .PHONY: signoff
-signoff: $(foreach level,$(LEVELS),$(foreach stage,gds views,$(level)-$(stage) $(level)-eco-$(stage) $(level)-1050-$(stage)))
+signoff: $(foreach level,$(LEVELS),$(foreach stage,gds views,$(level)-$(stage) $(level)-eco-$(stage) $(level)-1050-$(stage))) \
+  tl1_top-selftest-gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 # Check constraints and taps before routing

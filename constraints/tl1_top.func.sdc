@@ -53,23 +53,29 @@ source /opt/signoff/sdc.tcl
 set core_reference [at_mean_arrival core_clk]
 set ring_reference [at_mean_arrival ring_clk]
 
+# Port budgets as shares of the core period
+# The ECO rounds read these names too.
+set request_budget_share 0.35
+set return_budget_share 0.40
+set axi_budget_share 0.55
+
 # core_clk: request ports
 set request_inputs [get_ports {req_*_valid req_*_addr* req_*_id*}]
-set_input_delay {*}$core_reference -max [expr {0.35 * $core_period}] $request_inputs
+set_input_delay {*}$core_reference -max [expr {$request_budget_share * $core_period}] $request_inputs
 set_input_delay {*}$core_reference -min 0.0 $request_inputs
-set_output_delay {*}$core_reference -max [expr {0.35 * $core_period}] [get_ports req_*_ready]
+set_output_delay {*}$core_reference -max [expr {$request_budget_share * $core_period}] [get_ports req_*_ready]
 set_output_delay {*}$core_reference -min 0.0 [get_ports req_*_ready]
 
 # core_clk: return ports
-set_output_delay {*}$core_reference -max [expr {0.40 * $core_period}] [get_ports ret_*]
+set_output_delay {*}$core_reference -max [expr {$return_budget_share * $core_period}] [get_ports ret_*]
 set_output_delay {*}$core_reference -min 0.0 [get_ports ret_*]
 
 # core_clk: AXI4 read channels
 set axi_inputs [get_ports {axi_arready axi_rvalid axi_rdata* axi_rid* axi_rresp* axi_rlast}]
 set axi_outputs [get_ports {axi_arvalid axi_araddr* axi_arid* axi_arlen* axi_arsize* axi_arburst* axi_rready}]
-set_input_delay {*}$core_reference -max [expr {0.55 * $core_period}] $axi_inputs
+set_input_delay {*}$core_reference -max [expr {$axi_budget_share * $core_period}] $axi_inputs
 set_input_delay {*}$core_reference -min 0.0 $axi_inputs
-set_output_delay {*}$core_reference -max [expr {0.55 * $core_period}] $axi_outputs
+set_output_delay {*}$core_reference -max [expr {$axi_budget_share * $core_period}] $axi_outputs
 set_output_delay {*}$core_reference -min 0.0 $axi_outputs
 
 # core_clk: fault flags

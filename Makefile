@@ -213,7 +213,8 @@ ci-flow:
 model:
 	$(MAKE) -C model
 
-# Revisions made by timing ECO
+# Revisions made by timing ECO, and the self-test revision's patched sources
 include eco/eco.mk
+include eco/selftest_src.mk
 include tools/eco.mk
 include tests/formal/formal.mk

@@ -43,3 +43,13 @@ eco_equiv_targets = $(foreach level,$(LEVELS),$(foreach round,$(call eco_rounds,
 eco-equiv: $(call eco_equiv_targets,eco)
 eco-equiv-1050: $(call eco_equiv_targets,1050)
 .PHONY: eco-equiv eco-equiv-1050
+
+# Synthesis of the self-test revision's patched sources, at the revision's period
+$(call stamp,tl1_top_selftest,synth): tl1_top-selftest-src $(SELFTEST_BUILD)/sdc/tl1_top.func.sdc tools/synth.tcl force
+	$(call stage_begin,$(call stamp,tl1_top_selftest,synth),$(SELFTEST_RTL_FILES) $(SELFTEST_BUILD)/sdc/tl1_top.func.sdc \
+	  tools/synth.tcl,,$(SELFTEST_BUILD)/synth/netlist.v,synthesis of the patched tl1_top)
+	rm -rf $(SELFTEST_BUILD)/synth/stages
+	LEVEL=tl1_top OUT_DIR=$(SELFTEST_BUILD)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  RTL_FILES="$(abspath $(SELFTEST_RTL_FILES))" SDC_FILE=$(abspath $(SELFTEST_BUILD)/sdc/tl1_top.func.sdc) \
+	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(SELFTEST_BUILD)/synth/synth.log
+	$(call stage_end,$(call stamp,tl1_top_selftest,synth))

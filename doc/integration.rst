@@ -233,6 +233,40 @@ reads them through its own synchronizers. Both pins stay high until a clear comm
 a core reset, so a single-cycle event is never lost. Their timing is given in the interface
 specification, section Fault pin timing.
 
+Lockstep self-test
+------------------
+
+Revision ``selftest`` lets the safety controller test the lockstep alarm path in the field, in
+lockstep mode, with or without traffic. Each of the eight targets plants a difference in one
+compared group of one pair, which must raise ``fault_lockstep`` and set INJECTED (SELFTEST bit 4).
+Run the self-test with this sequence.
+
+1. Switch the block to lockstep (MODE write 1) and wait until MODE bit 0 reads 1 and FLUSH bit 0
+   reads 0.
+2. Read FAULT. If bit 0 is set, the cores have diverged: handle it as a lockstep fault and do not
+   start a self-test, which the block would refuse.
+3. For each target t from 0 to 7:
+
+   a. Wait until STATUS bit 0 reads 0, then write SELFTEST with ``8 + t``.
+   b. Read STATUS. If bit 1 is set, the write was refused (the handshake was busy or the fault was
+      set): go back to step 2.
+   c. Wait at least four ``ring_clk`` cycles, then read FAULT and SELFTEST. FAULT bit 0 set,
+      SELFTEST bit 4 set and bits 2:0 equal to t mean that target t passed. FAULT bit 0 set with
+      bit 4 clear means a real divergence: handle it as a lockstep fault. FAULT bit 0 clear means
+      that the alarm path of target t is broken: report a latent fault of the comparator.
+   d. Write FAULT with 1 (CLEAR_LOCKSTEP) and wait until FAULT bit 0 and SELFTEST bit 4 read 0.
+
+4. If a core reset, a mode switch to split or a flush met the self-test, start it again from step 1.
+   An INJECT that finds the block in split mode changes nothing, so the sequence never reads a
+   pass that did not happen.
+
+The returns, the banks and the other ports are not disturbed, so traffic can continue during the
+self-test. A flush that starts while a passed self-test's fault is still set drains and returns
+every request as usual, but clear the fault first all the same, because a real divergence that
+comes while it is set shows only as INJECTED falling. The self-test covers the valid terms of the
+comparators, their ORs, the sticky bit and the pin, not the payload bits (see the specification,
+section Revision selftest, Coverage).
+
 Scan
 ----
 

@@ -415,11 +415,31 @@ ignored.
      - 4
      - Current mode of the core
      - ignored
+   * - ``8'h05``
+     - SELFTEST
+     - 2:0
+     - Target of the last accepted INJECT (revision ``selftest`` only)
+     - Target of an INJECT: bit 0 the pair, bits 2:1 the group
+   * - ``8'h05``
+     - SELFTEST
+     - 3
+     - 0
+     - 1 sends INJECT to the target in bits 2:0. A write with bit 3 clear is ignored.
+   * - ``8'h05``
+     - SELFTEST
+     - 4
+     - INJECTED: the lockstep fault was set by the last INJECT alone
+     - ignored
 
-A command write is a write to MODE or FLUSH, or a write to FAULT with bit 0 or 1 set. The core
-acknowledges a command as soon as it acts on it, so STATUS bit 0 is high for a few ring cycles
-and not for the whole flush, which STATUS bit 3 shows. A write to FAULT with both bits 0 is not a
-command and changes nothing.
+A command write is a write to MODE or FLUSH, a write to FAULT with bit 0 or 1 set, or, in revision
+``selftest``, a write to SELFTEST with bit 3 set. The core acknowledges a command as soon as it
+acts on it, so STATUS bit 0 is high for a few ring cycles and not for the whole flush, which STATUS
+bit 3 shows. A write to FAULT with both bits 0 is not a command and changes nothing.
+
+In revision ``selftest`` a SELFTEST command write is also refused, and STATUS bit 1 set, while
+FAULT bit 0 reads 1. The released revisions have no SELFTEST register, and address ``8'h05``
+reads 0 there. The specification's section Revision selftest gives the targets, the cycles at
+which ``fault_lockstep`` and INJECTED rise, and what happens when INJECT meets other events.
 
 Resets
 ------
@@ -458,10 +478,11 @@ Resets
      - unchanged
      - low from the fall of ``ring_rst_n``, and packets that arrive are dropped
    * - ring register reads
-     - core status reads its reset values (split, no flush, no faults) within three ring cycles
+     - core status reads its reset values (split, no flush, no faults, INJECTED 0) within three
+       ring cycles
      - as in normal operation
-     - no response. After release MODE bit 1 and STATUS bits 0 and 1 are 0, except that STATUS
-       bit 0 can read 1 until the core's acknowledge is seen low.
+     - no response. After release MODE bit 1, STATUS bits 0 and 1 and SELFTEST bits 2:0 are 0,
+       except that STATUS bit 0 can read 1 until the core's acknowledge is seen low.
 
 After ``ring_rst_n`` rises, the ring synchronizer releases at the second ``ring_clk`` edge (the
 third if its first sample is late), and a packet in the cycle that follows is handled. A core reset
@@ -495,6 +516,13 @@ Fault pin timing
    * - A clear command acts in the core
      - the cleared pin
      - low from cycle m + 1, unless a new fault sets it in cycle m
+   * - INJECT to a return target (6 or 7) acts in the core in lockstep mode (revision ``selftest``)
+     - ``fault_lockstep``
+     - high from cycle m + 2, if it was clear; INJECTED from m + 3
+   * - INJECT to a port, lookup or miss target (0 to 5) acts in the core in lockstep mode
+       (revision ``selftest``)
+     - ``fault_lockstep``
+     - high from cycle m + 3, if it was clear; INJECTED from m + 4
    * - ``core_rst_n`` falls
      - both
      - low from the first ``core_clk`` edge after the fall

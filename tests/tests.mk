@@ -224,38 +224,48 @@ xprop-selftest: $(SCAN_BUILD)/kit_flavours.v tests/xprop/xprop_tb.sv
 	runs=0
 	failed=0
 	sources="$(selftest_rtl)"
-	$(call xprop_runs,selftest_rtl,XPROP_STATE,$$sources)
+	$(call xprop_runs,selftest_rtl,XPROP_STATE XPROP_SELFTEST,$$sources)
 	$(call xprop_runs,selftest_netlist,,$(SCAN_BUILD)/kit_flavours.v $(BUILD)/tl1_bank/synth/netlist.v $(XPROP_SELFTEST_SYNTH))
 	echo "$@: $$status, $$failed of $$runs runs failed"
 	[ $$status = pass ]
 
 # Show that the check fails on a copy of the RTL whose register has lost its reset: the AR valid register in the RTL,
-# and in the self-test revision's patched copy as well
+# and INJECTED in the self-test revision's patched copy, which only the revision's state checks can see
 xprop-bad: xprop_bad_folder = $(XPROP_BUILD)/bad
 xprop-bad: xprop_bad_source = rtl
+xprop-bad: xprop_bad_file = tl1_axi_read.sv
+xprop-bad: xprop_bad_reset = arvalid_q <= 1'b0;
+xprop-bad: xprop_bad_defines = XPROP_STATE
+xprop-bad: xprop_bad_unknown = axi_arvalid
 xprop-bad-selftest: xprop_bad_folder = $(XPROP_BUILD)/bad_selftest
 xprop-bad-selftest: xprop_bad_source = $(TEST_SELFTEST_SRC)/rtl
+xprop-bad-selftest: xprop_bad_file = tl1_lockstep_compare.sv
+xprop-bad-selftest: xprop_bad_reset = injected <= 1'b0;
+xprop-bad-selftest: xprop_bad_defines = XPROP_STATE XPROP_SELFTEST
+xprop-bad-selftest: xprop_bad_unknown = u_lockstep_compare.injected
 xprop-bad xprop-bad-selftest: tests/xprop/xprop_tb.sv
 	@rm -rf $(xprop_bad_folder)
 	mkdir -p $(xprop_bad_folder)/rtl
 	cp $(xprop_bad_source)/*.sv $(xprop_bad_folder)/rtl/
-	sed -i "/^      arvalid_q <= 1'b0;$$/d" $(xprop_bad_folder)/rtl/tl1_axi_read.sv
-	if cmp -s $(xprop_bad_source)/tl1_axi_read.sv $(xprop_bad_folder)/rtl/tl1_axi_read.sv; then
-	  echo "the reset of arvalid_q was not found in $(xprop_bad_source)/tl1_axi_read.sv"
+
+	# Delete the first assignment of the register, the one under reset
+	sed -i "0,/^      $(xprop_bad_reset)$$/{//d}" $(xprop_bad_folder)/rtl/$(xprop_bad_file)
+	if cmp -s $(xprop_bad_source)/$(xprop_bad_file) $(xprop_bad_folder)/rtl/$(xprop_bad_file); then
+	  echo "the reset '$(xprop_bad_reset)' was not found in $(xprop_bad_source)/$(xprop_bad_file)"
 	  echo "$@: FAIL"
 	  exit 1
 	fi
-	diff $(xprop_bad_source)/tl1_axi_read.sv $(xprop_bad_folder)/rtl/tl1_axi_read.sv || true
-	echo "xprop of $(xprop_bad_source) without the reset of arvalid_q"
+	diff $(xprop_bad_source)/$(xprop_bad_file) $(xprop_bad_folder)/rtl/$(xprop_bad_file) || true
+	echo "xprop of $(xprop_bad_source) without the reset '$(xprop_bad_reset)'"
 	sources="$$(ls $(xprop_bad_folder)/rtl/tl1_pkg.sv; ls $(xprop_bad_folder)/rtl/*.sv | grep -v '/tl1_pkg\.sv$$' | sort)"
-	if $(call simulate,xprop_tb,XPROP_STATE,,$(CELL_MODELS) $(SRAM_MODELS) $$sources \
+	if $(call simulate,xprop_tb,$(xprop_bad_defines),,$(CELL_MODELS) $(SRAM_MODELS) $$sources \
 	    tests/xprop/xprop_tb.sv) > $(xprop_bad_folder)/xprop.log 2>&1; then
 	  echo "xprop passed the RTL without the reset"
 	  echo "$@: FAIL"
 	  exit 1
 	fi
-	if ! grep -q 'xprop: axi_arvalid is unknown' $(xprop_bad_folder)/xprop.log; then
-	  echo "xprop failed without naming axi_arvalid"
+	if ! grep -q 'xprop: $(xprop_bad_unknown) is unknown' $(xprop_bad_folder)/xprop.log; then
+	  echo "xprop failed without naming $(xprop_bad_unknown)"
 	  tail -5 $(xprop_bad_folder)/xprop.log
 	  echo "$@: FAIL"
 	  exit 1

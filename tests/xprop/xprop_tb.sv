@@ -226,6 +226,15 @@ module xprop_tb;
     `EXPECT_STATE(u_command_cdc.request_core)
     `EXPECT_STATE(u_command_cdc.request_seen)
     `EXPECT_STATE(u_command_cdc.acknowledge)
+`ifdef XPROP_SELFTEST
+    `EXPECT_STATE(u_lockstep_compare.inject_kept)
+    `EXPECT_STATE(u_lockstep_compare.marker)
+    `EXPECT_STATE(u_lockstep_compare.marker_q)
+    `EXPECT_STATE(u_lockstep_compare.difference_q)
+    `EXPECT_STATE(u_lockstep_compare.quiet_q)
+    `EXPECT_STATE(u_lockstep_compare.control_candidate)
+    `EXPECT_STATE(u_lockstep_compare.injected)
+`endif
   endtask
 
   task automatic check_ring_state();
@@ -233,6 +242,9 @@ module xprop_tb;
     `EXPECT_STATE(u_command_cdc.acknowledge_ring)
     `EXPECT_STATE(u_ring_node.requested_mode)
     `EXPECT_STATE(u_ring_node.write_refused)
+`ifdef XPROP_SELFTEST
+    `EXPECT_STATE(u_ring_node.selftest_target)
+`endif
   endtask
 `endif
 

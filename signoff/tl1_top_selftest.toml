@@ -15,7 +15,27 @@ gds = "build/tl1_top_selftest/final/final.gds"
 start = "build/tl1_top_1050/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  # Spare cells, placed in the grade's free sites and tied off
+  # New sinks of the leaf clock nets: the eight INJECT bits of the command crossing, each with its request, its two
+  # synchronizer stages and its seen bit, and the INJECTED status bit's two synchronizer stages
+  "u_command_cdc.*[6]*",
+  "u_command_cdc.*[7]*",
+  "u_command_cdc.*[8]*",
+  "u_command_cdc.*[9]*",
+  "u_command_cdc.*[10]*",
+  "u_command_cdc.*[11]*",
+  "u_command_cdc.*[12]*",
+  "u_command_cdc.*[13]*",
+  # New sinks: the injection marker and its delayed copy, the difference flops, the kept INJECT and INJECTED
+  "u_lockstep_compare.marker*",
+  "u_lockstep_compare.difference_q*",
+  "u_lockstep_compare.inject_kept*",
+  "u_lockstep_compare.kept_target*",
+  "u_lockstep_compare.quiet_q*",
+  "u_lockstep_compare.control_candidate*",
+  "u_lockstep_compare.injected*",
+  # New sinks: the stored target of the last accepted INJECT in the ring
+  "u_ring_node.selftest_target*",
+  # Spare cells, placed in the grade's free sites and tied off, with their spare scan flops off the clock
   "spare_*",
 ]
 reason = "the self-test adds its logic and flops on the grade's routed top, with the ports, pins, outline and clock tree above the leaves kept and the grade's cells in place"

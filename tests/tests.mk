@@ -162,8 +162,32 @@ scan-sim-bad scan-sim-bad-selftest: $(SCAN_BUILD)/kit_flavours.v tests/scan/scan
 	  tail -5 $(scan_bad_folder)/shift.log
 	  status=FAIL
 	fi
+	$(if $(filter scan-sim-bad-selftest,$@),$(scan_spare_bad))
 	echo "$@: $$status"
 	[ $$status = pass ]
+
+# Give the spare flop of the first group a load, the first spare inverter of the group, and require the trace to fail it
+# as a scan flop on no chain
+define scan_spare_bad
+
+echo "scan trace of the revision's netlist with spare_00_sdfhx1_0 driving spare_00_invx2_0"
+sed -E -e 's/( spare_00_sdfhx1_0 \()/\1.QN(spare_probe), /' \
+  -e '/ spare_00_invx2_0 \(/s/\.A\([A-Za-z0-9_]+\)/.A(spare_probe)/' $(SCAN_SELFTEST_TOP) > $(scan_bad_folder)/spare.v
+if [ $$(grep -c 'spare_probe' $(scan_bad_folder)/spare.v) != 2 ]; then
+  echo "spare_00_sdfhx1_0 or spare_00_invx2_0 was not found in $(SCAN_SELFTEST_TOP)"
+  status=FAIL
+elif $(call scan_selftest_trace,$(scan_bad_folder)/spare.v) --json $(scan_bad_folder)/spare.json \
+    --header $(scan_bad_folder)/spare.svh > $(scan_bad_folder)/spare.log 2>&1; then
+  echo "the scan trace passed a used spare flop off the chains"
+  status=FAIL
+elif grep '^FAIL.*scan flops on no chain, first spare_00_sdfhx1_0' $(scan_bad_folder)/spare.log; then
+  echo "the scan trace failed the used spare flop, as it should"
+else
+  echo "the scan trace did not name spare_00_sdfhx1_0 as off the chains"
+  tail -5 $(scan_bad_folder)/spare.log
+  status=FAIL
+fi
+endef
 
 # Reset both domains from the unknown start and check the control outputs
 # Each run takes one order of the reset releases and one phase of the ring clock: core first with an early first

@@ -28,7 +28,6 @@ class Level:
     def __init__(self, module, directions, blocks, spares=None):
         self.module = module
         self.blocks = blocks
-        self.spare_pattern = spares
         self.idle_spares = []
         self.parent = {}
         for left, right in module.assigns:

@@ -71,7 +71,8 @@ touch-count: $(addprefix touch-count-,$(TOUCH_LEVELS))
 
 # Self-test revision of the top, a functional ECO on the grade's final layout
 # Its new logic and repair may touch 2 % of the base's instances beyond the grade, and the top 4 % since the base with
-# the timing rounds. Spare cells are counted apart in both and listed by master.
+# the timing rounds. Spare cells are counted apart in both and listed by master. The names of every cell touched beyond
+# the grade go to selftest_grade.names, whose removed and moved cells the frozen layout's exceptions name.
 TOUCH_SELFTEST_DB ?= $(BUILD)/tl1_top_selftest/final/tl1_top.odb
 TOUCH_GRADE_DB ?= $(BUILD)/tl1_top_1050/final/tl1_top.odb
 TOUCH_GRADE_NETLIST ?= $(BUILD)/tl1_top_1050/final/final.v
@@ -88,7 +89,7 @@ touch-count-selftest:
 	echo "self-test revision of tl1_top against the 1.05 GHz grade"
 	if ! python3 scripts/touch_count.py --level tl1_top --netlist $(TOUCH_GRADE_NETLIST) \
 	    --share $(TOUCH_GRADE_SHARE) --share-of $(BASE_NETLIST_tl1_top) --spares '$(TOUCH_SPARES)' \
-	    $(TOUCH_BUILD)/tl1_top/1050_final.dump $(TOUCH_BUILD)/tl1_top/selftest_final.dump \
+	    --names $(TOUCH_BUILD)/tl1_top/selftest_grade.names $(TOUCH_BUILD)/tl1_top/1050_final.dump $(TOUCH_BUILD)/tl1_top/selftest_final.dump \
 	    | tee $(TOUCH_BUILD)/tl1_top/selftest_grade.log; then
 	  failed=$$((failed + 1))
 	fi

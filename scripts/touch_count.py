@@ -284,6 +284,7 @@ def main():
     parser.add_argument("--share-of", metavar="NETLIST",
                         help="final netlist whose instances the share is taken of, if not the base's")
     parser.add_argument("--spares", metavar="PATTERN", help="added instances of these names are spare cells, counted apart")
+    parser.add_argument("--names", metavar="FILE", help="write every instance of every class to this file, a line each")
     args = parser.parse_args()
     print(f"touch count of {args.level}")
 
@@ -314,6 +315,17 @@ def main():
     report_touch(classes, share_total, args.share)
     if args.spares:
         report_spares(spares, args.spares, {name: round_.cells[name][0] for name in spares})
+
+    # List every touched instance by class
+    if args.names:
+        with open(args.names, "w", encoding="ascii") as stream:
+            stream.write(f"# Touched instances of {args.level}, {args.base} to {args.round}, written by scripts/touch_count.py\n")
+            for key, _ in CLASSES:
+                for name in classes[key]:
+                    stream.write(f"{key} {name}\n")
+            for name in spares:
+                stream.write(f"spare {name}\n")
+        print(f"note  every touched instance listed in {args.names}")
 
     # Compare the frozen parts
     check("outline", base.outline == round_.outline,

@@ -45,7 +45,8 @@ except = [
   "_11734_", "_11739_", "_11743_", "_11748_", "_11753_", "_11758_", "_11759_", "_11760_", "_16131_", "_16140_",
   "_16149_", "_16158_", "_16167_", "_16188_", "_16218_", "_16227_", "_16230_", "remap6726", "remap6727", "remap6728",
   "remap6729", "remap6752",
-  # Removed: other gates of the grade whose function the patched synthesis changes
+  # Removed: other gates whose function the patch changes, in the comparators, the flush sequencer's fault term, and
+  # the ring node's command write and read mux
   "_12004_", "_12047_", "_12053_", "_13499_", "_13500_", "_13502_", "_13505_", "_13506_", "_13513_", "_13514_",
   "_13516_", "_13517_", "_15661_", "_16099_", "_16277_", "remap6690", "remap6702", "remap6711", "remap6753",
   "remap6756", "remap6768",

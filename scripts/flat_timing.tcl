@@ -127,10 +127,11 @@ if {![info exists unannotated] || ![info exists partial]} {
   stop "annotation: report_parasitic_annotation gave no count"
 }
 
-# Only the first hundred are looked up, to bound the run time when a partition has no parasitics, and the rest count as
-# loaded. A top input port that drives no pin is left out, because sign-off's extraction writes no net for a port
-# without wires, such as an unused input. Any other driver that is no cell pin counts as loaded.
-set inspect_limit 100
+# Only the first four hundred are looked up, to bound the run time when a partition has no parasitics, and the rest
+# count as loaded. The self-test revision's 208 spare gates drive nothing and so stand in the list, which a limit of a
+# hundred would leave partly unread. A top input port that drives no pin is left out, because sign-off's extraction
+# writes no net for a port without wires, such as an unused input. Any other driver that is no cell pin counts as loaded.
+set inspect_limit 400
 set loaded_unannotated {}
 set idle_ports {}
 foreach name [lrange $unannotated_names 0 [expr {$inspect_limit - 1}]] {

@@ -1,0 +1,74 @@
+# Top, self-test ECO: insert the new logic
+
+source [file join [file dirname [info script]] stage.tcl]
+
+# Note the grade's cells, nets and clock wires
+note_instances
+note_nets
+remove_fillers
+
+# Take the new netlist into the routed grade
+set changed [take_netlist $::env(NETLIST_IN)]
+puts "insert: the netlist update changed $changed nets"
+
+# Hang each new register on the leaf net of the nearest register of its own clock
+# The new netlist clocks its registers from the clock ports. A register on a port or a trunk would move the tree's
+# balance, so each joins a leaf net of the built tree, next to the registers it talks to.
+set old_registers {}
+set new_registers {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] eq "NULL" || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[info exists noted([$inst getName])]} {
+    lappend old_registers $inst
+  } else {
+    lappend new_registers $inst
+  }
+}
+set channel [open $reports/new_registers.txt w]
+foreach inst $new_registers {
+  set clock [register_clock $inst]
+  if {$clock ni {core_clk ring_clk}} {
+    error "insert: new register [$inst getName] is clocked from '$clock'"
+  }
+  lassign [$inst getLocation] x y
+  set best ""
+  set best_distance -1
+  foreach other $old_registers {
+    lassign [$other getLocation] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {($best_distance < 0 || $distance < $best_distance) && [register_clock $other] eq $clock} {
+      set best $other
+      set best_distance $distance
+    }
+  }
+  set leaf [[$best findITerm CLK] getNet]
+  if {[drives_clock_net [$leaf getName]]} {
+    error "insert: [$leaf getName] next to [$inst getName] is no leaf net"
+  }
+  [$inst findITerm CLK] disconnect
+  [$inst findITerm CLK] connect $leaf
+  puts $channel [format "%s %s %s %.2f %.2f next to %s" [$inst getName] $clock [$leaf getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$best getName]]
+}
+close $channel
+puts "insert: [llength $new_registers] new registers hung on leaf nets"
+
+# Legalize the new cells next to the places the update gave them, with every other cell locked
+set new_cells {}
+foreach inst [$block getInsts] {
+  if {![info exists noted([$inst getName])] && ![[$inst getMaster] isFiller]} {
+    lappend new_cells [$inst getName]
+  }
+}
+if {[llength $new_cells] > 0} {
+  legalize_only $new_cells
+}
+
+# List the changes, drop the changed wires and time the stage
+set changes [list_changes $reports/changes.txt]
+release_changed_nets
+check_slvt_share
+time_unrouted insert
+write_round

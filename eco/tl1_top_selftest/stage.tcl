@@ -1,0 +1,187 @@
+# Top, self-test ECO: steps shared by the stages
+
+source $::env(FLOW_DIR)/settings.tcl
+set core_period $::env(CORE_PERIOD)
+set ::clock_tree_built 1
+source $::env(FLOW_DIR)/read.tcl
+source $::env(FLOW_DIR)/scan.tcl
+source $::env(ECO_DIR)/eco.tcl
+source $::env(TOOLS_DIR)/router_eco.tcl
+set_routing_layers -signal $routing_layers($level) -clock $clock_routing_layers($level)
+set db [ord::get_db]
+set stage [file tail $::env(STAGE_DIR)]
+set dbu [$block getDbUnitsPerMicron]
+
+# Note the pins of every net, to find the nets that a stage changes
+proc note_nets {} {
+  global block net_pins
+  array unset net_pins
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      set net_pins([$net getName]) [net_pin_list $net]
+    }
+  }
+}
+
+proc net_pin_list {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+# Give the nets whose pins changed, or whose cells moved or changed master, since the notes were taken
+proc changed_nets {} {
+  global block net_pins noted
+  set changed [dict create]
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {![info exists net_pins($name)] || $net_pins($name) ne [net_pin_list $net]} {
+      dict set changed $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists noted($name)]} {
+      continue
+    }
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {$now eq $noted($name)} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set changed [$net getName] 1
+      }
+    }
+  }
+  return [dict keys $changed]
+}
+
+# Stop if a stage changed a clock net above the leaves, then drop the wires of the changed nets
+# The route stage routes every net that a stage lists, so no wire is left that misses a moved or new pin.
+proc release_changed_nets {} {
+  global block
+  set names [changed_nets]
+  set trunks {}
+  set released 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && [drives_clock_net $name]} {
+      lappend trunks $name
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  if {[llength $trunks] > 0} {
+    error "$::stage: the stage changed the clock nets [join $trunks {, }] above the leaves"
+  }
+  set channel [open $::env(STAGE_DIR)/changed_nets.txt w]
+  puts $channel [join $names \n]
+  close $channel
+  puts "$::stage: [llength $names] nets changed, $released of them lose their wires until the route stage"
+}
+
+# Legalize the named cells with every other cell locked, and give each locked cell its status back
+proc legalize_only {names} {
+  global block
+  set movable [dict create]
+  foreach name $names {
+    dict set movable $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $movable [$inst getName]] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set status [$inst getPlacementStatus]
+    if {$status in {PLACED}} {
+      lappend locked [list $inst $status]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach pair $locked {
+    lassign $pair inst status
+    $inst setPlacementStatus $status
+  }
+  puts "$::stage: legalized [dict size $movable] cells with [llength $locked] others locked"
+}
+
+# Find the clock port behind a register's clock pin
+proc register_clock {inst} {
+  return [clock_port [$inst findITerm CLK]]
+}
+
+# Count the cells of a stage that are no spares
+proc is_spare {name} {
+  return [string match spare_* $name]
+}
+
+# Count the SLVT share of the standard cells and stop above the cap
+proc check_slvt_share {} {
+  global block slvt_pattern physical_cells
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set name [$master getName]
+    set physical 0
+    foreach pattern [concat $physical_cells DECAP* TAPCELL*] {
+      if {[string match $pattern $name]} {
+        set physical 1
+      }
+    }
+    if {$physical} {
+      continue
+    }
+    incr cells
+    if {[string match $slvt_pattern $name]} {
+      incr slvt
+    }
+  }
+  set share [expr {100.0 * $slvt / $cells}]
+  puts [format "%s: SLVT share %.2f %% (%d of %d cells), cap 32 %%" $::stage $share $slvt $cells]
+  if {$share > 32.0} {
+    error "$::stage: SLVT share [format %.2f $share] % is over the cap of 32 %"
+  }
+}
+
+# Time a stage whose changed nets have no wires yet, as time_round does for a routed one
+# Extraction refuses a layout with open nets, so it keeps its result here despite them. The nets that wait for the
+# route stage then count their pins' load and no wire, and the figures are a little hopeful on those paths.
+proc time_unrouted {label} {
+  global rules reports level
+  extract_parasitics -ext_model_file $rules -allow_connection_faults
+  write_spef $reports/$label.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/$label.spef
+  }
+  read_sdc $::env(SDC_FILE)
+  set line [format "%s %s setup_wns=%.1f setup_tns=%.1f hold_wns=%.1f hold_tns=%.1f unrouted" $level $label \
+    [sta::worst_slack -max -scene slow] [sta::total_negative_slack -max -scene slow] \
+    [sta::worst_slack -min -scene fast] [sta::total_negative_slack -min -scene fast]]
+  puts "figures $line"
+  set channel [open $reports/figures.txt a]
+  puts $channel $line
+  close $channel
+  report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > $reports/${label}_setup.rpt
+  report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/${label}_hold.rpt
+}

@@ -1,0 +1,203 @@
+# Self-test revision of the top, made by a functional ECO on the 1.05 GHz grade
+
+# The revision takes the grade's routed top and bank, adds the comparators' self-test from its own synthesis and
+# groups of spare cells, and is signed off at the grade's period. Its stages run in order, each from the layout of the
+# stage before: insert, spares, stitch, repair and route, then final and GDS as for the ECO revisions.
+SELFTEST := tl1_top_selftest
+SELFTEST_DIR := $(ECO_DIR)/$(SELFTEST)
+SELFTEST_BUILD := $(BUILD)/$(SELFTEST)
+SELFTEST_STAGES := insert spares stitch repair route
+
+# Inputs: the revision's synthesized netlist, the grade's final top and its bank
+SELFTEST_NETLIST ?= $(SELFTEST_BUILD)/synth/netlist.v
+SELFTEST_START ?= $(BUILD)/tl1_top_1050/final/tl1_top.odb
+SELFTEST_BANK_VIEWS ?= $(BUILD)/tl1_bank_1050/views
+SELFTEST_BANK_NETLIST ?= $(BUILD)/tl1_bank_1050/final/final.v
+SELFTEST_BANK_GDS ?= $(BUILD)/tl1_bank_1050/final/final.gds
+SELFTEST_BANK_OUT ?= $(BUILD)/signoff/tl1_bank_1050
+SELFTEST_SDC ?= $(SDC_DIR)/tl1_top.func.sdc
+SELFTEST_SHIFT_SDC ?= $(SDC_DIR)/tl1_top.shift.sdc
+
+# Period in ps, from the functional mode of the revision's sign-off configuration once it exists
+SELFTEST_PERIOD ?= $(if $(wildcard signoff/$(SELFTEST).toml),$(call revision_period,$(SELFTEST)),952.38)
+
+SELFTEST_COMMON := $(ECO_COMMON) $(FLOW_DIR)/scan.tcl $(SELFTEST_DIR)/stage.tcl $(TOOLS_DIR)/router_eco.tcl
+SELFTEST_BANK_FILES = $(SELFTEST_BANK_VIEWS)/tl1_bank.lef $(foreach code,SS FF TT,$(SELFTEST_BANK_VIEWS)/tl1_bank_$(code).lib)
+selftest_stamp = $(call stamp,$(SELFTEST),$(1))
+selftest_env = $(call router_env,tl1_top,$(SELFTEST_BUILD)/$(1)) CORE_PERIOD=$(SELFTEST_PERIOD) \
+  BANK_VIEWS=$(abspath $(SELFTEST_BANK_VIEWS)) ECO_DIR=$(abspath $(ECO_DIR)) SDC_FILE=$(abspath $(SELFTEST_SDC))
+
+# Layout each stage starts from, and the stage before it
+selftest_input_insert = $(SELFTEST_START)
+selftest_input_spares = $(SELFTEST_BUILD)/insert/tl1_top.odb
+selftest_input_stitch = $(SELFTEST_BUILD)/spares/tl1_top.odb
+selftest_input_repair = $(SELFTEST_BUILD)/stitch/tl1_top.odb
+selftest_input_route = $(SELFTEST_BUILD)/repair/tl1_top.odb
+selftest_before_spares := insert
+selftest_before_stitch := spares
+selftest_before_repair := stitch
+selftest_before_route := repair
+
+# Inputs, settings and environment that a stage has beyond the common ones
+selftest_inputs_insert = $(SELFTEST_NETLIST) $(SELFTEST_DIR)/chains.tcl $(SELFTEST_DIR)/scan_netlist.tcl
+selftest_inputs_repair = $(SELFTEST_SHIFT_SDC) $(SELFTEST_BANK_NETLIST)
+selftest_settings_insert = netlist=$(SELFTEST_NETLIST)
+selftest_env_insert = NETLIST_IN=$(abspath $(SELFTEST_BUILD)/insert/scan/netlist.v)
+selftest_env_repair = SHIFT_SDC_FILE=$(abspath $(SELFTEST_SHIFT_SDC)) BANK_NETLIST=$(abspath $(SELFTEST_BANK_NETLIST))
+selftest_env_route = CHANGED_NETS="$(foreach stage,insert spares stitch repair,$(abspath $(SELFTEST_BUILD)/$(stage)/changed_nets.txt))"
+
+# Stop when the period is no plain number
+define selftest_period_check
+@if ! [[ '$(SELFTEST_PERIOD)' =~ ^[0-9]+(\.[0-9]+)?$$ ]]; then
+	  echo "no single core_period for the functional mode of the self-test revision (read '$(SELFTEST_PERIOD)')"
+	  exit 1
+	fi
+endef
+
+# Measure the clock at the port registers on a stage's netlist and parasitics, at both corners
+# The stage's one extraction serves both corners, as in the final stage. Before the route stage the nets that wait
+# for their wires have no parasitics, so the check's annotation line fails there while the arrivals still stand. A
+# stage goes on past a failed check, which tl1_top-selftest-port-clock judges on the final layout, and stops only
+# when a session writes no report.
+define selftest_port_clock
+folder=$(SELFTEST_BUILD)/$(1)/port_clock
+	rm -rf $$folder
+	mkdir -p $$folder/top/layout $$folder/top/parasitics
+	ln -s $(abspath $(2)) $$folder/top/layout/final.v
+	ln -s $(abspath $(3)) $$folder/top/parasitics/SS.spef
+	ln -s $(abspath $(4)) $$folder/top/parasitics/FF.spef
+	failed=0
+	for corner in SS FF; do
+	  set +e
+	  FLOW_HOME=$(FLOW_HOME) BANK_OUT=$(SELFTEST_BANK_OUT) TOP_OUT=$$folder/top BANK_VIEWS=$(SELFTEST_BANK_VIEWS) \
+	    REPORT_DIR=$$folder MODE=func CORNER=$$corner CORE_PERIOD=$(SELFTEST_PERIOD) \
+	    $(ROUTER) scripts/port_clock.tcl > $$folder/port_clock_$$corner.log 2>&1
+	  echo $$? > $$folder/port_clock_$$corner.status
+	  set -e
+	  if [ ! -s $$folder/port_clock_$$corner.rpt ]; then
+	    echo "port clock after $(1) at $$corner: no report, see $$folder/port_clock_$$corner.log"
+	    exit 1
+	  fi
+	  worst=$$(sed -nE 's/^(pass|FAIL)  port_clock\/[A-Z]+\/([^:]+): [0-9]+ registers within ([0-9.]+) ps .* limit ([0-9.]+) ps$$/\3 \4 \2/p' \
+	    $$folder/port_clock_$$corner.rpt | sort -n | tail -1)
+	  if [ -z "$$worst" ]; then
+	    echo "port clock after $(1) at $$corner: no group line in $$folder/port_clock_$$corner.rpt"
+	    exit 1
+	  fi
+	  read -r spread limit group <<< "$$worst"
+	  echo "port clock after $(1) at $$corner: worst group $$group $$spread ps off its mean, limit $$limit ps, margin $$(awk -v a=$$limit -v b=$$spread 'BEGIN { printf "%.1f", a - b }') ps" \
+	    | tee -a $$folder/summary.txt
+	  grep -h '^FAIL ' $$folder/port_clock_$$corner.log | tee -a $$folder/summary.txt || true
+	  if [ "$$(cat $$folder/port_clock_$$corner.status)" != 0 ]; then
+	    failed=$$((failed + 1))
+	  fi
+	done
+endef
+
+# Write the netlist that the insert stage takes in: the synthesized netlist with its flops swapped for scan flops and
+# each scan input and scan output connected as in the grade, traced through the grade's buffers
+define selftest_scan_netlist
+mkdir -p $(SELFTEST_BUILD)/insert/scan
+	echo "scan chains of the grade"
+	$(call selftest_env,insert) INPUT_DB=$(abspath $(SELFTEST_START)) \
+	  CHAIN_FILE=$(abspath $(SELFTEST_BUILD)/insert/scan/chains.txt) $(ROUTER) $(SELFTEST_DIR)/chains.tcl 2>&1 \
+	  | tee $(SELFTEST_BUILD)/insert/scan/chains.log
+	echo "scan netlist from $(SELFTEST_NETLIST)"
+	$(call selftest_env,insert) NETLIST=$(abspath $(SELFTEST_NETLIST)) \
+	  CHAIN_FILE=$(abspath $(SELFTEST_BUILD)/insert/scan/chains.txt) NETLIST_OUT=$(abspath $(SELFTEST_BUILD)/insert/scan/netlist.v) \
+	  $(ROUTER) $(SELFTEST_DIR)/scan_netlist.tcl 2>&1 | tee $(SELFTEST_BUILD)/insert/scan/scan_netlist.log
+endef
+
+# One stage from the layout of the stage before
+define selftest_stage_rule
+$(call selftest_stamp,$(1)): $(if $(selftest_before_$(1)),$(call selftest_stamp,$(selftest_before_$(1)))) force
+	$$(selftest_period_check)
+	$$(call stage_begin,$$(call selftest_stamp,$(1)),$(selftest_input_$(1)) $(SELFTEST_COMMON) $(SELFTEST_DIR)/$(1).tcl \
+	  $(SELFTEST_SDC) $(SELFTEST_BANK_FILES) $(selftest_inputs_$(1)),period=$(SELFTEST_PERIOD) $(selftest_settings_$(1)),\
+	  $(SELFTEST_BUILD)/$(1)/tl1_top.odb,$(1) stage of the self-test revision of tl1_top)
+	rm -rf $(SELFTEST_BUILD)/$(1)/reports
+	$(if $(filter insert,$(1)),$$(selftest_scan_netlist))
+	$$(call selftest_env,$(1)) $(selftest_env_$(1)) INPUT_DB=$$(abspath $(selftest_input_$(1))) \
+	  $$(ROUTER) $(SELFTEST_DIR)/$(1).tcl 2>&1 | tee $(SELFTEST_BUILD)/$(1)/$(1).log
+	$$(call selftest_port_clock,$(1),$(SELFTEST_BUILD)/$(1)/tl1_top.v,$(SELFTEST_BUILD)/$(1)/reports/$(1).spef,$(SELFTEST_BUILD)/$(1)/reports/$(1).spef)
+	$$(call stage_end,$$(call selftest_stamp,$(1)))
+tl1_top-selftest-$(1): $(call selftest_stamp,$(1))
+.PHONY: tl1_top-selftest-$(1)
+endef
+$(foreach stage,$(SELFTEST_STAGES),$(eval $(call selftest_stage_rule,$(stage))))
+
+# Final layout, netlist, constraints and one SPEF a corner from the route stage, by the base's final stage
+$(call selftest_stamp,final): $(call selftest_stamp,route) $(FINAL_SCRIPTS) force
+	$(selftest_period_check)
+	$(call stage_begin,$(call selftest_stamp,final),$(SELFTEST_BUILD)/route/tl1_top.odb $(FINAL_SCRIPTS) $(SELFTEST_SDC) \
+	  $(SELFTEST_BANK_FILES),period=$(SELFTEST_PERIOD),$(SELFTEST_BUILD)/final/final.def,final views of the self-test revision of tl1_top)
+	$(call selftest_env,final) INPUT_DB=$(abspath $(SELFTEST_BUILD)/route/tl1_top.odb) $(ROUTER) $(FLOW_DIR)/final.tcl 2>&1 \
+	  | tee $(SELFTEST_BUILD)/final/final.log
+	$(call selftest_port_clock,final,$(SELFTEST_BUILD)/final/final.v,$(SELFTEST_BUILD)/final/tl1_top_SS.spef,$(SELFTEST_BUILD)/final/tl1_top_FF.spef)
+	$(call stage_end,$(call selftest_stamp,final))
+
+# Judge the port clock of the final layout at both corners: every group within its limit, every loaded driver annotated
+tl1_top-selftest-port-clock: $(call selftest_stamp,final)
+	@failed=0
+	for corner in SS FF; do
+	  status=$$(cat $(SELFTEST_BUILD)/final/port_clock/port_clock_$$corner.status 2>/dev/null || echo none)
+	  if [ "$$status" != 0 ]; then
+	    echo "port clock of the self-test revision at $$corner: FAIL (exit $$status)"
+	    grep -h '^FAIL ' $(SELFTEST_BUILD)/final/port_clock/port_clock_$$corner.log || true
+	    failed=$$((failed + 1))
+	  fi
+	done
+	cat $(SELFTEST_BUILD)/final/port_clock/summary.txt
+	if [ $$failed -gt 0 ]; then
+	  echo "$@: $$failed of 2 corners failed"
+	  exit 1
+	fi
+	echo "$@: both corners passed"
+
+# GDS, merged as for the grade, with the grade's bank in the partitions
+$(call selftest_stamp,gds): $(call selftest_stamp,final) $(FLOW_DIR)/gds.py force
+	$(call stage_begin,$(call selftest_stamp,gds),$(SELFTEST_BUILD)/final/final.def $(FLOW_DIR)/gds.py $(SELFTEST_BANK_GDS) \
+	  $(SELFTEST_BANK_VIEWS)/tl1_bank.lef,,$(SELFTEST_BUILD)/final/final.gds,GDS of the self-test revision of tl1_top)
+	LEVEL=tl1_top FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(abspath $(SELFTEST_BUILD)/final/final.def) \
+	  GDS_FILE=$(abspath $(SELFTEST_BUILD)/final/final.gds) PARTITION=tl1_bank \
+	  PARTITION_LEF=$(abspath $(SELFTEST_BANK_VIEWS)/tl1_bank.lef) PARTITION_GDS=$(abspath $(SELFTEST_BANK_GDS)) \
+	  $(KLAYOUT) -zz -r $(FLOW_DIR)/gds.py 2>&1 | tee $(SELFTEST_BUILD)/gds/gds.log
+	$(call stage_end,$(call selftest_stamp,gds))
+
+tl1_top-selftest-final: $(call selftest_stamp,final)
+tl1_top-selftest-gds: $(call selftest_stamp,gds)
+tl1_top-selftest: tl1_top-selftest-gds
+.PHONY: tl1_top-selftest-final tl1_top-selftest-gds tl1_top-selftest tl1_top-selftest-port-clock
+
+# Count the cells that the revision touched, against the base and against the grade
+# The spare cells are left out of the route stage's dump, since the specification counts them apart. Against the
+# base the touch count's own limit of 4 % holds, and against the grade the revision's own share of that limit.
+SELFTEST_TOUCH := $(SELFTEST_BUILD)/touch
+SELFTEST_TOUCH_LIMIT ?= 331
+SELFTEST_GRADE_NETLIST ?= $(BUILD)/tl1_top_1050/final/final.v
+tl1_top-selftest-touch: $(call selftest_stamp,route)
+	@$(call layout_dump,$(BASE_DB_tl1_top),$(SELFTEST_TOUCH)/base.dump,base of tl1_top)
+	$(call layout_dump,$(SELFTEST_START),$(SELFTEST_TOUCH)/grade.dump,1.05 GHz grade of tl1_top)
+	$(call layout_dump,$(SELFTEST_BUILD)/route/tl1_top.odb,$(SELFTEST_TOUCH)/route.dump,route stage of the self-test revision)
+	awk '$$1 == "inst" && $$2 ~ /^spare_/ { spares++; next } $$1 == "end" { $$3 -= spares } { print }
+	  END { print spares " spare cells left out" > "/dev/stderr" }' $(SELFTEST_TOUCH)/route.dump > $(SELFTEST_TOUCH)/route_without_spares.dump
+	echo "self-test revision against the base"
+	python3 scripts/touch_count.py --level tl1_top --netlist $(BASE_NETLIST_tl1_top) $(SELFTEST_TOUCH)/base.dump \
+	  $(SELFTEST_TOUCH)/route_without_spares.dump | tee $(SELFTEST_TOUCH)/base.log
+	echo "self-test revision against the grade"
+	set +e
+	python3 scripts/touch_count.py --level tl1_top --netlist $(SELFTEST_GRADE_NETLIST) $(SELFTEST_TOUCH)/grade.dump \
+	  $(SELFTEST_TOUCH)/route_without_spares.dump > $(SELFTEST_TOUCH)/grade.log
+	set -e
+	cat $(SELFTEST_TOUCH)/grade.log
+	touched=$$(awk '$$1 == "touched" { print $$2 }' $(SELFTEST_TOUCH)/grade.log)
+	if ! [[ "$$touched" =~ ^[0-9]+$$ ]]; then
+	  echo "$@: no touched count against the grade"
+	  exit 1
+	fi
+	if [ $$touched -gt $(SELFTEST_TOUCH_LIMIT) ]; then
+	  echo "$@: $$touched cells touched beyond the grade, over the limit of $(SELFTEST_TOUCH_LIMIT)"
+	  exit 1
+	fi
+	echo "$@: $$touched cells touched beyond the grade, at most $(SELFTEST_TOUCH_LIMIT)"
+.PHONY: tl1_top-selftest-touch

@@ -6,13 +6,24 @@ note_instances
 note_nets
 
 # Collect the chain flops of each clock and the new flops, whose scan inputs the insert stage tied low
-set tie_net [$block findNet selftest_scan_tie_net]
-set new_flops {}
-if {$tie_net ne "NULL"} {
-  foreach iterm [$tie_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SI"} {
-      lappend new_flops [$iterm getInst]
+# The netlist update may put a new flop's scan input on any constant low net of the grade, so a new flop is told by its
+# scan input's driver, a tie cell. The spare flops are tied too and stay out of the chains.
+proc tied_low {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+      return 1
     }
+  }
+  return 0
+}
+set new_flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare [$inst getName]] && [tied_low [$inst findITerm SI]]} {
+    lappend new_flops $inst
   }
 }
 set new_flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_flops]
@@ -58,12 +69,19 @@ foreach inst $new_flops {
 close $channel
 puts "stitch: [llength $new_flops] new flops stitched"
 
-# Remove the tie cell once no flop needs it
-if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
-  set tie [[lindex [$tie_net getITerms] 0] getInst]
-  odb::dbInst_destroy $tie
-  odb::dbNet_destroy $tie_net
-  puts "stitch: removed the scan tie cell"
+# Remove the tie cells that the new flops left without loads
+foreach inst [$block getInsts] {
+  if {![string match TIELO* [[$inst getMaster] getName]] || [is_spare [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm L] getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] == 1} {
+    puts "stitch: removed the tie cell [$inst getName], which drives nothing now"
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
 }
 
 # Check each chain's last flop before its scan output

@@ -41,7 +41,41 @@ foreach name [dict keys $names] {
   incr marked
 }
 puts "route: [dict size $names] nets changed in the stages before, $marked marked for routing"
-route_round
+
+# Route with the clock nets above the leaves giving way last
+# The grade's round routing stops if it rewires such a net. With the self-test's new flops on leaf nets next to the
+# leaf buffers, the router moved a trunk's wire to make way in a first trial, so the trunks are named first here.
+set trunks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [drives_clock_net [$net getName]]} {
+    lappend trunks [$net getName]
+  }
+}
+puts "route: [llength $trunks] clock nets above the leaves give way last"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1 -first_nets $trunks
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+if {$antennas > 0} {
+  repair_antennas {} -jumper_only
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1 -first_nets $trunks
+  set antennas [check_antennas -report_file $reports/antenna.rpt]
+  if {$antennas > 0} {
+    error "route: $antennas antenna violations after repair"
+  }
+}
+filler_placement $filler_cells
+global_connect
+check_placement
+
+# Count the router's markers and stop on any, or on a rewired trunk
+set channel [open $reports/route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
+puts "route: router markers $markers"
+if {$markers > 0} {
+  error "route: $markers router markers left, see $reports/route_drc.rpt"
+}
+check_clock_wires
 
 set changes [list_changes $reports/changes.txt]
 check_slvt_share

@@ -201,3 +201,52 @@ tl1_top-selftest-touch: $(call selftest_stamp,route)
 	fi
 	echo "$@: $$touched cells touched beyond the grade, at most $(SELFTEST_TOUCH_LIMIT)"
 .PHONY: tl1_top-selftest-touch
+
+# Show the revision's own checks failing on bad inputs
+# The stitch stage is run on the spares stage's layout with a synchronizer pattern that names the last flop of chain
+# 22, the port clock session on a stage without parasitics, and the touch count with a limit of none.
+SELFTEST_BAD := $(SELFTEST_BUILD)/bad
+tl1_top-selftest-bad: $(call selftest_stamp,route)
+	@rm -rf $(SELFTEST_BAD)
+	mkdir -p $(SELFTEST_BAD)/stitch
+	status=pass
+
+	echo "stitch stage with chain 22's last flop taken as a synchronizer"
+	if $(call selftest_env,bad/stitch) INPUT_DB=$(abspath $(SELFTEST_BUILD)/spares/tl1_top.odb) \
+	    SYNCHRONIZER_PATTERN='*u_request_sync.q*' $(ROUTER) $(SELFTEST_DIR)/stitch.tcl > $(SELFTEST_BAD)/stitch.log 2>&1; then
+	  echo "the stitch stage passed a chain that ends on a synchronizer"
+	  status=FAIL
+	elif ! grep -q 'stitch: chain 22 ends on the synchronizer stage' $(SELFTEST_BAD)/stitch.log; then
+	  echo "the stitch stage failed, but not on the chain's end, see $(SELFTEST_BAD)/stitch.log"
+	  status=FAIL
+	else
+	  grep 'ends on the synchronizer stage' $(SELFTEST_BAD)/stitch.log
+	fi
+
+	echo "port clock with no parasitics"
+	if ( $(call selftest_port_clock,bad,$(SELFTEST_BUILD)/route/tl1_top.v,$(SELFTEST_BAD)/none.spef,$(SELFTEST_BAD)/none.spef) ) \
+	    > $(SELFTEST_BAD)/port_clock.log 2>&1; then
+	  echo "the port clock step passed without parasitics"
+	  status=FAIL
+	elif ! grep -q 'port clock after bad at SS: no report' $(SELFTEST_BAD)/port_clock.log; then
+	  echo "the port clock step failed, but not on the missing report, see $(SELFTEST_BAD)/port_clock.log"
+	  status=FAIL
+	else
+	  grep 'no report' $(SELFTEST_BAD)/port_clock.log
+	fi
+
+	echo "touch count with a limit of -1 cells"
+	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(lastword $(MAKEFILE_LIST)) tl1_top-selftest-touch \
+	    SELFTEST_TOUCH_LIMIT=-1 > $(SELFTEST_BAD)/touch.log 2>&1; then
+	  echo "the touch count passed a limit of -1 cells"
+	  status=FAIL
+	elif ! grep -q 'over the limit of -1' $(SELFTEST_BAD)/touch.log; then
+	  echo "the touch count failed, but not on its limit, see $(SELFTEST_BAD)/touch.log"
+	  status=FAIL
+	else
+	  grep 'over the limit' $(SELFTEST_BAD)/touch.log
+	fi
+
+	echo "$@: $$status"
+	[ $$status = pass ]
+.PHONY: tl1_top-selftest-bad

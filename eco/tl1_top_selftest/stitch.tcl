@@ -85,6 +85,10 @@ foreach inst [$block getInsts] {
 }
 
 # Check each chain's last flop before its scan output
+# SYNCHRONIZER_PATTERN replaces the flow's pattern, so that a run can show the check stopping.
+if {[info exists ::env(SYNCHRONIZER_PATTERN)]} {
+  set synchronizer_pattern $::env(SYNCHRONIZER_PATTERN)
+}
 foreach bterm [$block getBTerms] {
   if {![regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> chain] || $chain < 20} {
     continue

@@ -44,7 +44,8 @@ selftest_inputs_repair = $(SELFTEST_SHIFT_SDC) $(SELFTEST_BANK_NETLIST)
 selftest_settings_insert = netlist=$(SELFTEST_NETLIST)
 selftest_env_insert = NETLIST_IN=$(abspath $(SELFTEST_BUILD)/insert/scan/netlist.v)
 selftest_env_repair = SHIFT_SDC_FILE=$(abspath $(SELFTEST_SHIFT_SDC)) BANK_NETLIST=$(abspath $(SELFTEST_BANK_NETLIST))
-selftest_env_route = CHANGED_NETS="$(foreach stage,insert spares stitch repair,$(abspath $(SELFTEST_BUILD)/$(stage)/changed_nets.txt))"
+selftest_env_repair += CHANGED_NETS="$(foreach stage,insert spares stitch,$(abspath $(SELFTEST_BUILD)/$(stage)/changed_nets.txt))"
+selftest_env_route = CHANGED_NETS=$(abspath $(SELFTEST_BUILD)/repair/changed_nets.txt)
 
 # Stop when the period is no plain number
 define selftest_period_check

@@ -56,10 +56,16 @@ close $channel
 puts "insert: [llength $new_registers] new registers hung on leaf nets"
 
 # Legalize the new cells next to the places the update gave them, with every other cell locked
+# The update may also give a kept cell another master and place, which then needs legalizing too.
 set new_cells {}
 foreach inst [$block getInsts] {
-  if {![info exists noted([$inst getName])] && ![[$inst getMaster] isFiller]} {
-    lappend new_cells [$inst getName]
+  set name [$inst getName]
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  if {![info exists noted($name)]
+      || $noted($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    lappend new_cells $name
   }
 }
 if {[llength $new_cells] > 0} {

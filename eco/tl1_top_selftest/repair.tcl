@@ -2,11 +2,14 @@
 
 source [file join [file dirname [info script]] stage.tcl]
 
-# Time the stitched layout at the grade's period
-time_unrouted start
+# Route the changes of the stages before, so that the repair times them on extracted wires
+# Timed without their wires, the new nets count only their pins' load, and a first trial met setup at +5 ps before
+# routing and missed it by 523 ps after.
 note_instances
-note_nets
-hold_clock_tree
+route_changed_nets $::env(CHANGED_NETS)
+note_instances
+array set stage_noted [array get noted]
+remove_fillers
 
 # Work out the flat design's mean clock arrival against the top's own, at the slow corner
 # Flat timing counts the port budgets from the mean arrival over the banks' registers too. Each bank register arrives
@@ -56,7 +59,6 @@ proc flat_input_offset {} {
 }
 set banks_latency_file $::env(BANK_VIEWS)/tl1_bank_SS.latency
 set bank_netlist_file $::env(BANK_NETLIST)
-set flat_offset [flat_input_offset]
 
 # Add a second input budget that counts from the flat mean
 # Output budgets gain from the later mean, so they keep the top's own. The shares are the constraints' own.
@@ -71,49 +73,78 @@ proc add_flat_input_budgets {} {
     $request_inputs
   set_input_delay {*}$core_reference -max [expr {$::axi_budget_share * $core_period + $flat_offset}] -add_delay $axi_inputs
 }
-add_flat_input_budgets
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 > $reports/start_flat_inputs.rpt
 
-# Repair setup with a margin, with sizes and Vt swaps first
+# Repair in passes, each on the wires of the pass before
+# A pass routes its own changes, which the router may lay longer than the repair foresaw, so the next pass times them
+# again. The repair ends once setup keeps half its margin and hold is met, or after the last pass; the route stage
+# takes the last pass's changes.
 set selftest_setup_margin 10.0
-repair_timing -setup -setup_margin $selftest_setup_margin -sequence {size vt_swap} -skip_last_gasp -skip_pin_swap \
-  -skip_gate_cloning -max_utilization $max_utilization($level)
-puts [format "repair: setup after sizes and Vt swaps %.1f ps" [sta::worst_slack -max -scene slow]]
-
-# Buffer only where sizes and swaps left a miss
-if {[sta::worst_slack -max -scene slow] < 0.0} {
-  repair_timing -setup -setup_margin $selftest_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
-    -skip_cell_moves -few_cells -max_utilization $max_utilization($level)
-}
-
-# Repair hold at the fast corner in both modes, at the ends that miss only
-# Without -hold_missed_only the repair padded twelve ends of the unchanged grade that meet the margin at the fast corner.
-# Shift hold is timed in its own mode, where scan_en is held at 1, so the new flops' scan paths are seen there. The grade
-# keeps shift paths with less than the functional margin, so shift mode repairs only real misses and leaves them be.
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -max_utilization $max_utilization($level)
-read_sdc $::env(SHIFT_SDC_FILE)
-puts [format "repair: shift hold %.1f ps before its repair" [sta::worst_slack -min -scene fast]]
-if {[sta::worst_slack -min -scene fast] < 0.0} {
-  repair_timing -hold -hold_margin 0.0 -hold_missed_only -skip_cell_moves -max_utilization $max_utilization($level)
-}
-puts [format "repair: shift hold %.1f ps" [sta::worst_slack -min -scene fast]]
-read_sdc $::env(SDC_FILE)
-
-# Legalize the new and changed cells with the tree and every other cell held in place
-set movable {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![info exists noted($name)] || [lindex $noted($name) 0] ne [[$inst getMaster] getName]} {
-    lappend movable $name
+set repair_passes 3
+set passes_run 0
+for {set pass 1} {$pass <= $repair_passes} {incr pass} {
+  if {$pass > 1} {
+    route_changed_nets [list $::env(STAGE_DIR)/changed_nets.txt]
+    remove_fillers
   }
-}
-if {[llength $movable] > 0} {
-  legalize_only $movable
-}
-release_clock_tree
+  time_round pass$pass
+  set flat_offset [flat_input_offset]
+  add_flat_input_budgets
+  report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 > $reports/pass${pass}_flat_inputs.rpt
+  set setup_slack [sta::worst_slack -max -scene slow]
+  set hold_slack [sta::worst_slack -min -scene fast]
+  puts [format "repair: pass %d starts at setup %.1f ps with flat input budgets, hold %.1f ps" $pass $setup_slack $hold_slack]
+  if {$pass > 1 && $setup_slack >= $selftest_setup_margin / 2.0 && $hold_slack >= 0.0} {
+    set channel [open $::env(STAGE_DIR)/changed_nets.txt w]
+    close $channel
+    break
+  }
+  incr passes_run
+  note_instances
+  note_nets
+  hold_clock_tree
 
+  # Repair setup with sizes and Vt swaps first, and buffer only where they left a miss
+  repair_timing -setup -setup_margin $selftest_setup_margin -sequence {size vt_swap} -skip_last_gasp -skip_pin_swap \
+    -skip_gate_cloning -max_utilization $max_utilization($level)
+  puts [format "repair: setup after sizes and Vt swaps %.1f ps" [sta::worst_slack -max -scene slow]]
+  if {[sta::worst_slack -max -scene slow] < 0.0} {
+    repair_timing -setup -setup_margin $selftest_setup_margin -skip_last_gasp -skip_pin_swap -skip_gate_cloning \
+      -skip_cell_moves -few_cells -max_utilization $max_utilization($level)
+  }
+
+  # Repair hold at the fast corner in both modes, at the ends that miss only
+  # Without -hold_missed_only the repair padded twelve ends of the unchanged grade that meet the margin at the fast
+  # corner. Shift hold is timed in its own mode, where scan_en is held at 1, so the new flops' scan paths are seen there.
+  # The grade keeps shift paths with less than the functional margin, so shift mode repairs only real misses.
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves -max_utilization $max_utilization($level)
+  read_sdc $::env(SHIFT_SDC_FILE)
+  puts [format "repair: shift hold %.1f ps before its repair" [sta::worst_slack -min -scene fast]]
+  if {[sta::worst_slack -min -scene fast] < 0.0} {
+    repair_timing -hold -hold_margin 0.0 -hold_missed_only -skip_cell_moves -max_utilization $max_utilization($level)
+  }
+  puts [format "repair: shift hold %.1f ps" [sta::worst_slack -min -scene fast]]
+  read_sdc $::env(SDC_FILE)
+
+  # Legalize the new and changed cells with the tree and every other cell held in place
+  set movable {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists noted($name)] || [lindex $noted($name) 0] ne [[$inst getMaster] getName]} {
+      lappend movable $name
+    }
+  }
+  if {[llength $movable] > 0} {
+    legalize_only $movable
+  }
+  release_clock_tree
+  release_changed_nets
+}
+puts "repair: $passes_run passes repaired"
+
+# List the stage's changes against its start, and time the last pass's changes before they are routed
+array unset noted
+array set noted [array get stage_noted]
 set changes [list_changes $reports/changes.txt]
-release_changed_nets
 check_slvt_share
 time_unrouted repair
 add_flat_input_budgets

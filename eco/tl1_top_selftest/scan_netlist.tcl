@@ -10,6 +10,48 @@ set db [ord::get_db]
 # Swap the flops for scan flops, as the base did after its floorplan
 swap_scan_flops
 
+# Restate each AND of XNORs as a NOR of XORs
+# Synthesis of the patched sources maps the comparators' equality trees as ANDs of XNORs, where the grade holds the
+# same bits as XORs. Taken in as they stand, each XNOR comes back as the grade's XOR and a new inverter. As a NOR of
+# XORs the tree reads the grade's XORs as they are. Only XNORs that feed nothing but the AND are changed.
+set nor_of {AND2 NOR2xp33 AND3 NOR3xp33 AND4 NOR4xp25 AND5 NOR5xp2}
+set restated 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(AND[2-5])x[0-9p]+(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> function suffix]} {
+    continue
+  }
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    set driver ""
+    if {$net ne "NULL" && [llength [$net getITerms]] == 2 && [llength [$net getBTerms]] == 0} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match XNOR2* [[[$other getInst] getMaster] getName]]} {
+          set driver [$other getInst]
+        }
+      }
+    }
+    if {$driver eq ""} {
+      set drivers {}
+      break
+    }
+    lappend drivers $driver
+  }
+  if {[llength $drivers] == 0} {
+    continue
+  }
+  foreach driver $drivers {
+    set xor [string map {XNOR2 XOR2} [[$driver getMaster] getName]]
+    $driver swapMaster [$db findMaster $xor]
+  }
+  $inst swapMaster [$db findMaster [dict get $nor_of $function]$suffix]
+  incr restated
+}
+puts "scan netlist: $restated ANDs of XNORs restated as NORs of XORs"
+
 # Read the grade's scan sources
 set channel [open $::env(CHAIN_FILE)]
 set si_source [dict create]

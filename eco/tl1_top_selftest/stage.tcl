@@ -185,3 +185,89 @@ proc time_unrouted {label} {
     > $reports/${label}_setup.rpt
   report_checks -path_delay min -scenes fast -group_path_count 10 -sort_by_slack -digits 1 > $reports/${label}_hold.rpt
 }
+
+# Route the nets that the named lists hold, with the clock nets above the leaves held as they are
+# Each earlier stage dropped the wires of its changed nets. The incremental router takes only nets whose pins change
+# within its own session, so each net is taken off one pin and put back on it to mark it, a spare's dont_touch lifted
+# for that moment. The router moves wires of other nets to make way, and the trunks, named first, still moved in a
+# trial with the self-test's 900 changed nets, so they are made special nets while the router runs: it then routes
+# round them as round the power grid.
+proc route_changed_nets {files} {
+  global block reports route_end_iteration filler_cells
+  set names [dict create]
+  foreach file $files {
+    set channel [open $file]
+    foreach name [split [read $channel] \n] {
+      if {$name ne ""} {
+        dict set names $name 1
+      }
+    }
+    close $channel
+  }
+
+  # Mark the nets
+  remove_fillers
+  global_route -start_incremental
+  set marked 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
+    incr marked
+  }
+  puts "$::stage: [dict size $names] nets changed, $marked marked for routing"
+
+  # Route them with the trunks held
+  set trunks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [drives_clock_net [$net getName]]} {
+      lappend trunks [$net getName]
+    }
+  }
+  puts "$::stage: [llength $trunks] clock nets above the leaves held"
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+  foreach name $trunks {
+    [$block findNet $name] setSpecial
+  }
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1 -first_nets $trunks
+  set antennas [check_antennas -report_file $reports/antenna.rpt]
+  if {$antennas > 0} {
+    repair_antennas {} -jumper_only
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1 -first_nets $trunks
+    set antennas [check_antennas -report_file $reports/antenna.rpt]
+  }
+  foreach name $trunks {
+    [$block findNet $name] clearSpecial
+  }
+  if {$antennas > 0} {
+    error "$::stage: $antennas antenna violations after repair"
+  }
+  filler_placement $filler_cells
+  global_connect
+  check_placement
+
+  # Count the router's markers, then check the whole layout once more with the trunks as ordinary nets
+  set channel [open $reports/route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  detailed_route -check_only -output_drc $reports/check_drc.rpt
+  set channel [open $reports/check_drc.rpt]
+  set checked [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  puts "$::stage: router markers $markers, $checked on the check of the whole layout"
+  if {$markers > 0 || $checked > 0} {
+    error "$::stage: router markers left, see $reports/route_drc.rpt and $reports/check_drc.rpt"
+  }
+  check_clock_wires
+}

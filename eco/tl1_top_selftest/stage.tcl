@@ -190,8 +190,7 @@ proc time_unrouted {label} {
 # Each earlier stage dropped the wires of its changed nets. The incremental router takes only nets whose pins change
 # within its own session, so each net is taken off one pin and put back on it to mark it, a spare's dont_touch lifted
 # for that moment. The router moves wires of other nets to make way, and the trunks, named first, still moved in a
-# trial with the self-test's 900 changed nets, so they are made special nets while the router runs: it then routes
-# round them as round the power grid.
+# trial with the self-test's 900 changed nets, so they are held as special nets while the router runs.
 proc route_changed_nets {files} {
   global block reports route_end_iteration filler_cells
   set names [dict create]
@@ -237,9 +236,7 @@ proc route_changed_nets {files} {
   }
   puts "$::stage: [llength $trunks] clock nets above the leaves held"
   global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-  foreach name $trunks {
-    [$block findNet $name] setSpecial
-  }
+  set obstructions [hold_trunks $trunks]
   detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1 -first_nets $trunks
   set antennas [check_antennas -report_file $reports/antenna.rpt]
   if {$antennas > 0} {
@@ -247,9 +244,7 @@ proc route_changed_nets {files} {
     detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1 -first_nets $trunks
     set antennas [check_antennas -report_file $reports/antenna.rpt]
   }
-  foreach name $trunks {
-    [$block findNet $name] clearSpecial
-  }
+  release_trunks $trunks $obstructions
   if {$antennas > 0} {
     error "$::stage: $antennas antenna violations after repair"
   }
@@ -258,8 +253,10 @@ proc route_changed_nets {files} {
   check_placement
 
   # Count the router's markers, then check the whole layout once more with the trunks as ordinary nets
+  # The router's report also lists each held trunk against its own obstructions, which go with the route, so those
+  # are left out of its count, and the check of the whole layout counts everything.
   set channel [open $reports/route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+  set markers [regexp -all -line {^\s*srcs:(?!.*obstruction).*$} [read $channel]]
   close $channel
   detailed_route -check_only -output_drc $reports/check_drc.rpt
   set channel [open $reports/check_drc.rpt]
@@ -270,4 +267,64 @@ proc route_changed_nets {files} {
     error "$::stage: router markers left, see $reports/route_drc.rpt and $reports/check_drc.rpt"
   }
   check_clock_wires
+}
+
+# Hold the trunks as special nets, which the router routes round as round the power grid, and return obstructions that
+# keep new wires off them
+# A special net keeps only the plain spacing to new wires, where a trunk's non-default rule asks for twice that. In a
+# trial without obstructions, new wires along the trunks raised the typical clock slew at a trunk buffer from 51 to
+# 62 ps, over the 60 ps limit, and made the top's clock 14 ps later. Obstructions that reached the rule's whole extra
+# spacing past each trunk wire made it 5 ps earlier than in the grade instead, and the port clock check failed by
+# 0.7 ps. With half of that extra spacing, on M3 and above, the top's mean clock arrival stays within 0.1 ps of the
+# grade's.
+proc hold_trunks {trunks} {
+  global block
+  set obstructions {}
+  set shape [odb::dbShape]
+  foreach name $trunks {
+    set net [$block findNet $name]
+    $net setSpecial
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set rule [$net getNonDefaultRule]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if {[$layer getRoutingLevel] < 3} {
+        continue
+      }
+      set extra [$layer getSpacing]
+      if {$rule ne "NULL"} {
+        set extra 0
+        foreach layer_rule [$rule getLayerRules] {
+          if {[[$layer_rule getLayer] getName] eq [$layer getName]} {
+            set extra [expr {([$layer_rule getSpacing] - [$layer getSpacing]) / 2}]
+          }
+        }
+      }
+      if {$extra <= 0} {
+        continue
+      }
+      lappend obstructions [odb::dbObstruction_create $block $layer [expr {[$shape xMin] - $extra}] \
+        [expr {[$shape yMin] - $extra}] [expr {[$shape xMax] + $extra}] [expr {[$shape yMax] + $extra}]]
+    }
+  }
+  puts "$::stage: [llength $trunks] trunks held, with [llength $obstructions] obstructions for their spacing"
+  return $obstructions
+}
+
+proc release_trunks {trunks obstructions} {
+  global block
+  foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+  }
+  foreach name $trunks {
+    [$block findNet $name] clearSpecial
+  }
 }

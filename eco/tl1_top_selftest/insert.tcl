@@ -11,6 +11,43 @@ remove_fillers
 set changed [take_netlist $::env(NETLIST_IN)]
 puts "insert: the netlist update changed $changed nets"
 
+# Share the new tie cells
+# The update gives every constant input of the new logic a tie cell of its own. Each new tie cell within 20 um of one
+# kept before it hands its loads over and goes.
+set tie_reach [expr {round(20.0 * $dbu)}]
+set kept_ties {}
+set shared_ties 0
+foreach inst [$block getInsts] {
+  if {[info exists noted([$inst getName])] || ![regexp {^TIE(LO|HI)} [[$inst getMaster] getName] -> polarity]} {
+    continue
+  }
+  set pin [expr {$polarity eq "LO" ? "L" : "H"}]
+  lassign [$inst getLocation] x y
+  set target ""
+  foreach kept $kept_ties {
+    lassign $kept kept_polarity kept_x kept_y kept_net
+    if {$kept_polarity eq $polarity && abs($kept_x - $x) + abs($kept_y - $y) <= $tie_reach} {
+      set target $kept_net
+      break
+    }
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$target eq ""} {
+    lappend kept_ties [list $polarity $x $y $net]
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $target
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr shared_ties
+}
+puts "insert: [llength $kept_ties] new tie cells kept, $shared_ties shared out"
+
 # Hang each new register on the leaf net of the nearest register of its own clock
 # The new netlist clocks its registers from the clock ports. A register on a port or a trunk would move the tree's
 # balance, so each joins a leaf net of the built tree, next to the registers it talks to.

@@ -39,7 +39,7 @@ selftest_before_repair := stitch
 selftest_before_route := repair
 
 # Inputs, settings and environment that a stage has beyond the common ones
-selftest_inputs_insert = $(SELFTEST_NETLIST) $(SELFTEST_DIR)/chains.tcl $(SELFTEST_DIR)/scan_netlist.tcl
+selftest_inputs_insert = $(SELFTEST_NETLIST) $(SELFTEST_DIR)/chains.tcl $(SELFTEST_DIR)/scan_netlist.tcl $(SELFTEST_DIR)/inversions.tcl
 selftest_inputs_repair = $(SELFTEST_SHIFT_SDC) $(SELFTEST_BANK_NETLIST)
 selftest_settings_insert = netlist=$(SELFTEST_NETLIST)
 selftest_env_insert = NETLIST_IN=$(abspath $(SELFTEST_BUILD)/insert/scan/netlist.v)

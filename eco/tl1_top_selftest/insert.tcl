@@ -1,6 +1,7 @@
 # Top, self-test ECO: insert the new logic
 
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] inversions.tcl]
 
 # Note the grade's cells, nets and clock wires
 note_instances
@@ -11,10 +12,29 @@ remove_fillers
 set changed [take_netlist $::env(NETLIST_IN)]
 puts "insert: the netlist update changed $changed nets"
 
+# Push inversions through the new gates and fold new inverters into them, as for the netlist
+# The update maps nets of the new netlist onto the grade's nets of opposite sense with inverters of its own. Only new
+# cells change here, so the grade's cells keep their masters.
+proc new_cell {inst} {
+  return [expr {![info exists ::noted([$inst getName])]}]
+}
+set pushed_total 0
+set folded_total 0
+for {set round 0} {$round < 3} {incr round} {
+  lassign [push_inversions new_cell] pushed removed added
+  set folded [fold_inverters new_cell]
+  incr pushed_total $pushed
+  incr folded_total $folded
+  if {$pushed + $folded == 0} {
+    break
+  }
+}
+puts "insert: $pushed_total new gates take their inputs inverted, $folded_total new inverters folded"
+
 # Share the new tie cells
-# The update gives every constant input of the new logic a tie cell of its own. Each new tie cell within 20 um of one
+# The update gives every constant input of the new logic a tie cell of its own. Each new tie cell within 50 um of one
 # kept before it hands its loads over and goes.
-set tie_reach [expr {round(20.0 * $dbu)}]
+set tie_reach [expr {round(50.0 * $dbu)}]
 set kept_ties {}
 set shared_ties 0
 foreach inst [$block getInsts] {

@@ -4,109 +4,19 @@ source $::env(FLOW_DIR)/settings.tcl
 set core_period $::env(CORE_PERIOD)
 source $::env(FLOW_DIR)/read.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source [file join [file dirname [info script]] inversions.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Swap the flops for scan flops, as the base did after its floorplan
 swap_scan_flops
 
-# Push inversions through the ANDs and ORs that read mostly inverted signals
+# Push inversions through the ANDs and ORs that read mostly inverted signals, and fold inverters into their gates
 # Synthesis of the patched sources maps the comparators' equality trees as ANDs of XNORs, where the grade holds the
-# same bits as XORs. Taken in as they stand, each XNOR comes back as the grade's XOR and a new inverter. An AND whose
-# inputs are mostly XNORs or inverters that feed nothing else becomes a NOR, an OR so a NAND: each such XNOR becomes an
-# XOR, each such inverter goes, and each other input gets an inverter. The gates then read the grade's XORs as they
-# are.
-set pushed_function {AND2 NOR2xp33 AND3 NOR3xp33 AND4 NOR4xp25 AND5 NOR5xp2 OR2 NAND2xp33 OR3 NAND3xp33 OR4 NAND4xp25
-  OR5 NAND5xp2}
-proc sole_driver {iterm} {
-  set net [$iterm getNet]
-  if {$net eq "NULL" || [llength [$net getITerms]] != 2 || [llength [$net getBTerms]] != 0} {
-    return ""
-  }
-  foreach other [$net getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return ""
-}
-set pushed 0
-set removed_inverters 0
-set added_inverters 0
-set inverter_index 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(AND[2-5]|OR[2-5])x[0-9p]+(_ASAP7_75t_.*)$} [[$inst getMaster] getName] -> function suffix]} {
-    continue
-  }
-  set inverted {}
-  set others {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set driver [sole_driver $iterm]
-    if {$driver ne "" && [regexp {^(XNOR2|INV)} [[$driver getMaster] getName] -> kind]} {
-      lappend inverted [list $iterm $driver $kind]
-    } else {
-      lappend others $iterm
-    }
-  }
-  if {[llength $inverted] <= [llength $others]} {
-    continue
-  }
-  foreach item $inverted {
-    lassign $item iterm driver kind
-    if {$kind eq "XNOR2"} {
-      $driver swapMaster [$db findMaster [string map {XNOR2 XOR2} [[$driver getMaster] getName]]]
-    } else {
-      set source [[$driver findITerm A] getNet]
-      set old_net [$iterm getNet]
-      $iterm disconnect
-      odb::dbInst_destroy $driver
-      odb::dbNet_destroy $old_net
-      $iterm connect $source
-      incr removed_inverters
-    }
-  }
-  foreach iterm $others {
-    set net [$iterm getNet]
-    set inverter [odb::dbInst_create $block [$db findMaster INVx1$suffix] selftest_push_inverter_$inverter_index]
-    set inverted_net [odb::dbNet_create $block selftest_push_net_$inverter_index]
-    incr inverter_index
-    $iterm disconnect
-    [$inverter findITerm A] connect $net
-    [$inverter findITerm Y] connect $inverted_net
-    $iterm connect $inverted_net
-    incr added_inverters
-  }
-  $inst swapMaster [$db findMaster [dict get $pushed_function $function]$suffix]
-  incr pushed
-}
+# same bits as XORs. Taken in as they stand, each XNOR comes back as the grade's XOR and a new inverter.
+lassign [push_inversions any_cell] pushed removed_inverters added_inverters
 puts "scan netlist: $pushed ANDs and ORs take their inputs inverted, $removed_inverters inverters removed and $added_inverters added"
-
-# Fold each inverter into the gate before it, where that gate feeds nothing else
-set complement {AND2 NAND2xp33 AND3 NAND3xp33 AND4 NAND4xp25 AND5 NAND5xp2 NAND2 AND2x2 NAND3 AND3x1 NAND4 AND4x1
-  NAND5 AND5x1 OR2 NOR2xp33 OR3 NOR3xp33 OR4 NOR4xp25 OR5 NOR5xp2 NOR2 OR2x2 NOR3 OR3x1 NOR4 OR4x1 NOR5 OR5x1
-  XOR2 XNOR2xp5 XNOR2 XOR2xp5}
-set folded 0
-foreach inst [$block getInsts] {
-  if {![string match INV* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set gate [sole_driver [$inst findITerm A]]
-  if {$gate eq "" || ![regexp {^((?:N?AND|N?OR|XN?OR)[2-5])x[0-9p]+(_ASAP7_75t_.*)$} [[$gate getMaster] getName] -> function suffix]
-      || ![dict exists $complement $function]} {
-    continue
-  }
-  set inner_net [[$inst findITerm A] getNet]
-  set outer_net [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  [$gate findITerm Y] disconnect
-  odb::dbNet_destroy $inner_net
-  [$gate findITerm Y] connect $outer_net
-  $gate swapMaster [$db findMaster [dict get $complement $function]$suffix]
-  incr folded
-}
+set folded [fold_inverters any_cell]
 puts "scan netlist: $folded inverters folded into the gates before them"
 
 # Read the grade's scan sources

@@ -106,6 +106,7 @@ mkdir -p $(SELFTEST_BUILD)/insert/scan
 	echo "scan netlist from $(SELFTEST_NETLIST)"
 	$(call selftest_env,insert) NETLIST=$(abspath $(SELFTEST_NETLIST)) \
 	  CHAIN_FILE=$(abspath $(SELFTEST_BUILD)/insert/scan/chains.txt) NETLIST_OUT=$(abspath $(SELFTEST_BUILD)/insert/scan/netlist.v) \
+	  REFERENCE_OUT=$(abspath $(SELFTEST_BUILD)/insert/scan/reference.v) \
 	  $(ROUTER) $(SELFTEST_DIR)/scan_netlist.tcl 2>&1 | tee $(SELFTEST_BUILD)/insert/scan/scan_netlist.log
 endef
 

@@ -11,14 +11,6 @@ set db [ord::get_db]
 # Swap the flops for scan flops, as the base did after its floorplan
 swap_scan_flops
 
-# Push inversions through the ANDs and ORs that read mostly inverted signals, and fold inverters into their gates
-# Synthesis of the patched sources maps the comparators' equality trees as ANDs of XNORs, where the grade holds the
-# same bits as XORs. Taken in as they stand, each XNOR comes back as the grade's XOR and a new inverter.
-lassign [push_inversions any_cell] pushed removed_inverters added_inverters
-puts "scan netlist: $pushed ANDs and ORs take their inputs inverted, $removed_inverters inverters removed and $added_inverters added"
-set folded [fold_inverters any_cell]
-puts "scan netlist: $folded inverters folded into the gates before them"
-
 # Read the grade's scan sources
 set channel [open $::env(CHAIN_FILE)]
 set si_source [dict create]
@@ -102,4 +94,15 @@ puts "scan netlist: $stitched scan inputs as in the grade, [llength $tied] new f
 foreach name $tied {
   puts "scan netlist: tied $name"
 }
+# Write the netlist as synthesis gave it, with scan, as the reference of the equivalence check
+write_verilog $::env(REFERENCE_OUT)
+
+# Push inversions through the ANDs and ORs that read mostly inverted signals, and fold inverters into their gates
+# Synthesis of the patched sources maps the comparators' equality trees as ANDs of XNORs, where the grade holds the
+# same bits as XORs. Taken in as they stand, each XNOR comes back as the grade's XOR and a new inverter.
+lassign [push_inversions any_cell] pushed removed_inverters added_inverters
+puts "scan netlist: $pushed ANDs and ORs take their inputs inverted, $removed_inverters inverters removed and $added_inverters added"
+set folded [fold_inverters any_cell]
+puts "scan netlist: $folded inverters folded into the gates before them"
+
 write_verilog $::env(NETLIST_OUT)

@@ -177,6 +177,20 @@ tl1_top-selftest: tl1_top-selftest-gds
 SELFTEST_TOUCH := $(SELFTEST_BUILD)/touch
 SELFTEST_TOUCH_LIMIT ?= 331
 SELFTEST_GRADE_NETLIST ?= $(BUILD)/tl1_top_1050/final/final.v
+# Judge the touched count of a touch count log $(1) against the limit $(2)
+define selftest_touch_judge
+touched=$$(awk '$$1 == "touched" { print $$2 }' $(1))
+	if ! [[ "$$touched" =~ ^[0-9]+$$ ]]; then
+	  echo "$@: no touched count in $(1)"
+	  exit 1
+	fi
+	if [ $$touched -gt $(2) ]; then
+	  echo "$@: $$touched cells touched beyond the grade, over the limit of $(2)"
+	  exit 1
+	fi
+	echo "$@: $$touched cells touched beyond the grade, at most $(2)"
+endef
+
 tl1_top-selftest-touch: $(call selftest_stamp,route)
 	@$(call layout_dump,$(BASE_DB_tl1_top),$(SELFTEST_TOUCH)/base.dump,base of tl1_top)
 	$(call layout_dump,$(SELFTEST_START),$(SELFTEST_TOUCH)/grade.dump,1.05 GHz grade of tl1_top)
@@ -192,21 +206,12 @@ tl1_top-selftest-touch: $(call selftest_stamp,route)
 	  $(SELFTEST_TOUCH)/route_without_spares.dump > $(SELFTEST_TOUCH)/grade.log
 	set -e
 	cat $(SELFTEST_TOUCH)/grade.log
-	touched=$$(awk '$$1 == "touched" { print $$2 }' $(SELFTEST_TOUCH)/grade.log)
-	if ! [[ "$$touched" =~ ^[0-9]+$$ ]]; then
-	  echo "$@: no touched count against the grade"
-	  exit 1
-	fi
-	if [ $$touched -gt $(SELFTEST_TOUCH_LIMIT) ]; then
-	  echo "$@: $$touched cells touched beyond the grade, over the limit of $(SELFTEST_TOUCH_LIMIT)"
-	  exit 1
-	fi
-	echo "$@: $$touched cells touched beyond the grade, at most $(SELFTEST_TOUCH_LIMIT)"
+	$(call selftest_touch_judge,$(SELFTEST_TOUCH)/grade.log,$(SELFTEST_TOUCH_LIMIT))
 .PHONY: tl1_top-selftest-touch
 
 # Show the revision's own checks failing on bad inputs
 # The stitch stage is run on the spares stage's layout with a synchronizer pattern that names the last flop of chain
-# 22, the port clock session on a stage without parasitics, and the touch count with a limit of none.
+# 22, the port clock session on a stage without parasitics, and the touch count's last log with a limit of -1 cells.
 SELFTEST_BAD := $(SELFTEST_BUILD)/bad
 tl1_top-selftest-bad: $(call selftest_stamp,route)
 	@rm -rf $(SELFTEST_BAD)
@@ -237,16 +242,15 @@ tl1_top-selftest-bad: $(call selftest_stamp,route)
 	  grep 'no report' $(SELFTEST_BAD)/port_clock.log
 	fi
 
-	echo "touch count with a limit of -1 cells"
-	if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -f $(lastword $(MAKEFILE_LIST)) tl1_top-selftest-touch \
-	    SELFTEST_TOUCH_LIMIT=-1 > $(SELFTEST_BAD)/touch.log 2>&1; then
+	echo "touch count judged at a limit of -1 cells, on the last touch count against the grade"
+	if ( $(call selftest_touch_judge,$(SELFTEST_TOUCH)/grade.log,-1) ) > $(SELFTEST_BAD)/touch.log 2>&1; then
 	  echo "the touch count passed a limit of -1 cells"
 	  status=FAIL
 	elif ! grep -q 'over the limit of -1' $(SELFTEST_BAD)/touch.log; then
 	  echo "the touch count failed, but not on its limit, see $(SELFTEST_BAD)/touch.log"
 	  status=FAIL
 	else
-	  grep 'over the limit' $(SELFTEST_BAD)/touch.log
+	  cat $(SELFTEST_BAD)/touch.log
 	fi
 
 	echo "$@: $$status"

@@ -1077,6 +1077,60 @@ module tl1_top_tb;
     drain("tracker reuse");
   endtask
 
+  // Misses waiting in every bank at once
+  // The tracker grants round robin over the banks that offer, and it sends the reads in the order it took the
+  // offers, so while every bank still waits the reads rotate over the four ports.
+  task automatic grant_rotation();
+    localparam int MISSES = 3;
+    int first_read;
+    int left [4];
+    int previous;
+    string order;
+    $display("[%0d] misses: every bank offering at once", cycle);
+    l2_settings(2, 10, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    l2.manual = 1;
+    first_read = l2.reads.size();
+    for (int i = 0; i < MISSES; i++)
+      for (int p = 0; p < 4; p++)
+        push(p, address(28'h0580 + 4 * p + i, 48 + i, p));
+    wait_outstanding(4 * MISSES, 200, "grant rotation");
+
+    // Name the port of each read and follow the rotation
+    foreach (left[p])
+      left[p] = MISSES;
+    previous = -1;
+    order = "";
+    for (int r = first_read; r < l2.reads.size(); r++) begin
+      int port;
+      int expected;
+      port = -1;
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < MISSES; i++)
+          if (l2.reads[r].line == line_of(address(28'h0580 + 4 * p + i, 48 + i, p)))
+            port = p;
+      order = {order, $sformatf(" %0d", port)};
+      if (port < 0) begin
+        fail($sformatf("grant rotation: read of line %h, which no port asked for", l2.reads[r].line));
+        continue;
+      end
+      if (previous >= 0) begin
+        expected = previous;
+        do
+          expected = (expected + 1) % 4;
+        while (left[expected] == 0 && expected != previous);
+        check(port == expected, $sformatf("grant rotation: read %0d from port %0d after port %0d, expected port %0d",
+                                          r - first_read, port, previous, expected));
+      end
+      left[port]--;
+      previous = port;
+    end
+    $display("[%0d] grant rotation: ports of the reads in order:%s", cycle, order);
+    l2.manual = 0;
+    l2.release_all();
+    drain("grant rotation");
+  endtask
+
   // Random misses with random L2 latency and order, then one set overloaded with the tracker full
   task automatic test_misses();
     $display("[%0d] misses: random traffic, reordered and interleaved L2", cycle);
@@ -1118,6 +1172,7 @@ module tl1_top_tb;
       model_set_sweep(p, 20 + p, 28'h0500 + 16 * p, 7);
 
     tracker_reuse();
+    grant_rotation();
     set_sweep();
   endtask
 
@@ -1729,9 +1784,11 @@ module tl1_top_tb;
     wait_command_done("busy refusal");
     reg_expect(REG_STATUS, 16'h0013, 16'h0002, "STATUS after refusal");
     reg_expect(REG_MODE, 16'h0001, 16'h0000, "MODE after refused write");
+
     ring.write(REG_FLUSH, 16'h0001);
     wait_command_done("write after refusal");
     reg_expect(REG_STATUS, 16'h0002, 16'h0000, "refusal bit after an accepted write");
+
     check(ring.packets_checked > 40, "ring monitor saw too few packets");
   endtask
 

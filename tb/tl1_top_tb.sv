@@ -1131,6 +1131,52 @@ module tl1_top_tb;
     drain("grant rotation");
   endtask
 
+  // Every tag bit flipped in turn in every way of every bank, missed, found pending, then hit
+  // Set s holds in each way the tag with bit s flipped from a pattern of that way's own, so that each way
+  // compares every bit both ways. A tag bit lost in one way's compare makes its line miss again, which the
+  // count of its reads shows.
+  localparam logic [27:0] TAG_PATTERN [4] = '{28'h0000000, 28'hfffffff, 28'h5555555, 28'haaaaaaa};
+
+  task automatic tag_walk();
+    localparam int BATCH = 14;
+    $display("[%0d] misses: every tag bit flipped in turn in every way", cycle);
+    l2_settings(2, 10, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    flush_quiet();
+    clear_models();
+    reads_checked = l2.reads.size();
+
+    // Fill the ways of the sets in the model's victim order, a batch of distinct sets at a time
+    foreach (VICTIM_ORDER[level])
+      for (int first = 0; first < 28 && failures == 0; first += BATCH) begin
+        for (int p = 0; p < 4; p++)
+          for (int bit_index = first; bit_index < first + BATCH; bit_index++) begin
+            logic [35:0] addr;
+            addr = tag_walk_address(p, bit_index, VICTIM_ORDER[level]);
+            void'(model_push(p, addr, "tag walk miss"));
+            void'(model_push(p, {addr[35:2], addr[1:0] + 2'd1}, "tag walk pending hit"));
+          end
+        model_settle($sformatf("tag walk, way %0d, bits %0d to %0d", VICTIM_ORDER[level], first, first + BATCH - 1));
+      end
+    if (failures != 0)
+      return;
+
+    // Every line again, as hits
+    for (int p = 0; p < 4; p++)
+      for (int bit_index = 0; bit_index < 28; bit_index++)
+        for (int way = 0; way < 4; way++) begin
+          logic [35:0] addr;
+          addr = tag_walk_address(p, bit_index, way);
+          void'(model_push(p, {addr[35:2], addr[1:0] + 2'd2}, "tag walk hit"));
+        end
+    model_settle("tag walk hits");
+  endtask
+
+  // Line of the walk on port p for a tag bit and the way it is meant for
+  function automatic logic [35:0] tag_walk_address(int p, int bit_index, int way);
+    return address(TAG_PATTERN[way] ^ (28'd1 << bit_index), (bit_index + 16 * p) % 64, (bit_index + way) % 4);
+  endfunction
+
   // Random misses with random L2 latency and order, then one set overloaded with the tracker full
   task automatic test_misses();
     $display("[%0d] misses: random traffic, reordered and interleaved L2", cycle);
@@ -1174,6 +1220,7 @@ module tl1_top_tb;
     tracker_reuse();
     grant_rotation();
     set_sweep();
+    tag_walk();
   endtask
 
   // A request for a line whose beats are arriving, at every cycle around its fill

@@ -1663,6 +1663,44 @@ module tl1_top_tb;
     axi_fault_allowed = 0;
   endtask
 
+  // A miss alone in each queue entry in turn, with hits behind it that must wait for it
+  // A round takes one entry for the miss and one for each hit, and their number is prime to the queue depth,
+  // so the lone miss visits every entry whatever entry the queue starts from.
+  task automatic queue_sweep();
+    logic [35:0] warm [4];
+    int hits;
+    $display("[%0d] backpressure: a miss alone in every queue entry", cycle);
+    l2_settings(2, 8, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    hits = 1;
+    while (greatest_divisor(hits + 1, QUEUE_DEPTH) != 1)
+      hits++;
+    for (int p = 0; p < 4; p++) begin
+      warm[p] = address(28'h1010 + p, 3, 0);
+      push(p, warm[p]);
+    end
+    drain("queue sweep warm-up");
+    for (int round = 0; round < QUEUE_DEPTH && failures == 0; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        push(p, address(28'h1020 + 32 * p + round, 32 + round, round % 4));
+        for (int h = 0; h < hits; h++)
+          push(p, {warm[p][35:2], 2'(h + round)}, 0, 1);
+      end
+      drain($sformatf("queue sweep round %0d", round));
+    end
+    $display("[%0d] queue sweep: %0d rounds of a miss and %0d hits", cycle, QUEUE_DEPTH, hits);
+  endtask
+
+  function automatic int greatest_divisor(int a, int b);
+    while (b != 0) begin
+      int rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
+
   // Full queue behind a miss, and stalls on both AXI channels
   task automatic test_backpressure();
     logic [35:0] warm;
@@ -1698,6 +1736,7 @@ module tl1_top_tb;
     l2.manual = 0;
     l2.release_all();
     drain("queue full behind a miss");
+    queue_sweep();
 
     // Address channel stalls
     $display("[%0d] backpressure: arready stalls", cycle);

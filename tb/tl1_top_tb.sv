@@ -1528,6 +1528,87 @@ module tl1_top_tb;
     set_mode(0);
   endtask
 
+  // A failing line on a0 and a second request for it a given number of cycles from the failing beat
+  // A request served by the failed fill returns the error bit, and one that arrives later misses and reads the
+  // line again, which L2 then answers without error. So the error bit of the second request tells whether a
+  // second read of its line must follow.
+  task automatic error_fill_race_step(int offset, int iteration, output bit served);
+    logic [35:0] first;
+    logic [35:0] second;
+    longint unsigned beat1;
+    int reads_before;
+    int expected_reads;
+    first = address(28'h0ea0 + iteration, 48 + iteration % 16, 0);
+    second = {first[35:2], 2'd1};
+    reads_before = l2.reads.size();
+    l2.manual = 1;
+    l2.error_plan[line_of(first)] = 2'b10;
+    push(0, first, 1);
+    while (l2.reads.size() == reads_before)
+      @(negedge core_clk);
+
+    // Place the failing beats, and let a second read of the line answer at once
+    beat1 = cycle + 13;
+    l2.schedule(line_of(first), beat1 - 1, beat1);
+    l2.manual = 0;
+    push(0, second, 2, 0, longint'(beat1) + offset);
+    drain("error fill race", 400);
+    served = last_return_err[0] === 1'b1;
+    expected_reads = served ? 1 : 2;
+    check(l2.count_reads(line_of(first)) == expected_reads,
+          $sformatf("error fill race: request %0d cycles from the failing beat returned error bit %b, and its line was read %0d times",
+                    offset, last_return_err[0], l2.count_reads(line_of(first))));
+  endtask
+
+  // A request for a failing line at every cycle around its fill, then at the last cycle that the fill still
+  // serves with the queue entry of that request in every place
+  // The last request served is the one whose entry is written in the fill cycle itself. A lone miss before each
+  // round makes three entries a round, a number prime to the queue depth, so its entry visits every place.
+  task automatic error_fill_race();
+    int iteration;
+    int last_served;
+    bit served;
+    int served_count;
+    int rounds;
+    iteration = 0;
+    last_served = -100;
+    $display("[%0d] axi_error: a request around the fill of a failing line", cycle);
+    l2_settings(2, 8, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    axi_fault_allowed = 1;
+    for (int offset = -8; offset <= 10 && failures == 0; offset++) begin
+      error_fill_race_step(offset, iteration, served);
+      $display("[%0d] error fill race: request %0d cycles from the failing beat, error bit %b", cycle, offset, served);
+      if (served) begin
+        check(last_served == offset - 1 || last_served == -100,
+              $sformatf("error fill race: request %0d cycles from the failing beat served, but not the one before it", offset));
+        last_served = offset;
+      end
+      iteration++;
+    end
+    check(last_served > -8 && last_served < 10, $sformatf("error fill race: no turn from served to missed (last served %0d)", last_served));
+
+    // Repeat the last served request with its queue entry in each place
+    if (QUEUE_DEPTH % 3 == 0)
+      fail($sformatf("error fill race: three entries a round do not visit every place of %0d", QUEUE_DEPTH));
+    served_count = 0;
+    rounds = 0;
+    for (int round = 0; round < QUEUE_DEPTH && failures == 0; round++) begin
+      push(0, address(28'h0ee0 + round, 32 + round % 16, 3));
+      drain("error fill race, lone miss");
+      error_fill_race_step(last_served, iteration, served);
+      served_count += served;
+      rounds++;
+      iteration++;
+    end
+    $display("[%0d] error fill race: %0d of %0d rounds %0d cycles from the failing beat served by the fill", cycle,
+             served_count, rounds, last_served);
+    check(served_count == rounds, $sformatf("error fill race: %0d of %0d rounds at %0d cycles served by the fill",
+                                            served_count, rounds, last_served));
+    clear_faults(2'b10);
+    axi_fault_allowed = 0;
+  endtask
+
   // Error responses on each beat, the line retried, and the fault pin timing
   task automatic test_axi_error();
     bit [1:0] plans [3] = '{2'b01, 2'b10, 2'b11};
@@ -1661,6 +1742,7 @@ module tl1_top_tb;
     $display("[%0d] axi_error: %0d returns carried the error bit", cycle, errors_returned);
     clear_faults(2'b10);
     axi_fault_allowed = 0;
+    error_fill_race();
   endtask
 
   // A miss alone in each queue entry in turn, with hits behind it that must wait for it

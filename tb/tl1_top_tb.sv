@@ -1515,6 +1515,30 @@ module tl1_top_tb;
     l2.version++;
     flush_quiet();
 
+    // FLUSH write while a switch to lockstep waits for fills
+    // The running flush completes as it started, so the switch is made, and the FLUSH runs after it.
+    $display("[%0d] flush: FLUSH write during a switch to lockstep", cycle);
+    l2.manual = 1;
+    for (int p = 0; p < 4; p++)
+      push(p, address(28'h0c10 + p, 18, 0));
+    cycles(60);
+    ring.write(REG_MODE, 16'h1);
+    wait_command_done("switch before FLUSH write", 8, 0);
+    ring.read(REG_STATUS, data);
+    check(data[3] === 1'b1 && data[4] === 1'b0, $sformatf("switch not waiting while fills are held (STATUS %h)", data));
+    ring.write(REG_FLUSH, 16'h1);
+    cycles(100);
+    l2.manual = 0;
+    l2.release_all();
+    drain("FLUSH write during a switch");
+    wait_command_done("FLUSH write during a switch");
+    reg_expect(REG_MODE, 16'h3, 16'h3, "FLUSH write during a switch to lockstep");
+    reg_expect(REG_STATUS, 16'h4, 16'h0, "FLUSH write during a switch to lockstep");
+    lockstep_mode = 1;
+    set_mode(0);
+    l2.version++;
+    flush_quiet();
+
     // R5: a request held on a0 refuses the switch to lockstep
     $display("[%0d] flush: switch to lockstep with a0 valid", cycle);
     for (int i = 0; i < 400; i++)
@@ -1952,11 +1976,9 @@ module tl1_top_tb;
     wait_command_done("busy refusal");
     reg_expect(REG_STATUS, 16'h0013, 16'h0002, "STATUS after refusal");
     reg_expect(REG_MODE, 16'h0001, 16'h0000, "MODE after refused write");
-
     ring.write(REG_FLUSH, 16'h0001);
     wait_command_done("write after refusal");
     reg_expect(REG_STATUS, 16'h0002, 16'h0000, "refusal bit after an accepted write");
-
     check(ring.packets_checked > 40, "ring monitor saw too few packets");
   endtask
 

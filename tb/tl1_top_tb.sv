@@ -1976,9 +1976,26 @@ module tl1_top_tb;
     wait_command_done("busy refusal");
     reg_expect(REG_STATUS, 16'h0013, 16'h0002, "STATUS after refusal");
     reg_expect(REG_MODE, 16'h0001, 16'h0000, "MODE after refused write");
+
+    // Writes that are not commands leave the refusal bit as it is
+    ring.write(REG_FAULT, 16'h0000);
+    ring.write(REG_ID, 16'hffff);
+    ring.write(REG_STATUS, 16'hffff);
+    ring.write(8'h05, 16'hffff);
+    reg_expect(REG_STATUS, 16'h0003, 16'h0002, "refusal bit after writes that are not commands");
     ring.write(REG_FLUSH, 16'h0001);
     wait_command_done("write after refusal");
     reg_expect(REG_STATUS, 16'h0002, 16'h0000, "refusal bit after an accepted write");
+
+    // A write that is not a command is not refused while the handshake is busy
+    foreach (unknown[i]) begin
+      ring.write_pair(REG_FAULT, 16'h0002, i == 0 ? REG_FAULT : unknown[i], 16'h0000);
+      ring.read(REG_STATUS, data);
+      check(data[1] === 1'b0, $sformatf("write of 0 to register %h refused while busy (STATUS %h)",
+                                        i == 0 ? REG_FAULT : unknown[i], data));
+      wait_command_done("write behind a command");
+    end
+
     check(ring.packets_checked > 40, "ring monitor saw too few packets");
   endtask
 

@@ -7,6 +7,8 @@ FORMAL_RUN := tests/formal/run_proof.sh
 FORMAL_MUTANT := $(FORMAL_BUILD)/survivor/tl1_bank_lookup_mutant.sv
 FORMAL_OBSERVABLE := $(FORMAL_BUILD)/observable/tl1_bank_lookup_mutant.sv
 FORMAL_BROKEN := $(addprefix $(FORMAL_BUILD)/broken/,tl1_bank_queue.sv tl1_miss_tracker.sv tl1_top.sv)
+FORMAL_STATUS := $(addprefix $(FORMAL_BUILD)/status_survivor/,tl1_sync_status.sv tl1_command_cdc_mutant.sv)
+FORMAL_STATUS_OBSERVABLE := $(addprefix $(FORMAL_BUILD)/status_observable/,tl1_sync_status.sv tl1_command_cdc_mutant.sv)
 
 # Stop unless the edit of $(1) into $(2) changed exactly $(3) lines
 define formal_edit_check
@@ -30,6 +32,27 @@ $(FORMAL_OBSERVABLE): rtl/tl1_bank_lookup.sv tests/formal/formal.mk
 	@mkdir -p $(@D)
 	sed -e 's/^module tl1_bank_lookup$$/module tl1_bank_lookup_mutant/' -e '/^        s3_hit <= hit;$$/d' $< > $@
 	$(call formal_edit_check,$<,$@,3)
+
+# Copy the synchronizer with its second flop loading the first during reset too, as the surviving mutant of the
+# status crossing has it
+$(FORMAL_BUILD)/status_survivor/tl1_sync_status.sv: rtl/tl1_sync.sv tests/formal/formal.mk
+	@mkdir -p $(@D)
+	sed -e 's/^module tl1_sync #($$/module tl1_sync_status #(/' -e "s/^      q <= '0;$$/      q <= first_stage;/" $< > $@
+	$(call formal_edit_check,$<,$@,4)
+
+# Copy the synchronizer with neither flop reset, a mutant that the ring shows
+$(FORMAL_BUILD)/status_observable/tl1_sync_status.sv: rtl/tl1_sync.sv tests/formal/formal.mk
+	@mkdir -p $(@D)
+	sed -e 's/^module tl1_sync #($$/module tl1_sync_status #(/' -e "s/^      q <= '0;$$/      q <= first_stage;/" \
+	  -e "s/^      first_stage <= '0;$$/      first_stage <= d;/" $< > $@
+	$(call formal_edit_check,$<,$@,6)
+
+# Copy the command crossing with that synchronizer on its status levels only
+$(FORMAL_BUILD)/status_%/tl1_command_cdc_mutant.sv: rtl/tl1_command_cdc.sv tests/formal/formal.mk
+	@mkdir -p $(@D)
+	sed -e 's/^module tl1_command_cdc ($$/module tl1_command_cdc_mutant (/' \
+	  -e '/^  tl1_sync #($$/{N;N;s/^  tl1_sync #(\(\n    \.WIDTH (6)\n  ) u_status_sync (\)$$/  tl1_sync_status #(\1/}' $< > $@
+	$(call formal_edit_check,$<,$@,4)
 
 # Copy the queue with the head wrapping at 31 instead of the last entry
 $(FORMAL_BUILD)/broken/tl1_bank_queue.sv: rtl/tl1_bank_queue.sv tests/formal/formal.mk
@@ -55,15 +78,18 @@ formal_drain_lines = grep -qF 'assign fill_busy = crossbar_read | read_valid | (
   && grep -qE '\.fill_busy +\(fill_busy\)' $(1) && grep -qE '^ +& tracker_empty$$' $(2) \
   && grep -qE '^ +& ~fill_busy$$' $(2)
 
-# Prove the queue pointers, the lookup against its surviving mutant and the fill drain terms
+# Prove the queue pointers, the lookup and the status crossing against their surviving mutants and the fill drain
+# terms
 # The fill drain proof restates the top's fill term, so it runs only while the lines it stands for are unchanged.
-formal: $(FORMAL_MUTANT)
+formal: $(FORMAL_MUTANT) $(FORMAL_STATUS)
 	@start=$$(date +%s)
 	failed=0
 	$(FORMAL_RUN) "queue pointers" tests/formal/queue_pointers.sby rtl $(FORMAL_BUILD)/queue_pointers PASS \
 	  || failed=$$((failed + 1))
 	FORMAL_COPY=$(dir $(FORMAL_MUTANT)) $(FORMAL_RUN) "lookup against its surviving mutant" \
 	  tests/formal/lookup_miter.sby survivor $(FORMAL_BUILD)/lookup_miter PASS || failed=$$((failed + 1))
+	FORMAL_COPY=$(FORMAL_BUILD)/status_survivor $(FORMAL_RUN) "status crossing against its surviving mutant" \
+	  tests/formal/status_sync_miter.sby survivor $(FORMAL_BUILD)/status_sync_miter PASS || failed=$$((failed + 1))
 
 	echo "fill drain: checking the lines it stands for"
 	if $(call formal_drain_lines,rtl/tl1_top.sv,rtl/tl1_flush_seq.sv); then
@@ -76,15 +102,15 @@ formal: $(FORMAL_MUTANT)
 
 	seconds=$$(( $$(date +%s) - start ))
 	if [ $$failed -eq 0 ]; then
-	  echo "formal: pass, 3 of 3 proved in $$seconds s"
+	  echo "formal: pass, 4 of 4 proved in $$seconds s"
 	else
-	  echo "formal: FAIL, $$failed of 3 not proved, in $$seconds s"
+	  echo "formal: FAIL, $$failed of 4 not proved, in $$seconds s"
 	  exit 1
 	fi
 
-# Show each proof failing on a broken copy, the mutant's hit bit differing when every cycle is compared, and the
-# line check refusing the top's mutant
-formal-bad: $(FORMAL_MUTANT) $(FORMAL_OBSERVABLE) $(FORMAL_BROKEN)
+# Show each proof failing on a broken or observable copy, the mutant's hit bit differing when every cycle is compared,
+# and the line check refusing the top's mutant
+formal-bad: $(FORMAL_MUTANT) $(FORMAL_OBSERVABLE) $(FORMAL_BROKEN) $(FORMAL_STATUS_OBSERVABLE)
 	@start=$$(date +%s)
 	failed=0
 	FORMAL_COPY=$(FORMAL_BUILD)/broken $(FORMAL_RUN) "queue pointers, head wrapping at 31" \
@@ -99,6 +125,9 @@ formal-bad: $(FORMAL_MUTANT) $(FORMAL_OBSERVABLE) $(FORMAL_BROKEN)
 	FORMAL_COPY=$(FORMAL_BUILD)/broken $(FORMAL_RUN) "fill drain, entry freed at its staging read" \
 	  tests/formal/fill_drain.sby broken $(FORMAL_BUILD)/bad/fill_drain FAIL drain_equal \
 	  || failed=$$((failed + 1))
+	FORMAL_COPY=$(FORMAL_BUILD)/status_observable $(FORMAL_RUN) "status crossing against an observable mutant" \
+	  tests/formal/status_sync_miter.sby observable $(FORMAL_BUILD)/bad/status_observable FAIL ring_out_data_equal \
+	  || failed=$$((failed + 1))
 
 	echo "fill drain lines, top with the mutant of its line 499: checking"
 	if $(call formal_drain_lines,$(FORMAL_BUILD)/broken/tl1_top.sv,rtl/tl1_flush_seq.sv); then
@@ -110,8 +139,8 @@ formal-bad: $(FORMAL_MUTANT) $(FORMAL_OBSERVABLE) $(FORMAL_BROKEN)
 
 	seconds=$$(( $$(date +%s) - start ))
 	if [ $$failed -eq 0 ]; then
-	  echo "formal-bad: pass, 5 of 5 bad inputs refused, in $$seconds s"
+	  echo "formal-bad: pass, 6 of 6 bad inputs refused, in $$seconds s"
 	else
-	  echo "formal-bad: FAIL, $$failed of 5 bad inputs taken, in $$seconds s"
+	  echo "formal-bad: FAIL, $$failed of 6 bad inputs taken, in $$seconds s"
 	  exit 1
 	fi

@@ -1077,6 +1077,106 @@ module tl1_top_tb;
     drain("tracker reuse");
   endtask
 
+  // Misses waiting in every bank at once
+  // The tracker grants round robin over the banks that offer, and it sends the reads in the order it took the
+  // offers, so while every bank still waits the reads rotate over the four ports.
+  task automatic grant_rotation();
+    localparam int MISSES = 3;
+    int first_read;
+    int left [4];
+    int previous;
+    string order;
+    $display("[%0d] misses: every bank offering at once", cycle);
+    l2_settings(2, 10, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    l2.manual = 1;
+    first_read = l2.reads.size();
+    for (int i = 0; i < MISSES; i++)
+      for (int p = 0; p < 4; p++)
+        push(p, address(28'h0580 + 4 * p + i, 48 + i, p));
+    wait_outstanding(4 * MISSES, 200, "grant rotation");
+
+    // Name the port of each read and follow the rotation
+    foreach (left[p])
+      left[p] = MISSES;
+    previous = -1;
+    order = "";
+    for (int r = first_read; r < l2.reads.size(); r++) begin
+      int port;
+      int expected;
+      port = -1;
+      for (int p = 0; p < 4; p++)
+        for (int i = 0; i < MISSES; i++)
+          if (l2.reads[r].line == line_of(address(28'h0580 + 4 * p + i, 48 + i, p)))
+            port = p;
+      order = {order, $sformatf(" %0d", port)};
+      if (port < 0) begin
+        fail($sformatf("grant rotation: read of line %h, which no port asked for", l2.reads[r].line));
+        continue;
+      end
+      if (previous >= 0) begin
+        expected = previous;
+        do
+          expected = (expected + 1) % 4;
+        while (left[expected] == 0 && expected != previous);
+        check(port == expected, $sformatf("grant rotation: read %0d from port %0d after port %0d, expected port %0d",
+                                          r - first_read, port, previous, expected));
+      end
+      left[port]--;
+      previous = port;
+    end
+    $display("[%0d] grant rotation: ports of the reads in order:%s", cycle, order);
+    l2.manual = 0;
+    l2.release_all();
+    drain("grant rotation");
+  endtask
+
+  // Every tag bit flipped in turn in every way of every bank, missed, found pending, then hit
+  // Set s holds in each way the tag with bit s flipped from a pattern of that way's own, so that each way
+  // compares every bit both ways. A tag bit lost in one way's compare makes its line miss again, which the
+  // count of its reads shows.
+  localparam logic [27:0] TAG_PATTERN [4] = '{28'h0000000, 28'hfffffff, 28'h5555555, 28'haaaaaaa};
+
+  task automatic tag_walk();
+    localparam int BATCH = 14;
+    $display("[%0d] misses: every tag bit flipped in turn in every way", cycle);
+    l2_settings(2, 10, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    flush_quiet();
+    clear_models();
+    reads_checked = l2.reads.size();
+
+    // Fill the ways of the sets in the model's victim order, a batch of distinct sets at a time
+    foreach (VICTIM_ORDER[level])
+      for (int first = 0; first < 28 && failures == 0; first += BATCH) begin
+        for (int p = 0; p < 4; p++)
+          for (int bit_index = first; bit_index < first + BATCH; bit_index++) begin
+            logic [35:0] addr;
+            addr = tag_walk_address(p, bit_index, VICTIM_ORDER[level]);
+            void'(model_push(p, addr, "tag walk miss"));
+            void'(model_push(p, {addr[35:2], addr[1:0] + 2'd1}, "tag walk pending hit"));
+          end
+        model_settle($sformatf("tag walk, way %0d, bits %0d to %0d", VICTIM_ORDER[level], first, first + BATCH - 1));
+      end
+    if (failures != 0)
+      return;
+
+    // Every line again, as hits
+    for (int p = 0; p < 4; p++)
+      for (int bit_index = 0; bit_index < 28; bit_index++)
+        for (int way = 0; way < 4; way++) begin
+          logic [35:0] addr;
+          addr = tag_walk_address(p, bit_index, way);
+          void'(model_push(p, {addr[35:2], addr[1:0] + 2'd2}, "tag walk hit"));
+        end
+    model_settle("tag walk hits");
+  endtask
+
+  // Line of the walk on port p for a tag bit and the way it is meant for
+  function automatic logic [35:0] tag_walk_address(int p, int bit_index, int way);
+    return address(TAG_PATTERN[way] ^ (28'd1 << bit_index), (bit_index + 16 * p) % 64, (bit_index + way) % 4);
+  endfunction
+
   // Random misses with random L2 latency and order, then one set overloaded with the tracker full
   task automatic test_misses();
     $display("[%0d] misses: random traffic, reordered and interleaved L2", cycle);
@@ -1118,7 +1218,9 @@ module tl1_top_tb;
       model_set_sweep(p, 20 + p, 28'h0500 + 16 * p, 7);
 
     tracker_reuse();
+    grant_rotation();
     set_sweep();
+    tag_walk();
   endtask
 
   // A request for a line whose beats are arriving, at every cycle around its fill
@@ -1413,6 +1515,30 @@ module tl1_top_tb;
     l2.version++;
     flush_quiet();
 
+    // FLUSH write while a switch to lockstep waits for fills
+    // The running flush completes as it started, so the switch is made, and the FLUSH runs after it.
+    $display("[%0d] flush: FLUSH write during a switch to lockstep", cycle);
+    l2.manual = 1;
+    for (int p = 0; p < 4; p++)
+      push(p, address(28'h0c10 + p, 18, 0));
+    cycles(60);
+    ring.write(REG_MODE, 16'h1);
+    wait_command_done("switch before FLUSH write", 8, 0);
+    ring.read(REG_STATUS, data);
+    check(data[3] === 1'b1 && data[4] === 1'b0, $sformatf("switch not waiting while fills are held (STATUS %h)", data));
+    ring.write(REG_FLUSH, 16'h1);
+    cycles(100);
+    l2.manual = 0;
+    l2.release_all();
+    drain("FLUSH write during a switch");
+    wait_command_done("FLUSH write during a switch");
+    reg_expect(REG_MODE, 16'h3, 16'h3, "FLUSH write during a switch to lockstep");
+    reg_expect(REG_STATUS, 16'h4, 16'h0, "FLUSH write during a switch to lockstep");
+    lockstep_mode = 1;
+    set_mode(0);
+    l2.version++;
+    flush_quiet();
+
     // R5: a request held on a0 refuses the switch to lockstep
     $display("[%0d] flush: switch to lockstep with a0 valid", cycle);
     for (int i = 0; i < 400; i++)
@@ -1424,6 +1550,87 @@ module tl1_top_tb;
     set_mode(1);
     reg_expect(REG_STATUS, 16'h4, 16'h0, "switch after a refusal");
     set_mode(0);
+  endtask
+
+  // A failing line on a0 and a second request for it a given number of cycles from the failing beat
+  // A request served by the failed fill returns the error bit, and one that arrives later misses and reads the
+  // line again, which L2 then answers without error. So the error bit of the second request tells whether a
+  // second read of its line must follow.
+  task automatic error_fill_race_step(int offset, int iteration, output bit served);
+    logic [35:0] first;
+    logic [35:0] second;
+    longint unsigned beat1;
+    int reads_before;
+    int expected_reads;
+    first = address(28'h0ea0 + iteration, 48 + iteration % 16, 0);
+    second = {first[35:2], 2'd1};
+    reads_before = l2.reads.size();
+    l2.manual = 1;
+    l2.error_plan[line_of(first)] = 2'b10;
+    push(0, first, 1);
+    while (l2.reads.size() == reads_before)
+      @(negedge core_clk);
+
+    // Place the failing beats, and let a second read of the line answer at once
+    beat1 = cycle + 13;
+    l2.schedule(line_of(first), beat1 - 1, beat1);
+    l2.manual = 0;
+    push(0, second, 2, 0, longint'(beat1) + offset);
+    drain("error fill race", 400);
+    served = last_return_err[0] === 1'b1;
+    expected_reads = served ? 1 : 2;
+    check(l2.count_reads(line_of(first)) == expected_reads,
+          $sformatf("error fill race: request %0d cycles from the failing beat returned error bit %b, and its line was read %0d times",
+                    offset, last_return_err[0], l2.count_reads(line_of(first))));
+  endtask
+
+  // A request for a failing line at every cycle around its fill, then at the last cycle that the fill still
+  // serves with the queue entry of that request in every place
+  // The last request served is the one whose entry is written in the fill cycle itself. A lone miss before each
+  // round makes three entries a round, a number prime to the queue depth, so its entry visits every place.
+  task automatic error_fill_race();
+    int iteration;
+    int last_served;
+    bit served;
+    int served_count;
+    int rounds;
+    iteration = 0;
+    last_served = -100;
+    $display("[%0d] axi_error: a request around the fill of a failing line", cycle);
+    l2_settings(2, 8, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    axi_fault_allowed = 1;
+    for (int offset = -8; offset <= 10 && failures == 0; offset++) begin
+      error_fill_race_step(offset, iteration, served);
+      $display("[%0d] error fill race: request %0d cycles from the failing beat, error bit %b", cycle, offset, served);
+      if (served) begin
+        check(last_served == offset - 1 || last_served == -100,
+              $sformatf("error fill race: request %0d cycles from the failing beat served, but not the one before it", offset));
+        last_served = offset;
+      end
+      iteration++;
+    end
+    check(last_served > -8 && last_served < 10, $sformatf("error fill race: no turn from served to missed (last served %0d)", last_served));
+
+    // Repeat the last served request with its queue entry in each place
+    if (QUEUE_DEPTH % 3 == 0)
+      fail($sformatf("error fill race: three entries a round do not visit every place of %0d", QUEUE_DEPTH));
+    served_count = 0;
+    rounds = 0;
+    for (int round = 0; round < QUEUE_DEPTH && failures == 0; round++) begin
+      push(0, address(28'h0ee0 + round, 32 + round % 16, 3));
+      drain("error fill race, lone miss");
+      error_fill_race_step(last_served, iteration, served);
+      served_count += served;
+      rounds++;
+      iteration++;
+    end
+    $display("[%0d] error fill race: %0d of %0d rounds %0d cycles from the failing beat served by the fill", cycle,
+             served_count, rounds, last_served);
+    check(served_count == rounds, $sformatf("error fill race: %0d of %0d rounds at %0d cycles served by the fill",
+                                            served_count, rounds, last_served));
+    clear_faults(2'b10);
+    axi_fault_allowed = 0;
   endtask
 
   // Error responses on each beat, the line retried, and the fault pin timing
@@ -1559,7 +1766,46 @@ module tl1_top_tb;
     $display("[%0d] axi_error: %0d returns carried the error bit", cycle, errors_returned);
     clear_faults(2'b10);
     axi_fault_allowed = 0;
+    error_fill_race();
   endtask
+
+  // A miss alone in each queue entry in turn, with hits behind it that must wait for it
+  // A round takes one entry for the miss and one for each hit, and their number is prime to the queue depth,
+  // so the lone miss visits every entry whatever entry the queue starts from.
+  task automatic queue_sweep();
+    logic [35:0] warm [4];
+    int hits;
+    $display("[%0d] backpressure: a miss alone in every queue entry", cycle);
+    l2_settings(2, 8, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    hits = 1;
+    while (greatest_divisor(hits + 1, QUEUE_DEPTH) != 1)
+      hits++;
+    for (int p = 0; p < 4; p++) begin
+      warm[p] = address(28'h1010 + p, 3, 0);
+      push(p, warm[p]);
+    end
+    drain("queue sweep warm-up");
+    for (int round = 0; round < QUEUE_DEPTH && failures == 0; round++) begin
+      for (int p = 0; p < 4; p++) begin
+        push(p, address(28'h1020 + 32 * p + round, 32 + round, round % 4));
+        for (int h = 0; h < hits; h++)
+          push(p, {warm[p][35:2], 2'(h + round)}, 0, 1);
+      end
+      drain($sformatf("queue sweep round %0d", round));
+    end
+    $display("[%0d] queue sweep: %0d rounds of a miss and %0d hits", cycle, QUEUE_DEPTH, hits);
+  endtask
+
+  function automatic int greatest_divisor(int a, int b);
+    while (b != 0) begin
+      int rest;
+      rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return a;
+  endfunction
 
   // Full queue behind a miss, and stalls on both AXI channels
   task automatic test_backpressure();
@@ -1596,6 +1842,7 @@ module tl1_top_tb;
     l2.manual = 0;
     l2.release_all();
     drain("queue full behind a miss");
+    queue_sweep();
 
     // Address channel stalls
     $display("[%0d] backpressure: arready stalls", cycle);
@@ -1729,9 +1976,26 @@ module tl1_top_tb;
     wait_command_done("busy refusal");
     reg_expect(REG_STATUS, 16'h0013, 16'h0002, "STATUS after refusal");
     reg_expect(REG_MODE, 16'h0001, 16'h0000, "MODE after refused write");
+
+    // Writes that are not commands leave the refusal bit as it is
+    ring.write(REG_FAULT, 16'h0000);
+    ring.write(REG_ID, 16'hffff);
+    ring.write(REG_STATUS, 16'hffff);
+    ring.write(8'h05, 16'hffff);
+    reg_expect(REG_STATUS, 16'h0003, 16'h0002, "refusal bit after writes that are not commands");
     ring.write(REG_FLUSH, 16'h0001);
     wait_command_done("write after refusal");
     reg_expect(REG_STATUS, 16'h0002, 16'h0000, "refusal bit after an accepted write");
+
+    // A write that is not a command is not refused while the handshake is busy
+    foreach (unknown[i]) begin
+      ring.write_pair(REG_FAULT, 16'h0002, i == 0 ? REG_FAULT : unknown[i], 16'h0000);
+      ring.read(REG_STATUS, data);
+      check(data[1] === 1'b0, $sformatf("write of 0 to register %h refused while busy (STATUS %h)",
+                                        i == 0 ? REG_FAULT : unknown[i], data));
+      wait_command_done("write behind a command");
+    end
+
     check(ring.packets_checked > 40, "ring monitor saw too few packets");
   endtask
 

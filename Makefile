@@ -216,5 +216,7 @@ model:
 # Revisions made by timing ECO, and the self-test revision's patched sources
 include eco/eco.mk
 include eco/selftest_src.mk
+include eco/selftest.mk
 include tools/eco.mk
+include tools/selftest_equiv.mk
 include tests/formal/formal.mk

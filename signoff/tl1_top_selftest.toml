@@ -37,25 +37,21 @@ except = [
   "u_ring_node.selftest_target*",
   # Spare cells, placed in the grade's free sites and tied off, with their spare scan flops off the clock
   "spare_*",
-  # Removed: the grade's OR trees of the compared groups, which the netlist update replaced by the patched synthesis'
-  # trees with a tap for each group and pair's difference flop
-  "_11588_", "_11593_", "_11598_", "_11603_", "_11608_", "_11613_", "_11630_", "_11635_", "_11640_", "_11645_",
-  "_11646_", "_11647_", "_11652_", "_11657_", "_11662_", "_11667_", "_11672_", "_11677_", "_11682_", "_11687_",
-  "_11692_", "_11697_", "_11702_", "_11707_", "_11712_", "_11717_", "_11722_", "_11727_", "_11728_", "_11729_",
-  "_11734_", "_11739_", "_11743_", "_11748_", "_11753_", "_11758_", "_11759_", "_11760_", "_16131_", "_16140_",
-  "_16149_", "_16158_", "_16167_", "_16188_", "_16218_", "_16227_", "_16230_", "remap6726", "remap6727", "remap6728",
-  "remap6729", "remap6752",
-  # Removed: other gates whose function the patch changes, in the comparators, the flush sequencer's fault term, and
-  # the ring node's command write and read mux
-  "_12004_", "_12047_", "_12053_", "_13499_", "_13500_", "_13502_", "_13505_", "_13506_", "_13513_", "_13514_",
-  "_13516_", "_13517_", "_15661_", "_16099_", "_16277_", "remap6690", "remap6702", "remap6711", "remap6753",
-  "remap6756", "remap6768",
-  # Removed: buffers of the grade's repairs on nets that the netlist update replaced
-  "load_slew7879", "load_slew8115", "load_slew8208", "rebuffer3296", "rebuffer6633", "rebuffer6976", "rebuffer8416",
-  "rebuffer8417",
-  # Moved: cells that the repair upsized, shifted by up to two sites to legalize, and one gate that the update rebuilt
-  # as a NOR next to the new logic
-  "_11740_", "_16229_", "load_slew6548", "rebuffer9343", "_16209_",
+  # Removed: the control compares' OR tree and its gates, which the netlist update rebuilt from the patched synthesis
+  # with a tap for each group and pair's difference flop
+  "_16099_", "_16131_", "_16140_", "_16149_", "_16158_", "_16167_", "_16188_", "_16218_", "_16227_", "_16230_",
+  "_16277_", "remap6702", "remap6726", "remap6727", "remap6728", "remap6729", "remap6756", "remap6768",
+  # Removed: buffers of the grade's repairs on the replaced compare nets
+  "load_slew7879", "load_slew8115", "load_slew8208", "rebuffer3296", "rebuffer8416", "rebuffer8417",
+  # Removed: the ring node's command decode and read mux, and the command crossing's acknowledge term, which the
+  # SELFTEST register and the INJECT bits change
+  "_12047_", "_12053_", "_13499_", "_13505_", "_13510_", "_13512_", "_13513_", "_13517_", "_15658_", "_15670_",
+  "remap6753",
+  # Removed: the flush sequencer's fault term, which INJECTED now masks
+  "_12004_",
+  # Moved: a gate of the control compare that the update rebuilt as an OR4 next to the new logic, an XNOR of the
+  # compare and a buffer that the repair upsized and shifted to legalize
+  "_16209_", "remap6698", "load_slew6548",
 ]
 reason = "the self-test adds its logic and flops on the grade's routed top, with the ports, pins, outline and clock tree above the leaves kept and the grade's cells in place"
 

@@ -189,7 +189,7 @@ SIGNOFF_CHECKS := tl1_bank-signoff+tl1_bank-eco-signoff+tl1_bank-1050-signoff \
   check-ir-share check-ir-share-eco check-ir-share-1050 check-ir-share-selftest check-ir-share-bad check-ir-share-bad-selftest
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(foreach stage,gds views,$(level)-$(stage) $(level)-eco-$(stage) $(level)-1050-$(stage))) \
-  tl1_top-selftest-gds
+  tl1_top-selftest-synth tl1_top-selftest-gds
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 # Check constraints and taps before routing

@@ -1,7 +1,7 @@
 diff -ruN -x tl1_ref_pkg.sv a/tb/tl1_selftest_cases.svh b/tb/tl1_selftest_cases.svh
 --- a/tb/tl1_selftest_cases.svh
 +++ b/tb/tl1_selftest_cases.svh
-@@ -0,0 +1,790 @@
+@@ -0,0 +1,878 @@
 +  // Lockstep alarm self-test cases
 +
 +  localparam logic [7:0] REG_SELFTEST = 8'h05;
@@ -780,14 +780,102 @@ diff -ruN -x tl1_ref_pkg.sv a/tb/tl1_selftest_cases.svh b/tb/tl1_selftest_cases.
 +    first_access("first access after both resets and a self-test");
 +  endtask
 +
-+  // Self-test cases that join each run
++  // Packets around the release of a ring reset
++  // The pin rises well after a ring edge, so the synchronizer releases at the second ring edge after it. Packets
++  // taken at the first two edges are dropped, and the packet taken at the third is answered.
++  task automatic ring_release_edges();
++    logic answered [4];
++    $display("[%0d] reset_ring: packets at the first ring edges after the release", cycle);
++    @(posedge ring_clk);
++    #(ring_period * 0.3);
++    ring_rst_n = 1'b0;
++    repeat (4) @(posedge ring_clk);
++    #(ring_period * 0.2);
++    ring_rst_n = 1'b1;
++    @(negedge ring_clk);
++    ring.ring_in_valid = 1'b1;
++    ring.ring_in_data = {2'b01, 6'd0, REG_ID, 16'h0};
++    for (int i = 0; i < 4; i++) begin
++      @(negedge ring_clk);
++      answered[i] = ring_out_valid;
++      if (ring_out_valid === 1'b1)
++        check(ring_out_data === {2'b11, 6'd0, REG_ID, 16'h7c11}, $sformatf("read at ring edge %0d after the release answered %h", i + 1, ring_out_data));
++    end
++    ring.ring_in_valid = 1'b0;
++    ring.ring_in_data = '0;
++    check(answered[0] === 1'b0 && answered[1] === 1'b0 && answered[2] === 1'b1 && answered[3] === 1'b1,
++          $sformatf("reads at the first four ring edges after the release answered %b%b%b%b, expected 0011",
++                    answered[0], answered[1], answered[2], answered[3]));
++  endtask
++
++  // A FLUSH after a refused switch to lockstep keeps split mode, since only a mode command switches
++  task automatic flush_after_refusal();
++    $display("[%0d] flush: FLUSH after a refused switch", cycle);
++    set_gaps(0, 0, 0, 0);
++    for (int i = 0; i < 400; i++)
++      push(0, address(28'h5e00, $urandom_range(63), $urandom_range(3)));
++    cycles(10);
++    set_mode(1, 1);
++    drain("FLUSH after a refused switch");
++    ring.write(REG_FLUSH, 16'h1);
++    wait_command_done("FLUSH after a refused switch");
++    reg_expect(REG_MODE, 16'h3, 16'h2, "FLUSH after a refused switch");
++    reg_expect(REG_STATUS, 16'h14, 16'h4, "FLUSH after a refused switch");
++    set_mode(0);
++    l2.version++;
++  endtask
++
++  // A read address waits for arready with its valid high, and a beat for its ID before the address is
++  // taken has no read waiting for data
++  task automatic ar_waiting();
++    logic [35:0] miss;
++    int waited;
++    $display("[%0d] axi_error: read address held by a low arready, and a beat for its ID", cycle);
++    l2_settings(2, 8, 0, 100, 1, 1);
++    set_gaps(0, 0, 0, 0);
++    cycles(10);
++    miss = address(28'h5f00, 12, 1);
++    push(0, miss);
++    waited = 0;
++    while (axi_arvalid !== 1'b1 && waited < 40) begin
++      @(negedge core_clk);
++      waited++;
++    end
++    check(axi_arvalid === 1'b1, "read address valid not raised while arready is low");
++    axi_fault_allowed = 1;
++    l2.stray_cycle = 0;
++    l2.stray_id = int'(axi_arid);
++    waited = 0;
++    while (l2.stray_cycle == 0 && waited < 40) begin
++      @(negedge core_clk);
++      waited++;
++    end
++    cycles(4);
++    check(l2.stray_cycle != 0, "beat for the waiting read address not taken");
++    check(fault_axi_history[(l2.stray_cycle + 1) % 4096] === 1'b1 || fault_axi_history[(l2.stray_cycle + 2) % 4096] === 1'b1,
++          "fault_axi not raised by a beat whose read address is still waiting");
++    check(axi_arvalid === 1'b1, "read address dropped before arready");
++    l2.ar_ready_pct = 100;
++    drain("read address held by a low arready");
++    clear_faults(2'b10);
++    axi_fault_allowed = 0;
++  endtask
++
++  // Cases that join each run
 +  task automatic selftest_cases(string name);
 +    case (name)
 +      "lockstep": selftest_lockstep();
-+      "flush": selftest_flush();
++      "flush": begin
++        selftest_flush();
++        flush_after_refusal();
++      end
++      "axi_error": ar_waiting();
 +      "ring": selftest_ring();
 +      "reset_core": selftest_reset_core();
-+      "reset_ring": selftest_reset_ring();
++      "reset_ring": begin
++        selftest_reset_ring();
++        ring_release_edges();
++      end
 +      "reset_both": selftest_reset_both();
 +      default: ;
 +    endcase

@@ -1,7 +1,7 @@
 diff -ruN -x tl1_ref_pkg.sv a/tb/tl1_selftest_cases.svh b/tb/tl1_selftest_cases.svh
 --- a/tb/tl1_selftest_cases.svh
 +++ b/tb/tl1_selftest_cases.svh
-@@ -0,0 +1,878 @@
+@@ -0,0 +1,935 @@
 +  // Lockstep alarm self-test cases
 +
 +  localparam logic [7:0] REG_SELFTEST = 8'h05;
@@ -861,6 +861,60 @@ diff -ruN -x tl1_ref_pkg.sv a/tb/tl1_selftest_cases.svh b/tb/tl1_selftest_cases.
 +    axi_fault_allowed = 0;
 +  endtask
 +
++  // First cycle from 'from' on with ready low on all four ports, -1 if none up to now
++  function automatic longint hold_cycle(longint unsigned from);
++    for (longint unsigned c = from; c < cycle; c++)
++      if (ready_history[c % 4096] === 4'b0000)
++        return longint'(c);
++    return -1;
++  endfunction
++
++  // A mode command still raised when the core reset ends acts as one raised at the synchronizer's release
++  // The command crossing's synchronizer is reset with the core, so its first stage samples the raised bit at
++  // the first core edge after the release, the third edge after the pin rises. The command then acts in the
++  // second cycle after that edge, and its flush withholds ready as many cycles after the act as a command
++  // written in normal operation, which the case measures first.
++  task automatic command_across_core_reset();
++    longint unsigned edge_cycle;
++    longint unsigned rise_cycle;
++    longint hold;
++    longint delay;
++    $display("[%0d] reset_core: a mode command raised across a core reset", cycle);
++    timed_write(REG_MODE, 16'h1, edge_cycle);
++    wait_command_done("SET_LOCKSTEP in normal operation");
++    hold = hold_cycle(edge_cycle);
++    delay = hold - longint'(edge_cycle + COMMAND_ACT_CYCLES);
++    check(hold > 0 && delay > 0, $sformatf("SET_LOCKSTEP: ready withheld from cycle %0d, the command acted in cycle %0d", hold,
++                                           edge_cycle + COMMAND_ACT_CYCLES));
++    lockstep_mode = 1;
++    set_mode(0);
++
++    // Raise SET_LOCKSTEP and reset the core before it acts
++    wait_ring_phase();
++    fork
++      ring.write(REG_MODE, 16'h1);
++      begin
++        @(ring.packet_taken);
++        #(core_period * 1.3);
++        core_reset_assert();
++        repeat (4) @(posedge core_clk);
++        #(core_period * 0.5);
++        core_rst_n = 1'b1;
++        rise_cycle = cycle;
++      end
++    join
++    l2.version++;
++    lockstep_mode = 0;
++    wait_command_done("SET_LOCKSTEP raised across a core reset");
++    reg_expect(REG_MODE, 16'h3, 16'h3, "SET_LOCKSTEP raised across a core reset");
++    lockstep_mode = 1;
++    hold = hold_cycle(rise_cycle + 3);
++    check(hold == longint'(rise_cycle + 2 + COMMAND_ACT_CYCLES) + delay,
++          $sformatf("SET_LOCKSTEP raised across a core reset: ready withheld from cycle %0d, expected %0d (pin rose in cycle %0d)",
++                    hold, longint'(rise_cycle + 2 + COMMAND_ACT_CYCLES) + delay, rise_cycle));
++    set_mode(0);
++  endtask
++
 +  // Cases that join each run
 +  task automatic selftest_cases(string name);
 +    case (name)
@@ -871,7 +925,10 @@ diff -ruN -x tl1_ref_pkg.sv a/tb/tl1_selftest_cases.svh b/tb/tl1_selftest_cases.
 +      end
 +      "axi_error": ar_waiting();
 +      "ring": selftest_ring();
-+      "reset_core": selftest_reset_core();
++      "reset_core": begin
++        selftest_reset_core();
++        command_across_core_reset();
++      end
 +      "reset_ring": begin
 +        selftest_reset_ring();
 +        ring_release_edges();

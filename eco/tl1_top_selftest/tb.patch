@@ -1,4 +1,4 @@
-diff -ruN -x tl1_ref_pkg.sv a/tb/tl1_selftest_cases.svh b/tb/tl1_selftest_cases.svh
+diff -ruN a/tb/tl1_selftest_cases.svh b/tb/tl1_selftest_cases.svh
 --- a/tb/tl1_selftest_cases.svh
 +++ b/tb/tl1_selftest_cases.svh
 @@ -0,0 +1,935 @@
@@ -937,10 +937,10 @@ diff -ruN -x tl1_ref_pkg.sv a/tb/tl1_selftest_cases.svh b/tb/tl1_selftest_cases.
 +      default: ;
 +    endcase
 +  endtask
-diff -ruN -x tl1_ref_pkg.sv a/tb/tl1_top_tb.sv b/tb/tl1_top_tb.sv
+diff -ruN a/tb/tl1_top_tb.sv b/tb/tl1_top_tb.sv
 --- a/tb/tl1_top_tb.sv
 +++ b/tb/tl1_top_tb.sv
-@@ -1623,7 +1623,7 @@
+@@ -1870,7 +1870,7 @@
      logic valid;
      logic [31:0] out;
      logic [15:0] data;
@@ -949,7 +949,17 @@ diff -ruN -x tl1_ref_pkg.sv a/tb/tl1_top_tb.sv b/tb/tl1_top_tb.sv
  
      // Reset values
      $display("[%0d] ring: reset values", cycle);
-@@ -2064,6 +2064,8 @@
+@@ -1981,7 +1981,8 @@
+     ring.write(REG_FAULT, 16'h0000);
+     ring.write(REG_ID, 16'hffff);
+     ring.write(REG_STATUS, 16'hffff);
+-    ring.write(8'h05, 16'hffff);
++    // Leave bit 3 clear, since a write to SELFTEST with bit 3 set is a command
++    ring.write(8'h05, 16'hfff7);
+     reg_expect(REG_STATUS, 16'h0003, 16'h0002, "refusal bit after writes that are not commands");
+     ring.write(REG_FLUSH, 16'h0001);
+     wait_command_done("write after refusal");
+@@ -2328,6 +2329,8 @@
      set_mode(0);
    endtask
  
@@ -958,7 +968,7 @@ diff -ruN -x tl1_ref_pkg.sv a/tb/tl1_top_tb.sv b/tb/tl1_top_tb.sv
    // Run selection
  
    initial begin
-@@ -2093,6 +2095,7 @@
+@@ -2357,6 +2360,7 @@
        "reset_both": test_reset_both();
        default: fail($sformatf("unknown test %s", test_name));
      endcase

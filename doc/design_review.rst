@@ -4,7 +4,9 @@ Svishtov-TL1 design review
 The plan was reviewed by readers who had no part in it. They worked concrete cases through it step
 by step and reported only faults that they could show with a failing case. Findings 1 to 10 come
 from the review of the first plan, and findings 11 to 16 from a second review of the changed plan.
-The plan was changed for every finding, and the specification holds the result.
+The plan was changed for every finding, and the specification holds the result. Findings S1 to S6
+come from a review of revision ``selftest`` against the specification, the interface and the RTL
+as built, in its own table below.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +134,59 @@ The plan was changed for every finding, and the specification holds the result.
      - The limit covers all rounds together, counted against the base database after every round.
        The timing plan was changed to match.
      - touch count of every ECO round (``make touch-count``, runs eco-bank-1 and eco-top-1)
+
+Revision selftest
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - In lockstep with misses waiting in the banks, a self-test sets the sticky fault and a FLUSH
+       or SET_SPLIT is accepted before the clear. The flush sequencer takes the fault as a
+       divergence, stops misses and discards the requests in the banks, which never return.
+     - serious
+     - The flush sequencer takes the lockstep fault as a divergence only while INJECTED is low.
+     - run flush of the revision's bench (FLUSH, SET_SPLIT and a split FLUSH with misses outstanding after a passing self-test)
+   * - S2
+     - INJECT to target 0 passes, and INJECT to target 7 follows without a clear while pair 1's
+       return OR is stuck at 0. The fault and INJECTED are still high, so the controller reads a
+       pass for a target that was never tested.
+     - serious
+     - A SELFTEST command write is refused (STATUS bit 1) while the ring's copy of FAULT bit 0 is
+       high, and the core clears INJECTED whenever an INJECT acts.
+     - run lockstep of the revision's bench (a second INJECT with the fault set is refused), ``make selftest-coverage``
+   * - S3
+     - Deriving INJECTED from the return difference in the same cycle puts another AND-OR level and
+       a second load behind the return OR tree, which has about 10 ps of slack at 952.38 ps.
+     - serious
+     - Each group and pair's difference is registered in a flop with no gate after the OR tree,
+       and INJECTED is derived one cycle later.
+     - whole sign-off and flat timing of the revision at 952.38 ps, run selftest-1
+   * - S4
+     - Pair 0's payload OR tree is stuck at 0. Inverting bank 2's valid still raises the flag, so
+       the self-test passes while a data divergence with both valids high is never flagged.
+     - serious
+     - The coverage is stated as the valid terms, the group and pair ORs after them, the sticky
+       bit, the pin and the control logic. The payload terms are outside it.
+     - the specification's coverage table, ``make selftest-coverage``
+   * - S5
+     - An injection on target 0 and a single-cycle real return difference on pair 1 meet at one
+       edge. With the set rule of INJECTED winning, the controller clears a real fault.
+     - minor
+     - Differences are registered per group and pair, and a difference of any other group or pair
+       in that cycle clears INJECTED, with priority.
+     - run lockstep of the revision's bench (an injection and a real difference on the other pair in one cycle)
+   * - S6
+     - The eight one-hot commands alone take about 55 cells and the whole change about 155 before
+       scan, hold buffers and repair, against 165 for 1 % of the top.
+     - minor
+     - At most one INJECT is kept during a flush. The new logic is counted from a synthesis of the
+       patched RTL first, and the touch limit is 2 % beyond the grade, within 4 % since the base.
+     - touch count of the revision (``make touch-count-selftest``), run selftest-1. It misses the 2 % and stands in ``signoff/pending``.

@@ -801,7 +801,263 @@ The RTL is frozen at commit a3149f2, which set the queue depth to 20. The first 
 both levels from that RTL through scan, clock trees, routing and GDS to a whole sign-off run, and
 none of its reports called for another RTL change. Any later change to ``rtl/`` needs a reason
 from a sign-off report, a review finding or a failing test, and is listed in this section with
-that reason. The 1.0 GHz revision and the 1.05 GHz grade leave the RTL as it is.
+that reason. The 1.0 GHz revision and the 1.05 GHz grade leave the RTL as it is. Revision
+``selftest`` changes it only by a patch that make applies to a copy (section Revision selftest),
+so the frozen RTL still builds every released revision.
+
+Revision selftest
+-----------------
+
+Revision ``selftest`` adds a self-test of the lockstep alarm path and groups of spare cells to the
+1.05 GHz grade's routed top. A latent fault in the alarm path (a valid difference stuck at 0, a
+broken group or pair OR, a sticky bit that never sets) would stay hidden until the divergence that
+it should catch. With the self-test, the safety controller plants a difference in one compared
+group of one pair and watches ``fault_lockstep`` rise. The banks, the frozen RTL and the released
+revisions are unchanged. The RTL and testbench changes are patches that make applies to a copy of
+the sources, and the layout change is a functional ECO on the grade's routed database.
+
+Register and command
+~~~~~~~~~~~~~~~~~~~~
+
+SELFTEST is ring address ``8'h05``. Bits [2:0] of a write name the target: bit 0 the pair (0 for
+banks 0 and 2, 1 for banks 1 and 3) and bits [2:1] the compared group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Group
+     - Pair
+     - Valid bit inverted on the comparator's branch
+   * - 0, 1
+     - 0, port registers
+     - 0, 1
+     - ``req_valid`` of bank 2, bank 3
+   * - 2, 3
+     - 1, lookup results
+     - 0, 1
+     - ``lookup_valid`` of bank 2, bank 3
+   * - 4, 5
+     - 2, miss offers
+     - 0, 1
+     - ``miss_valid`` of bank 2, bank 3
+   * - 6, 7
+     - 3, bank return registers
+     - 0, 1
+     - ``ret_valid`` of bank 2, bank 3
+
+A write with bit 3 set is a command write and sends INJECT for the target in bits [2:0]. It is
+refused, and STATUS bit 1 is set, while the handshake is busy or while the ring's synchronized
+copy of the sticky lockstep fault (FAULT bit 0) is high, so that a self-test always starts from a
+clear fault. A refused write sends nothing and leaves the stored target as it was. A write with
+bit 3 clear is not a command and changes nothing. A read returns the target of the last accepted
+INJECT in bits [2:0], 0 in bit 3, and the core status level INJECTED in bit 4.
+
+INJECT adds eight one-hot command bits to the command crossing, one a target, so the vector is 14
+bits wide. Each bit has its own two-flop synchronizer and uses the existing four-phase handshake,
+so no multi-bit value crosses, and the rules of the command crossing hold unchanged. INJECTED
+crosses back to the ring through a two-flop synchronizer like the other status levels.
+
+Core action
+~~~~~~~~~~~
+
+When INJECT acts in lockstep mode, the core clears INJECTED and loads a one-hot injection marker
+register beside the comparators. In the next cycle, the injection cycle, the marker inverts the
+named valid bit of the mirror bank (bank 2 or 3) on the comparator's input only. Valid bits are
+compared in every lockstep cycle, so the injected difference exists with or without traffic. It
+passes through that group's valid term, its group and pair OR and the sticky bit exactly as a real
+difference would. Returned data, the banks and every port but ``fault_lockstep`` are unchanged.
+
+An INJECT that reaches the core while a flush runs (FLUSH bit 0 high) is kept as a flag and a
+target, and acts in the cycle after the flush ends, if the block is then in lockstep mode. At most
+one INJECT is kept, and a later one during the same flush replaces it. In split mode the core
+acknowledges INJECT and changes nothing, INJECTED included. After a core reset alone, an INJECT
+that the ring still raises runs again, finds the block in split mode and changes nothing, so the
+safety controller repeats a self-test that met a core reset.
+
+Flag and INJECTED schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles are counted from the core cycle m in which INJECT acts. The marker is high in cycle m + 1,
+the injection cycle. A command acts in the core in the second ``core_clk`` cycle after the first
+``core_clk`` edge that follows the ``ring_clk`` edge at which the ring raises it (one cycle later
+when the first synchronizer stage samples late).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - ``fault_lockstep`` high from
+     - INJECTED high in the core from
+   * - 0, 1, 2 (port registers, lookup results, miss offers)
+     - m + 3
+     - m + 4
+   * - 3 (bank return registers)
+     - m + 2
+     - m + 3
+
+The return group's difference is registered straight into the sticky bit at the edge that ends
+the injection cycle, as a real return difference is. The other groups pass the one extra register
+stage of the control compares first. Both flags stay high until a clear command, and INJECTED can
+fall earlier under the rules below.
+
+Injected or real
+~~~~~~~~~~~~~~~~
+
+Each group and pair's difference is also registered in a difference flop fed straight from the OR
+tree of that group and pair, with no gate between, and the marker is delayed by one cycle to line
+up with it. In cycle m + 2 the difference flops hold the differences of the injection cycle. The
+core sets INJECTED when the injected group and pair's difference set the sticky fault from clear
+and nothing else did, that is, at the end of cycle m + 2 for a return target and of cycle m + 3
+for the other targets, when all of the following hold.
+
+- In cycle m + 2 the difference flop of the marked target is set, and no other difference flop is
+  set while the block is in lockstep mode.
+- For a return target, the sticky fault was clear in the injection cycle and no control compare
+  was registered into it then. For the other targets, the sticky fault is still clear in cycle
+  m + 2.
+- For the other targets, no difference flop is set in cycle m + 3.
+
+INJECTED is cleared, with priority over setting it, by a set difference flop of any other group or
+pair and by any set difference flop in a later cycle without a marker, both while the block is in
+lockstep mode, by an INJECT that acts, by CLEAR_LOCKSTEP or CLEAR_BOTH, and by a core reset.
+
+A real difference in the injected group and pair in the injection cycle itself cannot be told
+apart from the injection. A payload difference (both valid bits high, other data) is read as
+injected. A difference of the valid bits themselves is cancelled by the inversion, so the flag
+does not rise in that cycle. A divergence that lasts is caught by the compares that follow, which
+set the fault and clear INJECTED, but a real difference of that one cycle only is lost in the
+self-test's result, and a cancelled one makes the self-test read as failed.
+
+The flush sequencer takes the lockstep fault as a divergence only while INJECTED is low, so a
+flush after a passing self-test drains and returns every request as on a healthy block. Between
+the rise of ``fault_lockstep`` and the rise of INJECTED (one cycle) no flush can start, because
+the INJECT's handshake is still busy.
+
+INJECT meeting other events
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - INJECT meets
+     - Outcome
+   * - A flush (FLUSH, or a flush already running)
+     - INJECT is kept and acts in the cycle after the flush ends, if the block is in lockstep mode
+       then. The flush drains normally.
+   * - A mode switch (SET_SPLIT or SET_LOCKSTEP)
+     - The switch is a flush, so INJECT waits for it. After a switch to split, INJECT is dropped
+       with no effect. After a switch to lockstep, it acts.
+   * - A clear (CLEAR_LOCKSTEP or CLEAR_BOTH) after the flag has risen
+     - The fault and INJECTED are cleared together in the cycle after the clear acts. A clear and
+       an INJECT never act in the same cycle, because they share one handshake.
+   * - A real difference on the same target in the injection cycle
+     - A payload difference is read as injected: the fault rises and INJECTED is set. A valid
+       difference cancels the injection in that cycle, so the fault rises only if the divergence
+       shows again later, which leaves INJECTED low.
+   * - A real difference on another target or group in the same cycle
+     - The fault rises and INJECTED stays low.
+   * - A real difference in a later cycle
+     - The fault stays set and INJECTED is cleared.
+   * - The lockstep fault already set
+     - The ring refuses the write (STATUS bit 1) while its copy of FAULT bit 0 is high. An INJECT
+       sent in the three ring cycles before the copy rises acts with the fault already set, and
+       INJECTED stays low.
+   * - A refused write
+     - Nothing is sent, the stored target stays, STATUS bit 1 is set until the next accepted
+       command write.
+   * - A core reset alone
+     - The fault, INJECTED, the marker and a kept INJECT are cleared, and the block is in split
+       mode. An INJECT still raised by the ring runs again and changes nothing.
+   * - A ring reset alone
+     - The stored target reads 0, and a raised INJECT is completed or dropped by the crossing's
+       rules. The core keeps the fault and INJECTED, and the ring reads them again after the
+       reset.
+   * - Both resets
+     - Everything is cleared. The block is in split mode with no fault.
+
+Coverage
+~~~~~~~~
+
+A self-test of all eight targets detects a fault of the alarm path below that stops a difference
+from reaching the pin. A fault that raises the flag without a difference (a stuck-at-1) shows as a
+lockstep fault that cannot be cleared, and is found by the clear that follows every self-test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stuck-at fault
+     - Detected by the self-test
+   * - Valid difference term of a group and pair, stuck at 0
+     - yes, by that target
+   * - Group OR and pair OR after the valid terms, stuck at 0
+     - yes
+   * - Extra register stage of the control compares, stuck at 0
+     - yes, by targets 0 to 5
+   * - Lockstep gate of the compares, stuck at 0
+     - yes
+   * - Sticky bit and ``fault_lockstep`` pin, stuck at 0
+     - yes
+   * - Command crossing, marker and INJECTED logic
+     - yes, as a missing flag or a wrong INJECTED
+   * - Payload difference bits (address, ID, hit, way, line, slot, data, error) and their OR trees
+     - no
+   * - Valid bit of bank 0 or 1 before the comparator's branch
+     - no (the injection acts on the mirror's valid only)
+
+The payload terms are outside the self-test because an injection on a payload bit would add a
+gate to the return data compare, the top's tightest path. The safety analysis covers them by
+another means.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later fix of the top be made in the metal layers alone. A fix should find a
+spare within about 30 um of any cell of the top, so that the spare adds only a few picoseconds of
+wire to the path that it joins, and the groups therefore stand at a pitch of 60 um in the top's
+standard-cell area. That area is the south strip, 468.3 by 50.4 um (23,592 um2, of which the
+staging SRAMs take 3,637 um2 and the top's cells 2,034 um2), and the three channels between the
+partitions, each 6.0 by 178.3 um between the partitions' halos. The pitch gives seven groups
+along the strip, one of them in the gap between the staging SRAMs, and three up each channel, 16
+in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells of one group
+     - Count
+     - For
+   * - ``INVx2``, ``BUFx4``
+     - 2, 1
+     - inversion and drive
+   * - ``NAND2xp5``, ``NOR2xp33``, ``AND2x2``, ``OR2x2``
+     - 2, 2, 1, 1
+     - enables and reductions
+   * - ``AOI22xp5``, ``OAI22xp5``, ``XOR2xp5``
+     - 1 each
+     - compares and selects
+   * - ``SDFHx1``
+     - 1
+     - a register, as a scan flop
+   * - ``TIELOx1``
+     - 1
+     - holds the group's inputs low
+
+The 224 cells take about 21 um2, 0.1 % of the free area. Their names begin with ``spare_``, their
+outputs are open, and the gates and tie cells are dont-touch. The flops are not, because a
+dont-touch flop stops the clock tree builder, and their clock pins are tied low, so they are no
+clock sinks and stand on no scan chain. The hand-off lists every spare with its cell, place and
+group. The banks have no spare cells, so a fix inside a bank needs all layers.
+
+ECO rules
+~~~~~~~~~
+
+The change keeps the ports, pins, pin order, outline, macros, power grid and the clock tree above
+the leaves. New flops hang on existing leaf nets of their clock. The new logic and its timing
+repair touch at most 2 % of the top's instances (331 of 16,572) beyond the grade, spare cells
+counted apart, and the top stays within 4 % (662) since the base with the timing rounds included.
+The SLVT cap, the port clock check, flat timing, the IR share and the equivalence of the final
+netlist to the synthesis of the patched RTL hold as for the speed revisions.
 
 Protocol models
 ---------------

@@ -4,7 +4,7 @@ COVERAGE_BUILD := $(BUILD)/selftest_coverage
 COVERAGE_DIR := tests/selftest_coverage
 COVERAGE_TIMEOUT ?= 120
 COVERAGE_BENCH = $(addprefix $(TEST_SELFTEST_SRC)/tb/,tl1_ref_pkg.sv tl1_axi_l2.sv tl1_ring_driver.sv tl1_top_tb.sv)
-.PHONY: selftest-coverage
+.PHONY: selftest-coverage selftest-coverage-bad
 
 # Run the lockstep test once for each row of a table, with that row's fault forced, and judge the run against the row
 # $(1) is the table, $(2) the folder of the runs. Sets rows and misses.
@@ -37,6 +37,22 @@ selftest-coverage: $(COVERAGE_DIR)/faults.txt $(COVERAGE_DIR)/alarm_faults.sv $(
 	rm -rf $(COVERAGE_BUILD)/table
 	$(call coverage_rows,$(COVERAGE_DIR)/faults.txt,$(COVERAGE_BUILD)/table)
 	echo "$@: $$misses of $$rows rows missed, $$(( $$(date +%s) - start_time )) s"
-	[ $$misses -eq 0 ]
+	if [ $$misses -gt 0 ]; then
+	  echo "$@: FAIL"
+	  exit 1
+	fi
 	echo "$@: pass"
 
+# Show that the check fails on a table whose rows expect what the self-test cannot give
+selftest-coverage-bad: $(COVERAGE_DIR)/faults_bad.txt $(COVERAGE_DIR)/alarm_faults.sv $(COVERAGE_DIR)/judge.py
+	@$(call require_inputs,$(TEST_SELFTEST_SRC)/rtl/tl1_lockstep_compare.sv $(COVERAGE_BENCH) \
+	  $(TEST_SELFTEST_SRC)/tb/tl1_selftest_cases.svh)
+	rm -rf $(COVERAGE_BUILD)/bad
+	$(call coverage_rows,$(COVERAGE_DIR)/faults_bad.txt,$(COVERAGE_BUILD)/bad)
+	if [ $$misses -ne $$rows ]; then
+	  echo "the coverage check passed $$((rows - misses)) of $$rows wrong rows"
+	  echo "$@: FAIL"
+	  exit 1
+	fi
+	echo "the coverage check failed all $$rows wrong rows, as it should"
+	echo "$@: pass"

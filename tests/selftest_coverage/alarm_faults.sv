@@ -27,6 +27,8 @@ module selftest_alarm_faults;
       "control_register": force tl1_top_tb.dut.u_lockstep_compare.control_mismatch_q = 1'b0;
       "return_gate": force tl1_top_tb.dut.u_lockstep_compare.return_mismatch = 1'b0;
       "sticky_bit": force tl1_top_tb.dut.u_lockstep_compare.fault_lockstep = 1'b0;
+      "sticky_bit_high": force tl1_top_tb.dut.u_lockstep_compare.fault_lockstep = 1'b1;
+      "lockstep_input": force tl1_top_tb.dut.u_lockstep_compare.lockstep = 1'b0;
       "inject_command": force tl1_top_tb.dut.u_lockstep_compare.inject_command = '0;
       "marker": force tl1_top_tb.dut.u_lockstep_compare.marker = '0;
       "injected": force tl1_top_tb.dut.u_lockstep_compare.injected = 1'b0;

@@ -256,3 +256,55 @@ tl1_top-selftest-bad: $(call selftest_stamp,route)
 	echo "$@: $$status"
 	[ $$status = pass ]
 .PHONY: tl1_top-selftest-bad
+
+# Abstract and one timing view per corner of the revision's top, each in a session of its own
+SELFTEST_VIEW_FILES := $(SELFTEST_BUILD)/views/tl1_top.lef $(foreach code,SS FF TT,$(SELFTEST_BUILD)/views/tl1_top_$(code).lib)
+$(call selftest_stamp,views): $(call selftest_stamp,final) $(VIEW_SCRIPTS) $(SELFTEST_BUILD)/sdc/tl1_top.func.sdc force
+	$(call stage_begin,$(call selftest_stamp,views),$(SELFTEST_BUILD)/final/tl1_top.odb $(VIEW_SCRIPTS) \
+	  $(SELFTEST_BUILD)/sdc/tl1_top.func.sdc $(SELFTEST_BANK_FILES),,$(SELFTEST_VIEW_FILES),timing views of the self-test revision of tl1_top)
+	for corner in $(foreach corner,$(VIEW_CORNERS),$(firstword $(subst :, ,$(corner)))); do
+	  echo "timing view of the self-test revision of tl1_top at the $$corner corner"
+	  $(call router_env,tl1_top,$(SELFTEST_BUILD)/views) INPUT_DB=$(abspath $(SELFTEST_BUILD)/final/tl1_top.odb) \
+	    VIEW_CORNER=$$corner SDC_FILE=$(abspath $(SELFTEST_BUILD)/sdc/tl1_top.func.sdc) BANK_VIEWS=$(abspath $(SELFTEST_BANK_VIEWS)) \
+	    $(ROUTER) $(FLOW_DIR)/views.tcl 2>&1 | tee $(SELFTEST_BUILD)/views/views.$$corner.log
+	done
+	$(call stage_end,$(call selftest_stamp,views))
+tl1_top-selftest-views: $(call selftest_stamp,views)
+.PHONY: tl1_top-selftest-views
+
+# Whole sign-off of the revision
+# Its windows of the deck are drawn with a seed of the revision's own, as for the speed revisions.
+SELFTEST_SEED := 3
+tl1_top-selftest-signoff: $(call selftest_stamp,gds)
+	signoff run signoff/tl1_top_selftest.toml --out $(BUILD)/signoff/tl1_top_selftest --seed $(SELFTEST_SEED) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+.PHONY: tl1_top-selftest-signoff
+
+# Hand-off of the revision: the grade's views with the self-test's top, its stage scripts, patches and spare list
+handoff-tl1_top-selftest: $(call selftest_stamp,gds) $(call selftest_stamp,views) \
+  $(foreach mode,$(MODES),$(SELFTEST_BUILD)/sdc/tl1_top.$(mode).sdc)
+	rm -rf $(HANDOFF)/tl1_top_selftest
+	mkdir -p $(HANDOFF)/tl1_top_selftest/eco
+	cd $(HANDOFF)/tl1_top_selftest
+	from=$(abspath $(SELFTEST_BUILD))
+	cp $$from/final/final.gds tl1_top.gds
+	cp $$from/views/tl1_top.lef $(foreach code,$(CORNER_CODES),$$from/views/tl1_top_$(code).lib) .
+	cp $$from/final/final.v tl1_top.v
+	cp $(foreach code,$(CORNER_CODES),$$from/final/tl1_top_$(code).spef) .
+	cp $(foreach mode,$(MODES),$$from/sdc/tl1_top.$(mode).sdc) .
+	cp $$from/final/tl1_top.sdc tl1_top.func.written.sdc
+	cp $$from/spares/spares.txt tl1_top.spares.txt
+	cp $(CURDIR)/eco/eco.tcl $(CURDIR)/flow/final.tcl $(CURDIR)/$(SELFTEST_DIR)/*.tcl $(CURDIR)/$(SELFTEST_DIR)/*.patch eco/
+	for stage in $(SELFTEST_STAGES); do
+	  if [ -f $$from/$$stage/reports/changes.txt ]; then
+	    cp $$from/$$stage/reports/changes.txt eco/$$stage.changes.txt
+	  fi
+	  if [ -f $$from/$$stage/reports/figures.txt ]; then
+	    cp $$from/$$stage/reports/figures.txt eco/$$stage.figures.txt
+	  fi
+	done
+	cd $(CURDIR)
+	python3 scripts/handoff_manifest.py --level tl1_top --revision selftest --clock "1.05 GHz with the self-test" \
+	  --report $(BUILD)/signoff/tl1_top_selftest/report.json $(HANDOFF)/tl1_top_selftest
+handoff: handoff-tl1_top-selftest
+.PHONY: handoff-tl1_top-selftest

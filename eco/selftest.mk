@@ -171,47 +171,9 @@ tl1_top-selftest-gds: $(call selftest_stamp,gds)
 tl1_top-selftest: tl1_top-selftest-gds
 .PHONY: tl1_top-selftest-final tl1_top-selftest-gds tl1_top-selftest tl1_top-selftest-port-clock
 
-# Count the cells that the revision touched, against the base and against the grade
-# The spare cells are left out of the route stage's dump, since the specification counts them apart. Against the
-# base the touch count's own limit of 4 % holds, and against the grade the revision's own share of that limit.
-SELFTEST_TOUCH := $(SELFTEST_BUILD)/touch
-SELFTEST_TOUCH_LIMIT ?= 331
-SELFTEST_GRADE_NETLIST ?= $(BUILD)/tl1_top_1050/final/final.v
-# Judge the touched count of a touch count log $(1) against the limit $(2)
-define selftest_touch_judge
-touched=$$(awk '$$1 == "touched" { print $$2 }' $(1))
-	if ! [[ "$$touched" =~ ^[0-9]+$$ ]]; then
-	  echo "$@: no touched count in $(1)"
-	  exit 1
-	fi
-	if [ $$touched -gt $(2) ]; then
-	  echo "$@: $$touched cells touched beyond the grade, over the limit of $(2)"
-	  exit 1
-	fi
-	echo "$@: $$touched cells touched beyond the grade, at most $(2)"
-endef
-
-tl1_top-selftest-touch: $(call selftest_stamp,route)
-	@$(call layout_dump,$(BASE_DB_tl1_top),$(SELFTEST_TOUCH)/base.dump,base of tl1_top)
-	$(call layout_dump,$(SELFTEST_START),$(SELFTEST_TOUCH)/grade.dump,1.05 GHz grade of tl1_top)
-	$(call layout_dump,$(SELFTEST_BUILD)/route/tl1_top.odb,$(SELFTEST_TOUCH)/route.dump,route stage of the self-test revision)
-	awk '$$1 == "inst" && $$2 ~ /^spare_/ { spares++; next } $$1 == "end" { $$3 -= spares } { print }
-	  END { print spares " spare cells left out" > "/dev/stderr" }' $(SELFTEST_TOUCH)/route.dump > $(SELFTEST_TOUCH)/route_without_spares.dump
-	echo "self-test revision against the base"
-	python3 scripts/touch_count.py --level tl1_top --netlist $(BASE_NETLIST_tl1_top) $(SELFTEST_TOUCH)/base.dump \
-	  $(SELFTEST_TOUCH)/route_without_spares.dump | tee $(SELFTEST_TOUCH)/base.log
-	echo "self-test revision against the grade"
-	set +e
-	python3 scripts/touch_count.py --level tl1_top --netlist $(SELFTEST_GRADE_NETLIST) $(SELFTEST_TOUCH)/grade.dump \
-	  $(SELFTEST_TOUCH)/route_without_spares.dump > $(SELFTEST_TOUCH)/grade.log
-	set -e
-	cat $(SELFTEST_TOUCH)/grade.log
-	$(call selftest_touch_judge,$(SELFTEST_TOUCH)/grade.log,$(SELFTEST_TOUCH_LIMIT))
-.PHONY: tl1_top-selftest-touch
-
 # Show the revision's own checks failing on bad inputs
 # The stitch stage is run on the spares stage's layout with a synchronizer pattern that names the last flop of chain
-# 22, the port clock session on a stage without parasitics, and the touch count's last log with a limit of -1 cells.
+# 22, and the port clock session on a stage without parasitics. The touch count is make touch-count-selftest.
 SELFTEST_BAD := $(SELFTEST_BUILD)/bad
 tl1_top-selftest-bad: $(call selftest_stamp,route)
 	@rm -rf $(SELFTEST_BAD)
@@ -240,17 +202,6 @@ tl1_top-selftest-bad: $(call selftest_stamp,route)
 	  status=FAIL
 	else
 	  grep 'no report' $(SELFTEST_BAD)/port_clock.log
-	fi
-
-	echo "touch count judged at a limit of -1 cells, on the last touch count against the grade"
-	if ( $(call selftest_touch_judge,$(SELFTEST_TOUCH)/grade.log,-1) ) > $(SELFTEST_BAD)/touch.log 2>&1; then
-	  echo "the touch count passed a limit of -1 cells"
-	  status=FAIL
-	elif ! grep -q 'over the limit of -1' $(SELFTEST_BAD)/touch.log; then
-	  echo "the touch count failed, but not on its limit, see $(SELFTEST_BAD)/touch.log"
-	  status=FAIL
-	else
-	  cat $(SELFTEST_BAD)/touch.log
 	fi
 
 	echo "$@: $$status"

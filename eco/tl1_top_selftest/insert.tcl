@@ -89,8 +89,9 @@ puts "insert: [dict size $port_leaf_nets] leaf nets clock port registers and tak
 
 # Hang each new register on the leaf net of the nearest register of its own clock
 # The new netlist clocks its registers from the clock ports. A register on a port or a trunk would move the tree's
-# balance, so each joins a leaf net of the built tree, next to the registers it talks to, but not one of a port
-# register, and no leaf net takes more than a few, so that no leaf buffer's load grows much.
+# balance, so each joins a leaf net of the built tree, next to the registers it talks to. On core_clk that is never a
+# port register's leaf net, and no leaf net takes more than a few, so that no leaf buffer's load grows much. The ring
+# clock has only a few leaf nets, and its 10 ns period leaves its port registers far from the check's bar.
 set leaf_new_sinks 4
 set leaf_added [dict create]
 set old_registers {}
@@ -121,11 +122,12 @@ foreach inst $new_registers {
       continue
     }
     set other_leaf [[$other findITerm CLK] getNet]
-    if {$other_leaf eq "NULL" || [dict exists $port_leaf_nets [$other_leaf getName]]} {
+    if {$other_leaf eq "NULL"} {
       continue
     }
-    if {[dict exists $leaf_added [$other_leaf getName]]
-        && [dict get $leaf_added [$other_leaf getName]] >= $leaf_new_sinks} {
+    if {$clock eq "core_clk" && ([dict exists $port_leaf_nets [$other_leaf getName]]
+        || ([dict exists $leaf_added [$other_leaf getName]]
+            && [dict get $leaf_added [$other_leaf getName]] >= $leaf_new_sinks))} {
       continue
     }
     if {[register_clock $other] eq $clock} {

@@ -68,32 +68,9 @@ foreach inst [$block getInsts] {
 }
 puts "insert: [llength $kept_ties] new tie cells kept, $shared_ties shared out"
 
-# Find the leaf nets that clock the port registers
-# A new sink on such a net delays the port registers that the port clock check judges: with 27 new registers on one
-# leaf net next to the req_b0 port registers, that group spread 30.2 ps from its mean at SS, against 30 ps.
-set port_leaf_nets {}
-set port_pins [concat [get_fanout -from [all_inputs -no_clocks] -flat -endpoints_only] \
-  [get_fanin -to [all_outputs] -flat -startpoints_only]]
-foreach pin $port_pins {
-  set pin_name [get_full_name $pin]
-  set register [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-  if {$register eq "NULL" || [$register findITerm CLK] eq "NULL"} {
-    continue
-  }
-  set net [[$register findITerm CLK] getNet]
-  if {$net ne "NULL"} {
-    dict set port_leaf_nets [$net getName] 1
-  }
-}
-puts "insert: [dict size $port_leaf_nets] leaf nets clock port registers and take no new register"
-
 # Hang each new register on the leaf net of the nearest register of its own clock
 # The new netlist clocks its registers from the clock ports. A register on a port or a trunk would move the tree's
-# balance, so each joins a leaf net of the built tree, next to the registers it talks to. On core_clk that is never a
-# port register's leaf net, and no leaf net takes more than a few, so that no leaf buffer's load grows much. The ring
-# clock has only a few leaf nets, and its 10 ns period leaves its port registers far from the check's bar.
-set leaf_new_sinks 4
-set leaf_added [dict create]
+# balance, so each joins a leaf net of the built tree, next to the registers it talks to.
 set old_registers {}
 set new_registers {}
 foreach inst [$block getInsts] {
@@ -118,28 +95,12 @@ foreach inst $new_registers {
   foreach other $old_registers {
     lassign [$other getLocation] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best_distance >= 0 && $distance >= $best_distance} {
-      continue
-    }
-    set other_leaf [[$other findITerm CLK] getNet]
-    if {$other_leaf eq "NULL"} {
-      continue
-    }
-    if {$clock eq "core_clk" && ([dict exists $port_leaf_nets [$other_leaf getName]]
-        || ([dict exists $leaf_added [$other_leaf getName]]
-            && [dict get $leaf_added [$other_leaf getName]] >= $leaf_new_sinks))} {
-      continue
-    }
-    if {[register_clock $other] eq $clock} {
+    if {($best_distance < 0 || $distance < $best_distance) && [register_clock $other] eq $clock} {
       set best $other
       set best_distance $distance
     }
   }
-  if {$best eq ""} {
-    error "insert: no leaf net of $clock free for [$inst getName]"
-  }
   set leaf [[$best findITerm CLK] getNet]
-  dict incr leaf_added [$leaf getName]
   if {[drives_clock_net [$leaf getName]]} {
     error "insert: [$leaf getName] next to [$inst getName] is no leaf net"
   }

@@ -76,8 +76,8 @@ proc add_flat_input_budgets {} {
 
 # Repair in passes, each on the wires of the pass before
 # A pass routes its own changes, which the router may lay longer than the repair foresaw, so the next pass times them
-# again. The repair ends once setup keeps half its margin and hold is met, or after the last pass; the route stage
-# takes the last pass's changes.
+# again. The repair ends once setup keeps half its margin, hold is met and no pin is over the slew limit, or after the
+# last pass; the route stage takes the last pass's changes.
 set selftest_setup_margin 10.0
 set repair_passes 3
 set passes_run 0
@@ -92,8 +92,10 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
   report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 > $reports/pass${pass}_flat_inputs.rpt
   set setup_slack [sta::worst_slack -max -scene slow]
   set hold_slack [sta::worst_slack -min -scene fast]
-  puts [format "repair: pass %d starts at setup %.1f ps with flat input budgets, hold %.1f ps" $pass $setup_slack $hold_slack]
-  if {$pass > 1 && $setup_slack >= $selftest_setup_margin / 2.0 && $hold_slack >= 0.0} {
+  set slew_violations [sta::max_slew_violation_count]
+  puts [format "repair: pass %d starts at setup %.1f ps with flat input budgets, hold %.1f ps, %d pins over the slew limit" \
+    $pass $setup_slack $hold_slack $slew_violations]
+  if {$pass > 1 && $setup_slack >= $selftest_setup_margin / 2.0 && $hold_slack >= 0.0 && $slew_violations == 0} {
     set channel [open $::env(STAGE_DIR)/changed_nets.txt w]
     close $channel
     break
@@ -102,6 +104,13 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
   note_instances
   note_nets
   hold_clock_tree
+
+  # Repair slew and load on the new nets first
+  # The update hangs some new gates on nets of the grade whose drivers are small, such as an XOR2xp5 of the control
+  # compare that now also drives a far AND2 of the new logic. The first whole sign-off found 16 such pins over the
+  # 320 ps slew limit at SS, with routes that the repair of timing alone had left as they were.
+  repair_design -max_utilization $max_utilization($level)
+  puts [format "repair: setup after the slew and load repair %.1f ps" [sta::worst_slack -max -scene slow]]
 
   # Repair setup with sizes and Vt swaps first, and buffer only where they left a miss
   repair_timing -setup -setup_margin $selftest_setup_margin -sequence {size vt_swap} -skip_last_gasp -skip_pin_swap \

@@ -50,8 +50,9 @@ except = [
   # Removed: the flush sequencer's fault term, which INJECTED now masks
   "_12004_",
   # Moved: a gate of the control compare that the update rebuilt as an OR4 next to the new logic, an XNOR of the
-  # compare and a buffer that the repair upsized and shifted to legalize
-  "_16209_", "remap6698", "load_slew6548",
+  # compare and a buffer that the repair upsized and shifted to legalize, and three cells that the slew and load repair
+  # resized and the legalizer shifted
+  "_16209_", "remap6698", "load_slew6548", "_16229_", "rebuffer459", "rebuffer9294",
 ]
 reason = "the self-test adds its logic and flops on the grade's routed top, with the ports, pins, outline and clock tree above the leaves kept and the grade's cells in place"
 

@@ -86,3 +86,19 @@ tl1_top_eco,setup_slack_ns,0.03564
 tl1_top_eco,synth_cells,16566
 tl1_top_eco,timed_endpoints,16772
 tl1_top_eco,wire_length_um,522427
+tl1_top_selftest,bench_hit_latency_cycles,5
+tl1_top_selftest,bench_selftest_targets_flagged,8
+tl1_top_selftest,bench_split_hit_chunks_per_cycle,4
+tl1_top_selftest,cell_area_um2,2127.34
+tl1_top_selftest,core_area_um2,107093
+tl1_top_selftest,die_area_um2,114737
+tl1_top_selftest,excepted_endpoints,5198
+tl1_top_selftest,exceptions,17
+tl1_top_selftest,hold_slack_ns,0.007519
+tl1_top_selftest,max_delays_ns,10.9524
+tl1_top_selftest,period_ns,0.95238
+tl1_top_selftest,power_mw,258.013
+tl1_top_selftest,setup_slack_ns,0.011119
+tl1_top_selftest,synth_cells,9489
+tl1_top_selftest,timed_endpoints,17044
+tl1_top_selftest,wire_length_um,529556

@@ -7,7 +7,9 @@ the 16-entry miss tracker with its AXI4 read master to L2, two 64x256 fill stagi
 the lockstep comparators, the mode-switch flush and a node of the chip's register ring. In split mode the banks
 hold 64 KB of independent lines and return four chunks a cycle; in lockstep mode banks 2-3 mirror banks 0-1 and
 every difference raises `fault_lockstep`. The base revision targets 960 MHz, a timing ECO on the routed database
-raises it to 1.0 GHz, and one more ECO round on that revision gives the 1.05 GHz grade.
+raises it to 1.0 GHz, and one more ECO round on that revision gives the 1.05 GHz grade. Revision `selftest` adds a
+self-test of the lockstep comparators' alarm path and groups of spare cells to the grade's routed top, as a
+functional ECO.
 
 ![Routed top level](doc/layout.png)
 
@@ -37,42 +39,62 @@ equal to the base's routed netlists, register by register, and `make formal` pro
 the two mutant judgements that record bench-1 rests on. The RTL is frozen at commit a3149f2 (see the
 specification, section RTL freeze).
 
-Every figure below comes from release-2 at commit afd5735 unless its row names another run. The run records
-are in `runs/`.
+**Revision selftest** (commit 319d50b) lets the safety controller plant a difference in one compared group of one
+mirrored pair through the new SELFTEST register and watch `fault_lockstep` and INJECTED rise (see the
+specification, section Revision selftest). Its RTL, reference model and testbench changes are patches in
+`eco/tl1_top_selftest/` that make applies to a copy of the sources, and its layout is a scripted ECO on the grade's
+routed top: insert the new logic by the router's netlist update, place 16 groups of spare cells (224 cells), stitch
+the 68 new flops into the scan chains, repair timing at 952.38 ps, route the changed nets with the clock trunks held,
+then final views and GDS. Its whole sign-off (signoff-top-selftest-2) gives SIGNOFF PASS, and the bench flags all
+eight targets on the specification's cycle. Two of its own checks miss and stand in `signoff/pending`, so **the
+revision is not signed off**: the touch count beyond the grade is 424 instances (2.56 %) against the specification's
+2 % (331), and the req_b0 port registers' clock spreads 30.3 ps from their mean at SS against 30 ps. Each was tried
+three ways (records selftest-layout-1 to -5 in `runs/`).
 
-| Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade |
-|---|---|---|---|---|
-| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | 4.00 | 4.00 |
-| Hit latency, request port to return port | at most 6 cycles | 5 | 5 | 5 |
-| Bank cells | about 21,000; at most 42,000 | 20,871 synthesized (depth 20) | 26,172 in the routed netlist that the round starts from | the same |
-| Top cells, banks apart | about 15,000; at most 30,000 | 9,153 synthesized | 16,566 in the routed netlist that the round starts from | the same |
-| Bank setup / hold, routed and extracted | 0 ps or more | +115.4 ps at SS, +6.3 ps at FF | +78.2 ps at SS, +6.3 ps at FF | +32.0 ps at SS, +6.3 ps at FF |
-| Top setup / hold, routed and extracted | 0 ps or more | +36.3 ps at SS, +6.6 ps at FF | +35.6 ps at SS, +7.5 ps at FF | +10.1 ps at SS, +7.5 ps at FF |
-| Top clock skew / port skew / clock slew | within the sign-off's bars | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps |
-| Flat setup / hold across the levels, both modes | 0 ps or more | +15.8 ps at SS, +6.6 ps at FF | +15.2 ps at SS, +7.5 ps at FF | +12.2 ps at SS, +7.5 ps at FF |
-| Clock at the port registers (own script) | within 30 ps of the group's mean | 29.5 ps at SS | 29.5 ps at SS | 29.5 ps at SS |
-| Static IR drop, bank / top | 1.0 % / 2.0 % | 0.74 % / 0.73 % | 0.76 % / 0.74 % | 0.80 % / 0.78 % |
-| Power on the workload (estimate) | | bank 53.4 mW, top with banks 241.3 mW | bank 54.4 mW, top with banks 245.8 mW | bank 57.1 mW, top with banks 257.9 mW |
-| SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 6.54 % / 1.10 % | 0.24 % / 6.55 % / 1.10 % | 0.24 % / 6.62 % / 1.11 % |
-| ECO touch count, since the base | at most 4 % of a level's instances | | bank 0 of 26,180, top 43 of 16,572 (0.26 %) | bank 0, top 133 of 16,572 (0.80 %) |
-| Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the frozen check and the touch count | the same dies |
-| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 93.3 % / 100 %, top 86.7 % / 90 % (a third draw) |
-| Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same |
-| DRC, LVS | no error beyond a stock block's | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels |
+Every figure below comes from release-2 at commit afd5735 unless its row names another run, and the self-test
+revision's from signoff-top-selftest-2 and the own checks on its layout at commit 319d50b. The run records are in
+`runs/`.
+
+| Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade | Self-test revision, 1.05 GHz |
+|---|---|---|---|---|---|
+| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | 4.00 | 4.00 | 4.00 |
+| Hit latency, request port to return port | at most 6 cycles | 5 | 5 | 5 | 5 |
+| Bank cells | about 21,000; at most 42,000 | 20,871 synthesized (depth 20) | 26,172 in the routed netlist that the round starts from | the same | the grade's bank |
+| Top cells, banks apart | about 15,000; at most 30,000 | 9,153 synthesized | 16,566 in the routed netlist that the round starts from | the same | 9,464 in the patched synthesis, buffers and ties aside; 17,119 cells in the routed top |
+| Bank setup / hold, routed and extracted | 0 ps or more | +115.4 ps at SS, +6.3 ps at FF | +78.2 ps at SS, +6.3 ps at FF | +32.0 ps at SS, +6.3 ps at FF | the grade's bank |
+| Top setup / hold, routed and extracted | 0 ps or more | +36.3 ps at SS, +6.6 ps at FF | +35.6 ps at SS, +7.5 ps at FF | +10.1 ps at SS, +7.5 ps at FF | +11.1 ps at SS, +7.5 ps at FF |
+| Top clock skew / port skew / clock slew | within the sign-off's bars | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | port skew 18.9 ps at SS (bar 47.6 ps), clock slew 43.8 ps at TT (bar 60 ps) |
+| Flat setup / hold across the levels, both modes | 0 ps or more | +15.8 ps at SS, +6.6 ps at FF | +15.2 ps at SS, +7.5 ps at FF | +12.2 ps at SS, +7.5 ps at FF | +6.5 ps at SS, +7.5 ps at FF |
+| Clock at the port registers (own script) | within 30 ps of the group's mean | 29.5 ps at SS | 29.5 ps at SS | 29.5 ps at SS | **30.3 ps at SS on the req_b0 registers: miss**, pending |
+| Static IR drop, bank / top | 1.0 % / 2.0 % | 0.74 % / 0.73 % | 0.76 % / 0.74 % | 0.80 % / 0.78 % | the grade's bank / 0.78 % |
+| Power on the workload (estimate) | | bank 53.4 mW, top with banks 241.3 mW | bank 54.4 mW, top with banks 245.8 mW | bank 57.1 mW, top with banks 257.9 mW | top with banks 258.0 mW |
+| SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 6.54 % / 1.10 % | 0.24 % / 6.55 % / 1.10 % | 0.24 % / 6.62 % / 1.11 % | 0.24 % / 6.65 % / 1.14 % |
+| ECO touch count, since the base | at most 4 % of a level's instances | | bank 0 of 26,180, top 43 of 16,572 (0.26 %) | bank 0, top 133 of 16,572 (0.80 %) | top 556 of 16,572 (3.36 %); beyond the grade **424 (2.56 %) against 2 % (331): miss**, pending |
+| Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the frozen check and the touch count | the same dies | the same die, by the frozen check |
+| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 93.3 % / 100 %, top 86.7 % / 90 % (a third draw) | top 100 % / 100 % (patched RTL, a fourth draw) |
+| Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same | top 100 % / 99.6 % (patched RTL) |
+| DRC, LVS | no error beyond a stock block's | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS (signoff-top-selftest-2) |
 
 The outline's utilization and 2:1 figures come from the floorplan check of top-13 (commit 9368567). The SLVT shares
 come from `make check-vt` on the final netlists of each revision.
 
-**Closed:** every target of the table in the three revisions, the six whole sign-offs with the release bars, the
-ECO touch limit, flat timing across the levels, the port clock check and the hand-off of every revision.
-**Open:** nothing fails. `signoff/pending` holds one row of the project's own, `bench-survivors`: the mutant draws
-of the grade (seed 2) leave seven survivors that no case catches, and the testbench stays locked while the clock is
-pushed, so each waits for a better case or a proof. One more survivor of the top's draw, the flush's `fill_busy`
-term, is proved unobservable by `make formal`. Both mutant scores pass their bars.
+**Closed:** every target of the table in the three released revisions, their six whole sign-offs with the release
+bars, the ECO touch limit, flat timing across the levels, the port clock check and the hand-off of every revision.
+The seven mutant survivors that the grade's draws had left now fail a bench case (five), or are proved unobservable
+by `make formal` (two), so the seed-2 draws catch 30 of 30 in the bank and 29 of 30 in the top (record survivors-1).
+For revision `selftest`: its whole sign-off, the bench's eight targets, the review findings S1 to S5 with their
+cases (see [doc/design_review.rst](doc/design_review.rst)), the stuck-fault coverage table (`make
+selftest-coverage`), equivalence of its final netlist with the patched synthesis, flat timing, SLVT, IR share, the
+scan shift through every chain, the four-state reset and the lockstep fault injection on it.
+**Open:** two rows in `signoff/pending`, both of revision `selftest`: `touch-count-selftest` (424 beyond the grade
+against 331, because the new logic alone is about 236 cells and the netlist update rebuilds part of the compares' OR
+trees) and `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port registers, because routing the changed
+nets rewired one of their clock leaf nets). Release 1.2, a release run of all seven configurations from a clean clone,
+is the next step and is not recorded here yet.
 
-The top's flat setup margin at 1.05 GHz is 12.2 ps, and the port clock check passes with 0.5 ps to spare in every
-revision. The ECO routing can rewire clock nets next to the nets it routes, so every round now stops when a clock
+The top's flat setup margin at 1.05 GHz is 12.2 ps in the grade and 6.5 ps in revision `selftest`, and the port
+clock check passes with 0.5 ps to spare in every released revision. The ECO routing can rewire clock nets next to the nets it routes, so every round now stops when a clock
 net above the leaves changes. The 1.05 GHz top changed one leaf net (records signoff-top-1050-1 to -3). The DRC deck
 of the sign-off draws a sample of 10 um windows in each run, each revision with a seed of its own. Over the three
 revisions it has drawn 76 of the bank's 198 windows (the bank's layout is the same in all three) and 418 of the
@@ -97,8 +119,10 @@ It runs the lock, design and bench checks of `signoff` at both levels and the lo
 configurations, the formal proofs and their failing inputs, the flow of the bank through placement with its
 equivalence check and early sign-off, the early sign-off of the top, the floorplan and scan target check of both
 placed levels (and its failure on a broken layout), the scan shift simulation, the four-state reset simulation and
-the lockstep fault injection, each with its failing counterpart, and ends with a count of passed and failed checks.
-Other targets (`<rev>` is `eco` for the 1.0 GHz revision or `1050` for the 1.05 GHz grade):
+the lockstep fault injection, each with its failing counterpart, the design and bench checks of revision
+`selftest` on the patched copy of the sources, and ends with a count of passed and failed checks. Other targets
+(`<rev>` is `eco` for the 1.0 GHz revision or `1050` for the 1.05 GHz grade; the self-test revision's checks take
+`-selftest`):
 
 | Target | What it does |
 |---|---|
@@ -115,7 +139,11 @@ Other targets (`<rev>` is `eco` for the 1.0 GHz revision or `1050` for the 1.05 
 | `make check-vt`, `make check-ir-share` (and `-<rev>`) | hold each level to the SLVT cap and to its share of the static IR drop |
 | `make drc-windows` | counts the DRC windows that the whole sign-off runs drew on each die |
 | `make handoff` | writes the hand-off views of both levels and every revision, with manifests, into `build/handoff/` |
-| `make signoff` | rebuilds the three revisions of both levels to GDS, runs the six whole sign-offs and then every own check (outside CI); `SIGNOFF_FLAGS=--release` makes each whole run judge the release bars too |
+| `make tl1_top-selftest-src`, `make tl1_top-selftest-synth` | copies `rtl/` and `tb/` to `build/tl1_top_selftest/src/` with the revision's patches applied, and synthesizes the patched RTL |
+| `make tl1_top-selftest-gds`, `make tl1_top-selftest-views` | the self-test revision's ECO stages on the grade's routed top (insert, spares, stitch, repair, route), final views, GDS and timing views, into `build/tl1_top_selftest/` |
+| `make touch-count-selftest`, `make tl1_top-selftest-equiv` | counts the revision's touched instances against the grade (2 %) and the base (4 %), spare cells apart, and proves its final netlist equal to the patched synthesis |
+| `make selftest-coverage`, `make selftest-coverage-bad` | runs the revision's bench with one stuck fault of the alarm path at a time and compares the flagged targets with the specification's coverage table |
+| `make signoff` | rebuilds the three revisions of both levels and the self-test revision to GDS, runs the seven whole sign-offs and then every own check (outside CI); `SIGNOFF_FLAGS=--release` makes each whole run judge the release bars too |
 
 `build/` may be a link to a cache folder. Each stage keeps a hash of its inputs and is redone only when they
 change. A revision's clock period is the `core_period` of the functional mode in its sign-off configuration.

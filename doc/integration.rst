@@ -478,6 +478,15 @@ alone asks for, because flat timing counts the port budgets from the mean clock 
 banks' registers as well (see the specification, section Timing and Vt plan). If your chip counts
 the budgets from the top's own registers, the AXI inputs keep that time to spare.
 
+Revision ``selftest`` is the 1.05 GHz grade's top with the comparator self-test and the spare cells added by a
+functional ECO, with the grade's bank. Its pins, outline, macros, power grid and clock tree above the leaves are the
+grade's, its LEF is the same file as the grade's (compared on the views of selftest-layout-4), and it takes the
+grade's constraints at 952.38 ps. Its netlist, SPEF, Liberty and GDS differ from the grade's, and its hand-off folder also holds the list
+of spare cells with their cell, place and group (``tl1_top.spares.txt``), the ECO's stage scripts and patches, and
+each stage's changes and figures. The revision is not signed off: two of the project's own checks miss (see the
+README), and you should read its port clock spread on the req_b0 registers (30.3 ps at SS) against your own skew
+budget for the request ports.
+
 What was not checked
 --------------------
 

@@ -5,6 +5,10 @@ ROUTE_THREADS ?= 8
 SYNTH := gatesyn
 ROUTER := laypnr -threads $(THREADS) -no_splash -exit
 DETAILED_ROUTER := laypnr -threads $(ROUTE_THREADS) -no_splash -exit
+# The self-test revision's stages run at the thread count that its signed-off layout was made with, since the router
+# repeats a run exactly only at a fixed count
+SELFTEST_THREADS := 8
+SELFTEST_ROUTER := laypnr -threads $(SELFTEST_THREADS) -no_splash -exit
 EQUIV := eqcheck
 PICTURE := openroad -no_splash -exit
 

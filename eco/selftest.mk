@@ -14,7 +14,6 @@ SELFTEST_START ?= $(BUILD)/tl1_top_1050/final/tl1_top.odb
 SELFTEST_BANK_VIEWS ?= $(BUILD)/tl1_bank_1050/views
 SELFTEST_BANK_NETLIST ?= $(BUILD)/tl1_bank_1050/final/final.v
 SELFTEST_BANK_GDS ?= $(BUILD)/tl1_bank_1050/final/final.gds
-SELFTEST_BANK_OUT ?= $(BUILD)/signoff/tl1_bank_1050
 SELFTEST_SDC ?= $(SDC_DIR)/tl1_top.func.sdc
 SELFTEST_SHIFT_SDC ?= $(SDC_DIR)/tl1_top.shift.sdc
 
@@ -56,21 +55,25 @@ define selftest_period_check
 endef
 
 # Measure the clock at the port registers on a stage's netlist and parasitics, at both corners
-# The stage's one extraction serves both corners, as in the final stage. Before the route stage the nets that wait
+# The stage's one extraction serves both corners, as in the final stage. The grade's bank comes with the netlist and
+# parasitics of its own final stage, since a clean build makes the layout before any sign-off run. Before the route stage the nets that wait
 # for their wires have no parasitics, so the check's annotation line fails there while the arrivals still stand. A
 # stage goes on past a failed check, which tl1_top-selftest-port-clock judges on the final layout, and stops only
 # when a session writes no report.
 define selftest_port_clock
 folder=$(SELFTEST_BUILD)/$(1)/port_clock
 	rm -rf $$folder
-	mkdir -p $$folder/top/layout $$folder/top/parasitics
+	mkdir -p $$folder/top/layout $$folder/top/parasitics $$folder/bank/layout $$folder/bank/parasitics
 	ln -s $(abspath $(2)) $$folder/top/layout/final.v
 	ln -s $(abspath $(3)) $$folder/top/parasitics/SS.spef
 	ln -s $(abspath $(4)) $$folder/top/parasitics/FF.spef
+	ln -s $(abspath $(SELFTEST_BANK_NETLIST)) $$folder/bank/layout/final.v
+	ln -s $(abspath $(dir $(SELFTEST_BANK_NETLIST)))/tl1_bank_SS.spef $$folder/bank/parasitics/SS.spef
+	ln -s $(abspath $(dir $(SELFTEST_BANK_NETLIST)))/tl1_bank_FF.spef $$folder/bank/parasitics/FF.spef
 	failed=0
 	for corner in SS FF; do
 	  set +e
-	  FLOW_HOME=$(FLOW_HOME) BANK_OUT=$(SELFTEST_BANK_OUT) TOP_OUT=$$folder/top BANK_VIEWS=$(SELFTEST_BANK_VIEWS) \
+	  FLOW_HOME=$(FLOW_HOME) BANK_OUT=$$folder/bank TOP_OUT=$$folder/top BANK_VIEWS=$(SELFTEST_BANK_VIEWS) \
 	    REPORT_DIR=$$folder MODE=func CORNER=$$corner CORE_PERIOD=$(SELFTEST_PERIOD) \
 	    $(ROUTER) scripts/port_clock.tcl > $$folder/port_clock_$$corner.log 2>&1
 	  echo $$? > $$folder/port_clock_$$corner.status
@@ -101,13 +104,13 @@ define selftest_scan_netlist
 mkdir -p $(SELFTEST_BUILD)/insert/scan
 	echo "scan chains of the grade"
 	$(call selftest_env,insert) INPUT_DB=$(abspath $(SELFTEST_START)) \
-	  CHAIN_FILE=$(abspath $(SELFTEST_BUILD)/insert/scan/chains.txt) $(ROUTER) $(SELFTEST_DIR)/chains.tcl 2>&1 \
+	  CHAIN_FILE=$(abspath $(SELFTEST_BUILD)/insert/scan/chains.txt) $(SELFTEST_ROUTER) $(SELFTEST_DIR)/chains.tcl 2>&1 \
 	  | tee $(SELFTEST_BUILD)/insert/scan/chains.log
 	echo "scan netlist from $(SELFTEST_NETLIST)"
 	$(call selftest_env,insert) NETLIST=$(abspath $(SELFTEST_NETLIST)) \
 	  CHAIN_FILE=$(abspath $(SELFTEST_BUILD)/insert/scan/chains.txt) NETLIST_OUT=$(abspath $(SELFTEST_BUILD)/insert/scan/netlist.v) \
 	  REFERENCE_OUT=$(abspath $(SELFTEST_BUILD)/insert/scan/reference.v) \
-	  $(ROUTER) $(SELFTEST_DIR)/scan_netlist.tcl 2>&1 | tee $(SELFTEST_BUILD)/insert/scan/scan_netlist.log
+	  $(SELFTEST_ROUTER) $(SELFTEST_DIR)/scan_netlist.tcl 2>&1 | tee $(SELFTEST_BUILD)/insert/scan/scan_netlist.log
 endef
 
 # One stage from the layout of the stage before
@@ -120,7 +123,7 @@ $(call selftest_stamp,$(1)): $(if $(selftest_before_$(1)),$(call selftest_stamp,
 	rm -rf $(SELFTEST_BUILD)/$(1)/reports
 	$(if $(filter insert,$(1)),$$(selftest_scan_netlist))
 	$$(call selftest_env,$(1)) $(selftest_env_$(1)) INPUT_DB=$$(abspath $(selftest_input_$(1))) \
-	  $$(ROUTER) $(SELFTEST_DIR)/$(1).tcl 2>&1 | tee $(SELFTEST_BUILD)/$(1)/$(1).log
+	  $$(SELFTEST_ROUTER) $(SELFTEST_DIR)/$(1).tcl 2>&1 | tee $(SELFTEST_BUILD)/$(1)/$(1).log
 	$$(call selftest_port_clock,$(1),$(SELFTEST_BUILD)/$(1)/tl1_top.v,$(SELFTEST_BUILD)/$(1)/reports/$(1).spef,$(SELFTEST_BUILD)/$(1)/reports/$(1).spef)
 	$$(call stage_end,$$(call selftest_stamp,$(1)))
 tl1_top-selftest-$(1): $(call selftest_stamp,$(1))
@@ -133,7 +136,7 @@ $(call selftest_stamp,final): $(call selftest_stamp,route) $(FINAL_SCRIPTS) forc
 	$(selftest_period_check)
 	$(call stage_begin,$(call selftest_stamp,final),$(SELFTEST_BUILD)/route/tl1_top.odb $(FINAL_SCRIPTS) $(SELFTEST_SDC) \
 	  $(SELFTEST_BANK_FILES),period=$(SELFTEST_PERIOD),$(SELFTEST_BUILD)/final/final.def,final views of the self-test revision of tl1_top)
-	$(call selftest_env,final) INPUT_DB=$(abspath $(SELFTEST_BUILD)/route/tl1_top.odb) $(ROUTER) $(FLOW_DIR)/final.tcl 2>&1 \
+	$(call selftest_env,final) INPUT_DB=$(abspath $(SELFTEST_BUILD)/route/tl1_top.odb) $(SELFTEST_ROUTER) $(FLOW_DIR)/final.tcl 2>&1 \
 	  | tee $(SELFTEST_BUILD)/final/final.log
 	$(call selftest_port_clock,final,$(SELFTEST_BUILD)/final/final.v,$(SELFTEST_BUILD)/final/tl1_top_SS.spef,$(SELFTEST_BUILD)/final/tl1_top_FF.spef)
 	$(call stage_end,$(call selftest_stamp,final))
@@ -217,7 +220,7 @@ $(call selftest_stamp,views): $(call selftest_stamp,final) $(VIEW_SCRIPTS) $(SEL
 	  echo "timing view of the self-test revision of tl1_top at the $$corner corner"
 	  $(call router_env,tl1_top,$(SELFTEST_BUILD)/views) INPUT_DB=$(abspath $(SELFTEST_BUILD)/final/tl1_top.odb) \
 	    VIEW_CORNER=$$corner SDC_FILE=$(abspath $(SELFTEST_BUILD)/sdc/tl1_top.func.sdc) BANK_VIEWS=$(abspath $(SELFTEST_BANK_VIEWS)) \
-	    $(ROUTER) $(FLOW_DIR)/views.tcl 2>&1 | tee $(SELFTEST_BUILD)/views/views.$$corner.log
+	    $(SELFTEST_ROUTER) $(FLOW_DIR)/views.tcl 2>&1 | tee $(SELFTEST_BUILD)/views/views.$$corner.log
 	done
 	$(call stage_end,$(call selftest_stamp,views))
 tl1_top-selftest-views: $(call selftest_stamp,views)

@@ -94,7 +94,10 @@ scan shift through every chain, the four-state reset and the lockstep fault inje
 against 331, because the new logic alone is about 236 cells and the netlist update rebuilds part of the compares' OR
 trees) and `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port registers, because routing the changed
 nets rewired one of their clock leaf nets). Release 1.2, a release run of all seven configurations from a clean clone,
-is the next step and is not recorded here yet.
+has not been completed: release-3 stopped in the self-test revision's insert stage on a report that needed the bank's
+sign-off run, and release-4 lost two of the four top sign-offs that ran side by side to the machine's memory. Both
+causes are mended in make, and release-4 rebuilt every layout equal to the ones signed off, but the run has to be
+repeated.
 
 The top's flat setup margin at 1.05 GHz is 12.2 ps in the grade and 6.5 ps in revision `selftest`, and the port
 clock check passes with 0.5 ps to spare in every released revision. The ECO routing can rewire clock nets next to the nets it routes, so every round now stops when a clock

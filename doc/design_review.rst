@@ -168,7 +168,7 @@ Revision selftest
      - serious
      - Each group and pair's difference is registered in a flop with no gate after the OR tree,
        and INJECTED is derived one cycle later.
-     - whole sign-off and flat timing of the revision at 952.38 ps, run selftest-1
+     - whole sign-off and flat timing of the revision at 952.38 ps, run signoff-top-selftest-2
    * - S4
      - Pair 0's payload OR tree is stuck at 0. Inverting bank 2's valid still raises the flag, so
        the self-test passes while a data divergence with both valids high is never flagged.
@@ -189,4 +189,4 @@ Revision selftest
      - minor
      - At most one INJECT is kept during a flush. The new logic is counted from a synthesis of the
        patched RTL first, and the touch limit is 2 % beyond the grade, within 4 % since the base.
-     - touch count of the revision (``make touch-count-selftest``), run selftest-1. It misses the 2 % and stands in ``signoff/pending``.
+     - touch count of the revision (``make touch-count-selftest``), run selftest-layout-4. It misses the 2 % and stands in ``signoff/pending``.

@@ -57,7 +57,7 @@ diff -ruN a/tb/tl1_selftest_cases.svh b/tb/tl1_selftest_cases.svh
 +    end
 +  end
 +
-+  // Ring access helpers
++  // Ring access tasks
 +
 +  // Wait for a ring edge that lies well inside a core cycle, so that the first synchronizer stage
 +  // samples a raised command at the next core edge. The clocks drift against each other, so the edge

@@ -226,6 +226,15 @@ $(call selftest_stamp,views): $(call selftest_stamp,final) $(VIEW_SCRIPTS) $(SEL
 tl1_top-selftest-views: $(call selftest_stamp,views)
 .PHONY: tl1_top-selftest-views
 
+# Picture of the revision, with its new cells and spare groups marked
+SELFTEST_PICTURE_LEFS := $(SELFTEST_BANK_VIEWS)/tl1_bank.lef $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+tl1_top-selftest-picture: $(call selftest_stamp,final) eco/tl1_top_selftest/picture.py
+	$(PYTHON_EXE) eco/tl1_top_selftest/picture.py --def $(SELFTEST_BUILD)/final/final.def \
+	  --grade $(BUILD)/tl1_top_1050/final/final.def $(foreach lef,$(SELFTEST_PICTURE_LEFS),--lef $(lef)) \
+	  --out $(SELFTEST_BUILD)/final/tl1_top_selftest.png
+.PHONY: tl1_top-selftest-picture
+
 # Whole sign-off of the revision
 # Its windows of the deck are drawn with a seed of the revision's own, as for the speed revisions.
 SELFTEST_SEED := 3

@@ -199,7 +199,8 @@ touch-count-bad:
 # The revisions share each die's outline, and each revision's runs draw with a seed of their own. A report, not a check: a
 # run folder without its window cuts fails it.
 DRC_WINDOW_RUNS_tl1_bank := $(BUILD)/signoff/tl1_bank $(BUILD)/signoff/tl1_bank_eco $(BUILD)/signoff/tl1_bank_1050
-DRC_WINDOW_RUNS_tl1_top := $(BUILD)/signoff/tl1_top $(BUILD)/signoff/tl1_top_eco $(BUILD)/signoff/tl1_top_1050
+DRC_WINDOW_RUNS_tl1_top := $(BUILD)/signoff/tl1_top $(BUILD)/signoff/tl1_top_eco $(BUILD)/signoff/tl1_top_1050 \
+  $(BUILD)/signoff/tl1_top_selftest
 PYTHON_EXE ?= python3
 .PHONY: drc-windows
 drc-windows:

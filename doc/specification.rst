@@ -1043,6 +1043,13 @@ in all.
      - 1
      - holds the group's inputs low
 
+.. figure:: selftest_layout.png
+
+   The revision's top: partitions and staging SRAMs in grey, the grade's cells in dark grey, the
+   335 added cells (blue) and the 16 spare groups (red) drawn as 2.4 um markers. The picture is
+   made by ``make tl1_top-selftest-picture`` from the final layout of signoff-top-selftest-2, which
+   release-5 rebuilt byte for byte.
+
 The 224 cells take about 21 um2, 0.1 % of the free area. Their names begin with ``spare_``, their
 outputs are open, and the gates and tie cells are dont-touch. The flops are not, because a
 dont-touch flop stops the clock tree builder, and their clock pins are tied low, so they are no

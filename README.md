@@ -22,13 +22,15 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Release 1.1 is commit afd5735: the base, the 1.0 GHz revision and the 1.05 GHz grade, each signed off at
-both levels.** The release run (release-2 in `runs/`) rebuilt every level of the three revisions from a clean clone
-with an empty build folder and ran `make signoff SIGNOFF_FLAGS=--release`. All six whole sign-offs gave SIGNOFF PASS
-with the release bars, and then 32 own checks passed and none failed, in 112 minutes. `make handoff` there wrote the
-views of both levels and the three revisions with their manifests. The same run rebuilt and signed off the two
-revisions of release 1.0 (commit ca39868, records release-1 and release-bars-1), whose layouts came out equal to
-release 1.0's.
+**Release 1.2 is commit de9e423: the base, the 1.0 GHz revision and the 1.05 GHz grade, each signed off at
+both levels, and revision `selftest` of the top, whose whole sign-off passes but which misses two of its own
+checks and so is not signed off.** The release run (release-5 in `runs/`) rebuilt every level of the four revisions
+from a clean clone with an empty build folder and ran `make signoff SIGNOFF_FLAGS=--release` in 187 minutes. All
+seven whole sign-offs gave SIGNOFF PASS with the release bars, 51 own checks passed, and the two misses listed in
+`signoff/pending` failed as listed. Every layout came out byte-equal to the one signed off before. `make handoff`
+there wrote the views of both levels for every revision, with their manifests and the self-test revision's
+spare-cell list. Release 1.1 is commit afd5735 (release-2, the three speed revisions) and release 1.0 is commit
+ca39868 (release-1).
 
 The 1.05 GHz grade is one ECO round at each level on the 1.0 GHz revision's final layout (scripts in `eco/`). The
 bank meets 952.38 ps as routed and its round changes nothing. The top alone met it by 10 ps, but the flat design
@@ -45,7 +47,8 @@ specification, section Revision selftest). Its RTL, reference model and testbenc
 `eco/tl1_top_selftest/` that make applies to a copy of the sources, and its layout is a scripted ECO on the grade's
 routed top: insert the new logic by the router's netlist update, place 16 groups of spare cells (224 cells), stitch
 the 68 new flops into the scan chains, repair timing at 952.38 ps, route the changed nets with the clock trunks held,
-then final views and GDS. Its whole sign-off (signoff-top-selftest-2) gives SIGNOFF PASS, and the bench flags all
+then final views and GDS. The picture in the specification's section Spare cells marks the new cells and the spare
+groups on the top. Its whole sign-off (signoff-top-selftest-2, and again in release-5) gives SIGNOFF PASS, and the bench flags all
 eight targets on the specification's cycle. The self-test covers the valid difference terms, the group and pair
 ORs, the extra register of the control compares, the sticky bit and the pin. It does not cover the payload
 difference bits and their OR trees, which the safety analysis has to cover by other means, and `make
@@ -54,9 +57,10 @@ revision is not signed off**: the touch count beyond the grade is 424 instances 
 2 % (331), and the req_b0 port registers' clock spreads 30.3 ps from their mean at SS against 30 ps. Each was tried
 three ways (records selftest-layout-1 to -5 in `runs/`).
 
-Every figure below comes from release-2 at commit afd5735 unless its row names another run, and the self-test
-revision's from signoff-top-selftest-2 and the own checks on its layout at commit 319d50b. The run records are in
-`runs/`.
+Every figure below comes from release-5 at commit de9e423 unless its row names another run. Its layouts and its
+figures equal those of release-2 (commit afd5735) for the three speed revisions and of signoff-top-selftest-2
+(commit 319d50b) for revision `selftest`, apart from the grade's mutant draws, which the survivors' cases raised.
+The run records are in `runs/`.
 
 | Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade | Self-test revision, 1.05 GHz |
 |---|---|---|---|---|---|
@@ -74,16 +78,16 @@ revision's from signoff-top-selftest-2 and the own checks on its layout at commi
 | SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 6.54 % / 1.10 % | 0.24 % / 6.55 % / 1.10 % | 0.24 % / 6.62 % / 1.11 % | 0.24 % / 6.65 % / 1.14 % |
 | ECO touch count, since the base | at most 4 % of a level's instances | | bank 0 of 26,180, top 43 of 16,572 (0.26 %) | bank 0, top 133 of 16,572 (0.80 %) | top 556 of 16,572 (3.36 %); beyond the grade **424 (2.56 %) against 2 % (331): miss**, pending |
 | Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the frozen check and the touch count | the same dies | the same die, by the frozen check |
-| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 93.3 % / 100 %, top 86.7 % / 90 % (a third draw) | top 100 % / 100 % (patched RTL, a fourth draw) |
+| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw; 93.3 % / 100 % and 86.7 % / 90 % in release-2) | top 100 % / 100 % (patched RTL, a fourth draw) |
 | Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same | top 100 % / 99.6 % (patched RTL) |
 | DRC, LVS | no error beyond a stock block's | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS (signoff-top-selftest-2) |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS; not signed off, two own checks miss |
 
 The outline's utilization and 2:1 figures come from the floorplan check of top-13 (commit 9368567). The SLVT shares
 come from `make check-vt` on the final netlists of each revision.
 
-**Closed:** every target of the table in the three released revisions, their six whole sign-offs with the release
-bars, the ECO touch limit, flat timing across the levels, the port clock check and the hand-off of every revision.
+**Closed:** every target of the table in the three speed revisions, their six whole sign-offs with the release
+bars in release 1.1 and again in release 1.2, the ECO touch limit, flat timing across the levels, the port clock check and the hand-off of every revision.
 The seven mutant survivors that the grade's draws had left now fail a bench case (five), or are proved unobservable
 by `make formal` (two), so the seed-2 draws catch 30 of 30 in the bank and 29 of 30 in the top (record survivors-1).
 For revision `selftest`: its whole sign-off, the bench's eight targets, the review findings S1 to S5 with their
@@ -93,19 +97,18 @@ scan shift through every chain, the four-state reset and the lockstep fault inje
 **Open:** two rows in `signoff/pending`, both of revision `selftest`: `touch-count-selftest` (424 beyond the grade
 against 331, because the new logic alone is about 236 cells and the netlist update rebuilds part of the compares' OR
 trees) and `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port registers, because routing the changed
-nets rewired one of their clock leaf nets). Release 1.2, a release run of all seven configurations from a clean clone,
-has not been completed: release-3 stopped in the self-test revision's insert stage on a report that needed the bank's
-sign-off run, and release-4 lost two of the four top sign-offs that ran side by side to the machine's memory. Both
-causes are mended in make, and release-4 rebuilt every layout equal to the ones signed off, but the run has to be
-repeated.
+nets rewired one of their clock leaf nets). Each was tried three ways, and release 1.2 hands off the self-test
+revision's best routed database with both misses listed. Its hand-off manifest gives the whole
+sign-off's PASS only, so the two misses are stated here and in `signoff/pending`.
 
 The top's flat setup margin at 1.05 GHz is 12.2 ps in the grade and 6.5 ps in revision `selftest`, and the port
 clock check passes with 0.5 ps to spare in every released revision. The ECO routing can rewire clock nets next to the nets it routes, so every round now stops when a clock
 net above the leaves changes. The 1.05 GHz top changed one leaf net (records signoff-top-1050-1 to -3). The DRC deck
-of the sign-off draws a sample of 10 um windows in each run, each revision with a seed of its own. Over the three
-revisions it has drawn 76 of the bank's 198 windows (the bank's layout is the same in all three) and 418 of the
-top's 1,152 (231 in each run, on layouts that differ in at most 133 instances), counted by `make drc-windows` on
-release-2. The rest was not checked. The SRAMs have typical timing views only, and their power comes from the
+of the sign-off draws a sample of 10 um windows in each run, each revision with a seed of its own. Over the
+revisions it has drawn 76 of the bank's 198 windows (the bank's layout is the same in all three) and 498 of the
+top's 1,152 over four runs (231 in each, on layouts that differ in at most 780 instances, the self-test revision's
+556 touched and 224 spare cells against the base), counted by `make drc-windows` on release-5. The rest was not
+checked. The SRAMs have typical timing views only, and their power comes from the
 specification's figures, so the slack on SRAM paths, the power and the IR drop are estimates. The survivors of the
 base and 1.0 GHz draws (two in the bank, one and two in the tops) are among the four of the record bench-1, which
 change nothing visible at the ports or the ring.

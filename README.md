@@ -152,6 +152,7 @@ the lockstep fault injection, each with its failing counterpart, the design and 
 | `make tl1_top-selftest-gds`, `make tl1_top-selftest-views` | the self-test revision's ECO stages on the grade's routed top (insert, spares, stitch, repair, route), final views, GDS and timing views, into `build/tl1_top_selftest/` |
 | `make touch-count-selftest`, `make tl1_top-selftest-equiv` | counts the revision's touched instances against the grade (2 %) and the base (4 %), spare cells apart, and proves its final netlist equal to the patched synthesis |
 | `make selftest-coverage`, `make selftest-coverage-bad` | runs the revision's bench with one stuck fault of the alarm path at a time and compares the flagged targets with the specification's coverage table |
+| `make tl1_top-selftest-picture` | draws the revision's top with its new cells and spare groups marked, into `build/tl1_top_selftest/final/` |
 | `make signoff` | rebuilds the three revisions of both levels and the self-test revision to GDS, runs the seven whole sign-offs and then every own check (outside CI); `SIGNOFF_FLAGS=--release` makes each whole run judge the release bars too |
 
 `build/` may be a link to a cache folder. Each stage keeps a hash of its inputs and is redone only when they

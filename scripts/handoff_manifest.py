@@ -30,6 +30,7 @@ def main():
     parser.add_argument("--revision", required=True)
     parser.add_argument("--clock", required=True, help="the revision's core clock, as text")
     parser.add_argument("--report", required=True, help="report.json of the revision's whole sign-off run")
+    parser.add_argument("--pending", default="signoff/pending", help="the list of misses that stand open")
     parser.add_argument("folder")
     args = parser.parse_args()
 
@@ -45,6 +46,14 @@ def main():
     else:
         verdict = f"no whole sign-off run found at {report_path}"
 
+    # Name the misses that stand open, since the whole run's verdict does not count the own checks
+    pending_path = pathlib.Path(args.pending)
+    if not pending_path.is_file():
+        print(f"manifest: no list of open misses at {pending_path}", file=sys.stderr)
+        return 1
+    keys = [line.split()[0] for line in pending_path.read_text().splitlines() if line.strip()]
+    open_misses = ", ".join(keys) if keys else "none"
+
     # List every view with its hash
     files = sorted(path for path in folder.rglob("*") if path.is_file() and path.name != "MANIFEST.txt")
     if not files:
@@ -54,13 +63,14 @@ def main():
         f"Hand-off of {args.level}, {args.revision} revision ({args.clock})",
         f"Written by scripts/handoff_manifest.py from commit {commit}" + (" with uncommitted changes" if changed else ""),
         f"Sign-off run: {verdict}",
+        f"Misses listed in {pending_path} at this commit, each open: {open_misses}",
         "",
     ]
     for path in files:
         note = ESTIMATES.get(path.suffix, "")
         lines.append(f"{sha256(path)}  {path.relative_to(folder)}" + (f"  ({note})" if note else ""))
     (folder / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[:3]))
+    print("\n".join(lines[:4]))
     print(f"manifest: {len(files)} files listed in {folder / 'MANIFEST.txt'}")
     return 0
 

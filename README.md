@@ -98,8 +98,9 @@ scan shift through every chain, the four-state reset and the lockstep fault inje
 against 331, because the new logic alone is about 236 cells and the netlist update rebuilds part of the compares' OR
 trees) and `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port registers, because routing the changed
 nets rewired one of their clock leaf nets). Each was tried three ways, and release 1.2 hands off the self-test
-revision's best routed database with both misses listed. Its hand-off manifest gives the whole
-sign-off's PASS only, so the two misses are stated here and in `signoff/pending`.
+revision's best routed database with both misses listed. Release 1.2's hand-off manifest gives the whole
+sign-off's PASS only. From the commit after the release on, every manifest also names the misses listed in
+`signoff/pending`.
 
 The top's flat setup margin at 1.05 GHz is 12.2 ps in the grade and 6.5 ps in revision `selftest`, and the port
 clock check passes with 0.5 ps to spare in every released revision. The ECO routing can rewire clock nets next to the nets it routes, so every round now stops when a clock

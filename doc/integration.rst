@@ -389,11 +389,14 @@ arrival through the sign-off installation's ``sdc.tcl``, so they read only where
 The written constraints name the register clock pin that stands for the mean arrival and read
 without that file, but they hold func mode only.
 
-``MANIFEST.txt`` begins with three lines. The first names the level, the revision and its clock. The
+``MANIFEST.txt`` begins with four lines. The first names the level, the revision and its clock. The
 second names the commit that the folder was built from, followed by "with uncommitted changes" if
 the checkout differed from it. The third gives the verdict of the revision's whole sign-off run with
-the run's name and report, or says that no run was found, so take a revision's views into the
-chip only once this line reads PASS. Every other line gives the SHA-256 hash
+the run's name and report, or says that no run was found. The fourth names the misses of the
+project's own checks that stand open in ``signoff/pending`` at that commit, or "none". Take a
+revision's views into the chip only once the third line reads PASS and the fourth names none of
+that revision's checks (the self-test revision's keys end in ``-selftest``). The manifests of
+release 1.2 have the first three lines only. Every other line gives the SHA-256 hash
 and name of one file, and the Liberty and GDS lines add a note on what in them is an estimate or a
 black box. You can check a folder against its manifest with
 
@@ -500,18 +503,22 @@ the rules that stock blocks also break. The windows that were not drawn were not
      - Base
      - 1.0 GHz
      - 1.05 GHz
+     - Self-test
    * - ``tl1_bank``
      - 40 of 198
      - 40 of 198, with another seed
      - 40 of 198, with a third seed
+     - the 1.05 GHz bank
    * - ``tl1_top``
      - 231 of 1,152
      - 231 of 1,152, with another seed
      - 231 of 1,152, with a third seed
+     - 231 of 1,152, with a fourth seed
 
-The bank's layout is the same in every revision, so the runs of release 1.1 together have drawn 76
-of its 198 windows. The top's layouts differ in at most 133 instances, and the three runs together
-have drawn 418 of its 1,152 windows.
+The bank's layout is the same in every revision, so the runs of release 1.2 together have drawn 76
+of its 198 windows. The top's layouts differ in at most 780 instances (the self-test revision's
+touched and spare cells against the base), and the four runs together have drawn 498 of its 1,152
+windows.
 
 The kit has no layout of the SRAMs, so DRC and LVS take them as black boxes with their LEF pins.
 The kit has no LVS deck either, so LVS traces the GDS's metal and vias to the cells' pins and

@@ -41,19 +41,19 @@ equal to the base's routed netlists, register by register, and `make formal` pro
 the two mutant judgements that record bench-1 rests on. The RTL is frozen at commit a3149f2 (see the
 specification, section RTL freeze).
 
-**Revision selftest** (commit 319d50b) lets the safety controller plant a difference in one compared group of one
+**Revision selftest** (in release 1.2) lets the safety controller plant a difference in one compared group of one
 mirrored pair through the new SELFTEST register and watch `fault_lockstep` and INJECTED rise (see the
 specification, section Revision selftest). Its RTL, reference model and testbench changes are patches in
 `eco/tl1_top_selftest/` that make applies to a copy of the sources, and its layout is a scripted ECO on the grade's
 routed top: insert the new logic by the router's netlist update, place 16 groups of spare cells (224 cells), stitch
 the 68 new flops into the scan chains, repair timing at 952.38 ps, route the changed nets with the clock trunks held,
 then final views and GDS. The picture in the specification's section Spare cells marks the new cells and the spare
-groups on the top. Its whole sign-off (signoff-top-selftest-2, and again in release-5) gives SIGNOFF PASS, and the bench flags all
-eight targets on the specification's cycle. The self-test covers the valid difference terms, the group and pair
+groups on the top. Its whole sign-off (signoff-top-selftest-2, and again in release-5) gives SIGNOFF PASS, and the
+bench flags all eight targets on the specification's cycle. The self-test covers the valid difference terms, the group and pair
 ORs, the extra register of the control compares, the sticky bit and the pin. It does not cover the payload
 difference bits and their OR trees, which the safety analysis has to cover by other means, and `make
-selftest-coverage` shows both sides with stuck faults. Two of its own checks miss and stand in `signoff/pending`, so **the
-revision is not signed off**: the touch count beyond the grade is 424 instances (2.56 %) against the specification's
+selftest-coverage` shows both sides with stuck faults. Two of its own checks miss and stand in `signoff/pending`,
+so **the revision is not signed off**: the touch count beyond the grade is 424 instances (2.56 %) against the specification's
 2 % (331), and the req_b0 port registers' clock spreads 30.3 ps from their mean at SS against 30 ps. Each was tried
 three ways (records selftest-layout-1 to -5 in `runs/`).
 

@@ -179,8 +179,8 @@ $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(call stamp,$(level),gds) ; 
 # Rebuild every revision of every level to GDS and run the whole sign-off of each, then the project's own checks
 # The revisions of a level are signed off side by side, the banks first, since the top's levels check reads its
 # bank's verdict. The self-test revision's top follows the other three, because four whole runs of the top side by
-# side took more memory than the machine has. The revisions' flat timing and port clock checks also run side by side, at four threads each. A
-# failing check does not stop the others, and the closing count names every miss.
+# side took more memory than the machine has. The revisions' flat timing and port clock checks also run side by side,
+# at four threads each. A failing check does not stop the others, and the closing count names every miss.
 SIGNOFF_CHECKS := tl1_bank-signoff+tl1_bank-eco-signoff+tl1_bank-1050-signoff \
   tl1_top-signoff+tl1_top-eco-signoff+tl1_top-1050-signoff tl1_top-selftest-signoff \
   check-floorplan scan-sim xprop fault-inject formal formal-bad eco-equiv eco-equiv-1050 touch-count touch-count-bad \

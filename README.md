@@ -67,7 +67,7 @@ The run records are in `runs/`.
 | Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | 4.00 | 4.00 | 4.00 |
 | Hit latency, request port to return port | at most 6 cycles | 5 | 5 | 5 | 5 |
 | Bank cells | about 21,000; at most 42,000 | 20,871 synthesized (depth 20) | 26,172 in the routed netlist that the round starts from | the same | the grade's bank |
-| Top cells, banks apart | about 15,000; at most 30,000 | 9,153 synthesized | 16,566 in the routed netlist that the round starts from | the same | 9,464 in the patched synthesis, buffers and ties aside; 17,119 cells in the routed top |
+| Top cells, banks apart | about 15,000; at most 30,000 | 9,153 synthesized | 16,566 in the routed netlist that the round starts from | the same | 9,489 in the patched synthesis, by the sign-off's count; 17,123 cells in the routed top's netlist, 224 spare and 29 tie cells among them |
 | Bank setup / hold, routed and extracted | 0 ps or more | +115.4 ps at SS, +6.3 ps at FF | +78.2 ps at SS, +6.3 ps at FF | +32.0 ps at SS, +6.3 ps at FF | the grade's bank |
 | Top setup / hold, routed and extracted | 0 ps or more | +36.3 ps at SS, +6.6 ps at FF | +35.6 ps at SS, +7.5 ps at FF | +10.1 ps at SS, +7.5 ps at FF | +11.1 ps at SS, +7.5 ps at FF |
 | Top clock skew / port skew / clock slew | within the sign-off's bars | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | port skew 18.9 ps at SS (bar 47.6 ps), clock slew 43.8 ps at TT (bar 60 ps) |

@@ -220,10 +220,11 @@ ci-flow:
 model:
 	$(MAKE) -C model
 
-# Revisions made by timing ECO, and the self-test revision's patched sources
+# Revisions made by timing ECO, and the self-test and metal_fix revisions' patched sources
 include eco/eco.mk
 include eco/selftest_src.mk
 include eco/selftest.mk
+include eco/metal_fix_src.mk
 include tools/eco.mk
 include tools/selftest_equiv.mk
 include tests/formal/formal.mk

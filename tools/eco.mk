@@ -53,3 +53,14 @@ $(call stamp,tl1_top_selftest,synth): tl1_top-selftest-src $(SELFTEST_BUILD)/sdc
 	  RTL_FILES="$(abspath $(SELFTEST_RTL_FILES))" SDC_FILE=$(abspath $(SELFTEST_BUILD)/sdc/tl1_top.func.sdc) \
 	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(SELFTEST_BUILD)/synth/synth.log
 	$(call stage_end,$(call stamp,tl1_top_selftest,synth))
+
+# Synthesis of revision metal_fix's doubly patched sources, at the revision's period
+# The layout of the revision is not made from it: the final netlist is proved equal to it.
+$(call stamp,tl1_top_metal_fix,synth): tl1_top-metal-fix-src $(METAL_FIX_BUILD)/sdc/tl1_top.func.sdc tools/synth.tcl force
+	$(call stage_begin,$(call stamp,tl1_top_metal_fix,synth),$(METAL_FIX_RTL_FILES) $(METAL_FIX_BUILD)/sdc/tl1_top.func.sdc \
+	  tools/synth.tcl,,$(METAL_FIX_BUILD)/synth/netlist.v,synthesis of the doubly patched tl1_top)
+	rm -rf $(METAL_FIX_BUILD)/synth/stages
+	LEVEL=tl1_top OUT_DIR=$(METAL_FIX_BUILD)/synth PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
+	  RTL_FILES="$(abspath $(METAL_FIX_RTL_FILES))" SDC_FILE=$(abspath $(METAL_FIX_BUILD)/sdc/tl1_top.func.sdc) \
+	  $(SYNTH) tools/synth.tcl 2>&1 | tee $(METAL_FIX_BUILD)/synth/synth.log
+	$(call stage_end,$(call stamp,tl1_top_metal_fix,synth))

@@ -225,6 +225,7 @@ include eco/eco.mk
 include eco/selftest_src.mk
 include eco/selftest.mk
 include eco/metal_fix_src.mk
+include eco/metal_fix.mk
 include tools/eco.mk
 include tools/selftest_equiv.mk
 include tests/formal/formal.mk

@@ -60,13 +60,13 @@ endef
 # for their wires have no parasitics, so the check's annotation line fails there while the arrivals still stand. A
 # stage goes on past a failed check, which tl1_top-selftest-port-clock judges on the final layout, and stops only
 # when a session writes no report.
-define selftest_port_clock
-folder=$(SELFTEST_BUILD)/$(1)/port_clock
+define port_clock_stage
+folder=$(1)/port_clock
 	rm -rf $$folder
 	mkdir -p $$folder/top/layout $$folder/top/parasitics $$folder/bank/layout $$folder/bank/parasitics
-	ln -s $(abspath $(2)) $$folder/top/layout/final.v
-	ln -s $(abspath $(3)) $$folder/top/parasitics/SS.spef
-	ln -s $(abspath $(4)) $$folder/top/parasitics/FF.spef
+	ln -s $(abspath $(3)) $$folder/top/layout/final.v
+	ln -s $(abspath $(4)) $$folder/top/parasitics/SS.spef
+	ln -s $(abspath $(5)) $$folder/top/parasitics/FF.spef
 	ln -s $(abspath $(SELFTEST_BANK_NETLIST)) $$folder/bank/layout/final.v
 	ln -s $(abspath $(dir $(SELFTEST_BANK_NETLIST)))/tl1_bank_SS.spef $$folder/bank/parasitics/SS.spef
 	ln -s $(abspath $(dir $(SELFTEST_BANK_NETLIST)))/tl1_bank_FF.spef $$folder/bank/parasitics/FF.spef
@@ -74,22 +74,22 @@ folder=$(SELFTEST_BUILD)/$(1)/port_clock
 	for corner in SS FF; do
 	  set +e
 	  FLOW_HOME=$(FLOW_HOME) BANK_OUT=$$folder/bank TOP_OUT=$$folder/top BANK_VIEWS=$(SELFTEST_BANK_VIEWS) \
-	    REPORT_DIR=$$folder MODE=func CORNER=$$corner CORE_PERIOD=$(SELFTEST_PERIOD) \
+	    REPORT_DIR=$$folder MODE=func CORNER=$$corner CORE_PERIOD=$(6) \
 	    $(ROUTER) scripts/port_clock.tcl > $$folder/port_clock_$$corner.log 2>&1
 	  echo $$? > $$folder/port_clock_$$corner.status
 	  set -e
 	  if [ ! -s $$folder/port_clock_$$corner.rpt ]; then
-	    echo "port clock after $(1) at $$corner: no report, see $$folder/port_clock_$$corner.log"
+	    echo "port clock after $(2) at $$corner: no report, see $$folder/port_clock_$$corner.log"
 	    exit 1
 	  fi
 	  worst=$$(sed -nE 's/^(pass|FAIL)  port_clock\/[A-Z]+\/([^:]+): [0-9]+ registers within ([0-9.]+) ps .* limit ([0-9.]+) ps$$/\3 \4 \2/p' \
 	    $$folder/port_clock_$$corner.rpt | sort -n | tail -1)
 	  if [ -z "$$worst" ]; then
-	    echo "port clock after $(1) at $$corner: no group line in $$folder/port_clock_$$corner.rpt"
+	    echo "port clock after $(2) at $$corner: no group line in $$folder/port_clock_$$corner.rpt"
 	    exit 1
 	  fi
 	  read -r spread limit group <<< "$$worst"
-	  echo "port clock after $(1) at $$corner: worst group $$group $$spread ps off its mean, limit $$limit ps, margin $$(awk -v a=$$limit -v b=$$spread 'BEGIN { printf "%.1f", a - b }') ps" \
+	  echo "port clock after $(2) at $$corner: worst group $$group $$spread ps off its mean, limit $$limit ps, margin $$(awk -v a=$$limit -v b=$$spread 'BEGIN { printf "%.1f", a - b }') ps" \
 	    | tee -a $$folder/summary.txt
 	  grep -h '^FAIL ' $$folder/port_clock_$$corner.log | tee -a $$folder/summary.txt || true
 	  if [ "$$(cat $$folder/port_clock_$$corner.status)" != 0 ]; then
@@ -97,6 +97,7 @@ folder=$(SELFTEST_BUILD)/$(1)/port_clock
 	  fi
 	done
 endef
+selftest_port_clock = $(call port_clock_stage,$(SELFTEST_BUILD)/$(1),$(1),$(2),$(3),$(4),$(SELFTEST_PERIOD))
 
 # Write the netlist that the insert stage takes in: the synthesized netlist with its flops swapped for scan flops and
 # each scan input and scan output connected as in the grade, traced through the grade's buffers

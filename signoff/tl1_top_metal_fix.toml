@@ -15,8 +15,9 @@ gds = "build/tl1_top_metal_fix/final/final.gds"
 start = "build/tl1_top_selftest/final/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
-  # The spare scan flop that holds DIVERGED: its clock pin moves from its group's tie net to an ungated leaf net of
-  # core_clk, which adds it to that leaf's sinks (named once the mapping stage has chosen it)
+  # The spare scan flop that holds DIVERGED: its clock pin moves from its group's tie net to clknet_leaf_46, a leaf
+  # net of core_clk with no clock gate above it, which adds it to that leaf's sinks
+  "spare_10_sdfhx1_0",
 ]
 reason = "the stepping connects spare cells of the self-test revision in metal alone; the one spare flop that it uses becomes a sink of a core_clk leaf net, and no other cell, pin or clock tree sink changes"
 

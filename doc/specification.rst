@@ -318,6 +318,7 @@ that loads the return port registers, straight into the sticky lockstep fault bi
 return ports. The sticky lockstep and AXI fault bits are registers in the core domain that drive
 ``fault_lockstep`` and ``fault_axi`` directly. They are cleared only by a core reset or a clear
 command from the ring. A mismatch in the cycle in which a clear command acts leaves the bit set.
+In revision ``metal_fix`` DIVERGED can also hold a clear (section Revision metal_fix).
 
 Mode-switch flush
 -----------------
@@ -392,7 +393,7 @@ position on the ring, every instance of the block is identical.
    * - ``8'h00``
      - ID
      - read only
-     - ``16'h7C11``
+     - ``16'h7C11``, or ``16'h7C12`` in revision ``metal_fix`` (section Revision metal_fix)
    * - ``8'h01``
      - MODE
      - read and write
@@ -803,7 +804,8 @@ none of its reports called for another RTL change. Any later change to ``rtl/`` 
 from a sign-off report, a review finding or a failing test, and is listed in this section with
 that reason. The 1.0 GHz revision and the 1.05 GHz grade leave the RTL as it is. Revision
 ``selftest`` changes it only by a patch that make applies to a copy (section Revision selftest),
-so the frozen RTL still builds every released revision.
+and revision ``metal_fix`` by one more patch applied after it (section Revision metal_fix), so
+the frozen RTL still builds every released revision.
 
 Revision selftest
 -----------------
@@ -1065,6 +1067,232 @@ repair touch at most 2 % of the top's instances (331 of 16,572) beyond the grade
 counted apart, and the top stays within 4 % (662) since the base with the timing rounds included.
 The SLVT cap, the port clock check, flat timing, the IR share and the equivalence of the final
 netlist to the synthesis of the patched RTL hold as for the speed revisions.
+
+Revision metal_fix
+------------------
+
+Revision ``metal_fix`` is a metal-only stepping of revision ``selftest``. It keeps a real
+divergence visible when it comes between a passed self-test target and the clear that ends the
+test, and its ID register reads a new revision code. Everything else is as the section Revision
+selftest gives it. The RTL change is a patch that make applies to a copy of the sources after
+revision ``selftest``'s patches, and the layout change connects spare cells of revision
+``selftest`` in the metal layers.
+
+The window after a pass
+~~~~~~~~~~~~~~~~~~~~~~~
+
+After target t passes, FAULT bit 0 and INJECTED are both high until the clear that ends the test
+acts in the core. A real difference in that time finds the sticky fault already set and only
+clears INJECTED. In revision ``selftest`` the clear then clears the fault and INJECTED together,
+so a difference of a single cycle leaves no trace. This happens for a difference compared in
+cycle c when the clear acts in cycle c + 1 for a return difference, or in c + 2 or later for any
+group. A divergence that lasts past the clear sets the fault again and is seen.
+
+The window opens when the ring samples the INJECTED level that the controller reads as a pass,
+and it closes when the clear acts in the core. In between, the response of that read travels the
+rest of the ring to the controller, the controller writes FAULT, the write travels to the node,
+and the command crosses to the core. The window is therefore at least one ring round trip long,
+and it opens once for each target of a self-test.
+
+DIVERGED
+~~~~~~~~
+
+DIVERGED is a one-bit register in the core domain beside the sticky lockstep fault. It follows
+these rules.
+
+- It is set at the end of a cycle in which INJECTED is high and, in lockstep mode, the difference
+  flop of a group and pair that the marker does not name is set. That registered difference is
+  the one that clears INJECTED at the same edge. A clear or an INJECT that acts in that cycle keeps
+  DIVERGED from setting.
+- A clear (CLEAR_LOCKSTEP or CLEAR_BOTH) that acts while DIVERGED is set, or in the cycle in which
+  it is being set, leaves the sticky fault and ``fault_lockstep`` set and clears DIVERGED. The next
+  clear acts as in revision ``selftest``.
+- Besides such a clear, an INJECT that acts and a core reset clear DIVERGED, and nothing else
+  does.
+- Nothing new crosses to the ring. No register bit reads DIVERGED, and the controller sees it only
+  as FAULT bit 0 still set after a clear.
+
+A real difference of one cycle, compared in cycle c, reaches the registers at these edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sticky fault set at the end of
+     - Difference flop high in
+     - DIVERGED set at the end of
+     - INJECTED low from
+   * - 3 (bank return registers)
+     - c
+     - c + 1
+     - c + 1
+     - c + 2
+   * - 0, 1, 2 (port registers, lookup results, miss offers)
+     - c + 1, after the extra register of the control compares
+     - c + 1
+     - c + 1
+     - c + 2
+
+DIVERGED can be seen in simulation from cycle c + 2. The ring never reads it.
+
+Meeting a window difference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives the state after each event for a real difference of one cycle compared in cycle c
+while INJECTED is high. The last column gives what the controller reads once STATUS bit 0 reads 0
+after its command, as the next section derives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 16 14 26
+
+   * - Event
+     - FAULT bit 0 and ``fault_lockstep`` after
+     - DIVERGED after
+     - INJECTED after
+     - The controller reads
+   * - A clear acts in c, return difference
+     - Set. The return difference is registered into the sticky bit at the clear's edge and wins.
+     - 0. INJECTED falls with the clear, so DIVERGED never sets.
+     - 0 from c + 1
+     - FAULT bit 0 set after the first clear, a real divergence. A second clear clears it.
+   * - A clear acts in c, port register, lookup or miss difference
+     - Set. The pin is low in cycle c + 1 only, and the extra register of the control compares
+       sets the fault again at the end of c + 1.
+     - 0, never set
+     - 0 from c + 1
+     - As above
+   * - A clear acts in c + 1
+     - Set. DIVERGED is being set and holds the clear.
+     - 0. The clear keeps it from setting.
+     - 0 from c + 2
+     - As above
+   * - A clear acts in c + 2 or later
+     - Set. DIVERGED holds the clear.
+     - 0 from the cycle after the clear
+     - 0
+     - As above
+   * - A second clear after any of these, with no new difference
+     - 0 from the cycle after it acts
+     - 0
+     - 0
+     - FAULT bit 0 clear
+   * - INJECT acts while DIVERGED is set
+     - Set. The injection cannot raise INJECTED while the fault is set.
+     - 0
+     - 0
+     - FAULT bit 0 set and SELFTEST bit 4 clear, a real divergence. One clear then clears it.
+   * - A flush (FLUSH, or a flush already running)
+     - Set
+     - Unchanged
+     - 0
+     - FAULT bit 0 set. The flush takes the fault as a divergence because INJECTED is low, and
+       discards the requests in the banks.
+   * - A mode switch (SET_SPLIT or SET_LOCKSTEP)
+     - Set
+     - Unchanged. In split mode no difference is registered, and a clear while DIVERGED is set is
+       still held.
+     - 0
+     - FAULT bit 0 set. Two clears clear it, as in lockstep mode.
+   * - A core reset alone
+     - 0 from the first ``core_clk`` edge after the fall
+     - 0
+     - 0
+     - FAULT bit 0 clear and split mode, within three ring cycles
+   * - A ring reset alone
+     - Set. The core keeps it.
+     - Unchanged
+     - 0
+     - FAULT bit 0 set once the ring's synchronizers have sampled it after the release. A clear
+       that was raised at the reset is completed or dropped by the crossing's rules, and DIVERGED
+       holds it if it acts.
+   * - Both resets
+     - 0
+     - 0
+     - 0
+     - FAULT bit 0 clear
+
+The ring refuses INJECT while its synchronized copy of FAULT bit 0 is high, and DIVERGED is set
+only while the fault is set. An INJECT can therefore meet DIVERGED only if the ring accepted it
+before its copy of the fault rose, such as a write in the first two ring cycles after a ring reset
+alone, before the status synchronizer has sampled the fault again.
+
+Reading the fault after a clear
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After each clear, wait until STATUS bit 0 reads 0, then read FAULT. If STATUS bit 1 is set in the
+read that shows bit 0 clear, the clear was refused, and you write it again. FAULT bit 0 still set
+after an accepted clear is a real divergence.
+
+The read of FAULT is current. Take the clear acting in core cycle k.
+
+1. At the end of cycle k the core registers the fault's new value and raises its acknowledge at
+   the same edge. The only later change that the clear's case can bring is the extra register of
+   the control compares setting the fault again at the end of k + 1. The fault holds its final
+   value from cycle k + 2.
+2. The ring sees the acknowledge through the status synchronizer at the second or third ring edge
+   after it rises, and drops the command bit at the next ring edge.
+3. The core sees the command bit low at the second or third ``core_clk`` edge after that, and
+   drops its acknowledge at the next edge.
+4. The ring sees the acknowledge low at the second or third ring edge after it falls. Only from
+   then does STATUS bit 0 read 0.
+
+The acknowledge therefore falls more than two ring cycles after the fault took its final value.
+The write raises the command bit at the end of its own ring cycle, so no read of STATUS after the
+write can show a 0 from before the clear. In the ring cycle in which STATUS bit 0 first reads 0,
+the ring's copy of FAULT bit 0 comes from a sample of the core's fault taken at the same ring edge
+as the acknowledge's low sample, after the acknowledge fell. Each bit has its own synchronizer
+flops, so a bit that changes close to that edge can be taken one edge late. The fault had its
+final value more than two ring cycles before, so its sample cannot come from before the clear.
+The FAULT read is a packet of its own after the STATUS read and shows a later sample still. The
+controller therefore reads the fault as it stands after the clear.
+
+A controller that read FAULT bit 0 set with SELFTEST bit 4 clear before its clear has already
+seen the divergence. If DIVERGED was set by then, the first clear is held and the controller sees
+the same divergence once more. The next clear acts as usual.
+
+Revision code
+~~~~~~~~~~~~~
+
+Bits [3:0] of the ID register carry a revision code. The base, the 1.0 GHz revision, the
+1.05 GHz grade and revision ``selftest`` read ``16'h7C11`` (code 1), and revision ``metal_fix``
+reads ``16'h7C12`` (code 2). Code 1 does not tell you whether SELFTEST exists. While MODE reads
+0, FAULT bit 0 reads 0 and STATUS bit 0 reads 0, a SELFTEST write of 9 (INJECT to target 1) is
+accepted where SELFTEST exists, and bits [2:0] read 1 after it. The core acknowledges that INJECT
+in split mode and changes nothing. Where SELFTEST does not exist, address ``8'h05`` reads 0 and
+the write is ignored.
+
+Layout
+~~~~~~
+
+DIVERGED is held in one of revision ``selftest``'s spare ``SDFHx1`` flops. Its clock pin moves
+from its group's tie net to an ungated ``core_clk`` leaf net. A flop on a gated leaf net would miss
+the edge at which a difference arrives whenever its gate is closed. The flop is chosen by its
+distance to an ungated leaf net, and the clock slew at its pin must meet the sign-off's limit at
+every corner before routing. Its scan input and scan enable stay tied low, so it stands on no
+scan chain and loads its functional input at every clock edge, shift clocks included. Apart from
+the reset synchronizers' flops, which no revision scans, it is the one flop of the revision's
+logic outside the chains.
+
+The logic of DIVERGED, of the held clear and of the new revision code is built from the cells of
+revision ``selftest``'s spare groups, joined by new wires and vias. No cell is added,
+removed, resized or moved, fill included, so the base layers equal revision ``selftest``'s. The
+clock tree keeps its buffers, and every leaf net keeps its sinks, except the leaf net that gains
+the spare flop, which the sign-off's frozen check names as its one exception. Leaf nets that the
+router rewires are routed again with their sinks unchanged. A register moves to another leaf net
+only as an exception named in the frozen check with its reason. The port clock check runs after
+each stage, and the final netlist must prove equal to the synthesis of the RTL with both
+revisions' patches.
+
+What stays
+~~~~~~~~~~
+
+The self-test covers the same terms as in revision ``selftest``. The payload difference bits and
+their OR trees stay outside it, and the safety analysis covers them by another means (section
+Revision selftest, Coverage). The self-test does not exercise DIVERGED either, because setting it
+needs a real difference in the window. Revision ``metal_fix`` keeps every cell of revision
+``selftest``, so revision ``selftest``'s touch count beyond the grade, which misses the
+specification's 2 %, stays listed and holds for revision ``metal_fix`` too.
 
 Protocol models
 ---------------

@@ -362,7 +362,7 @@ ignored.
    * - ``8'h00``
      - ID
      - 15:0
-     - ``16'h7C11``
+     - ``16'h7C11``, or ``16'h7C12`` in revision ``metal_fix``. Bits 3:0 are the revision code.
      - ignored
    * - ``8'h01``
      - MODE
@@ -418,7 +418,7 @@ ignored.
    * - ``8'h05``
      - SELFTEST
      - 2:0
-     - Target of the last accepted INJECT (revision ``selftest`` only)
+     - Target of the last accepted INJECT (revisions ``selftest`` and ``metal_fix`` only)
      - Target of an INJECT: bit 0 the pair, bits 2:1 the group
    * - ``8'h05``
      - SELFTEST
@@ -431,15 +431,72 @@ ignored.
      - INJECTED: the lockstep fault was set by the last INJECT alone
      - ignored
 
-A command write is a write to MODE or FLUSH, a write to FAULT with bit 0 or 1 set, or, in revision
-``selftest``, a write to SELFTEST with bit 3 set. The core acknowledges a command as soon as it
-acts on it, so STATUS bit 0 is high for a few ring cycles and not for the whole flush, which STATUS
-bit 3 shows. A write to FAULT with both bits 0 is not a command and changes nothing.
+A command write is a write to MODE or FLUSH, a write to FAULT with bit 0 or 1 set, or, in revisions
+``selftest`` and ``metal_fix``, a write to SELFTEST with bit 3 set. The core acknowledges a
+command as soon as it acts on it, so STATUS bit 0 is high for a few ring cycles and not for the
+whole flush, which STATUS bit 3 shows. A write to FAULT with both bits 0 is not a command and
+changes nothing.
 
-In revision ``selftest`` a SELFTEST command write is also refused, and STATUS bit 1 set, while
-FAULT bit 0 reads 1. The released revisions have no SELFTEST register, and address ``8'h05``
-reads 0 there. The specification's section Revision selftest gives the targets, the cycles at
-which ``fault_lockstep`` and INJECTED rise, and what happens when INJECT meets other events.
+In revisions ``selftest`` and ``metal_fix`` a SELFTEST command write is also refused, and STATUS
+bit 1 set, while FAULT bit 0 reads 1. The base, the 1.0 GHz revision and the 1.05 GHz grade have
+no SELFTEST register, and address ``8'h05`` reads 0 there. The specification's section Revision
+selftest gives the targets, the cycles at which ``fault_lockstep`` and INJECTED rise, and what
+happens when INJECT meets other events.
+
+The table gives the ID and the lockstep features of each revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ID
+     - SELFTEST
+     - Clear held by DIVERGED
+   * - base, 1.0 GHz, 1.05 GHz grade
+     - ``16'h7C11``
+     - no, address ``8'h05`` reads 0
+     - no
+   * - ``selftest``
+     - ``16'h7C11``
+     - yes
+     - no
+   * - ``metal_fix``
+     - ``16'h7C12``
+     - yes
+     - yes
+
+Where ID reads ``16'h7C11``, you can tell revision ``selftest`` by a probe. While MODE reads 0,
+FAULT bit 0 reads 0 and STATUS bit 0 reads 0, write SELFTEST with 9 (INJECT to target 1), wait
+until STATUS bit 0 reads 0 and read SELFTEST. Bits 2:0 read 1 only where SELFTEST exists. In split
+mode the core acknowledges that INJECT and changes nothing. Where SELFTEST does not exist, the
+write is ignored.
+
+Clearing the lockstep fault
+---------------------------
+
+A clear (a FAULT write with bit 0 set) leaves FAULT bit 0 set if a mismatch is registered into the
+sticky fault in the cycle in which the clear acts. In revision ``metal_fix`` a clear can also be
+held by DIVERGED, a core register that no ring address reads. DIVERGED is set when, after a passed
+self-test, a real difference clears INJECTED. A clear that acts while DIVERGED is set, or in the
+cycle in which it is being set, leaves FAULT bit 0 and ``fault_lockstep`` set and clears DIVERGED,
+and the next clear acts as usual. An INJECT that acts and a core reset also clear DIVERGED, and a
+flush, a mode switch and a ring reset alone leave it as it is.
+
+Clear the lockstep fault with this sequence in every revision.
+
+1. Wait until STATUS bit 0 reads 0.
+2. Write FAULT with 1 (CLEAR_LOCKSTEP), or with 3 (CLEAR_BOTH).
+3. Wait until STATUS bit 0 reads 0. If STATUS bit 1 is set in that read, the clear was refused, so
+   go back to step 1.
+4. Read FAULT. If bit 0 is set, the cores have diverged.
+
+The FAULT read of step 4 shows the fault as it stands after the clear, because the ring sees the
+acknowledge of the clear fall more than two ring cycles after the fault took its new value. In
+revision ``metal_fix``, FAULT bit 0 set in step 4 after a passed self-test also shows a divergence
+of a single cycle that came between the pass and the clear. If you had already read FAULT bit 0
+set with SELFTEST bit 4 clear before the clear, you see that same divergence once more after the
+first clear, and the next clear acts as usual. The specification's section Revision metal_fix
+gives the derivation and what each event does when it meets DIVERGED.
 
 Resets
 ------
@@ -516,11 +573,16 @@ Fault pin timing
    * - A clear command acts in the core
      - the cleared pin
      - low from cycle m + 1, unless a new fault sets it in cycle m
-   * - INJECT to a return target (6 or 7) acts in the core in lockstep mode (revision ``selftest``)
+   * - CLEAR_LOCKSTEP or CLEAR_BOTH acts in the core while DIVERGED is set or being set (revision
+       ``metal_fix``)
+     - ``fault_lockstep``
+     - stays high. DIVERGED is cleared, and the next clear acts as in the row above.
+   * - INJECT to a return target (6 or 7) acts in the core in lockstep mode (revisions ``selftest``
+       and ``metal_fix``)
      - ``fault_lockstep``
      - high from cycle m + 2, if it was clear; INJECTED from m + 3
    * - INJECT to a port, lookup or miss target (0 to 5) acts in the core in lockstep mode
-       (revision ``selftest``)
+       (revisions ``selftest`` and ``metal_fix``)
      - ``fault_lockstep``
      - high from cycle m + 3, if it was clear; INJECTED from m + 4
    * - ``core_rst_n`` falls

@@ -225,21 +225,58 @@ node passes the packet on with one ``ring_clk`` cycle of latency, and the target
 the rest of the ring unchanged. The registers are listed in the interface specification, section
 Register ring.
 
+Revision code
+-------------
+
+Read the ID register (ring address ``8'h00``) to tell the revisions apart. Bits 3:0 carry the
+revision code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ID
+     - Code
+     - Revisions
+   * - ``16'h7C11``
+     - 1
+     - base, 1.0 GHz, 1.05 GHz grade and ``selftest``
+   * - ``16'h7C12``
+     - 2
+     - ``metal_fix``
+
+Code 1 does not tell you whether the block has the SELFTEST register. Where ID reads
+``16'h7C11``, probe for it with this sequence.
+
+1. Make sure that the block is in split mode, with MODE reading 0 and FLUSH bit 0 reading 0. The
+   block is in split mode after a core reset, so the probe fits right after one. A switch to split
+   is a flush that holds the request ports.
+2. Read FAULT. If bit 0 is set, clear it as the interface specification, section Clearing the
+   lockstep fault, describes.
+3. Wait until STATUS bit 0 reads 0, then write SELFTEST with 9 (INJECT to target 1).
+4. Wait until STATUS bit 0 reads 0, then read SELFTEST. Bits 2:0 read 1 only where SELFTEST
+   exists. A block without it ignores the write and reads 0 at this address.
+
+No lockstep fault can rise in split mode, so the write of step 3 is accepted where SELFTEST exists
+as long as no other command is sent meanwhile. The core acknowledges that INJECT in split mode and
+changes nothing, so the write disturbs neither the traffic nor the faults.
+
 Fault pins
 ----------
 
 ``fault_lockstep`` and ``fault_axi`` are driven by registers on ``core_clk``. The safety controller
 reads them through its own synchronizers. Both pins stay high until a clear command on the ring or
-a core reset, so a single-cycle event is never lost. Their timing is given in the interface
-specification, section Fault pin timing.
+a core reset, so a single-cycle event is never lost. In revision ``metal_fix`` a real divergence
+that follows a passed self-test also keeps ``fault_lockstep`` high through the first clear after it
+(section Lockstep self-test). Their timing is given in the interface specification, section Fault
+pin timing.
 
 Lockstep self-test
 ------------------
 
-Revision ``selftest`` lets the safety controller test the lockstep alarm path in the field, in
-lockstep mode, with or without traffic. Each of the eight targets plants a difference in one
-compared group of one pair, which must raise ``fault_lockstep`` and set INJECTED (SELFTEST bit 4).
-Run the self-test with this sequence.
+Revisions ``selftest`` and ``metal_fix`` let the safety controller test the lockstep alarm path in
+the field, in lockstep mode, with or without traffic. Each of the eight targets plants a difference
+in one compared group of one pair, which must raise ``fault_lockstep`` and set INJECTED (SELFTEST
+bit 4). Run the self-test with this sequence.
 
 1. Switch the block to lockstep (MODE write 1) and wait until MODE bit 0 reads 1 and FLUSH bit 0
    reads 0.
@@ -254,7 +291,10 @@ Run the self-test with this sequence.
       SELFTEST bit 4 set and bits 2:0 equal to t mean that target t passed. FAULT bit 0 set with
       bit 4 clear means a real divergence: handle it as a lockstep fault. FAULT bit 0 clear means
       that the alarm path of target t is broken: report a latent fault of the comparator.
-   d. Write FAULT with 1 (CLEAR_LOCKSTEP) and wait until FAULT bit 0 and SELFTEST bit 4 read 0.
+   d. Wait until STATUS bit 0 reads 0 and write FAULT with 1 (CLEAR_LOCKSTEP). Wait until STATUS
+      bit 0 reads 0 again, and if bit 1 is set in that read, write the clear again. Then read
+      FAULT. Bit 0 clear ends target t. Bit 0 set means that the cores diverged after the pass:
+      handle it as a lockstep fault.
 
 4. If a core reset, a mode switch to split or a flush met the self-test, start it again from step 1.
    An INJECT that finds the block in split mode changes nothing, so the sequence never reads a
@@ -266,6 +306,19 @@ every request as usual, but clear the fault first all the same, because a real d
 comes while it is set shows only as INJECTED falling. The self-test covers the valid terms of the
 comparators, their ORs, the sticky bit and the pin, not the payload bits (see the specification,
 section Revision selftest, Coverage).
+
+Step d reads FAULT once the clear's handshake has ended, and that read shows the fault as it stands
+after the clear (the interface specification, section Clearing the lockstep fault). Between the
+pass of a target and the clear that ends it there is a window of at least one ring round trip. In
+revision ``selftest`` a real difference of a single cycle in that window can be cleared together
+with the injected fault and leave no trace. In revision ``metal_fix`` DIVERGED holds the first
+clear after such a difference, so step d finds FAULT bit 0 set. A controller that waits after one
+clear until FAULT bit 0 reads 0 would wait for ever on revision ``metal_fix`` after such a
+difference, so use step d as given.
+
+If you read FAULT bit 0 set with SELFTEST bit 4 clear in step c of revision ``metal_fix``, the
+divergence may have set DIVERGED, and then FAULT bit 0 still reads 1 after your first clear. That
+is the same divergence seen once more, and the next clear acts as usual.
 
 Scan
 ----
@@ -292,6 +345,11 @@ ring-domain flops. Each chain holds at most about 1,200 flops. The scan flops ha
 output, so a chain of odd length gives out its pattern inverted. In test mode the block's resets
 follow the reset pins directly, so the tester controls them. The chain lengths are those of the
 stitched netlist that is handed off.
+
+Revision ``metal_fix`` keeps the chains of revision ``selftest``. The spare flop that holds
+DIVERGED has its scan input and scan enable tied low and stands on no chain. It loads its
+functional input at every clock edge, shift clocks included, so treat it as a flop that the
+patterns do not set. A core reset clears it.
 
 Power
 -----
@@ -489,6 +547,19 @@ of spare cells with their cell, place and group (``tl1_top.spares.txt``), the EC
 each stage's changes and figures. The revision is not signed off: two of the project's own checks miss (see the
 README), and you should read its port clock spread on the req_b0 registers (30.3 ps at SS) against your own skew
 budget for the request ports.
+
+Revision ``metal_fix`` is revision ``selftest`` with DIVERGED, which keeps a real divergence that
+follows a passed self-test visible through the clear, and with the revision code 2 in the ID
+register (see the specification, section Revision metal_fix). It is made in the metal layers
+alone. Every cell of revision ``selftest``'s layout keeps its place, master and orientation, fill
+included, and the new logic is made of revision ``selftest``'s spare cells. Its ports, pins, pin
+order, outline and clock tree are revision ``selftest``'s, apart from one spare flop that joins a
+``core_clk`` leaf net. The base layers of its GDS equal revision ``selftest``'s, and only metal
+and via layers differ. The layer listing of its hand-off names the layers that differ, and those
+are the masks that the stepping changes. It keeps the grade's bank and takes the grade's
+constraints at 952.38 ps. You receive the same set of views as for revision ``selftest``, written
+from the revision's own layout. Drive it with the controller sequences of this guide, which suit
+revision ``selftest`` as well.
 
 What was not checked
 --------------------

@@ -6,7 +6,8 @@ by step and reported only faults that they could show with a failing case. Findi
 from the review of the first plan, and findings 11 to 16 from a second review of the changed plan.
 The plan was changed for every finding, and the specification holds the result. Findings S1 to S6
 come from a review of revision ``selftest`` against the specification, the interface and the RTL
-as built, in its own table below.
+as built, in its own table below. Findings M1 to M6 come from the review of the plan for revision
+``metal_fix``, in the last table.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +191,67 @@ Revision selftest
      - At most one INJECT is kept during a flush. The new logic is counted from a synthesis of the
        patched RTL first, and the touch limit is 2 % beyond the grade, within 4 % since the base.
      - touch count of the revision (``make touch-count-selftest``), run selftest-layout-4. It misses the 2 % and stands in ``signoff/pending``.
+
+Revision metal_fix
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Moving the clock pin of a req_b0 port register to a nearer leaf net takes a sink from one
+       leaf net and gives it to another. The clock tree that the stepping keeps frozen changes, and
+       the frozen check fails.
+     - serious
+     - Leaf nets that the router rewires are routed again with their sinks unchanged. A register
+       moves to another leaf net only as an exception named in the frozen check with its reason.
+     - the revision's whole sign-off (its frozen check of the clock tree), and the port clock check
+       after each stage
+   * - M2
+     - The spare flop of DIVERGED hangs on a gated leaf net. In a cycle in which that gate is
+       closed the flop misses the edge at which the difference arrives, DIVERGED stays clear, and
+       the final netlist is not equivalent to the patched RTL.
+     - serious
+     - The flop hangs on an ungated ``core_clk`` leaf net.
+     - equivalence of the final netlist with the synthesis of the RTL with both revisions' patches,
+       and the bench's window-divergence case on the final netlist in the sign-off's gate simulation
+   * - M3
+     - DIVERGED crosses to the ring through a synchronizer of its own. Its two ring-domain flops
+       would be spare flops far from a ``ring_clk`` leaf net, and their long clock wires break the
+       clock slew limit, as a far synchronizer flop did in revision ``selftest``'s layouts
+       selftest-layout-2 and -3 (78.8 and 64.1 ps at TT against 60 ps).
+     - serious
+     - Nothing new crosses to the ring, and the controller reads FAULT. DIVERGED takes one spare
+       flop in the core domain, chosen by its distance to an ungated leaf net, and the clock slew
+       at it is checked at every corner before routing.
+     - the clock slew at the used spare flop in the revision's whole sign-off, and the slew report
+       of the mapping stage
+   * - M4
+     - With DIVERGED and the other status bits in separate synchronizers, the controller can read
+       a pair of bits that the core held in different cycles and take a stale pair for the state
+       after the clear.
+     - minor
+     - Removed with M3. The controller reads FAULT once STATUS bit 0 reads 0 after a clear, which
+       the specification derives to be current.
+     - the bench's window-divergence case in the lockstep run, which reads FAULT through the ring
+       after each clear
+   * - M5
+     - Releases 1.0 to 1.2 all read ID ``16'h7C11``, in the speed revisions and in revision
+       ``selftest`` alike, so code 1 does not tell the controller whether SELFTEST exists.
+     - minor
+     - Revision ``metal_fix`` reads ``16'h7C12``. Where the code is 1, a SELFTEST write of 9 in
+       split mode reads back 1 in bits 2:0 only where SELFTEST exists, and changes nothing else.
+     - the bench's ID and probe check on the released revisions and on revision ``metal_fix``
+   * - M6
+     - The difference flops lag the sticky compare by one cycle. With a clear held only while
+       DIVERGED is set, a clear that acts in cycle c + 1 after a return difference of cycle c
+       finds DIVERGED still clear, clears the fault and INJECTED, and the divergence is lost.
+     - serious
+     - The clear is also held in the cycle in which DIVERGED is being set.
+     - the bench's meeting-table cases with the clear in cycles c, c + 1 and c + 2

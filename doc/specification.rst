@@ -1190,8 +1190,8 @@ after its command, as the next section derives.
        discards the requests in the banks.
    * - A mode switch (SET_SPLIT or SET_LOCKSTEP)
      - Set
-     - Unchanged. In split mode no difference is registered, and a clear while DIVERGED is set is
-       still held.
+     - Unchanged. In split mode the compares count no difference, and a clear while DIVERGED is
+       set is still held.
      - 0
      - FAULT bit 0 set. Two clears clear it, as in lockstep mode.
    * - A core reset alone

@@ -1,7 +1,7 @@
 diff -ruN a/tb/tl1_selftest_cases.svh b/tb/tl1_selftest_cases.svh
 --- a/tb/tl1_selftest_cases.svh
 +++ b/tb/tl1_selftest_cases.svh
-@@ -0,0 +1,935 @@
+@@ -0,0 +1,1058 @@
 +  // Lockstep alarm self-test cases
 +
 +  localparam logic [7:0] REG_SELFTEST = 8'h05;
@@ -915,6 +915,129 @@ diff -ruN a/tb/tl1_selftest_cases.svh b/tb/tl1_selftest_cases.svh
 +    set_mode(0);
 +  endtask
 +
++  // Window divergence: one real difference between the controller's read of SELFTEST and its clear
++  // For each target, a passing self-test, then a real difference of one cycle on the port registers of the target's
++  // pair, or on its return registers for the return targets, and the clear that the controller sends after reading
++  // INJECTED high. The divergence is flagged when FAULT bit 0 and fault_lockstep are still set after that clear.
++
++  // Send one line on both ports of a pair with IDs that differ, and hold its read at L2
++  // The port registers differ in the cycle after the two requests are taken, and the returns once the read lands.
++  task automatic plant_id_difference(int pair, string what);
++    logic [35:0] line_address;
++    l2.manual = 1;
++    line_address = selftest_line(pair);
++    next_id[pair + 2] = next_id[pair] + 6'd32;
++    push(pair, line_address);
++    push(pair + 2, line_address);
++    wait_outstanding(1, 200, what);
++  endtask
++
++  task automatic wait_fault(string what);
++    for (int waited = 0; waited < 200 && fault_lockstep !== 1'b1; waited++)
++      @(negedge core_clk);
++    check(fault_lockstep === 1'b1, $sformatf("%s: fault_lockstep not raised", what));
++  endtask
++
++  // Wait for the first real difference that the ports show after the self-test, and give its cycle and group
++  task automatic wait_difference(string what, output longint difference, output int group);
++    difference = -1;
++    group = -1;
++    for (int waited = 0; waited < 300 && selftest_model.difference_cycle.size() == 0; waited++)
++      @(negedge core_clk);
++    check(selftest_model.difference_cycle.size() > 0, $sformatf("%s: no real difference seen", what));
++    if (selftest_model.difference_cycle.size() > 0) begin
++      difference = selftest_model.difference_cycle[0];
++      group = group_of(selftest_model.difference_target[0]);
++    end
++  endtask
++
++  // Clear the lockstep fault as the safety controller does: write the clear, wait until STATUS bit 0 reads 0, then
++  // read FAULT. Gives the cycle in which the clear acts and FAULT bit 0.
++  task automatic controller_clear(string what, output longint unsigned acts, output logic fault_read);
++    longint unsigned edge_cycle;
++    logic [15:0] data;
++    timed_write(REG_FAULT, 16'h1, edge_cycle);
++    acts = edge_cycle + COMMAND_ACT_CYCLES;
++    wait_command_done(what, 400, 0);
++    ring.read(REG_FAULT, data);
++    fault_read = data[0];
++  endtask
++
++  // Clear a fault left set, then let a held read return and clear the fault that its returns raise
++  task automatic window_recover(string what);
++    if (fault_lockstep === 1'b1)
++      clear_faults(2'b01);
++    l2.manual = 0;
++    l2.release_all();
++    drain(what);
++    cycles(4);
++    if (fault_lockstep === 1'b1)
++      clear_faults(2'b01);
++    align_ids();
++  endtask
++
++  task automatic window_divergence();
++    int flagged;
++    $display("[%0d] window divergence: a real difference after each passing self-test", cycle);
++    selftest_watch = 1;
++    set_mode(1);
++    flush_quiet();
++    align_ids();
++    set_gaps(0, 0, 0, 0);
++    l2_settings(2, 20, 100, 100, 1, 1);
++    mirror_check = 0;
++    lockstep_fault_allowed = 1;
++    flagged = 0;
++    for (int target = 0; target < selftest_targets; target++) begin
++      bit passed;
++      bit return_group;
++      int group;
++      longint difference;
++      longint unsigned acts;
++      logic fault_read;
++      logic pin;
++      string what;
++      return_group = group_of(target) == GROUP_RETURN;
++      what = $sformatf("window divergence, target %0d", target);
++
++      // Hold a read whose returns differ before the self-test, and clear the fault of its requests
++      if (return_group) begin
++        plant_id_difference(pair_of(target), what);
++        wait_fault(what);
++        cycles(4);
++        clear_faults(2'b01);
++      end
++      inject_target(target, 1, what, passed);
++
++      // Plant the difference: two requests that differ, or the held read let go
++      if (return_group) begin
++        l2.manual = 0;
++        l2.release_all();
++      end else begin
++        plant_id_difference(pair_of(target), what);
++      end
++      wait_difference(what, difference, group);
++      check(group == (return_group ? GROUP_RETURN : GROUP_PORT),
++            $sformatf("%s: first real difference in group %0d", what, group));
++      cycles(2);
++      controller_clear(what, acts, fault_read);
++      pin = fault_lockstep;
++      check(acts >= difference + 2, $sformatf("%s: the clear acted in cycle %0d, less than two cycles after the difference in cycle %0d",
++                                              what, acts, difference));
++      if (passed && fault_read === 1'b1 && pin === 1'b1)
++        flagged++;
++      $display("[%0d] %s: difference in cycle %0d, clear acted in cycle %0d, then FAULT bit 0 %b and fault_lockstep %b", cycle,
++               what, difference, acts, fault_read, pin);
++      window_recover(what);
++    end
++    lockstep_fault_allowed = 0;
++    selftest_watch = 0;
++    $display("FIGURE window_divergences_flagged %0d", flagged);
++    check(flagged == SELFTEST_TARGETS, $sformatf("%0d of %0d window divergences flagged after the clear", flagged, SELFTEST_TARGETS));
++    flush_quiet();
++    set_mode(0);
++  endtask
++
 +  // Cases that join each run
 +  task automatic selftest_cases(string name);
 +    case (name)
@@ -968,8 +1091,11 @@ diff -ruN a/tb/tl1_top_tb.sv b/tb/tl1_top_tb.sv
    // Run selection
  
    initial begin
-@@ -2357,6 +2360,7 @@
+@@ -2355,8 +2358,10 @@
+       "reset_core": test_reset_core();
+       "reset_ring": test_reset_ring();
        "reset_both": test_reset_both();
++      "window_divergence": window_divergence();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
 +    selftest_cases(test_name);

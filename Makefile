@@ -75,6 +75,7 @@ include tools/tools.mk
 include tests/tests.mk
 include tests/selftest_coverage/coverage.mk
 include tests/window.mk
+include tests/id_probe.mk
 include ci.mk
 include scripts/targets.mk
 include scripts/flat.mk

@@ -55,9 +55,18 @@ signoff-source-selftest:
 	$(MAKE) --no-print-directory tl1_top-selftest-src
 	signoff run signoff/tl1_top_selftest.toml --only lock,design,bench --out $(BUILD)/ci/tl1_top_selftest -j 4
 
+# Revision metal_fix reads its own copy, with the self-test revision's patches and then its own, which a landing
+# checks the same way. Its bench runs the window divergence case of every target in its lockstep run.
+.PHONY: signoff-source-metal-fix
+signoff-source-metal-fix:
+	$(MAKE) --no-print-directory tl1_top-metal-fix-src
+	signoff run signoff/tl1_top_metal_fix.toml --only lock,design,bench --out $(BUILD)/ci/tl1_top_metal_fix -j 4
+
 # Every check of a landing, with a closing count
-# The sign-off runs take about ten minutes each on four cores, so they run beside the flow.
-CI_CHECKS := bg:signoff-source-tl1_top bg:signoff-source-tl1_bank bg:signoff-source-selftest bg:formal signoff-lock-eco \
+# The sign-off runs take about ten minutes each on four cores, so they run beside the flow. The self-test revision's
+# listed miss window-divergence-selftest is left out, since a landing must pass and that check fails by design.
+CI_CHECKS := bg:signoff-source-tl1_top bg:signoff-source-tl1_bank bg:signoff-source-selftest bg:signoff-source-metal-fix \
+  bg:formal signoff-lock-eco \
   tl1_bank-place tl1_bank-equiv tl1_bank-early \
   tl1_top-place tl1_top-early check-floorplan check-floorplan-bad \
   scan-sim scan-sim-bad xprop xprop-bad fault-inject fault-inject-bad formal-bad

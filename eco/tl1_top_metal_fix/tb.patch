@@ -1,11 +1,15 @@
 diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 --- a/tb/tl1_metal_fix_cases.svh
 +++ b/tb/tl1_metal_fix_cases.svh
-@@ -0,0 +1,392 @@
+@@ -0,0 +1,373 @@
 +  // DIVERGED cases of revision metal_fix
 +
-+  // Clear offsets from the window difference, and the reset points across a clear's handshake
++  // Clear offsets from the window difference, each met once on the port and once on the return path, and the reset
++  // points across a clear's handshake
++  // Loop bounds are variables so that the simulator's compiler keeps these loops rolled.
 +  int window_offsets [5] = '{-1, 0, 1, 2, 3};
++  int window_meetings = 10;
++  int flush_meetings = 3;
 +  int handshake_points = 6;
 +  int return_latency = -1;
 +
@@ -21,14 +25,16 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +
 +  // Clear until FAULT bit 0 reads 0, the first clear held as the model gives
 +  task automatic clear_after_diverged(bit held, string what);
-+    if (held)
-+      controller_clear_expect(1'b1, $sformatf("%s, clear that meets DIVERGED", what));
-+    controller_clear_expect(1'b0, $sformatf("%s, %s clear", what, held ? "second" : "first"));
++    int clears;
++    clears = held ? 2 : 1;
++    for (int n = 0; n < clears; n++)
++      controller_clear_expect(n < clears - 1, $sformatf("%s, %s", what, n < clears - 1 ? "clear that meets DIVERGED"
++                                                         : held ? "second clear" : "first clear"));
 +  endtask
 +
-+  // Set DIVERGED: a passing self-test, then requests of one line with IDs that differ on the port registers of the
-+  // target's pair, their read held until DIVERGED is set. Ends in lockstep mode with the fault set, INJECTED low,
-+  // DIVERGED set and nothing outstanding.
++  // Set DIVERGED by a passing self-test and then two requests of one line whose IDs differ on the port registers of the
++  // target's pair, with their read held until DIVERGED is set. The task ends in lockstep mode with the fault set,
++  // INJECTED low, DIVERGED set and nothing outstanding.
 +  task automatic make_diverged(int target, string what);
 +    bit passed;
 +    longint difference;
@@ -46,6 +52,7 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +    check(fault_lockstep === 1'b1, $sformatf("%s: fault_lockstep low after the real difference", what));
 +  endtask
 +
++  // Watch real differences at the ports, allow the lockstep fault and send every request at once
 +  function automatic void diverged_setup();
 +    selftest_watch = 1;
 +    mirror_check = 0;
@@ -141,7 +148,7 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +          $sformatf("%s: difference in cycle %0d in group %0d, planned for cycle %0d", what, difference, group, c));
 +    wait_command_done($sformatf("%s, clear", what), 400, 0);
 +
-+    // The pin against the model from the cycle before the difference on, then FAULT, INJECTED and a second clear
++    // Check the pin against the model from the cycle before the difference on, then FAULT, INJECTED and a second clear
 +    window_pin_low(group, offset, first, last);
 +    for (int k = -1; k <= offset + 6; k++) begin
 +      logic expected;
@@ -167,10 +174,8 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +    align_ids();
 +    diverged_setup();
 +    measure_return_latency(1);
-+    foreach (window_offsets[i]) begin
-+      window_clear_meeting(i % 6, window_offsets[i]);
-+      window_clear_meeting(6 + i % 2, window_offsets[i]);
-+    end
++    for (int i = 0; i < window_meetings; i++)
++      window_clear_meeting(i % 2 == 0 ? (i / 2) % 6 : 6 + (i / 2) % 2, window_offsets[i / 2]);
 +    lockstep_fault_allowed = 0;
 +    selftest_watch = 0;
 +    flush_quiet();
@@ -179,37 +184,33 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +
 +  // Flush run: a flush and the mode switches meeting DIVERGED
 +  task automatic metal_fix_flush();
-+    diverged_outcome_t outcome;
 +    $display("[%0d] metal_fix: flush and mode switches meeting DIVERGED", cycle);
 +    set_mode(1);
 +    flush_quiet();
 +    align_ids();
 +    diverged_setup();
++    for (int i = 0; i < flush_meetings; i++) begin
++      diverged_meeting_t meeting;
++      diverged_outcome_t outcome;
++      string what;
++      meeting = i == 0 ? DIVERGED_MEETS_FLUSH : i == 1 ? DIVERGED_MEETS_SET_SPLIT : DIVERGED_MEETS_SET_LOCKSTEP;
++      outcome = diverged_outcome(meeting);
++      what = $sformatf("%s meeting DIVERGED", i == 0 ? "FLUSH" : i == 1 ? "SET_SPLIT" : "SET_LOCKSTEP");
++      make_diverged(2 * i + 1, what);
 +
-+    outcome = diverged_outcome(DIVERGED_MEETS_FLUSH);
-+    make_diverged(0, "FLUSH meeting DIVERGED");
-+    ring.write(REG_FLUSH, 16'h1);
-+    wait_command_done("FLUSH meeting DIVERGED");
-+    l2.version++;
-+    reg_expect(REG_MODE, 16'h3, {14'b0, outcome.lockstep, outcome.lockstep}, "FLUSH meeting DIVERGED");
-+    reg_expect(REG_FAULT, 16'h1, {15'b0, outcome.fault}, "FLUSH meeting DIVERGED");
-+    clear_after_diverged(outcome.held, "FLUSH meeting DIVERGED");
-+
-+    // The switch to split keeps DIVERGED, and a clear in split mode meets it
-+    outcome = diverged_outcome(DIVERGED_MEETS_SET_SPLIT);
-+    make_diverged(3, "SET_SPLIT meeting DIVERGED");
-+    set_mode(0);
-+    reg_expect(REG_FAULT, 16'h1, {15'b0, outcome.fault}, "SET_SPLIT meeting DIVERGED");
-+    check(lockstep_mode == outcome.lockstep, "SET_SPLIT meeting DIVERGED: mode");
-+    clear_after_diverged(outcome.held, "SET_SPLIT meeting DIVERGED");
-+    set_mode(1);
-+    align_ids();
-+
-+    outcome = diverged_outcome(DIVERGED_MEETS_SET_LOCKSTEP);
-+    make_diverged(5, "SET_LOCKSTEP meeting DIVERGED");
-+    set_mode(1);
-+    reg_expect(REG_FAULT, 16'h1, {15'b0, outcome.fault}, "SET_LOCKSTEP meeting DIVERGED");
-+    clear_after_diverged(outcome.held, "SET_LOCKSTEP meeting DIVERGED");
++      // A switch to split keeps DIVERGED, so a clear in split mode meets it
++      if (meeting == DIVERGED_MEETS_FLUSH)
++        flush_quiet();
++      else
++        set_mode(meeting == DIVERGED_MEETS_SET_LOCKSTEP);
++      reg_expect(REG_MODE, 16'h3, {14'b0, outcome.lockstep, outcome.lockstep}, what);
++      reg_expect(REG_FAULT, 16'h1, {15'b0, outcome.fault}, what);
++      check(fault_lockstep === outcome.fault, $sformatf("%s: fault_lockstep %b", what, fault_lockstep));
++      clear_after_diverged(outcome.held, what);
++      if (!outcome.lockstep)
++        set_mode(1);
++      align_ids();
++    end
 +    lockstep_fault_allowed = 0;
 +    selftest_watch = 0;
 +    flush_quiet();
@@ -234,9 +235,9 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +  endtask
 +
 +  // Send a clear and assert a reset k core cycles after the ring edge that takes it, then release the reset
-+  // Gives whether the core's first synchronizer stage took the clear before the reset, which makes the clear act.
-+  task automatic reset_across_clear(int k, bit core, bit ring_side, output bit acted);
-+    realtime taken;
++  // Gives whether the core's first synchronizer stage took the clear before the reset. Before a ring reset alone that
++  // makes the clear act.
++  task automatic reset_across_clear(int k, bit core, bit ring_side, output bit sampled);
 +    realtime first_edge;
 +    realtime asserted;
 +    wait_ring_phase();
@@ -248,7 +249,6 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +      end
 +      begin
 +        @(ring.packet_taken);
-+        taken = $realtime;
 +        first_edge = core_edge_time + core_edge_period;
 +        #(core_period * (k + 0.3));
 +        asserted = $realtime;
@@ -270,7 +270,7 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +        join
 +      end
 +    join
-+    acted = asserted > first_edge;
++    sampled = asserted > first_edge;
 +    if (core) begin
 +      l2.version++;
 +      lockstep_mode = 0;
@@ -279,11 +279,14 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +  endtask
 +
 +  // Reset runs: each reset alone and both together at their minimum lengths meeting DIVERGED, the same resets across
-+  // the handshake of the clear that meets DIVERGED, and an access in the first cycle after each
++  // the handshake of the clear that meets DIVERGED, and an access in the first cycle after each. In the ring reset
++  // run a last point sends an INJECT in the first ring cycle after a ring reset, before the ring sees the fault again,
++  // which acts and clears DIVERGED.
 +  task automatic metal_fix_resets(bit core, bit ring_side);
 +    diverged_outcome_t outcome;
 +    string kind;
-+    int completed;
++    int points;
++    int sampled_count;
 +    kind = core && ring_side ? "core and ring reset" : core ? "core reset" : "ring reset";
 +    outcome = diverged_outcome(core && ring_side ? DIVERGED_MEETS_BOTH_RESETS
 +                               : core ? DIVERGED_MEETS_CORE_RESET : DIVERGED_MEETS_RING_RESET);
@@ -292,58 +295,55 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +    flush_quiet();
 +    align_ids();
 +    diverged_setup();
++    points = core ? handshake_points : handshake_points + 1;
++    sampled_count = 0;
 +
-+    // Minimum lengths, then the first access
-+    make_diverged(core ? 2 : 6, $sformatf("%s meeting DIVERGED", kind));
-+    selftest_watch = 0;
-+    fork
-+      if (core)
-+        core_reset(4);
-+      if (ring_side)
-+        ring_reset(4);
-+    join
-+    repeat (4) @(posedge ring_clk);
-+    wait_command_done($sformatf("%s meeting DIVERGED", kind));
-+    reg_expect(REG_MODE, 16'h1, {15'b0, outcome.lockstep}, $sformatf("%s meeting DIVERGED", kind));
-+    reg_expect(REG_SELFTEST, 16'h10, 16'h0, $sformatf("%s meeting DIVERGED", kind));
-+    if (outcome.fault) begin
-+      reg_expect(REG_FAULT, 16'h1, 16'h1, $sformatf("%s meeting DIVERGED", kind));
-+      check(fault_lockstep === 1'b1, $sformatf("%s meeting DIVERGED: fault_lockstep lost", kind));
-+      clear_after_diverged(outcome.held, $sformatf("%s meeting DIVERGED", kind));
-+    end else begin
-+      reg_expect(REG_FAULT, 16'h1, 16'h0, $sformatf("%s meeting DIVERGED", kind));
-+      check(fault_lockstep === 1'b0, $sformatf("%s meeting DIVERGED: fault_lockstep still set", kind));
-+    end
-+    if (core)
-+      first_access($sformatf("first access after a %s that met DIVERGED", kind));
-+    else
-+      ring_first_inject();
-+
-+    // Across the handshake of the clear that meets DIVERGED
-+    completed = 0;
-+    for (int k = 0; k < handshake_points; k++) begin
-+      bit acted;
++    // Point -1 is the reset at its minimum length with no command in its handshake
++    for (int point = -1; point < points; point++) begin
++      diverged_outcome_t expected;
++      bit inject;
++      bit sampled;
 +      string what;
-+      what = $sformatf("%s %0d cycles into a clear that meets DIVERGED", kind, k);
++      inject = point == handshake_points;
++      expected = inject ? diverged_outcome(DIVERGED_MEETS_INJECT) : outcome;
++      what = inject ? "INJECT in the first ring cycle after a ring reset, meeting DIVERGED"
++             : point < 0 ? $sformatf("%s meeting DIVERGED", kind)
++             : $sformatf("%s %0d cycles into a clear that meets DIVERGED", kind, point);
 +      set_mode(1);
 +      align_ids();
 +      selftest_watch = 1;
-+      make_diverged(k % 6, what);
++      make_diverged(point < 0 ? 7 : point % 6, what);
 +      selftest_watch = 0;
-+      reset_across_clear(k, core, ring_side, acted);
-+      completed += acted;
-+      wait_command_done(what);
-+      reg_expect(REG_MODE, 16'h1, {15'b0, outcome.lockstep}, what);
-+      if (outcome.fault) begin
-+        reg_expect(REG_FAULT, 16'h1, 16'h1, what);
-+        check(fault_lockstep === 1'b1, $sformatf("%s: fault_lockstep lost", what));
-+        clear_after_diverged(!acted, what);
++      if (point < 0 || inject) begin
++        fork
++          if (core)
++            core_reset(4);
++          if (ring_side)
++            ring_reset(4);
++        join
++        sampled = 0;
 +      end else begin
-+        reg_expect(REG_FAULT, 16'h1, 16'h0, what);
-+        check(fault_lockstep === 1'b0, $sformatf("%s: fault_lockstep still set", what));
++        reset_across_clear(point, core, ring_side, sampled);
++        sampled_count += sampled;
 +      end
++      if (inject)
++        ring_first_inject();
++      else
++        repeat (4) @(posedge ring_clk);
++      wait_command_done(what);
++      reg_expect(REG_MODE, 16'h1, {15'b0, expected.lockstep}, what);
++      reg_expect(REG_SELFTEST, 16'h10, 16'h0, $sformatf("%s, INJECTED", what));
++      reg_expect(REG_FAULT, 16'h1, {15'b0, expected.fault}, what);
++      check(fault_lockstep === expected.fault, $sformatf("%s: fault_lockstep %b", what, fault_lockstep));
++
++      // A clear that acted before a ring reset has met DIVERGED already
++      if (expected.fault)
++        clear_after_diverged(expected.held && !sampled, what);
++      if (core && point < 0)
++        first_access($sformatf("first access after a %s that met DIVERGED", kind));
 +    end
-+    $display("[%0d] metal_fix: the clear acted before the %s in %0d of %0d points", cycle, kind, completed, handshake_points);
++    $display("[%0d] metal_fix: the core's first synchronizer stage took the clear before the %s in %0d of %0d points", cycle,
++             kind, sampled_count, handshake_points);
 +    if (core)
 +      first_access($sformatf("first access after a %s across a clear", kind));
 +    lockstep_fault_allowed = 0;
@@ -351,35 +351,18 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +    set_mode(0);
 +  endtask
 +
-+  // An INJECT in the first ring cycle after a ring reset, before the ring sees the fault again, acts and clears
-+  // DIVERGED, so one clear clears the fault
++  // Send INJECT of target 3 in the first ring cycle that the node answers after the release of a ring reset
++  // The node drops the packets of the first two ring edges, and its copy of the fault is still low at the third.
 +  task automatic ring_first_inject();
-+    diverged_outcome_t outcome;
 +    logic [15:0] data;
-+    outcome = diverged_outcome(DIVERGED_MEETS_INJECT);
-+    $display("[%0d] metal_fix: INJECT in the first ring cycle after a ring reset, meeting DIVERGED", cycle);
-+    selftest_watch = 1;
-+    make_diverged(4, "INJECT meeting DIVERGED");
-+    selftest_watch = 0;
-+    @(posedge ring_clk);
-+    #(ring_period * 0.3);
-+    ring_rst_n = 1'b0;
-+    repeat (4) @(posedge ring_clk);
-+    #(ring_period * 0.2);
-+    ring_rst_n = 1'b1;
-+
-+    // The node drops the packets of the first two ring edges and answers from the third
 +    repeat (2) @(posedge ring_clk);
 +    ring.access(1, REG_SELFTEST, 16'hb, data);
-+    check(data[2:0] === 3'h0, $sformatf("INJECT meeting DIVERGED: SELFTEST answered %h after the ring reset", data));
-+    wait_command_done("INJECT meeting DIVERGED");
-+    reg_expect(REG_STATUS, 16'h2, 16'h0, "INJECT meeting DIVERGED, not refused");
++    check(data[2:0] === 3'h0, $sformatf("INJECT after a ring reset: SELFTEST answered %h", data));
++    wait_command_done("INJECT after a ring reset");
++    reg_expect(REG_STATUS, 16'h2, 16'h0, "INJECT after a ring reset, not refused");
 +    cycles(20);
 +    ring_settle();
-+    reg_expect(REG_SELFTEST, 16'h17, 16'h3, "INJECT meeting DIVERGED");
-+    reg_expect(REG_FAULT, 16'h1, {15'b0, outcome.fault}, "INJECT meeting DIVERGED");
-+    check(fault_lockstep === outcome.fault, "INJECT meeting DIVERGED: fault_lockstep");
-+    clear_after_diverged(outcome.held, "INJECT meeting DIVERGED");
++    reg_expect(REG_SELFTEST, 16'h7, 16'h3, "INJECT after a ring reset");
 +  endtask
 +
 +  // Cases that join each run
@@ -388,9 +371,7 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +      "lockstep": metal_fix_lockstep();
 +      "flush": metal_fix_flush();
 +      "ring": metal_fix_ring();
-+      "reset_core": metal_fix_resets(1, 0);
-+      "reset_ring": metal_fix_resets(0, 1);
-+      "reset_both": metal_fix_resets(1, 1);
++      "reset_core", "reset_ring", "reset_both": metal_fix_resets(name != "reset_ring", name != "reset_core");
 +      default: ;
 +    endcase
 +  endtask

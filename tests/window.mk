@@ -14,6 +14,10 @@ define window_divergence_run
 mkdir -p $(WINDOW_BUILD)
 log=$(WINDOW_BUILD)/$(1).log
 sources="$$(ls $(3)/rtl/tl1_pkg.sv; ls $(3)/rtl/*.sv | grep -v '/tl1_pkg\.sv$$' | sort)"
+if ! [[ "$(4)" =~ ^[0-9]+(\.[0-9]+)?$$ ]]; then
+  echo "$@: FAIL, no single core period for the $(2) (read '$(4)')"
+  exit 1
+fi
 period_ns=$$(awk 'BEGIN { printf "%.6f", $(4) / 1000 }')
 echo "window divergence case on the $(2), core period $$period_ns ns"
 status=0

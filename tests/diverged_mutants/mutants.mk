@@ -11,6 +11,10 @@ DIVERGED_BENCH = $(addprefix $(METAL_FIX_SRC)/tb/,tl1_ref_pkg.sv tl1_axi_l2.sv t
 define diverged_runs
 failed=""
 unjudged=""
+if ! [[ "$(METAL_FIX_PERIOD)" =~ ^[0-9]+(\.[0-9]+)?$$ ]]; then
+  echo "no single core period for revision metal_fix (read '$(METAL_FIX_PERIOD)')"
+  exit 1
+fi
 sources="$$(ls $(1)/tl1_pkg.sv; ls $(1)/*.sv | grep -v '/tl1_pkg\.sv$$' | sort)"
 period_ns=$$(awk 'BEGIN { printf "%.6f", $(METAL_FIX_PERIOD) / 1000 }')
 for run in $(DIVERGED_RUNS); do

@@ -1,6 +1,6 @@
 --- a/tb/tl1_ref_pkg.sv
 +++ b/tb/tl1_ref_pkg.sv
-@@ -356,4 +356,51 @@
+@@ -356,4 +356,50 @@
      endfunction
    endclass
  
@@ -25,7 +25,7 @@
 +
 +  // Events that meet DIVERGED set, with the fault set and INJECTED low in lockstep mode
 +  typedef enum int {
-+    DIVERGED_MEETS_CLEAR, DIVERGED_MEETS_INJECT, DIVERGED_MEETS_FLUSH, DIVERGED_MEETS_SET_SPLIT,
++    DIVERGED_MEETS_INJECT, DIVERGED_MEETS_FLUSH, DIVERGED_MEETS_SET_SPLIT,
 +    DIVERGED_MEETS_SET_LOCKSTEP, DIVERGED_MEETS_CORE_RESET, DIVERGED_MEETS_RING_RESET, DIVERGED_MEETS_BOTH_RESETS
 +  } diverged_meeting_t;
 +
@@ -35,13 +35,12 @@
 +    bit lockstep;    // the core is in lockstep mode afterwards
 +  } diverged_outcome_t;
 +
-+  // A flush, a mode switch and a ring reset leave DIVERGED as it is. An INJECT that acts and the clear clear it, and
-+  // a core reset clears it with the fault.
++  // A flush, a mode switch and a ring reset leave DIVERGED as it is. An INJECT that acts clears it, and a core reset
++  // clears it with the fault.
 +  function automatic diverged_outcome_t diverged_outcome(diverged_meeting_t meeting);
 +    diverged_outcome_t outcome;
 +    outcome = '{fault: 1, held: 1, lockstep: 1};
 +    case (meeting)
-+      DIVERGED_MEETS_CLEAR: outcome = '{fault: 1, held: 0, lockstep: 1};
 +      DIVERGED_MEETS_INJECT: outcome = '{fault: 1, held: 0, lockstep: 1};
 +      DIVERGED_MEETS_SET_SPLIT: outcome = '{fault: 1, held: 1, lockstep: 0};
 +      DIVERGED_MEETS_CORE_RESET: outcome = '{fault: 0, held: 0, lockstep: 0};

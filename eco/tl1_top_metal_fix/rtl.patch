@@ -16,8 +16,8 @@ diff -ruN a/rtl/tl1_lockstep_compare.sv b/rtl/tl1_lockstep_compare.sv
  
    // Hold the fault until cleared
 -  // A new mismatch wins over a clear in the same cycle, so that no fault is lost.
-+  // A new mismatch wins over a clear in the same cycle, so that no fault is lost. A clear has no effect while DIVERGED
-+  // is set or being set, so that a real difference after a passed self-test outlives the clear that ends the test.
++  // A new mismatch wins over a clear in the same cycle, so that no fault is lost. A clear leaves the fault set while
++  // DIVERGED is set or being set, so that a real difference after a passed self-test outlives the clear that ends it.
    always_ff @(posedge core_clk) begin
      if (!core_rst_n) begin
        fault_lockstep <= 1'b0;

@@ -228,3 +228,4 @@ include eco/metal_fix_src.mk
 include tools/eco.mk
 include tools/selftest_equiv.mk
 include tests/formal/formal.mk
+include scripts/metal_fix_checks.mk

@@ -25,10 +25,11 @@ LIMIT = 1200
 class Level:
     """Connectivity of one flat module, with its scan chains once traced"""
 
-    def __init__(self, module, directions, blocks, spares=None):
+    def __init__(self, module, directions, blocks, spares=None, unscanned=()):
         self.module = module
         self.blocks = blocks
         self.idle_spares = []
+        self.unscanned = list(unscanned)
         self.parent = {}
         for left, right in module.assigns:
             self.union(left, right)
@@ -63,6 +64,31 @@ class Level:
                            if direction == "output" for _, net in nets]
                 if not any(self.loads.get(self.find(net)) for net in outputs):
                     self.idle_spares.append(instance.name)
+
+    def tied_low(self, instance, pin):
+        """Whether a pin is driven by a tie-low cell or a constant 0"""
+        net = self.net_of(instance, pin)
+        if net is None:
+            return False
+        if net == "1'b0":
+            return True
+        driver = self.driver.get(net)
+        return driver is not None and driver[0] == "instance" and driver[1].master.startswith("TIELO")
+
+    def check_unscanned(self):
+        """Hold each flop kept off the chains on purpose to a scan input and scan enable tied low"""
+        instances = {instance.name: instance for instance in self.module.instances}
+        for name in self.unscanned:
+            instance = instances.get(name)
+            if instance is None:
+                self.errors.append(f"unscanned flop {name} is not in {self.module.name}")
+                continue
+            if not SCAN_FLOP.match(instance.master):
+                self.errors.append(f"unscanned flop {name} is a {instance.master}, not a scan flop")
+                continue
+            for pin in ("SI", "SE"):
+                if not self.tied_low(instance, pin):
+                    self.errors.append(f"unscanned flop {name}: {pin} is not tied low")
 
     def find(self, net):
         while self.parent.get(net, net) != net:
@@ -162,7 +188,8 @@ class Level:
         scan_flops = [instance for instance in module.instances if SCAN_FLOP.match(instance.master)]
         on_chain = {}
         block_chains_used = {}
-        idle = set(self.idle_spares)
+        idle = set(self.idle_spares) | set(self.unscanned)
+        self.check_unscanned()
         for instance in module.instances:
             if instance.name in idle:
                 continue
@@ -223,6 +250,8 @@ class Level:
                 if target.name in on_chain:
                     ended = f"loops back to {target.name}"
                     break
+                if target.name in self.unscanned:
+                    self.errors.append(f"chain {chain}: unscanned flop {target.name} is on the chain")
                 on_chain[target.name] = chain
                 members.append(target.name)
                 length += 1
@@ -277,6 +306,8 @@ def main():
                         help="a hardened block inside the level and its chains, as CLOCK=FIRST-LAST")
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models, for pin directions")
     parser.add_argument("--spares", metavar="PATTERN", help="spare cells of the level, left off the chains while they drive nothing")
+    parser.add_argument("--unscanned", nargs="+", default=[], metavar="INSTANCE",
+                        help="scan flops kept off the chains, each with its scan input and scan enable tied low")
     parser.add_argument("--json", required=True, help="chains found, for the testbench and the report")
     parser.add_argument("--header", required=True, help="SystemVerilog parameters of the chains")
     arguments = parser.parse_args()
@@ -302,12 +333,14 @@ def main():
     modules = read_netlist(arguments.netlist)
     if arguments.top not in modules:
         sys.exit(f"scan trace: no module {arguments.top} in {arguments.netlist}")
-    level = Level(modules[arguments.top], directions, blocks, arguments.spares)
+    level = Level(modules[arguments.top], directions, blocks, arguments.spares, arguments.unscanned)
     if arguments.spares:
         masters = {instance.name: instance.master for instance in modules[arguments.top].instances}
         spare_flops = [name for name in level.idle_spares if PLAIN_FLOP.match(masters[name])]
         print(f"{len(level.idle_spares)} spare cells named {arguments.spares} drive nothing, {len(spare_flops)} of them "
               f"flops, left off the chains")
+    if arguments.unscanned:
+        print(f"{len(arguments.unscanned)} flops kept off the chains: {', '.join(arguments.unscanned)}")
     level.trace(parse_chains(arguments.chains))
     for error in level.errors:
         print(f"FAIL {arguments.top}: {error}")
@@ -322,7 +355,7 @@ def main():
               f"{'' if chain['complete'] else ' (incomplete)'}")
     with open(arguments.json, "w") as handle:
         json.dump({"top": arguments.top, "netlist": arguments.netlist, "scan_flops": level.scan_flops,
-                   "idle_spares": level.idle_spares, "chains": chains, "errors": level.errors}, handle, indent=1)
+                   "idle_spares": level.idle_spares, "unscanned": level.unscanned, "chains": chains, "errors": level.errors}, handle, indent=1)
     with open(arguments.header, "w") as handle:
         handle.write(f"// Chains of {arguments.top}, generated by scripts/scan_chains.py from {arguments.netlist}\n")
         handle.write(f"localparam int CHAINS = {len(chains)};\n")

@@ -235,6 +235,9 @@ module xprop_tb;
     `EXPECT_STATE(u_lockstep_compare.control_candidate)
     `EXPECT_STATE(u_lockstep_compare.injected)
 `endif
+`ifdef XPROP_METAL_FIX
+    `EXPECT_STATE(u_lockstep_compare.diverged)
+`endif
   endtask
 
   task automatic check_ring_state();
@@ -248,11 +251,19 @@ module xprop_tb;
   endtask
 `endif
 
+`ifdef XPROP_NETLIST_STATE
+  // Registers of a netlist checked by their instance names, from a file that make writes
+  `include "netlist_state.svh"
+`endif
+
   // Check the core-domain outputs at each falling core edge
   always @(negedge core_clk) begin
     if (core_checking) begin
 `ifdef XPROP_STATE
       check_core_state();
+`endif
+`ifdef XPROP_NETLIST_STATE
+      check_netlist_state();
 `endif
       for (int port = 0; port < 4; port++) begin
         expect_known($sformatf("req_ready[%0d]", port), req_ready[port], 1);

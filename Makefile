@@ -229,3 +229,4 @@ include tools/eco.mk
 include tools/selftest_equiv.mk
 include tests/formal/formal.mk
 include scripts/metal_fix_checks.mk
+include tools/metal_fix_equiv.mk

@@ -6,6 +6,7 @@
 METAL_FIX_FINAL ?= $(BUILD)/tl1_top_metal_fix/final
 METAL_FIX_VIEWS ?= $(BUILD)/tl1_top_metal_fix/views
 METAL_FIX_SPARES_USED ?= $(BUILD)/tl1_top_metal_fix/map/spares_used.txt
+# One or more lists of the nets whose wires the stepping changed
 METAL_FIX_CHANGED_NETS ?= $(BUILD)/tl1_top_metal_fix/route/changed_nets.txt
 METAL_FIX_SYNTH ?= $(BUILD)/tl1_top_metal_fix/synth/netlist.v
 METAL_FIX_SOURCES ?= $(BUILD)/tl1_top_metal_fix/src
@@ -21,7 +22,9 @@ METAL_FIX_CHECKS := $(BUILD)/metal_fix_checks
 PYTHON_EXE ?= python3
 
 .PHONY: scan-sim-metal-fix scan-sim-bad-metal-fix xprop-metal-fix xprop-bad-metal-fix fault-inject-metal-fix \
-  fault-inject-bad-metal-fix
+  fault-inject-bad-metal-fix check-vt-metal-fix check-vt-bad-metal-fix check-ir-share-metal-fix check-ir-share-bad-metal-fix \
+  tl1_top-metal-fix-signoff frozen-figures-metal-fix frozen-figures-bad-metal-fix drc-windows-metal-fix \
+  drc-windows-bad-metal-fix handoff-tl1_top-metal-fix mask-layers-bad-metal-fix
 
 # Name the used spare flop that holds DIVERGED, from the mapping stage's list, in the shell variable flop
 define metal_fix_used_flop
@@ -284,4 +287,179 @@ fault-inject-metal-fix fault-inject-bad-metal-fix:
 	  fi
 	  echo "$@: pass, the test failed with the compare off, as it should"
 	fi
+
+# Flat timing and the port clock, from the revision's own sign-off run with the grade bank's
+# Port budgets count from the mean clock arrival over the flat design's registers, so the revision's own flat session
+# sets the offset of every budget. The self-test revision's figures are not reused.
+FLAT_METAL_FIX_BANK_OUT ?= $(BUILD)/signoff/tl1_bank_1050
+FLAT_METAL_FIX_TOP_OUT ?= $(METAL_FIX_SIGNOFF)
+FLAT_METAL_FIX_BANK_VIEWS ?= $(BUILD)/tl1_bank_1050/views
+FLAT_METAL_FIX_PERIOD ?= $(call revision_period,tl1_top_metal_fix)
+FLAT_METAL_FIX_TARGETS := flat-timing-metal-fix flat-timing-bad-metal-fix flat-summary-metal-fix port-clock-metal-fix \
+  port-clock-bad-metal-fix
+.PHONY: $(FLAT_METAL_FIX_TARGETS)
+$(FLAT_METAL_FIX_TARGETS): flat_revision = metal_fix
+$(FLAT_METAL_FIX_TARGETS): flat_suffix = -metal-fix
+$(FLAT_METAL_FIX_TARGETS): flat_build = $(BUILD)/flat_metal_fix
+$(FLAT_METAL_FIX_TARGETS): flat_period = $(FLAT_METAL_FIX_PERIOD)
+$(FLAT_METAL_FIX_TARGETS): flat_bank_out = $(FLAT_METAL_FIX_BANK_OUT)
+$(FLAT_METAL_FIX_TARGETS): flat_top_out = $(FLAT_METAL_FIX_TOP_OUT)
+$(FLAT_METAL_FIX_TARGETS): flat_bank_views = $(FLAT_METAL_FIX_BANK_VIEWS)
+$(FLAT_METAL_FIX_TARGETS): flat_bank_out_name = FLAT_METAL_FIX_BANK_OUT
+$(FLAT_METAL_FIX_TARGETS): flat_top_out_name = FLAT_METAL_FIX_TOP_OUT
+$(FLAT_METAL_FIX_TARGETS): flat_period_target = flat-timing-metal-fix
+$(FLAT_METAL_FIX_TARGETS): flat_period_name = FLAT_METAL_FIX_PERIOD
+
+flat-timing-metal-fix:
+	@$(call flat_check_inputs,$(flat_inputs) $(flat_view_inputs))
+	rm -f $(flat_build)/summary.txt
+	$(flat_session)
+	for name in $(FLAT_RUNS); do
+	  IFS=_ read -r mode corner <<< "$$name"
+	  flat_session $$name $$mode $$corner "$$([ $$mode = func ] && echo "$(flat_period)" || true)"
+	done
+	$(flat_summary)
+
+flat-summary-metal-fix:
+	@$(flat_summary)
+
+# Show the flat check failing on an 800 ps clock, on u_bank2 without its parasitics, on a missing SPEF and on no period
+flat-timing-bad-metal-fix:
+	@$(call flat_check_inputs,$(flat_inputs) $(flat_view_inputs))
+	$(flat_session)
+	status=pass
+
+	flat_session func_SS_800 func SS 800
+	if [ "$$(cat $(flat_build)/func_SS_800.status)" = 0 ] || ! grep -q '^FAIL  timing/setup' $(flat_build)/func_SS_800.log; then
+	  echo "the flat check did not fail setup at 800 ps"
+	  status=FAIL
+	fi
+
+	flat_session unannotated_SS func SS "$(flat_period)" BANK_SPEF_INSTANCES="u_bank0 u_bank1 u_bank3"
+	if [ "$$(cat $(flat_build)/unannotated_SS.status)" = 0 ] || ! grep -q '^FAIL  annotation/unannotated' $(flat_build)/unannotated_SS.log; then
+	  echo "the flat check did not fail annotation with u_bank2 left without its SPEF"
+	  status=FAIL
+	fi
+
+	$(call flat_missing_spef,flat-timing,bank)
+
+	echo "$(flat_period_target) with no clock period"
+	if $(MAKE) --no-print-directory $(flat_period_target) $(flat_period_name)= > $(flat_build)/no_period.log 2>&1; then
+	  echo "$(flat_period_target) passed without a clock period"
+	  status=FAIL
+	elif ! grep -q '^FAIL  inputs: no single clock period' $(flat_build)/no_period.log; then
+	  echo "$(flat_period_target) failed, but not on the missing period, see $(flat_build)/no_period.log"
+	  status=FAIL
+	else
+	  grep '^FAIL' $(flat_build)/no_period.log
+	fi
+
+	echo "$@: $$status"
+	[ $$status = pass ]
+
+# Measure the clock at the port registers at both corners, and set req_b0 at SS beside the self-test revision's miss
+# The self-test revision's req_b0 registers spread 30.3 ps from their mean at SS against the 30 ps limit, which the
+# stepping is meant to close. The group's line must be in the report whatever its verdict.
+PORT_CLOCK_START_SPREAD := 30.3
+port-clock-metal-fix:
+	@$(call flat_check_inputs,$(flat_inputs))
+	$(port_clock_session)
+	failed=0
+	for corner in SS FF; do
+	  port_clock_session $$corner $(flat_build)
+	  if [ "$$(cat $(flat_build)/port_clock_$$corner.status)" != 0 ]; then
+	    failed=$$((failed + 1))
+	  fi
+	done
+	line=$$(grep -E '^(pass|FAIL)  port_clock/SS/top_req_b0: ' $(flat_build)/port_clock_SS.rpt || true)
+	if [ -z "$$line" ]; then
+	  echo "FAIL  no line of the req_b0 group at SS in $(flat_build)/port_clock_SS.rpt"
+	  exit 1
+	fi
+	spread=$$(sed -nE 's/.* within ([0-9.]+) ps of their mean.*/\1/p' <<< "$$line")
+	echo "req_b0 at SS: $$spread ps from the group's mean, $(PORT_CLOCK_START_SPREAD) ps in the self-test revision, limit 30 ps"
+	if [ $$failed -gt 0 ]; then
+	  echo "$@: $$failed of 2 corners failed"
+	  exit 1
+	fi
+	echo "$@: both corners passed"
+
+# Show the port clock check failing on a 5 ps bar and on a missing SPEF of the top
+port-clock-bad-metal-fix:
+	@$(call flat_check_inputs,$(flat_inputs))
+	$(port_clock_session)
+	status=pass
+
+	port_clock_session FF $(flat_build)/bad PORT_SPREAD_LIMIT=$(PORT_CLOCK_BAD_LIMIT) > /dev/null
+	grep -E '^FAIL ' $(flat_build)/bad/port_clock_FF.log || true
+	if [ "$$(cat $(flat_build)/bad/port_clock_FF.status)" = 0 ] || ! grep -q '^FAIL  port_clock/FF/' $(flat_build)/bad/port_clock_FF.log; then
+	  echo "the port clock check did not fail a $(PORT_CLOCK_BAD_LIMIT) ps bar"
+	  status=FAIL
+	fi
+
+	$(call flat_missing_spef,port-clock,top)
+
+	echo "$@: $$status"
+	[ $$status = pass ]
+
+# Hold the revision's top, beside the grade's bank, to the SLVT cap and to its share of the static IR drop
+check-vt-metal-fix:
+	@mkdir -p $(TARGETS_BUILD)
+	echo "Vt check of revision metal_fix, $(METAL_FIX_BANK_FINAL) and $(METAL_FIX_FINAL)"
+	start=$$(date +%s)
+	BANK_FINAL=$(METAL_FIX_BANK_FINAL) TOP_FINAL=$(METAL_FIX_FINAL) python3 scripts/check_vt.py \
+	  | tee $(TARGETS_BUILD)/check_vt_metal_fix.log
+	echo "Vt check took $$(( $$(date +%s) - start )) s"
+
+check-ir-share-metal-fix:
+	@mkdir -p $(TARGETS_BUILD)
+	echo "IR share check of revision metal_fix, $(METAL_FIX_BANK_IR) and $(METAL_FIX_SIGNOFF)/ir"
+	start=$$(date +%s)
+	BANK_IR=$(METAL_FIX_BANK_IR) TOP_IR=$(METAL_FIX_SIGNOFF)/ir TOP_FINAL=$(METAL_FIX_FINAL) python3 scripts/check_ir_share.py \
+	  | tee $(TARGETS_BUILD)/check_ir_share_metal_fix.log
+	echo "IR share check took $$(( $$(date +%s) - start )) s"
+
+# Show the Vt check failing on the revision's top with every cell turned SLVT
+check-vt-bad-metal-fix:
+	@folder=$(TARGETS_BUILD)/bad/vt_metal_fix
+	rm -rf $$folder
+	mkdir -p $$folder/tl1_top
+	sed -E 's/^( *[A-Za-z0-9]+)_ASAP7_75t_(R|L) /\1_ASAP7_75t_SL /' $(METAL_FIX_FINAL)/final.v > $$folder/tl1_top/final.v
+	echo "Vt check with every cell of $(METAL_FIX_FINAL)/final.v turned SLVT"
+	if BANK_FINAL=$(METAL_FIX_BANK_FINAL) TOP_FINAL=$$folder/tl1_top python3 scripts/check_vt.py > $$folder/check_vt.log 2>&1; then
+	  echo "the Vt check passed an all-SLVT top"
+	  exit 1
+	fi
+	grep '^FAIL' $$folder/check_vt.log
+	if ! grep -q '^FAIL  tl1_top/slvt_share:' $$folder/check_vt.log; then
+	  echo "the Vt check did not fail tl1_top/slvt_share on an all-SLVT top"
+	  exit 1
+	fi
+	echo "the Vt check failed the all-SLVT top, as it should"
+
+# Show the IR share check failing on a bank VDD node lowered to 7.5 mV of drop and the top's VSS node of u_bank0 raised
+# to 17 mV, as for the self-test revision
+check-ir-share-bad-metal-fix:
+	@folder=$(TARGETS_BUILD)/bad/ir_metal_fix
+	rm -rf $$folder
+	mkdir -p $$folder/tl1_bank $$folder/tl1_top
+	echo "IR share check with deeper drops in $(METAL_FIX_BANK_IR) and $(METAL_FIX_SIGNOFF)/ir"
+	awk -F, -v OFS=, 'NR == 2 { $$6 = "0.692500" } { print }' $(METAL_FIX_BANK_IR)/VDD.voltage.csv > $$folder/tl1_bank/VDD.voltage.csv
+	awk -F, -v OFS=, '$$1 == "u_bank0" { $$6 = "0.017000" } { print }' $(METAL_FIX_SIGNOFF)/ir/VSS.voltage.csv \
+	  > $$folder/tl1_top/VSS.voltage.csv
+	ln -s $(abspath $(METAL_FIX_BANK_IR))/VSS.voltage.csv $$folder/tl1_bank/VSS.voltage.csv
+	ln -s $(abspath $(METAL_FIX_SIGNOFF))/ir/VDD.voltage.csv $$folder/tl1_top/VDD.voltage.csv
+	if BANK_IR=$$folder/tl1_bank TOP_IR=$$folder/tl1_top TOP_FINAL=$(METAL_FIX_FINAL) \
+	    python3 scripts/check_ir_share.py > $$folder/check_ir_share.log 2>&1; then
+	  echo "the IR share check passed the deeper drops"
+	  exit 1
+	fi
+	grep '^FAIL' $$folder/check_ir_share.log
+	for item in tl1_bank/VDD tl1_top/VSS combined/u_bank0/VSS; do
+	  if ! grep -q "^FAIL  $$item:" $$folder/check_ir_share.log; then
+	    echo "the IR share check did not fail $$item on the deeper drops"
+	    exit 1
+	  fi
+	done
+	echo "the IR share check failed the deeper drops, as it should"
 

@@ -56,9 +56,98 @@ def window_square(gds_path, outline):
     return column, line, columns * lines
 
 
+def net_boxes(def_path, names):
+    """Boxes in um of the routed wires, vias and patches of each named net, from the DEF's NETS section.
+
+    A wire's box is the span of each pair of its points; a via or a patch counts as its point or its rectangle."""
+    text = pathlib.Path(def_path).read_text(errors="replace")
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+    section = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise ValueError(f"{def_path}: no NETS section")
+    boxes = {}
+    for statement in section.group(1).split(";\n"):
+        match = re.match(r"\s*- (\S+)", statement)
+        if not match:
+            continue
+        name = match.group(1).replace("\\", "")
+        if name not in names:
+            continue
+        found = boxes.setdefault(name, [])
+        for element in re.split(r"\+ ROUTED|\+ FIXED|\+ COVER|\bNEW\b", statement)[1:]:
+            element = element.split("+ ")[0]
+            points = []
+            last = None
+            for item in re.finditer(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)",
+                                    element):
+                if item.group(1) is not None:
+                    x = last[0] if item.group(1) == "*" else int(item.group(1))
+                    y = last[1] if item.group(2) == "*" else int(item.group(2))
+                    last = (x, y)
+                    points.append(last)
+                elif last is not None:
+                    left, bottom, right, top = (int(value) for value in item.group(3, 4, 5, 6))
+                    found.append(((last[0] + left) / units, (last[1] + bottom) / units,
+                                  (last[0] + right) / units, (last[1] + top) / units))
+            for first, second in zip(points, points[1:] or points):
+                found.append((min(first[0], second[0]) / units, min(first[1], second[1]) / units,
+                              max(first[0], second[0]) / units, max(first[1], second[1]) / units))
+    return boxes
+
+
+def squares_of(box, outline, columns, lines):
+    """Grid squares that a box touches"""
+    left, bottom, right, top = outline
+    width, height = (right - left) / columns, (top - bottom) / lines
+    first_column = max(0, int((box[0] - left) / width))
+    last_column = min(columns - 1, int((box[2] - left) / width))
+    first_line = max(0, int((box[1] - bottom) / height))
+    last_line = min(lines - 1, int((box[3] - bottom) / height))
+    return {(column, line) for column in range(first_column, last_column + 1)
+            for line in range(first_line, last_line + 1)}
+
+
+def count_nets(def_path, nets_path, outline, drawn, total):
+    """Print how many of the listed nets have wires in the drawn windows, and how many lie wholly inside them"""
+    names = [line.strip().replace("\\", "") for line in pathlib.Path(nets_path).read_text().splitlines()
+             if line.strip() and not line.startswith("#")]
+    if not names:
+        print(f"FAIL  {nets_path}: no net listed")
+        return 1
+    boxes = net_boxes(def_path, set(names))
+    absent = [name for name in names if name not in boxes]
+    unrouted = [name for name in names if name in boxes and not boxes[name]]
+    for kind, missing in (("are not in the NETS section of", absent), ("have no routed wires in", unrouted)):
+        if missing:
+            print(f"FAIL  {nets_path}: {len(missing)} nets {kind} {def_path}, first {', '.join(missing[:3])}")
+    if absent or unrouted:
+        return 1
+    left, bottom, right, top = outline
+    columns = math.ceil((right - left) / WINDOW_UM)
+    lines = math.ceil((top - bottom) / WINDOW_UM)
+    if columns * lines != total:
+        print(f"FAIL  {def_path}: {columns * lines} squares, the cuts' die has {total}")
+        return 1
+    touching, inside = [], []
+    for name in names:
+        squares = set()
+        for box in boxes[name]:
+            squares |= squares_of(box, outline, columns, lines)
+        if squares & drawn:
+            touching.append(name)
+        if squares <= drawn:
+            inside.append(name)
+    print(f"changed nets with wires in a drawn window: {len(touching)} of {len(names)} "
+          f"({100.0 * len(touching) / len(names):.1f} %), wholly inside drawn windows: {len(inside)}")
+    for name in touching[:10]:
+        print(f"note  in a drawn window: {name}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser(description="Count the DRC windows that sign-off runs drew on one die")
     parser.add_argument("--def", dest="def_path", required=True, help="the die's final DEF")
+    parser.add_argument("--nets", help="routed nets to count in the drawn windows, one name a line")
     parser.add_argument("runs", nargs="+", help="sign-off run folders (each with drc/window*.gds)")
     args = parser.parse_args()
 
@@ -79,6 +168,8 @@ def main():
         print(f"note  {run}: {len(cuts)} windows of {total}")
         drawn |= squares
     print(f"windows drawn over {len(args.runs)} runs: {len(drawn)} of {total} ({100.0 * len(drawn) / total:.1f} %)")
+    if args.nets:
+        return count_nets(args.def_path, args.nets, outline, drawn, total)
     return 0
 
 

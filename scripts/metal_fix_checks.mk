@@ -463,3 +463,70 @@ check-ir-share-bad-metal-fix:
 	done
 	echo "the IR share check failed the deeper drops, as it should"
 
+# Whole sign-off of the revision, with a seed of its own for the deck's windows
+METAL_FIX_SEED := 4
+tl1_top-metal-fix-signoff: $(call stamp,tl1_top_metal_fix,synth) $(call stamp,tl1_top_metal_fix,gds)
+	signoff run signoff/tl1_top_metal_fix.toml --out $(METAL_FIX_SIGNOFF) --seed $(METAL_FIX_SEED) \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Report the frozen check's figures from the whole run, and fail if one is missing
+# The stepping may change only wires, vias and the connections of spare cells, so cells added, removed, resized and
+# moved should read 0 against the self-test revision's final layout. The figures are printed, not judged here.
+METAL_FIX_FROZEN_FIGURES := cells_added cells_removed cells_resized cells_moved nets_rerouted
+frozen-figures-metal-fix:
+	@mkdir -p $(METAL_FIX_CHECKS)
+	python3 scripts/signoff_figures.py --report $(METAL_FIX_SIGNOFF)/report.json --check frozen \
+	  --figures $(METAL_FIX_FROZEN_FIGURES) | tee $(METAL_FIX_CHECKS)/frozen_figures.log
+
+# Show the report failing on a copy of report.json without nets_rerouted
+frozen-figures-bad-metal-fix:
+	@folder=$(METAL_FIX_CHECKS)/bad_frozen
+	rm -rf $$folder
+	mkdir -p $$folder
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); del report["checks"]["frozen"]["figures"]["nets_rerouted"]; json.dump(report, open(sys.argv[2], "w"))' \
+	  $(METAL_FIX_SIGNOFF)/report.json $$folder/report.json
+	echo "frozen figures of a report without nets_rerouted"
+	if python3 scripts/signoff_figures.py --report $$folder/report.json --check frozen --figures $(METAL_FIX_FROZEN_FIGURES) \
+	    > $$folder/frozen_figures.log 2>&1; then
+	  echo "the report passed without nets_rerouted"
+	  exit 1
+	fi
+	if ! grep '^FAIL  frozen/nets_rerouted: no value' $$folder/frozen_figures.log; then
+	  echo "the report failed, but not on nets_rerouted"
+	  tail -5 $$folder/frozen_figures.log
+	  exit 1
+	fi
+	echo "$@: pass, the report failed without nets_rerouted, as it should"
+
+# Count the changed nets that have wires in the DRC windows which the revision's sign-off run drew, with the DRC result
+# The deck checks a sample of 10 um windows in each run, so a changed net outside every drawn window was not checked
+# by it. A report, not a check: a run without its window cuts or a net that the final DEF does not route fails it.
+drc-windows-metal-fix:
+	@$(call require_inputs,$(METAL_FIX_CHANGED_NETS) $(METAL_FIX_FINAL)/final.def)
+	mkdir -p $(METAL_FIX_CHECKS)
+	python3 scripts/signoff_figures.py --report $(METAL_FIX_SIGNOFF)/report.json --check drc \
+	  --figures drc_violations | tee $(METAL_FIX_CHECKS)/drc.log
+	sort -u $(METAL_FIX_CHANGED_NETS) > $(METAL_FIX_CHECKS)/changed_nets.txt
+	echo "changed nets of $(METAL_FIX_CHANGED_NETS) in the windows of $(METAL_FIX_SIGNOFF)"
+	$(PYTHON_EXE) scripts/drc_windows.py --def $(METAL_FIX_FINAL)/final.def --nets $(METAL_FIX_CHECKS)/changed_nets.txt \
+	  $(METAL_FIX_SIGNOFF) | tee $(METAL_FIX_CHECKS)/drc_windows.log
+
+# Show the count failing on a changed net that the final DEF does not hold
+drc-windows-bad-metal-fix:
+	@folder=$(METAL_FIX_CHECKS)/bad_drc_windows
+	rm -rf $$folder
+	mkdir -p $$folder
+	{ sort -u $(METAL_FIX_CHANGED_NETS); echo no_such_net_of_metal_fix; } > $$folder/changed_nets.txt
+	echo "DRC windows with a changed net that is not in $(METAL_FIX_FINAL)/final.def"
+	if $(PYTHON_EXE) scripts/drc_windows.py --def $(METAL_FIX_FINAL)/final.def --nets $$folder/changed_nets.txt $(METAL_FIX_SIGNOFF) \
+	    > $$folder/drc_windows.log 2>&1; then
+	  echo "the count passed a net that is not in the DEF"
+	  exit 1
+	fi
+	if ! grep '^FAIL  .*1 nets are not in the NETS section' $$folder/drc_windows.log; then
+	  echo "the count failed, but not on the missing net"
+	  tail -5 $$folder/drc_windows.log
+	  exit 1
+	fi
+	echo "$@: pass, the count failed on the missing net, as it should"
+

@@ -530,3 +530,73 @@ drc-windows-bad-metal-fix:
 	fi
 	echo "$@: pass, the count failed on the missing net, as it should"
 
+# Hand-off of the revision: its GDS, views, netlist, parasitics and constraints, the spare cells used and left, and the
+# mask layers that differ from the self-test revision's GDS
+# The layer comparison fails when a layer below the first metal differs, since the stepping may change metal alone.
+METAL_FIX_TECHNOLOGY := $(PLATFORM_DIR)/KLayout/asap7.lyt
+METAL_FIX_HANDOFF_INPUTS ?= $(call stamp,tl1_top_metal_fix,gds) $(call stamp,tl1_top_metal_fix,views) \
+  $(foreach mode,$(MODES),$(BUILD)/tl1_top_metal_fix/sdc/tl1_top.$(mode).sdc)
+METAL_FIX_HANDOFF_FILES = $(METAL_FIX_FINAL)/final.gds $(METAL_FIX_FINAL)/final.v $(METAL_FIX_FINAL)/tl1_top.sdc \
+  $(foreach code,$(CORNER_CODES),$(METAL_FIX_FINAL)/tl1_top_$(code).spef $(METAL_FIX_VIEWS)/tl1_top_$(code).lib) \
+  $(METAL_FIX_VIEWS)/tl1_top.lef $(foreach mode,$(MODES),$(BUILD)/tl1_top_metal_fix/sdc/tl1_top.$(mode).sdc) \
+  $(METAL_FIX_SPARES_USED) $(METAL_FIX_START_SPARES) $(METAL_FIX_START_FINAL)/final.gds
+
+handoff-tl1_top-metal-fix: $(METAL_FIX_HANDOFF_INPUTS)
+	@$(call require_inputs,$(METAL_FIX_HANDOFF_FILES))
+	folder=$(HANDOFF)/tl1_top_metal_fix
+	rm -rf $$folder
+	mkdir -p $$folder/eco
+	cp $(METAL_FIX_FINAL)/final.gds $$folder/tl1_top.gds
+	cp $(METAL_FIX_VIEWS)/tl1_top.lef $(foreach code,$(CORNER_CODES),$(METAL_FIX_VIEWS)/tl1_top_$(code).lib) $$folder/
+	cp $(METAL_FIX_FINAL)/final.v $$folder/tl1_top.v
+	cp $(foreach code,$(CORNER_CODES),$(METAL_FIX_FINAL)/tl1_top_$(code).spef) $$folder/
+	cp $(foreach mode,$(MODES),$(BUILD)/tl1_top_metal_fix/sdc/tl1_top.$(mode).sdc) $$folder/
+	cp $(METAL_FIX_FINAL)/tl1_top.sdc $$folder/tl1_top.func.written.sdc
+	cp $(wildcard eco/tl1_top_selftest/*.patch eco/tl1_top_metal_fix/*.patch eco/tl1_top_metal_fix/*.tcl) $$folder/eco/
+
+	echo "spare cells used and left"
+	python3 scripts/spare_lists.py --spares $(METAL_FIX_START_SPARES) --used $(METAL_FIX_SPARES_USED) \
+	  --used-output $$folder/tl1_top.spares_used.txt --left-output $$folder/tl1_top.spares_left.txt
+
+	echo "mask layers against $(METAL_FIX_START_FINAL)/final.gds"
+	$(PYTHON_EXE) scripts/gds_layers.py --before $(METAL_FIX_START_FINAL)/final.gds --after $(METAL_FIX_FINAL)/final.gds \
+	  --technology $(METAL_FIX_TECHNOLOGY) --threads $(THREADS) --output $$folder/tl1_top.mask_layers.txt
+	python3 scripts/handoff_manifest.py --level tl1_top --revision metal_fix --clock "1.05 GHz with the self-test, metal_fix" \
+	  --report $(METAL_FIX_SIGNOFF)/report.json $$folder
+handoff: handoff-tl1_top-metal-fix
+
+# Show the layer comparison failing on a GDS cut short, and on a base layer that differs: the revision's GDS against a
+# copy of itself with one box added on the gate layer, which must be the one mask to order
+mask-layers-bad-metal-fix:
+	@$(call require_inputs,$(METAL_FIX_FINAL)/final.gds)
+	folder=$(METAL_FIX_CHECKS)/bad_mask_layers
+	rm -rf $$folder
+	mkdir -p $$folder
+	echo "GDS of revision metal_fix cut short"
+	head -c 1000000 $(METAL_FIX_FINAL)/final.gds > $$folder/cut.gds
+	if $(PYTHON_EXE) scripts/gds_layers.py --before $(METAL_FIX_FINAL)/final.gds --after $$folder/cut.gds \
+	    --technology $(METAL_FIX_TECHNOLOGY) --threads $(THREADS) --output $$folder/cut.txt > $$folder/cut.log 2>&1; then
+	  echo "the layer comparison passed a GDS cut short"
+	  exit 1
+	fi
+	grep '^FAIL' $$folder/cut.log
+
+	echo "GDS of revision metal_fix with one box added on layer 7/0"
+	$(PYTHON_EXE) -c 'import sys, klayout.db as db
+	layout = db.Layout()
+	layout.read(sys.argv[1])
+	top = layout.top_cell()
+	top.shapes(layout.layer(7, 0)).insert(db.DBox(1.0, 1.0, 1.5, 1.5))
+	layout.write(sys.argv[2])' $(METAL_FIX_FINAL)/final.gds $$folder/added.gds
+	if $(PYTHON_EXE) scripts/gds_layers.py --before $(METAL_FIX_FINAL)/final.gds --after $$folder/added.gds \
+	    --technology $(METAL_FIX_TECHNOLOGY) --threads $(THREADS) --output $$folder/mask_layers.txt > $$folder/mask_layers.log 2>&1; then
+	  echo "the layer comparison passed a GDS with a box added on layer 7/0"
+	  exit 1
+	fi
+	cat $$folder/mask_layers.log
+	listed=$$(sed -n '/^# Masks to order/,$$p' $$folder/mask_layers.txt | grep -v '^#')
+	if [ "$$listed" != "7/0 GATE base 1 polygons of XOR" ]; then
+	  echo "the masks to order are not layer 7/0 alone: $$listed"
+	  exit 1
+	fi
+	echo "$@: pass, the comparison listed layer 7/0 alone and failed, as it should"

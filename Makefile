@@ -178,21 +178,27 @@ $(foreach level,$(LEVELS),$(eval $(level)-signoff: $(call stamp,$(level),gds) ; 
 
 # Rebuild every revision of every level to GDS and run the whole sign-off of each, then the project's own checks
 # The revisions of a level are signed off side by side, the banks first, since the top's levels check reads its
-# bank's verdict. The self-test revision's top follows the other three, because four whole runs of the top side by
-# side took more memory than the machine has. The revisions' flat timing and port clock checks also run side by side,
-# at four threads each. A failing check does not stop the others, and the closing count names every miss.
+# bank's verdict. The self-test revision's top and revision metal_fix's follow the other three, side by side, because
+# four whole runs of the top side by side took more memory than the machine has. The revisions' flat timing and port
+# clock checks also run side by side, at four threads each. A failing check does not stop the others, and the closing
+# count names every miss.
 SIGNOFF_CHECKS := tl1_bank-signoff+tl1_bank-eco-signoff+tl1_bank-1050-signoff \
-  tl1_top-signoff+tl1_top-eco-signoff+tl1_top-1050-signoff tl1_top-selftest-signoff \
+  tl1_top-signoff+tl1_top-eco-signoff+tl1_top-1050-signoff tl1_top-selftest-signoff+tl1_top-metal-fix-signoff \
   check-floorplan scan-sim xprop fault-inject formal formal-bad eco-equiv eco-equiv-1050 touch-count touch-count-bad \
   scan-sim-selftest scan-sim-bad-selftest xprop-selftest xprop-bad-selftest fault-inject-selftest fault-inject-bad-selftest \
   selftest-coverage selftest-coverage-bad tl1_top-selftest-equiv tl1_top-selftest-equiv-bad tl1_top-selftest-bad \
   touch-count-selftest flat-timing+flat-timing-eco+flat-timing-1050+flat-timing-selftest flat-timing-bad \
   flat-timing-bad-selftest port-clock+port-clock-eco+port-clock-1050+port-clock-selftest port-clock-bad \
   port-clock-bad-selftest check-vt check-vt-eco check-vt-1050 check-vt-selftest check-vt-bad check-vt-bad-selftest \
-  check-ir-share check-ir-share-eco check-ir-share-1050 check-ir-share-selftest check-ir-share-bad check-ir-share-bad-selftest
+  check-ir-share check-ir-share-eco check-ir-share-1050 check-ir-share-selftest check-ir-share-bad check-ir-share-bad-selftest \
+  frozen-figures-metal-fix frozen-figures-bad-metal-fix scan-sim-metal-fix scan-sim-bad-metal-fix xprop-metal-fix \
+  xprop-bad-metal-fix fault-inject-metal-fix fault-inject-bad-metal-fix tl1_top-metal-fix-equiv tl1_top-metal-fix-equiv-bad \
+  flat-timing-metal-fix+port-clock-metal-fix flat-timing-bad-metal-fix port-clock-bad-metal-fix check-vt-metal-fix \
+  check-vt-bad-metal-fix check-ir-share-metal-fix check-ir-share-bad-metal-fix drc-windows-metal-fix drc-windows-bad-metal-fix \
+  mask-layers-bad-metal-fix
 .PHONY: signoff
 signoff: $(foreach level,$(LEVELS),$(foreach stage,gds views,$(level)-$(stage) $(level)-eco-$(stage) $(level)-1050-$(stage))) \
-  tl1_top-selftest-synth tl1_top-selftest-gds
+  tl1_top-selftest-synth tl1_top-selftest-gds tl1_top-metal-fix-synth tl1_top-metal-fix-gds tl1_top-metal-fix-views
 	scripts/run_checks.sh $(SIGNOFF_CHECKS)
 
 # Check constraints and taps before routing

@@ -45,8 +45,10 @@ def main():
     names = {words[0] for words in used}
     left = [words for name, words in placed.items() if name not in names]
     header = f"written by scripts/spare_lists.py from {arguments.spares} and {arguments.used}"
+    comments = [line for line in pathlib.Path(arguments.used).read_text().splitlines() if line.startswith("#")]
     with open(arguments.used_output, "w") as handle:
-        handle.write(f"# Spare cells used by revision metal_fix, {header}\n# instance cell role\n")
+        handle.write(f"# Spare cells used by revision metal_fix, {header}\n")
+        handle.writelines(line + "\n" for line in comments[1:] or ["# instance cell role"])
         handle.writelines(" ".join(words) + "\n" for words in used)
     with open(arguments.left_output, "w") as handle:
         handle.write(f"# Spare cells left for later steppings, {header}\n# cell instance x_um y_um group region\n")

@@ -545,14 +545,15 @@ handoff-tl1_top-metal-fix: $(METAL_FIX_HANDOFF_INPUTS)
 	@$(call require_inputs,$(METAL_FIX_HANDOFF_FILES))
 	folder=$(HANDOFF)/tl1_top_metal_fix
 	rm -rf $$folder
-	mkdir -p $$folder/eco
+	mkdir -p $$folder/eco/selftest $$folder/eco/metal_fix
 	cp $(METAL_FIX_FINAL)/final.gds $$folder/tl1_top.gds
 	cp $(METAL_FIX_VIEWS)/tl1_top.lef $(foreach code,$(CORNER_CODES),$(METAL_FIX_VIEWS)/tl1_top_$(code).lib) $$folder/
 	cp $(METAL_FIX_FINAL)/final.v $$folder/tl1_top.v
 	cp $(foreach code,$(CORNER_CODES),$(METAL_FIX_FINAL)/tl1_top_$(code).spef) $$folder/
 	cp $(foreach mode,$(MODES),$(BUILD)/tl1_top_metal_fix/sdc/tl1_top.$(mode).sdc) $$folder/
 	cp $(METAL_FIX_FINAL)/tl1_top.sdc $$folder/tl1_top.func.written.sdc
-	cp $(wildcard eco/tl1_top_selftest/*.patch eco/tl1_top_metal_fix/*.patch eco/tl1_top_metal_fix/*.tcl) $$folder/eco/
+	cp eco/tl1_top_selftest/*.patch $$folder/eco/selftest/
+	cp $(wildcard eco/tl1_top_metal_fix/*.patch eco/tl1_top_metal_fix/*.tcl) $$folder/eco/metal_fix/
 
 	echo "spare cells used and left"
 	python3 scripts/spare_lists.py --spares $(METAL_FIX_START_SPARES) --used $(METAL_FIX_SPARES_USED) \

@@ -139,8 +139,9 @@ def count_nets(def_path, nets_path, outline, drawn, total):
             inside.append(name)
     print(f"changed nets with wires in a drawn window: {len(touching)} of {len(names)} "
           f"({100.0 * len(touching) / len(names):.1f} %), wholly inside drawn windows: {len(inside)}")
-    for name in touching[:10]:
-        print(f"note  in a drawn window: {name}")
+    for name in names:
+        if name not in touching:
+            print(f"note  outside every drawn window, not checked by the deck: {name}")
     return 0
 
 

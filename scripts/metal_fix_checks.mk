@@ -6,8 +6,6 @@
 METAL_FIX_FINAL ?= $(BUILD)/tl1_top_metal_fix/final
 METAL_FIX_VIEWS ?= $(BUILD)/tl1_top_metal_fix/views
 METAL_FIX_SPARES_USED ?= $(BUILD)/tl1_top_metal_fix/map/spares_used.txt
-# Lists of the nets whose wires the stepping changed, one from each layout stage that changes wires
-METAL_FIX_CHANGED_NETS ?= $(wildcard $(BUILD)/tl1_top_metal_fix/*/changed_nets.txt)
 METAL_FIX_SYNTH ?= $(BUILD)/tl1_top_metal_fix/synth/netlist.v
 METAL_FIX_SOURCES ?= $(BUILD)/tl1_top_metal_fix/src
 METAL_FIX_SIGNOFF ?= $(BUILD)/signoff/tl1_top_metal_fix
@@ -498,35 +496,30 @@ frozen-figures-bad-metal-fix:
 	fi
 	echo "$@: pass, the report failed without nets_rerouted, as it should"
 
-# Gather the lists of changed nets into one, and stop when there is no list or no net
-# A stage that changes no wire may write an empty list, so only the union has to hold a net.
+# List the nets whose connections or wires differ between the self-test revision's final DEF and the revision's, and
+# stop when there is none
 define metal_fix_changed_nets
 mkdir -p $(METAL_FIX_CHECKS)
-if [ -z "$(strip $(METAL_FIX_CHANGED_NETS))" ]; then
-  echo "FAIL  inputs: no list of changed nets in $(BUILD)/tl1_top_metal_fix"
-  exit 1
-fi
-sort -u $(METAL_FIX_CHANGED_NETS) | grep -v '^#' | grep . > $(METAL_FIX_CHECKS)/changed_nets.txt || {
-  echo "FAIL  inputs: no changed net in $(METAL_FIX_CHANGED_NETS)"
-  exit 1
-}
+python3 scripts/def_changed_nets.py --before $(METAL_FIX_START_FINAL)/final.def --after $(METAL_FIX_FINAL)/final.def \
+  --out $(METAL_FIX_CHECKS)/changed_nets.txt
 endef
 
-# Count the changed nets that have wires in the DRC windows which the revision's sign-off run drew, with the DRC result
+# Count the changed nets, those whose connections or wires differ from the self-test revision's final DEF, that have
+# wires in the DRC windows which the revision's sign-off run drew, with the DRC result
 # The deck checks a sample of 10 um windows in each run, so a changed net outside every drawn window was not checked
 # by it. A report, not a check: a run without its window cuts or a net that the final DEF does not route fails it.
 drc-windows-metal-fix:
-	@$(call require_inputs,$(METAL_FIX_FINAL)/final.def)
+	@$(call require_inputs,$(METAL_FIX_FINAL)/final.def $(METAL_FIX_START_FINAL)/final.def)
 	$(metal_fix_changed_nets)
 	python3 scripts/signoff_figures.py --report $(METAL_FIX_SIGNOFF)/report.json --check drc \
 	  --figures drc_violations | tee $(METAL_FIX_CHECKS)/drc.log
-	echo "changed nets of $(METAL_FIX_CHANGED_NETS) in the windows of $(METAL_FIX_SIGNOFF)"
+	echo "nets whose connections or wires differ from the self-test revision's, in the windows of $(METAL_FIX_SIGNOFF)"
 	$(PYTHON_EXE) scripts/drc_windows.py --def $(METAL_FIX_FINAL)/final.def --nets $(METAL_FIX_CHECKS)/changed_nets.txt \
 	  $(METAL_FIX_SIGNOFF) | tee $(METAL_FIX_CHECKS)/drc_windows.log
 
 # Show the count failing on a changed net that the final DEF does not hold
 drc-windows-bad-metal-fix:
-	@$(call require_inputs,$(METAL_FIX_FINAL)/final.def)
+	@$(call require_inputs,$(METAL_FIX_FINAL)/final.def $(METAL_FIX_START_FINAL)/final.def)
 	$(metal_fix_changed_nets)
 	folder=$(METAL_FIX_CHECKS)/bad_drc_windows
 	rm -rf $$folder

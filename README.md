@@ -9,7 +9,7 @@ hold 64 KB of independent lines and return four chunks a cycle; in lockstep mode
 every difference raises `fault_lockstep`. The base revision targets 960 MHz, a timing ECO on the routed database
 raises it to 1.0 GHz, and one more ECO round on that revision gives the 1.05 GHz grade. Revision `selftest` adds a
 self-test of the lockstep comparators' alarm path and groups of spare cells to the grade's routed top, as a
-functional ECO.
+functional ECO. Revision `metal_fix` is a metal-only stepping of revision `selftest`, built from its spare cells.
 
 ![Routed top level](doc/layout.png)
 

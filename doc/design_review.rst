@@ -211,16 +211,18 @@ Revision metal_fix
      - serious
      - Leaf nets that the router rewires are routed again with their sinks unchanged. A register
        moves to another leaf net only as an exception named in the frozen check with its reason.
-     - the revision's whole sign-off (its frozen check of the clock tree), and the port clock check
-       after each stage
+     - the revision's whole sign-off (its frozen check of the clock tree, with the four moved
+       registers named), and the port clock after each layout stage and in ``make port-clock-metal-fix``
+       (records metal-fix-layout-1 and -2)
    * - M2
      - The spare flop of DIVERGED hangs on a gated leaf net. In a cycle in which that gate is
        closed the flop misses the edge at which the difference arrives, DIVERGED stays clear, and
        the final netlist is not equivalent to the patched RTL.
      - serious
      - The flop hangs on an ungated ``core_clk`` leaf net.
-     - equivalence of the final netlist with the synthesis of the RTL with both revisions' patches,
-       and the bench's window-divergence case on the final netlist in the sign-off's gate simulation
+     - equivalence of the final netlist with the synthesis of the RTL with both revisions' patches
+       (the sign-off's equiv and ``make tl1_top-metal-fix-equiv``), and the bench's ``window divergence,
+       target 0`` to ``7`` in the lockstep run on the final netlist in the sign-off's gate simulation
    * - M3
      - DIVERGED crosses to the ring through a synchronizer of its own. Its two ring-domain flops
        would be spare flops far from a ``ring_clk`` leaf net, and their long clock wires break the
@@ -230,8 +232,8 @@ Revision metal_fix
      - Nothing new crosses to the ring, and the controller reads FAULT. DIVERGED takes one spare
        flop in the core domain, chosen by its distance to an ungated leaf net, and the clock slew
        at it is checked at every corner before routing.
-     - the clock slew at the used spare flop in the revision's whole sign-off, and the slew report
-       of the mapping stage
+     - the clock slew at the used spare flop in the revision's whole sign-off, and the map stage's
+       report of the slew at every corner before routing (record metal-fix-layout-1)
    * - M4
      - With DIVERGED and the other status bits in separate synchronizers, the controller can read
        a pair of bits that the core held in different cycles and take a stale pair for the state
@@ -239,19 +241,21 @@ Revision metal_fix
      - minor
      - Removed with M3. The controller reads FAULT once STATUS bit 0 reads 0 after a clear, which
        the specification derives to be current.
-     - the bench's window-divergence case in the lockstep run, which reads FAULT through the ring
-       after each clear
+     - the bench's ``window divergence, target 0`` to ``7`` in the lockstep run, whose controller
+       clear reads FAULT through the ring once STATUS bit 0 reads 0 after each clear
    * - M5
      - Releases 1.0 to 1.2 all read ID ``16'h7C11``, in the speed revisions and in revision
        ``selftest`` alike, so code 1 does not tell the controller whether SELFTEST exists.
      - minor
      - Revision ``metal_fix`` reads ``16'h7C12``. Where the code is 1, a SELFTEST write of 9 in
        split mode reads back 1 in bits 2:0 only where SELFTEST exists, and changes nothing else.
-     - the bench's ID and probe check on the released revisions and on revision ``metal_fix``
+     - ``make id-probe`` on the frozen RTL, revision ``selftest`` and revision ``metal_fix``, and the
+       bench's ``ID of revision metal_fix`` and ``SELFTEST probe`` in the ring run
    * - M6
      - The difference flops lag the sticky compare by one cycle. With a clear held only while
        DIVERGED is set, a clear that acts in cycle c + 1 after a return difference of cycle c
        finds DIVERGED still clear, clears the fault and INJECTED, and the divergence is lost.
      - serious
      - The clear is also held in the cycle in which DIVERGED is being set.
-     - the bench's meeting-table cases with the clear in cycles c, c + 1 and c + 2
+     - the bench's ``clear in cycle c + 0``, ``c + 1`` and ``c + 2 after a window difference`` in the
+       lockstep run, on the port path and the return path, each with a second clear

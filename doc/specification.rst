@@ -1277,12 +1277,18 @@ logic outside the chains.
 The logic of DIVERGED, of the held clear and of the new revision code is built from the cells of
 revision ``selftest``'s spare groups, joined by new wires and vias. No cell is added,
 removed, resized or moved, fill included, so the base layers equal revision ``selftest``'s. The
-clock tree keeps its buffers, and every leaf net keeps its sinks, except the leaf net that gains
-the spare flop, which the sign-off's frozen check names as its one exception. Leaf nets that the
-router rewires are routed again with their sinks unchanged. A register moves to another leaf net
-only as an exception named in the frozen check with its reason. The port clock check runs after
-each stage, and the final netlist must prove equal to the synthesis of the RTL with both
-revisions' patches.
+clock tree keeps its buffers and its wires above the leaves. The spare flop joins
+``clknet_leaf_46``, 3.3 um from its nearest pin. The req_b0 leaf net that revision ``selftest``'s
+routing rewired, ``clknet_leaf_41``, is routed again with its sinks unchanged. That leaves the
+req_b0 port registers' clock 30.3 ps from their group's mean at SS, as in revision ``selftest``,
+because the change lies above the leaves: every top leaf of ``core_clk`` arrives about 1.3 ps
+earlier than in the grade, against 0.3 ps for the partitions' registers, and the group's latest
+register is a partition's. The layout therefore moves the four earliest req_b0 port registers to
+``clknet_leaf_37``, the leaf of the group's latest registers, 10 um away, which brings the
+group to 28.9 ps. The sign-off's frozen check names the spare flop and the four moved registers as
+the clock tree's exceptions, each with its reason. The port clock is measured after each layout
+stage, and the final netlist must prove equal to the synthesis of the RTL with both revisions'
+patches.
 
 What stays
 ~~~~~~~~~~

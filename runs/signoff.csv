@@ -86,6 +86,23 @@ tl1_top_eco,setup_slack_ns,0.03564
 tl1_top_eco,synth_cells,16566
 tl1_top_eco,timed_endpoints,16772
 tl1_top_eco,wire_length_um,522427
+tl1_top_metal_fix,bench_hit_latency_cycles,5
+tl1_top_metal_fix,bench_selftest_targets_flagged,8
+tl1_top_metal_fix,bench_split_hit_chunks_per_cycle,4
+tl1_top_metal_fix,bench_window_divergences_flagged,8
+tl1_top_metal_fix,cell_area_um2,2127.34
+tl1_top_metal_fix,core_area_um2,107093
+tl1_top_metal_fix,die_area_um2,114737
+tl1_top_metal_fix,excepted_endpoints,5200
+tl1_top_metal_fix,exceptions,17
+tl1_top_metal_fix,hold_slack_ns,0.007519
+tl1_top_metal_fix,max_delays_ns,10.9524
+tl1_top_metal_fix,period_ns,0.95238
+tl1_top_metal_fix,power_mw,258.017
+tl1_top_metal_fix,setup_slack_ns,0.011087
+tl1_top_metal_fix,synth_cells,9637
+tl1_top_metal_fix,timed_endpoints,17046
+tl1_top_metal_fix,wire_length_um,529827
 tl1_top_selftest,bench_hit_latency_cycles,5
 tl1_top_selftest,bench_selftest_targets_flagged,8
 tl1_top_selftest,bench_split_hit_chunks_per_cycle,4

@@ -57,31 +57,57 @@ so **the revision is not signed off**: the touch count beyond the grade is 424 i
 2 % (331), and the req_b0 port registers' clock spreads 30.3 ps from their mean at SS against 30 ps. Each was tried
 three ways (records selftest-layout-1 to -5 in `runs/`).
 
+**Revision metal_fix** (after release 1.2, not yet released) is a metal-only stepping of revision `selftest`: it
+changes only wires, vias and the connections of that revision's spare cells on its final routed top of release 1.2
+(see the specification, section Revision metal_fix). It closes a hole in the self-test's sequence. After a target
+passes, a real single-cycle difference between the controller's read of SELFTEST and its clear left no trace, since
+the clear removed the fault and INJECTED together: `make window-divergence-selftest` flags 0 of 8 targets on
+revision `selftest` (record window-divergence-1), which `signoff/pending` lists as that revision's known weakness.
+In revision `metal_fix` a core-domain bit DIVERGED holds the lockstep fault through the clear that meets such a
+difference, and the bench flags 8 of 8. The ID register reads `16'h7C12`, with the revision code 2 in bits 3:0
+(code 1 in every earlier revision), and `make id-probe` runs the ID read and the integration notes' SELFTEST probe
+on the grade, on revision `selftest` and on revision `metal_fix`. The RTL, reference model and testbench changes
+are patches in `eco/tl1_top_metal_fix/`, applied after revision `selftest`'s. The layout stages map the new logic
+onto 13 spare cells found by query in groups 10 and 12, with the spare flop on an ungated `core_clk` leaf net 3.3 um
+away, route the 28 changed nets with the clock trunks held, reroute the req_b0 leaf net that revision `selftest`'s
+routing rewired, move four req_b0 port registers to a later leaf of their own group, then write the final views, the
+GDS and the timing views. Nothing is resynthesized: the final netlist is proved equal to the synthesis of the RTL
+with both patches. Against revision `selftest`'s final layout the sign-off's frozen check keeps the base layers,
+ports, pins, pin order, outline and clock tree, with the spare flop and the four moved registers as its named
+exceptions, and counts 0 cells added, removed, resized or moved and 112 nets rerouted. 12 of the GDS's 38 layers
+differ (M2 to M7 and V1 to V6), and `make handoff` lists them. The port clock check closes revision `selftest`'s
+miss: 28.9 ps at SS on the req_b0 registers against 30 ps. Rerouting the rewired leaf net alone left 30.3 ps, because
+the self-test's routing made every top leaf of `core_clk` about 1.3 ps earlier, above the leaves (records
+metal-fix-layout-1 and -2). Its whole sign-off (signoff-top-metal-fix-1, commit 5df2654, on the layout that the
+current stage scripts rebuild) passed 30 checks and failed one, `record`, because `runs/signoff.csv` had no row for
+the new configuration yet. Release 1.3, the release run of all eight configurations, has not been run.
+
 Every figure below comes from release-5 at commit de9e423 unless its row names another run. Its layouts and its
 figures equal those of release-2 (commit afd5735) for the three speed revisions and of signoff-top-selftest-2
 (commit 319d50b) for revision `selftest`, apart from the grade's mutant draws, which the survivors' cases raised.
 The run records are in `runs/`.
 
-| Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade | Self-test revision, 1.05 GHz |
-|---|---|---|---|---|---|
-| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | 4.00 | 4.00 | 4.00 |
-| Hit latency, request port to return port | at most 6 cycles | 5 | 5 | 5 | 5 |
-| Bank cells | about 21,000; at most 42,000 | 20,871 synthesized (depth 20) | 26,172 in the routed netlist that the round starts from | the same | the grade's bank |
-| Top cells, banks apart | about 15,000; at most 30,000 | 9,153 synthesized | 16,566 in the routed netlist that the round starts from | the same | 9,489 in the patched synthesis, by the sign-off's count; 17,123 cells in the routed top's netlist, 224 spare and 29 tie cells among them |
-| Bank setup / hold, routed and extracted | 0 ps or more | +115.4 ps at SS, +6.3 ps at FF | +78.2 ps at SS, +6.3 ps at FF | +32.0 ps at SS, +6.3 ps at FF | the grade's bank |
-| Top setup / hold, routed and extracted | 0 ps or more | +36.3 ps at SS, +6.6 ps at FF | +35.6 ps at SS, +7.5 ps at FF | +10.1 ps at SS, +7.5 ps at FF | +11.1 ps at SS, +7.5 ps at FF |
-| Top clock skew / port skew / clock slew | within the sign-off's bars | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | port skew 18.9 ps at SS (bar 47.6 ps), clock slew 43.8 ps at TT (bar 60 ps) |
-| Flat setup / hold across the levels, both modes | 0 ps or more | +15.8 ps at SS, +6.6 ps at FF | +15.2 ps at SS, +7.5 ps at FF | +12.2 ps at SS, +7.5 ps at FF | +6.5 ps at SS, +7.5 ps at FF |
-| Clock at the port registers (own script) | within 30 ps of the group's mean | 29.5 ps at SS | 29.5 ps at SS | 29.5 ps at SS | **30.3 ps at SS on the req_b0 registers: miss**, pending |
-| Static IR drop, bank / top | 1.0 % / 2.0 % | 0.74 % / 0.73 % | 0.76 % / 0.74 % | 0.80 % / 0.78 % | the grade's bank / 0.78 % |
-| Power on the workload (estimate) | | bank 53.4 mW, top with banks 241.3 mW | bank 54.4 mW, top with banks 245.8 mW | bank 57.1 mW, top with banks 257.9 mW | top with banks 258.0 mW |
-| SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 6.54 % / 1.10 % | 0.24 % / 6.55 % / 1.10 % | 0.24 % / 6.62 % / 1.11 % | 0.24 % / 6.65 % / 1.14 % |
-| ECO touch count, since the base | at most 4 % of a level's instances | | bank 0 of 26,180, top 43 of 16,572 (0.26 %) | bank 0, top 133 of 16,572 (0.80 %) | top 556 of 16,572 (3.36 %); beyond the grade **424 (2.56 %) against 2 % (331): miss**, pending |
-| Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the frozen check and the touch count | the same dies | the same die, by the frozen check |
-| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw; 93.3 % / 100 % and 86.7 % / 90 % in release-2) | top 100 % / 100 % (patched RTL, a fourth draw) |
-| Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same | top 100 % / 99.6 % (patched RTL) |
-| DRC, LVS | no error beyond a stock block's | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS; not signed off, two own checks miss |
+| Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade | Self-test revision, 1.05 GHz | Revision metal_fix, 1.05 GHz |
+|---|---|---|---|---|---|---|
+| Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 |
+| Hit latency, request port to return port | at most 6 cycles | 5 | 5 | 5 | 5 | 5 |
+| Window divergences flagged after the clear | at least 8 of 8 (revision metal_fix's goal) | | | | **0 of 8** (`make window-divergence-selftest`), the listed weakness that revision `metal_fix` repairs | 8 of 8 |
+| Bank cells | about 21,000; at most 42,000 | 20,871 synthesized (depth 20) | 26,172 in the routed netlist that the round starts from | the same | the grade's bank | the grade's bank |
+| Top cells, banks apart | about 15,000; at most 30,000 | 9,153 synthesized | 16,566 in the routed netlist that the round starts from | the same | 9,489 in the patched synthesis, by the sign-off's count; 17,123 cells in the routed top's netlist, 224 spare and 29 tie cells among them | 9,637 in the synthesis of the doubly patched RTL, by the sign-off's count; the routed top keeps revision `selftest`'s 17,123 cells, 13 of the spares now in use |
+| Bank setup / hold, routed and extracted | 0 ps or more | +115.4 ps at SS, +6.3 ps at FF | +78.2 ps at SS, +6.3 ps at FF | +32.0 ps at SS, +6.3 ps at FF | the grade's bank | the grade's bank |
+| Top setup / hold, routed and extracted | 0 ps or more | +36.3 ps at SS, +6.6 ps at FF | +35.6 ps at SS, +7.5 ps at FF | +10.1 ps at SS, +7.5 ps at FF | +11.1 ps at SS, +7.5 ps at FF | +11.1 ps at SS, +7.5 ps at FF |
+| Top clock skew / port skew / clock slew | within the sign-off's bars | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | port skew 18.9 ps at SS (bar 47.6 ps), clock slew 43.8 ps at TT (bar 60 ps) | port skew 18.9 ps at SS, clock slew 43.8 ps at TT |
+| Flat setup / hold across the levels, both modes | 0 ps or more | +15.8 ps at SS, +6.6 ps at FF | +15.2 ps at SS, +7.5 ps at FF | +12.2 ps at SS, +7.5 ps at FF | +6.5 ps at SS, +7.5 ps at FF | +6.4 ps at SS, +7.5 ps at FF |
+| Clock at the port registers (own script) | within 30 ps of the group's mean | 29.5 ps at SS | 29.5 ps at SS | 29.5 ps at SS | **30.3 ps at SS on the req_b0 registers: miss**, pending | 28.9 ps at SS on the req_b0 registers, with four of them moved to a later leaf |
+| Static IR drop, bank / top | 1.0 % / 2.0 % | 0.74 % / 0.73 % | 0.76 % / 0.74 % | 0.80 % / 0.78 % | the grade's bank / 0.78 % | the grade's bank / 0.78 % |
+| Power on the workload (estimate) | | bank 53.4 mW, top with banks 241.3 mW | bank 54.4 mW, top with banks 245.8 mW | bank 57.1 mW, top with banks 257.9 mW | top with banks 258.0 mW | top with banks 258.0 mW |
+| SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 6.54 % / 1.10 % | 0.24 % / 6.55 % / 1.10 % | 0.24 % / 6.62 % / 1.11 % | 0.24 % / 6.65 % / 1.14 % | 0.24 % / 6.65 % / 1.14 % |
+| ECO touch count, since the base | at most 4 % of a level's instances | | bank 0 of 26,180, top 43 of 16,572 (0.26 %) | bank 0, top 133 of 16,572 (0.80 %) | top 556 of 16,572 (3.36 %); beyond the grade **424 (2.56 %) against 2 % (331): miss**, pending | no touch budget: a metal-only stepping, 0 cells added, removed, resized or moved and 112 nets rerouted against revision `selftest` (frozen check) |
+| Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the frozen check and the touch count | the same dies | the same die, by the frozen check | the same die, by the frozen check |
+| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw; 93.3 % / 100 % and 86.7 % / 90 % in release-2) | top 100 % / 100 % (patched RTL, a fourth draw) | top 93.3 % / 100 % (doubly patched RTL, seed 4) |
+| Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same | top 100 % / 99.6 % (patched RTL) | top 100 % / 99.6 % (doubly patched RTL) |
+| DRC, LVS | no error beyond a stock block's | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS; not signed off, two own checks miss | 30 checks passed, `record` failed for want of a recorded row; not yet released |
 
 The outline's utilization and 2:1 figures come from the floorplan check of top-13 (commit 9368567). The SLVT shares
 come from `make check-vt` on the final netlists of each revision.
@@ -130,9 +156,10 @@ configurations, the formal proofs and their failing inputs, the flow of the bank
 equivalence check and early sign-off, the early sign-off of the top, the floorplan and scan target check of both
 placed levels (and its failure on a broken layout), the scan shift simulation, the four-state reset simulation and
 the lockstep fault injection, each with its failing counterpart, the design and bench checks of revision
-`selftest` on the patched copy of the sources, and ends with a count of passed and failed checks. Other targets
+`selftest` and of revision `metal_fix` on their patched copies of the sources, and ends with a count of passed and
+failed checks. Other targets
 (`<rev>` is `eco` for the 1.0 GHz revision or `1050` for the 1.05 GHz grade; the self-test revision's checks take
-`-selftest`):
+`-selftest` and revision `metal_fix`'s `-metal-fix`):
 
 | Target | What it does |
 |---|---|
@@ -154,7 +181,12 @@ the lockstep fault injection, each with its failing counterpart, the design and 
 | `make touch-count-selftest`, `make tl1_top-selftest-equiv` | counts the revision's touched instances against the grade (2 %) and the base (4 %), spare cells apart, and proves its final netlist equal to the patched synthesis |
 | `make selftest-coverage`, `make selftest-coverage-bad` | runs the revision's bench with one stuck fault of the alarm path at a time and compares the flagged targets with the specification's coverage table |
 | `make tl1_top-selftest-picture` | draws the revision's top with its new cells and spare groups marked, into `build/tl1_top_selftest/final/` |
-| `make signoff` | rebuilds the three revisions of both levels and the self-test revision to GDS, runs the seven whole sign-offs and then every own check (outside CI); `SIGNOFF_FLAGS=--release` makes each whole run judge the release bars too |
+| `make tl1_top-metal-fix-src`, `make tl1_top-metal-fix-synth` | copies `rtl/` and `tb/` to `build/tl1_top_metal_fix/src/` with the self-test revision's patches and then revision `metal_fix`'s, and synthesizes the doubly patched RTL |
+| `make tl1_top-metal-fix-gds`, `make tl1_top-metal-fix-views` | revision `metal_fix`'s stages on the self-test revision's final top (map, route, clock), final views, GDS and timing views, into `build/tl1_top_metal_fix/` |
+| `make window-divergence-selftest`, `make window-divergence-metal-fix` | runs the bench's window divergence case on either revision's patched copy; the first is a listed miss |
+| `make id-probe`, `make diverged-mutants` | reads ID and runs the SELFTEST probe on the frozen RTL and both patched copies; runs six hand-made mutants of the DIVERGED logic, each of which must fail a bench run |
+| `make tl1_top-metal-fix-equiv`, `make frozen-figures-metal-fix`, `make drc-windows-metal-fix` | proves the final netlist equal to the doubly patched synthesis; prints the frozen check's figures; counts the changed nets in the DRC windows that the sign-off drew |
+| `make signoff` | rebuilds the three revisions of both levels, the self-test revision and revision `metal_fix` to GDS, runs the eight whole sign-offs and then every own check (outside CI); `SIGNOFF_FLAGS=--release` makes each whole run judge the release bars too |
 
 `build/` may be a link to a cache folder. Each stage keeps a hash of its inputs and is redone only when they
 change. A revision's clock period is the `core_period` of the functional mode in its sign-off configuration.

@@ -1,7 +1,7 @@
 diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 --- a/tb/tl1_metal_fix_cases.svh
 +++ b/tb/tl1_metal_fix_cases.svh
-@@ -0,0 +1,373 @@
+@@ -0,0 +1,503 @@
 +  // DIVERGED cases of revision metal_fix
 +
 +  // Clear offsets from the window difference, each met once on the port and once on the return path, and the reset
@@ -365,12 +365,142 @@ diff -ruN a/tb/tl1_metal_fix_cases.svh b/tb/tl1_metal_fix_cases.svh
 +    reg_expect(REG_SELFTEST, 16'h7, 16'h3, "INJECT after a ring reset");
 +  endtask
 +
++  // Replacement and slot cases of revision metal_fix, on the banks' frozen RTL
++
++  // Model a request and send it no earlier than a given cycle
++  function automatic void model_push_at(int p, logic [35:0] addr, longint unsigned not_before, string what);
++    void'(model_push(p, addr, what));
++    send_queue[p][send_queue[p].size() - 1].not_before = not_before;
++  endfunction
++
++  // Fill every way of 'sets' sets from 'first' on every port, four sets a batch
++  task automatic fill_sets(int first, int sets, logic [27:0] tag_base, string what);
++    for (int batch = first; batch < first + sets && failures == 0; batch += 4) begin
++      for (int p = 0; p < 4; p++)
++        for (int set = batch; set < batch + 4; set++)
++          for (int i = 0; i < 4; i++)
++            void'(model_push(p, address(tag_base + 28'h1000 * p + i, set, i), what));
++      model_settle($sformatf("%s, sets %0d to %0d", what, batch, batch + 3));
++    end
++  endtask
++
++  // A hit on way 3, a hit on way 0 one cycle later, and a miss 'gap' cycles after the first hit, in every set of every
++  // bank. The model's victim is way 2 in both rounds.
++  // The bank is idle when the hits arrive, so the miss reads the right-hand PLRU bit a fixed time after the hit that
++  // wrote it. Gaps of 2 and 3 cycles give that time both parities, so a bit that changes on its own in the cycles
++  // between touches picks way 3 in one of the rounds.
++  task automatic plru_hold();
++    $display("[%0d] metal_fix: PLRU bits held between touches, every set of every bank", cycle);
++    l2_settings(2, 10, 100, 100, 1, 1);
++    set_gaps(0, 0, 0, 0);
++    flush_quiet();
++    clear_models();
++    reads_checked = l2.reads.size();
++    fill_sets(0, 64, 28'h20000, "PLRU hold fill");
++
++    for (int gap = 2; gap <= 3; gap++)
++      for (int set = 0; set < 64 && failures == 0; set++) begin
++        longint unsigned start;
++        start = cycle + 4;
++        for (int p = 0; p < 4; p++) begin
++          model_push_at(p, {bank_model[p].tag[set][3], 6'(set), 2'(gap)}, start, "PLRU hold, hit on way 3");
++          model_push_at(p, {bank_model[p].tag[set][0], 6'(set), 2'(gap)}, start + 1, "PLRU hold, hit on way 0");
++          model_push_at(p, address(28'h24000 + 28'h1000 * p + gap, set, 0), start + gap, "PLRU hold, miss");
++        end
++        model_settle($sformatf("PLRU hold, set %0d, miss %0d cycles after the hit on way 3", set, gap));
++      end
++    if (failures != 0)
++      return;
++    model_all_chunks("PLRU hold, every line as hits");
++    $display("[%0d] metal_fix: PLRU hold done", cycle);
++  endtask
++
++  // Sixteen misses in flight on one port, slot n on way (n + rotation) % 4 of its own set, then the reads of slots 0
++  // to 7 and a pending hit on each of slots 8 to 15. A pending hit that waits on another slot takes that slot's line,
++  // or waits on a slot that is free, and never returns.
++  task automatic slot_way_round(int p, int rotation);
++    logic [35:0] lines [16];
++    lookup_result_t result;
++    longint unsigned now;
++    int waited;
++    string what;
++    what = $sformatf("pending hits on slots 8 to 15, port %0d, rotation %0d", p, rotation);
++    l2.manual = 1;
++    for (int slot = 0; slot < 16; slot++) begin
++      lines[slot] = address(28'h2c000 + 28'h1000 * p + 16 * rotation + slot, 16 * rotation + slot, 0);
++      result = model_push(p, lines[slot], what);
++      check(result.kind == LOOKUP_MISS && result.slot == slot && result.way == (slot + rotation) % 4,
++            $sformatf("%s: the model puts line %0d in slot %0d, way %0d", what, slot, result.slot, result.way));
++    end
++    wait_outstanding(16, 300, what);
++
++    // Release the reads of slots 0 to 7 and wait for their returns
++    now = cycle;
++    for (int slot = 0; slot < 8; slot++)
++      l2.schedule(line_of(lines[slot]), now + 2 + 2 * slot, now + 3 + 2 * slot);
++    waited = 0;
++    while (expected_queue[p].size() > 8 && waited < 300) begin
++      @(negedge core_clk);
++      waited++;
++    end
++    check(expected_queue[p].size() == 8, $sformatf("%s: %0d requests outstanding after the first eight fills, expected 8",
++                                                   what, expected_queue[p].size()));
++    for (int slot = 0; slot < 8; slot++)
++      model_fill(p, slot);
++
++    // Send the pending hits and let them pass the lookup before any of their lines arrives
++    for (int slot = 8; slot < 16; slot++) begin
++      result = model_push(p, {lines[slot][35:2], 2'd1}, what);
++      check(result.kind == LOOKUP_PENDING_HIT && result.slot == slot,
++            $sformatf("%s: the model gives line %0d kind %s on slot %0d", what, slot, result.kind.name(), result.slot));
++    end
++    cycles(30);
++    l2.manual = 0;
++    l2.release_all();
++    model_settle(what, 3000);
++  endtask
++
++  // Each of slots 8 to 15 pending on each way, in every bank
++  // Each set is filled and then hit on the sibling of the wanted way and on a way of the other half, which points its
++  // victim at the wanted way.
++  task automatic slot_ways();
++    $display("[%0d] metal_fix: pending hits on slots 8 to 15, each slot on each way", cycle);
++    l2_settings(2, 10, 100, 100, 1, 1);
++    set_gaps(0, 0, 0, 0);
++    for (int rotation = 0; rotation < 4 && failures == 0; rotation++) begin
++      flush_quiet();
++      clear_models();
++      reads_checked = l2.reads.size();
++      fill_sets(16 * rotation, 16, 28'h28000 + 28'h100 * rotation, "slot ways fill");
++      for (int p = 0; p < 4; p++)
++        for (int slot = 0; slot < 16; slot++) begin
++          int set;
++          int way;
++          set = 16 * rotation + slot;
++          way = (slot + rotation) % 4;
++          void'(model_push(p, {bank_model[p].tag[set][way ^ 1], 6'(set), 2'd2}, "slot ways, hit on the sibling"));
++          void'(model_push(p, {bank_model[p].tag[set][way ^ 2], 6'(set), 2'd3}, "slot ways, hit on the other half"));
++        end
++      model_settle($sformatf("slot ways, victims pointed, rotation %0d", rotation));
++      for (int p = 0; p < 4 && failures == 0; p++)
++        slot_way_round(p, rotation);
++    end
++    $display("[%0d] metal_fix: pending hits on slots 8 to 15 done", cycle);
++  endtask
++
++  // Fill race run: the PLRU hold and the pending hits on the upper slots
++  task automatic metal_fix_fill_race();
++    plru_hold();
++    slot_ways();
++  endtask
++
 +  // Cases that join each run
 +  task automatic metal_fix_cases(string name);
 +    case (name)
 +      "lockstep": metal_fix_lockstep();
 +      "flush": metal_fix_flush();
 +      "ring": metal_fix_ring();
++      "fill_race": metal_fix_fill_race();
 +      "reset_core", "reset_ring", "reset_both": metal_fix_resets(name != "reset_ring", name != "reset_core");
 +      default: ;
 +    endcase

@@ -120,10 +120,21 @@ For revision `selftest`: its whole sign-off, the bench's eight targets, the revi
 cases (see [doc/design_review.rst](doc/design_review.rst)), the stuck-fault coverage table (`make
 selftest-coverage`), equivalence of its final netlist with the patched synthesis, flat timing, SLVT, IR share, the
 scan shift through every chain, the four-state reset and the lockstep fault injection on it.
-**Open:** two rows in `signoff/pending`, both of revision `selftest`: `touch-count-selftest` (424 beyond the grade
+For revision `metal_fix` (not yet released): the window divergence case (8 of 8), the meeting-table cases and the
+review findings M1 to M6 with their cases and runs (see [doc/design_review.rst](doc/design_review.rst)), the ID read
+and SELFTEST probe on three revisions, equivalence of its final netlist with the doubly patched synthesis, the frozen
+base layers, the port clock (28.9 ps), flat timing, SLVT, IR share, the scan shift, the four-state reset and the
+lockstep fault injection on it, and its whole sign-off apart from the first run's missing record row.
+**Open:** three rows in `signoff/pending`, all of revision `selftest`: `touch-count-selftest` (424 beyond the grade
 against 331, because the new logic alone is about 236 cells and the netlist update rebuilds part of the compares' OR
-trees) and `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port registers, because routing the changed
-nets rewired one of their clock leaf nets). Each was tried three ways, and release 1.2 hands off the self-test
+trees), `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port registers, because every top leaf of
+`core_clk` arrives about 1.3 ps earlier than in the grade, above the leaves) and `window-divergence-selftest` (0 of
+8 window divergences flagged, the hole that revision `metal_fix` closes). Release 1.3 with revision `metal_fix` has
+not been run. Two mutants of the bank's RTL survive revision `metal_fix`'s seed-4 draw (28 of 30, above the 85 % bar)
+and wait for cases. DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would reopen the
+window unseen. The lookup and miss groups are never planted alone, since no request at the ports makes a difference
+there without one in the port group. Of revision `metal_fix`'s changed nets, the eight of the DIVERGED logic lie in
+no DRC window that its run drew. Each was tried three ways, and release 1.2 hands off the self-test
 revision's best routed database with both misses listed. Release 1.2's hand-off manifest gives the whole
 sign-off's PASS only. From the commit after the release on, every manifest also names the misses listed in
 `signoff/pending`.

@@ -78,13 +78,16 @@ exceptions, and counts 0 cells added, removed, resized or moved and 112 nets rer
 differ (M2 to M7 and V1 to V6), and `make handoff` lists them. The port clock check closes revision `selftest`'s
 miss: 28.9 ps at SS on the req_b0 registers against 30 ps. Rerouting the rewired leaf net alone left 30.3 ps, because
 the self-test's routing made every top leaf of `core_clk` about 1.3 ps earlier, above the leaves (records
-metal-fix-layout-1 and -2). Its whole sign-off (signoff-top-metal-fix-1, commit 5df2654, on the layout that the
-current stage scripts rebuild) passed 30 checks and failed one, `record`, because `runs/signoff.csv` had no row for
-the new configuration yet. Release 1.3, the release run of all eight configurations, has not been run.
+metal-fix-layout-1 and -2). Its whole sign-off gives **SIGNOFF PASS** (signoff-top-metal-fix-2 at commit 4750976,
+31 checks, on the layout that the committed stage scripts rebuild, mutants 30 of 30 and 20 of 20 with seed 4), and
+its own checks pass (record metal-fix-checks-1). Release 1.3, the release run of all eight configurations from a
+clean clone, has not been run, so revision `metal_fix` is signed off by its own run but not yet released.
 
 Every figure below comes from release-5 at commit de9e423 unless its row names another run. Its layouts and its
 figures equal those of release-2 (commit afd5735) for the three speed revisions and of signoff-top-selftest-2
 (commit 319d50b) for revision `selftest`, apart from the grade's mutant draws, which the survivors' cases raised.
+Revision `metal_fix`'s column comes from its whole sign-off signoff-top-metal-fix-2 (commit 4750976) and its own
+checks in record metal-fix-checks-1, and the self-test column's window divergence figure from window-divergence-1.
 The run records are in `runs/`.
 
 | Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade | Self-test revision, 1.05 GHz | Revision metal_fix, 1.05 GHz |
@@ -104,10 +107,10 @@ The run records are in `runs/`.
 | SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 6.54 % / 1.10 % | 0.24 % / 6.55 % / 1.10 % | 0.24 % / 6.62 % / 1.11 % | 0.24 % / 6.65 % / 1.14 % | 0.24 % / 6.65 % / 1.14 % |
 | ECO touch count, since the base | at most 4 % of a level's instances | | bank 0 of 26,180, top 43 of 16,572 (0.26 %) | bank 0, top 133 of 16,572 (0.80 %) | top 556 of 16,572 (3.36 %); beyond the grade **424 (2.56 %) against 2 % (331): miss**, pending | no touch budget: a metal-only stepping, 0 cells added, removed, resized or moved and 112 nets rerouted against revision `selftest` (frozen check) |
 | Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the frozen check and the touch count | the same dies | the same die, by the frozen check | the same die, by the frozen check |
-| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw; 93.3 % / 100 % and 86.7 % / 90 % in release-2) | top 100 % / 100 % (patched RTL, a fourth draw) | top 93.3 % / 100 % (doubly patched RTL, seed 4) |
+| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw; 93.3 % / 100 % and 86.7 % / 90 % in release-2) | top 100 % / 100 % (patched RTL, a fourth draw) | top 100 % / 100 % (doubly patched RTL, seed 4) |
 | Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same | top 100 % / 99.6 % (patched RTL) | top 100 % / 99.6 % (doubly patched RTL) |
 | DRC, LVS | no error beyond a stock block's | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS; not signed off, two own checks miss | 30 checks passed, `record` failed for want of a recorded row; not yet released |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS; not signed off, two own checks miss | SIGNOFF PASS (signoff-top-metal-fix-2); not yet released |
 
 The outline's utilization and 2:1 figures come from the floorplan check of top-13 (commit 9368567). The SLVT shares
 come from `make check-vt` on the final netlists of each revision.
@@ -124,14 +127,14 @@ For revision `metal_fix` (not yet released): the window divergence case (8 of 8)
 review findings M1 to M6 with their cases and runs (see [doc/design_review.rst](doc/design_review.rst)), the ID read
 and SELFTEST probe on three revisions, equivalence of its final netlist with the doubly patched synthesis, the frozen
 base layers, the port clock (28.9 ps), flat timing, SLVT, IR share, the scan shift, the four-state reset and the
-lockstep fault injection on it, and its whole sign-off apart from the first run's missing record row.
+lockstep fault injection on it, the cases of the two bank mutants that survived its first whole run, and its whole
+sign-off.
 **Open:** three rows in `signoff/pending`, all of revision `selftest`: `touch-count-selftest` (424 beyond the grade
 against 331, because the new logic alone is about 236 cells and the netlist update rebuilds part of the compares' OR
 trees), `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port registers, because every top leaf of
 `core_clk` arrives about 1.3 ps earlier than in the grade, above the leaves) and `window-divergence-selftest` (0 of
 8 window divergences flagged, the hole that revision `metal_fix` closes). Release 1.3 with revision `metal_fix` has
-not been run. Two mutants of the bank's RTL survive revision `metal_fix`'s seed-4 draw (28 of 30, above the 85 % bar)
-and wait for cases. DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would reopen the
+not been run. DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would reopen the
 window unseen. The lookup and miss groups are never planted alone, since no request at the ports makes a difference
 there without one in the port group. Of revision `metal_fix`'s changed nets, the eight of the DIVERGED logic lie in
 no DRC window that its run drew. Each was tried three ways, and release 1.2 hands off the self-test

@@ -1290,6 +1290,14 @@ the clock tree's exceptions, each with its reason. The port clock is measured af
 stage, and the final netlist must prove equal to the synthesis of the RTL with both revisions'
 patches.
 
+.. figure:: metal_fix_layout.png
+
+   Revision ``metal_fix``'s top: the 13 spare cells that it uses and the four moved req_b0 port
+   registers (green) over revision ``selftest``'s spare groups (red), drawn as 2.4 um markers. The
+   core logic is in group 10 and the ID logic in group 12, both in the channel between partitions 2
+   and 1, and the moved registers lie at the south strip's west side. The picture is made by ``make
+   tl1_top-metal-fix-picture`` from the final layout of signoff-top-metal-fix-2.
+
 What stays
 ~~~~~~~~~~
 

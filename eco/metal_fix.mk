@@ -99,3 +99,11 @@ tl1_top-metal-fix-gds: $(call metal_fix_stamp,gds)
 tl1_top-metal-fix-views: $(call metal_fix_stamp,views)
 tl1_top-metal-fix: tl1_top-metal-fix-gds
 .PHONY: tl1_top-metal-fix-final tl1_top-metal-fix-gds tl1_top-metal-fix-views tl1_top-metal-fix
+
+# Picture of the revision, with its used spare cells and moved registers marked over the spare groups
+tl1_top-metal-fix-picture: $(call metal_fix_stamp,final) eco/tl1_top_selftest/picture.py
+	@cat $(METAL_FIX_BUILD)/map/spares_used.txt $(METAL_FIX_BUILD)/clock/moved_registers.txt > $(METAL_FIX_BUILD)/final/marked.txt
+	$(PYTHON_EXE) eco/tl1_top_selftest/picture.py --def $(METAL_FIX_BUILD)/final/final.def \
+	  --grade $(SELFTEST_BUILD)/final/final.def --mark $(METAL_FIX_BUILD)/final/marked.txt \
+	  $(foreach lef,$(SELFTEST_PICTURE_LEFS),--lef $(lef)) --out $(METAL_FIX_BUILD)/final/tl1_top_metal_fix.png
+.PHONY: tl1_top-metal-fix-picture

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Picture of the self-test revision's new cells and spare cells"""
+"""Picture of an ECO revision's new cells and spare cells, with marked cells on top"""
 
 import argparse
 import re
@@ -17,6 +17,7 @@ LAYERS = (
     ("cells", 3, 0x4a4f57, True),
     ("new", 4, 0x2f80ed, True),
     ("spares", 5, 0xeb3b3b, True),
+    ("marked", 6, 0x27ae60, True),
     ("outline", 1, 0xffffff, False),
 )
 
@@ -82,6 +83,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="the revision's final DEF")
     parser.add_argument("--grade", required=True, help="the grade's final DEF, the layout that the ECO started from")
     parser.add_argument("--lef", action="append", required=True, help="LEF with the masters' sizes")
+    parser.add_argument("--mark", help="file with one instance name a line, drawn in green on top ('#' lines skipped)")
     parser.add_argument("--marker", type=float, default=2.4, help="marker size of a new or spare cell in um")
     parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
     parser.add_argument("--out", required=True)
@@ -90,6 +92,13 @@ def main():
     sizes = read_sizes(args.lef)
     die, units, components = read_def(args.def_file)
     _, _, grade = read_def(args.grade)
+    marked = set()
+    if args.mark:
+        with open(args.mark) as handle:
+            marked = {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
+        missing = sorted(marked - set(components))
+        if missing:
+            fail(f"marked instances not in {args.def_file}: {', '.join(missing[:5])}")
 
     layout = db.Layout()
     layout.dbu = 1.0 / units
@@ -98,7 +107,7 @@ def main():
     top.shapes(layer["outline"]).insert(db.Box(die[0], die[1], die[2], die[3]))
 
     # Sort the components into the picture's layers
-    counts = {"macros": 0, "cells": 0, "new": 0, "spares": 0}
+    counts = {"macros": 0, "cells": 0, "new": 0, "spares": 0, "marked": 0}
     half_marker = int(args.marker * units / 2)
     for name, (master, x, y, orient) in components.items():
         if master.startswith(PHYSICAL_ONLY):
@@ -109,7 +118,9 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         box = db.Box(x, y, x + int(round(width * units)), y + int(round(height * units)))
-        if name.startswith("spare_"):
+        if name in marked:
+            kind = "marked"
+        elif name.startswith("spare_"):
             kind = "spares"
         elif name not in grade:
             kind = "new"
@@ -117,7 +128,7 @@ def main():
             kind = "macros"
         else:
             kind = "cells"
-        if kind in ("spares", "new"):
+        if kind in ("spares", "new", "marked"):
             centre = box.center()
             box = db.Box(centre.x - half_marker, centre.y - half_marker, centre.x + half_marker, centre.y + half_marker)
         top.shapes(layer[kind]).insert(box)
@@ -143,7 +154,7 @@ def main():
     height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
     view.save_image(args.out, args.width, height)
     print(f"picture: {counts['macros']} macros, {counts['cells']} cells of the grade, {counts['new']} new cells, "
-          f"{counts['spares']} spare cells, written to {args.out}")
+          f"{counts['spares']} spare cells, {counts['marked']} marked, written to {args.out}")
 
 
 if __name__ == "__main__":

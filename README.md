@@ -71,7 +71,8 @@ are patches in `eco/tl1_top_metal_fix/`, applied after revision `selftest`'s. Th
 onto 13 spare cells found by query in groups 10 and 12, with the spare flop on an ungated `core_clk` leaf net 3.3 um
 away, route the 28 changed nets with the clock trunks held, reroute the req_b0 leaf net that revision `selftest`'s
 routing rewired, move four req_b0 port registers to a later leaf of their own group, then write the final views, the
-GDS and the timing views. Nothing is resynthesized: the final netlist is proved equal to the synthesis of the RTL
+GDS and the timing views; the picture in the specification's section Revision metal_fix marks the used spares and
+the moved registers. Nothing is resynthesized: the final netlist is proved equal to the synthesis of the RTL
 with both patches. Against revision `selftest`'s final layout the sign-off's frozen check keeps the base layers,
 ports, pins, pin order, outline and clock tree, with the spare flop and the four moved registers as its named
 exceptions, and counts 0 cells added, removed, resized or moved and 112 nets rerouted. 12 of the GDS's 38 layers
@@ -136,8 +137,10 @@ trees), `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port register
 8 window divergences flagged, the hole that revision `metal_fix` closes). Release 1.3 with revision `metal_fix` has
 not been run. DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would reopen the
 window unseen. The lookup and miss groups are never planted alone, since no request at the ports makes a difference
-there without one in the port group. Of revision `metal_fix`'s changed nets, the eight of the DIVERGED logic lie in
-no DRC window that its run drew. Each was tried three ways, and release 1.2 hands off the self-test
+there without one in the port group. The sign-off's DRC drew 231 of the top's 1,152 windows for revision
+`metal_fix`: 104 of its 112 changed nets have wires in a drawn window (70 wholly inside), and the other eight, the
+DIVERGED logic's nets in spare group 10, lie in none, so the deck did not check their wires (`make
+drc-windows-metal-fix`). Each was tried three ways, and release 1.2 hands off the self-test
 revision's best routed database with both misses listed. Release 1.2's hand-off manifest gives the whole
 sign-off's PASS only. From the commit after the release on, every manifest also names the misses listed in
 `signoff/pending`.

@@ -554,9 +554,12 @@ register (see the specification, section Revision metal_fix). It is made in the 
 alone. Every cell of revision ``selftest``'s layout keeps its place, master and orientation, fill
 included, and the new logic is made of revision ``selftest``'s spare cells. Its ports, pins, pin
 order, outline and clock tree are revision ``selftest``'s, apart from one spare flop that joins a
-``core_clk`` leaf net. The base layers of its GDS equal revision ``selftest``'s, and only metal
-and via layers differ. The layer listing of its hand-off names the layers that differ, and those
-are the masks that the stepping changes. It keeps the grade's bank and takes the grade's
+``core_clk`` leaf net and four req_b0 port registers that move to a later leaf net of their group.
+The base layers of its GDS equal revision ``selftest``'s, and only metal and via layers differ.
+The layer listing of its hand-off (``tl1_top.mask_layers.txt``) names the layers that differ, and
+those are the masks that the stepping changes: M2 to M7 and V1 to V6, 12 of the 38 layers, in the
+hand-off of record metal-fix-checks-1. M1 and every layer below it are unchanged. The hand-off
+also lists the spare cells that the revision uses and those it leaves. It keeps the grade's bank and takes the grade's
 constraints at 952.38 ps. You receive the same set of views as for revision ``selftest``, written
 from the revision's own layout. Drive it with the controller sequences of this guide, which suit
 revision ``selftest`` as well.

@@ -229,7 +229,7 @@ echo "$(subst summary,timing,$@): all $(words $(FLAT_RUNS)) runs passed"
 endef
 
 # Time both modes at both corners, functional mode at the revision's clock
-flat-timing flat-timing-eco flat-timing-1050 flat-timing-selftest:
+flat-timing flat-timing-eco flat-timing-1050 flat-timing-selftest flat-timing-metal-fix:
 	@$(call flat_check_inputs,$(flat_inputs) $(flat_view_inputs))
 	rm -f $(flat_build)/summary.txt
 	$(flat_session)
@@ -240,12 +240,12 @@ flat-timing flat-timing-eco flat-timing-1050 flat-timing-selftest:
 	$(flat_summary)
 
 # Write the summary again from the logs of earlier runs
-flat-summary flat-summary-eco flat-summary-1050 flat-summary-selftest:
+flat-summary flat-summary-eco flat-summary-1050 flat-summary-selftest flat-summary-metal-fix:
 	@$(flat_summary)
 
 # Show the flat check failing on a clock it cannot meet, on a partition left without its parasitics, on a missing
 # SPEF and on a revision without a clock period
-flat-timing-bad flat-timing-bad-eco flat-timing-bad-selftest:
+flat-timing-bad flat-timing-bad-eco flat-timing-bad-selftest flat-timing-bad-metal-fix:
 	@$(call flat_check_inputs,$(flat_inputs) $(flat_view_inputs))
 	$(flat_session)
 	status=pass
@@ -299,7 +299,7 @@ port-clock port-clock-eco port-clock-1050 port-clock-selftest:
 # Show the port clock check failing on a spread bar that the registers cannot meet and on a missing SPEF
 # Every group at FF, the tighter corner, lies more than 5 ps off its mean, so a 5 ps bar must fail.
 PORT_CLOCK_BAD_LIMIT ?= 5.0
-port-clock-bad port-clock-bad-eco port-clock-bad-selftest:
+port-clock-bad port-clock-bad-eco port-clock-bad-selftest port-clock-bad-metal-fix:
 	@$(call flat_check_inputs,$(flat_inputs))
 	$(port_clock_session)
 	status=pass

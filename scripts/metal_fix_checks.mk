@@ -308,52 +308,7 @@ $(FLAT_METAL_FIX_TARGETS): flat_top_out_name = FLAT_METAL_FIX_TOP_OUT
 $(FLAT_METAL_FIX_TARGETS): flat_period_target = flat-timing-metal-fix
 $(FLAT_METAL_FIX_TARGETS): flat_period_name = FLAT_METAL_FIX_PERIOD
 
-flat-timing-metal-fix:
-	@$(call flat_check_inputs,$(flat_inputs) $(flat_view_inputs))
-	rm -f $(flat_build)/summary.txt
-	$(flat_session)
-	for name in $(FLAT_RUNS); do
-	  IFS=_ read -r mode corner <<< "$$name"
-	  flat_session $$name $$mode $$corner "$$([ $$mode = func ] && echo "$(flat_period)" || true)"
-	done
-	$(flat_summary)
-
-flat-summary-metal-fix:
-	@$(flat_summary)
-
-# Show the flat check failing on an 800 ps clock, on u_bank2 without its parasitics, on a missing SPEF and on no period
-flat-timing-bad-metal-fix:
-	@$(call flat_check_inputs,$(flat_inputs) $(flat_view_inputs))
-	$(flat_session)
-	status=pass
-
-	flat_session func_SS_800 func SS 800
-	if [ "$$(cat $(flat_build)/func_SS_800.status)" = 0 ] || ! grep -q '^FAIL  timing/setup' $(flat_build)/func_SS_800.log; then
-	  echo "the flat check did not fail setup at 800 ps"
-	  status=FAIL
-	fi
-
-	flat_session unannotated_SS func SS "$(flat_period)" BANK_SPEF_INSTANCES="u_bank0 u_bank1 u_bank3"
-	if [ "$$(cat $(flat_build)/unannotated_SS.status)" = 0 ] || ! grep -q '^FAIL  annotation/unannotated' $(flat_build)/unannotated_SS.log; then
-	  echo "the flat check did not fail annotation with u_bank2 left without its SPEF"
-	  status=FAIL
-	fi
-
-	$(call flat_missing_spef,flat-timing,bank)
-
-	echo "$(flat_period_target) with no clock period"
-	if $(MAKE) --no-print-directory $(flat_period_target) $(flat_period_name)= > $(flat_build)/no_period.log 2>&1; then
-	  echo "$(flat_period_target) passed without a clock period"
-	  status=FAIL
-	elif ! grep -q '^FAIL  inputs: no single clock period' $(flat_build)/no_period.log; then
-	  echo "$(flat_period_target) failed, but not on the missing period, see $(flat_build)/no_period.log"
-	  status=FAIL
-	else
-	  grep '^FAIL' $(flat_build)/no_period.log
-	fi
-
-	echo "$@: $$status"
-	[ $$status = pass ]
+# The timing, summary and bad-input rules are scripts/flat.mk's, which list these targets too.
 
 # Measure the clock at the port registers at both corners, and set req_b0 at SS beside the self-test revision's miss
 # The self-test revision's req_b0 registers spread 30.3 ps from their mean at SS against the 30 ps limit, which the
@@ -381,24 +336,6 @@ port-clock-metal-fix:
 	  exit 1
 	fi
 	echo "$@: both corners passed"
-
-# Show the port clock check failing on a 5 ps bar and on a missing SPEF of the top
-port-clock-bad-metal-fix:
-	@$(call flat_check_inputs,$(flat_inputs))
-	$(port_clock_session)
-	status=pass
-
-	port_clock_session FF $(flat_build)/bad PORT_SPREAD_LIMIT=$(PORT_CLOCK_BAD_LIMIT) > /dev/null
-	grep -E '^FAIL ' $(flat_build)/bad/port_clock_FF.log || true
-	if [ "$$(cat $(flat_build)/bad/port_clock_FF.status)" = 0 ] || ! grep -q '^FAIL  port_clock/FF/' $(flat_build)/bad/port_clock_FF.log; then
-	  echo "the port clock check did not fail a $(PORT_CLOCK_BAD_LIMIT) ps bar"
-	  status=FAIL
-	fi
-
-	$(call flat_missing_spef,port-clock,top)
-
-	echo "$@: $$status"
-	[ $$status = pass ]
 
 # Hold the revision's top, beside the grade's bank, to the SLVT cap and to its share of the static IR drop
 check-vt-metal-fix:

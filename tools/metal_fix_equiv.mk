@@ -13,25 +13,6 @@ METAL_FIX_EQUIV_USED ?= $(BUILD)/tl1_top_metal_fix/map/spares_used.txt
 METAL_FIX_EQUIV_BANK ?= $(BUILD)/tl1_bank_1050/final/final.v
 METAL_FIX_EQUIV_REGISTER ?= u_lockstep_compare.diverged
 
-# Write the job for the inputs in folder $(1)
-define metal_fix_equiv_job
-{
-  echo "input_paths:"
-  echo "  - ['inputs/reference/netlist1.v', 'inputs/reference/netlist2.v']"
-  echo "  - ['inputs/final/netlist1.v', 'inputs/final/netlist2.v']"
-  echo "verilog_design1_top: 'tl1_top'"
-  echo "verilog_design2_top: 'tl1_top'"
-  echo "liberty_files: [$(subst $(space),$(comma) ,$(strip $(foreach lib,$(SLOW_LIBS) $(MACRO_LIBS),'$(lib)')))]"
-  echo "registers: paired"
-  echo "clock: $(equiv_clocks_tl1_top)"
-  echo "control_rule: off"
-  echo "constants: {scan_en: 0}"
-  echo "threads: $(THREADS)"
-  echo "budget_wall_s: $(EQUIV_WALL)"
-  echo "report_json: report.json"
-} > $(1)/job.yaml
-endef
-
 .PHONY: tl1_top-metal-fix-equiv tl1_top-metal-fix-equiv-bad
 tl1_top-metal-fix-equiv:
 	@$(call require_inputs,$(METAL_FIX_EQUIV_FINAL) $(METAL_FIX_EQUIV_SYNTH) $(METAL_FIX_EQUIV_USED) $(METAL_FIX_EQUIV_BANK))
@@ -57,7 +38,7 @@ tl1_top-metal-fix-equiv:
 	  --models $(CELL_MODELS) $(SRAM_MODELS) --spares '$(SCAN_SPARES)' --used $(METAL_FIX_EQUIV_USED) \
 	  --rename "$$flop" "$$register" --internal scan_out
 	cp $(METAL_FIX_EQUIV_BANK) $$work/inputs/final/netlist2.v
-	$(call metal_fix_equiv_job,$$work)
+	$(call top_equiv_job,$$work)
 	echo "equivalence check of revision metal_fix with its doubly patched synthesis, wall budget $(EQUIV_WALL) s"
 	(cd $$work && $(EQUIV) --config job.yaml 2>&1 | tee equiv.log)
 	echo "equivalence check of revision metal_fix took $$(( $$(date +%s) - start )) s"
@@ -94,7 +75,7 @@ tl1_top-metal-fix-equiv-bad: tl1_top-metal-fix-equiv
 	        if (!done) exit 1
 	      }' $$work/inputs/final/netlist1.v > $$bad/inputs/final/netlist1.v
 	  fi
-	  $(call metal_fix_equiv_job,$$bad)
+	  $(call top_equiv_job,$$bad)
 	  set +e
 	  (cd $$bad && $(EQUIV) --config job.yaml > equiv.log 2>&1)
 	  result=$$?

@@ -253,38 +253,11 @@ xprop-bad-metal-fix: $(SCAN_BUILD)/kit_flavours.v tests/xprop/xprop_tb.sv
 	echo "$@: $$status"
 	[ $$status = pass ]
 
-# Lockstep fault injection on the doubly patched RTL and testbench, with the compare on and forced off
-FAULT_METAL_FIX_MODELS = $(SRAM_MODELS) $(addprefix -v ,$(CELL_MODELS)) $(addprefix $(METAL_FIX_SOURCES)/tb/,tl1_ref_pkg.sv \
-  tl1_axi_l2.sv tl1_ring_driver.sv) tests/fault_inject_tb.sv
-fault-inject-metal-fix fault-inject-bad-metal-fix:
-	@$(call require_inputs,$(METAL_FIX_SOURCES)/rtl/tl1_top.sv $(METAL_FIX_SOURCES)/rtl/tl1_lockstep_compare.sv \
-	  $(METAL_FIX_SOURCES)/tb/tl1_ring_driver.sv)
-	mkdir -p $(FAULT_BUILD)
-	sources="$(metal_fix_rtl)"
-	if [ $@ = fault-inject-metal-fix ]; then
-	  echo "lockstep fault injection on revision metal_fix"
-	  if $(call simulate,fault_inject_tb,,,$$sources $(FAULT_METAL_FIX_MODELS)) > $(FAULT_BUILD)/metal_fix.log 2>&1 \
-	      && grep -q '^BENCH PASS' $(FAULT_BUILD)/metal_fix.log; then
-	    echo "$@: pass"
-	  else
-	    grep -E 'BENCH FAIL|Error' $(FAULT_BUILD)/metal_fix.log | head -5
-	    echo "$@: FAIL"
-	    exit 1
-	  fi
-	else
-	  echo "lockstep fault injection on revision metal_fix with the compare forced off"
-	  if $(call simulate,fault_inject_tb,,,$$sources $(FAULT_METAL_FIX_MODELS) +compare_off) > $(FAULT_BUILD)/metal_fix_bad.log 2>&1; then
-	    echo "the fault injection passed revision metal_fix with the compare off"
-	    echo "$@: FAIL"
-	    exit 1
-	  fi
-	  if ! grep -m 3 'BENCH FAIL' $(FAULT_BUILD)/metal_fix_bad.log; then
-	    echo "the fault injection stopped without a bench verdict, see $(FAULT_BUILD)/metal_fix_bad.log"
-	    echo "$@: FAIL"
-	    exit 1
-	  fi
-	  echo "$@: pass, the test failed with the compare off, as it should"
-	fi
+# Lockstep fault injection on the doubly patched RTL and testbench, with the compare on and forced off, by the rule of
+# tests/tests.mk
+fault-inject-metal-fix fault-inject-bad-metal-fix: fault_revision = revision metal_fix
+fault-inject-metal-fix fault-inject-bad-metal-fix: fault_source = $(METAL_FIX_SOURCES)
+fault-inject-metal-fix fault-inject-bad-metal-fix: fault_log = metal_fix
 
 # Flat timing and the port clock, from the revision's own sign-off run with the grade bank's
 # Port budgets count from the mean clock arrival over the flat design's registers, so the revision's own flat session

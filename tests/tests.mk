@@ -328,35 +328,43 @@ fault-inject-bad:
 	grep -m 3 'BENCH FAIL' $(FAULT_BUILD)/bad.log
 	echo "fault-inject-bad: pass, the test failed with the compare off, as it should"
 
-# Lockstep fault injection on the self-test revision's patched copy of the RTL and testbench, with the compare on and
-# forced off
-FAULT_SELFTEST_MODELS = $(SRAM_MODELS) $(addprefix -v ,$(CELL_MODELS)) $(addprefix $(TEST_SELFTEST_SRC)/tb/,tl1_ref_pkg.sv \
+# Lockstep fault injection on a revision's patched copy of the RTL and testbench, with the compare on and forced off
+# The self-test revision's variables are set here, and revision metal_fix's checks set them for its copy.
+fault-inject-selftest fault-inject-bad-selftest: fault_revision = the self-test revision
+fault-inject-selftest fault-inject-bad-selftest: fault_source = $(TEST_SELFTEST_SRC)
+fault-inject-selftest fault-inject-bad-selftest: fault_log = selftest
+fault_revision_rtl = $$(ls $(fault_source)/rtl/tl1_pkg.sv; ls $(fault_source)/rtl/*.sv | grep -v '/tl1_pkg\.sv$$' | sort)
+FAULT_REVISION_MODELS = $(SRAM_MODELS) $(addprefix -v ,$(CELL_MODELS)) $(addprefix $(fault_source)/tb/,tl1_ref_pkg.sv \
   tl1_axi_l2.sv tl1_ring_driver.sv) tests/fault_inject_tb.sv
-fault-inject-selftest fault-inject-bad-selftest:
-	@$(call require_inputs,$(TEST_SELFTEST_SRC)/rtl/tl1_top.sv $(TEST_SELFTEST_SRC)/tb/tl1_ring_driver.sv)
+fault-inject-selftest fault-inject-bad-selftest fault-inject-metal-fix fault-inject-bad-metal-fix:
+	@$(call require_inputs,$(fault_source)/rtl/tl1_top.sv $(fault_source)/rtl/tl1_lockstep_compare.sv \
+	  $(fault_source)/tb/tl1_ring_driver.sv)
 	mkdir -p $(FAULT_BUILD)
-	sources="$(selftest_rtl)"
-	if [ $@ = fault-inject-selftest ]; then
-	  echo "lockstep fault injection on the self-test revision"
-	  if $(call simulate,fault_inject_tb,,,$$sources $(FAULT_SELFTEST_MODELS)) > $(FAULT_BUILD)/selftest.log 2>&1 \
-	      && grep -q '^BENCH PASS' $(FAULT_BUILD)/selftest.log; then
-	    echo "$@: pass"
-	  else
-	    grep -E 'BENCH FAIL|Error' $(FAULT_BUILD)/selftest.log | head -5
-	    echo "$@: FAIL"
-	    exit 1
-	  fi
-	else
-	  echo "lockstep fault injection on the self-test revision with the compare forced off"
-	  if $(call simulate,fault_inject_tb,,,$$sources $(FAULT_SELFTEST_MODELS) +compare_off) > $(FAULT_BUILD)/selftest_bad.log 2>&1; then
-	    echo "the fault injection passed the self-test revision with the compare off"
-	    echo "$@: FAIL"
-	    exit 1
-	  fi
-	  if ! grep -m 3 'BENCH FAIL' $(FAULT_BUILD)/selftest_bad.log; then
-	    echo "the fault injection stopped without a bench verdict, see $(FAULT_BUILD)/selftest_bad.log"
-	    echo "$@: FAIL"
-	    exit 1
-	  fi
-	  echo "$@: pass, the test failed with the compare off, as it should"
-	fi
+	sources="$(fault_revision_rtl)"
+	case $@ in
+	  fault-inject-bad-*)
+	    echo "lockstep fault injection on $(fault_revision) with the compare forced off"
+	    if $(call simulate,fault_inject_tb,,,$$sources $(FAULT_REVISION_MODELS) +compare_off) > $(FAULT_BUILD)/$(fault_log)_bad.log 2>&1; then
+	      echo "the fault injection passed $(fault_revision) with the compare off"
+	      echo "$@: FAIL"
+	      exit 1
+	    fi
+	    if ! grep -m 3 'BENCH FAIL' $(FAULT_BUILD)/$(fault_log)_bad.log; then
+	      echo "the fault injection stopped without a bench verdict, see $(FAULT_BUILD)/$(fault_log)_bad.log"
+	      echo "$@: FAIL"
+	      exit 1
+	    fi
+	    echo "$@: pass, the test failed with the compare off, as it should"
+	    ;;
+	  *)
+	    echo "lockstep fault injection on $(fault_revision)"
+	    if $(call simulate,fault_inject_tb,,,$$sources $(FAULT_REVISION_MODELS)) > $(FAULT_BUILD)/$(fault_log).log 2>&1 \
+	        && grep -q '^BENCH PASS' $(FAULT_BUILD)/$(fault_log).log; then
+	      echo "$@: pass"
+	    else
+	      grep -E 'BENCH FAIL|Error' $(FAULT_BUILD)/$(fault_log).log | head -5
+	      echo "$@: FAIL"
+	      exit 1
+	    fi
+	    ;;
+	esac

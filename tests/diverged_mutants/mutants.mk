@@ -31,22 +31,65 @@ for run in $(DIVERGED_RUNS); do
 done
 endef
 
-# Run the unmutated copy, then each mutant of table $(1) into folder $(2), and count the mutants that no run fails
-# Sets rows and survivors. A run without a bench verdict counts as neither caught nor passed, and fails the check.
-define diverged_rows
+# Start a mutant table in folder $(1): the unmutated copy must pass every run. Sets rows and survivors.
+define mutant_start
 rows=0
 survivors=0
-rm -rf $(2)
-mkdir -p $(2)/unmutated
-$(call diverged_runs,$(METAL_FIX_SRC)/rtl,$(2)/unmutated)
+rm -rf $(1)
+mkdir -p $(1)/unmutated
+$(call diverged_runs,$(METAL_FIX_SRC)/rtl,$(1)/unmutated)
 if [ -n "$$failed$$unjudged" ]; then
   echo "the unmutated copy failed$$failed$$unjudged, so no mutant can be judged"
   exit 1
 fi
 echo "unmutated copy: every run passed"
+endef
+
+# Judge mutant $$name, whose RTL copy is in folder $(1)/$$name/rtl
+# A run without a bench verdict counts as neither caught nor passed, and fails the check.
+define mutant_judge
+rows=$$((rows + 1))
+$(call diverged_runs,$(1)/$$name/rtl,$(1)/$$name)
+if [ -n "$$unjudged" ]; then
+  echo "mutant $$name: no bench verdict in$$unjudged, see $(1)/$$name"
+  exit 1
+elif [ -n "$$failed" ]; then
+  echo "mutant $$name: caught by$$failed: $$(grep -h -m1 '^BENCH FAIL' $(1)/$$name/*.log | head -1)"
+else
+  echo "mutant $$name: survived every run"
+  survivors=$$((survivors + 1))
+fi
+endef
+
+# End a table of mutants read from $(1): every mutant caught, or, for a table of rewrites that change nothing, none
+define mutant_verdict
+if [ $$rows -eq 0 ]; then
+  echo "no mutant in $(1)"
+  exit 1
+fi
+if [ "$(2)" = caught ]; then
+  if [ $$survivors -gt 0 ]; then
+    echo "$@: FAIL, $$survivors of $$rows mutants survived"
+    exit 1
+  fi
+  echo "$@: pass, $$rows of $$rows mutants caught"
+else
+  if [ $$survivors -ne $$rows ]; then
+    echo "the check caught $$((rows - survivors)) of $$rows rewrites that change no behaviour"
+    echo "$@: FAIL"
+    exit 1
+  fi
+  echo "the check failed on $$rows rewrite that changes no behaviour, as it should"
+  echo "$@: pass"
+fi
+endef
+
+# Run the unmutated copy, then each row of table $(1), a name and a sed expression on tl1_lockstep_compare.sv, in
+# folder $(2)
+define diverged_rows
+$(call mutant_start,$(2))
 while read -r name expression; do
   case "$$name" in ''|'#'*) continue ;; esac
-  rows=$$((rows + 1))
   mkdir -p $(2)/$$name/rtl
   cp $(METAL_FIX_SRC)/rtl/*.sv $(2)/$$name/rtl/
   sed -i "$$expression" $(2)/$$name/rtl/tl1_lockstep_compare.sv
@@ -54,39 +97,16 @@ while read -r name expression; do
     echo "mutant $$name: the expression changed nothing in tl1_lockstep_compare.sv"
     exit 1
   fi
-  $(call diverged_runs,$(2)/$$name/rtl,$(2)/$$name)
-  if [ -n "$$unjudged" ]; then
-    echo "mutant $$name: no bench verdict in$$unjudged, see $(2)/$$name"
-    exit 1
-  elif [ -n "$$failed" ]; then
-    echo "mutant $$name: caught by$$failed"
-  else
-    echo "mutant $$name: survived every run"
-    survivors=$$((survivors + 1))
-  fi
+  $(call mutant_judge,$(2))
 done < $(1)
-if [ $$rows -eq 0 ]; then
-  echo "no rows in $(1)"
-  exit 1
-fi
 endef
 
 # Every mutant of the table must fail at least one run
 diverged-mutants: tl1_top-metal-fix-src $(DIVERGED_DIR)/mutants.txt
 	@$(call diverged_rows,$(DIVERGED_DIR)/mutants.txt,$(DIVERGED_BUILD)/table)
-	if [ $$survivors -gt 0 ]; then
-	  echo "$@: FAIL, $$survivors of $$rows mutants survived"
-	  exit 1
-	fi
-	echo "$@: pass, $$rows of $$rows mutants caught"
+	$(call mutant_verdict,$(DIVERGED_DIR)/mutants.txt,caught)
 
 # Show that the check fails on a rewrite that changes no behaviour
 diverged-mutants-bad: tl1_top-metal-fix-src $(DIVERGED_DIR)/mutants_bad.txt
 	@$(call diverged_rows,$(DIVERGED_DIR)/mutants_bad.txt,$(DIVERGED_BUILD)/bad)
-	if [ $$survivors -ne $$rows ]; then
-	  echo "the check caught $$((rows - survivors)) of $$rows rewrites that change no behaviour"
-	  echo "$@: FAIL"
-	  exit 1
-	fi
-	echo "the check failed on $$rows rewrite that changes no behaviour, as it should"
-	echo "$@: pass"
+	$(call mutant_verdict,$(DIVERGED_DIR)/mutants_bad.txt,unchanged)

@@ -22,15 +22,17 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Release 1.2 is commit de9e423: the base, the 1.0 GHz revision and the 1.05 GHz grade, each signed off at
-both levels, and revision `selftest` of the top, whose whole sign-off passes but which misses two of its own
-checks and so is not signed off.** The release run (release-5 in `runs/`) rebuilt every level of the four revisions
-from a clean clone with an empty build folder and ran `make signoff SIGNOFF_FLAGS=--release` in 187 minutes. All
-seven whole sign-offs gave SIGNOFF PASS with the release bars, 51 own checks passed, and the two misses listed in
-`signoff/pending` failed as listed. Every layout came out byte-equal to the one signed off before. `make handoff`
-there wrote the views of both levels for every revision, with their manifests and the self-test revision's
-spare-cell list. Release 1.1 is commit afd5735 (release-2, the three speed revisions) and release 1.0 is commit
-ca39868 (release-1).
+**Release 1.3 is commit 40e59f2: the base, the 1.0 GHz revision and the 1.05 GHz grade, each signed off at
+both levels, revision `metal_fix` of the top, signed off, and revision `selftest` of the top, whose whole sign-off
+passes but which misses three of its own checks and so is not signed off.** The release run (release-6 in `runs/`)
+rebuilt every level of the five revisions from a clean clone with an empty build folder and ran `make signoff
+SIGNOFF_FLAGS=--release` in 221 minutes. All eight whole sign-offs gave SIGNOFF PASS with the release bars, 80 own
+checks passed, and the three misses listed in `signoff/pending`, all of revision `selftest`, failed as listed.
+Every layout came out the same as the one signed off before (DEF, netlists and parasitics byte-equal, GDS equal
+apart from its time stamps). `make handoff` there wrote the views of both levels for every revision, with their
+manifests, the spare-cell lists and revision `metal_fix`'s list of mask layers that differ from revision
+`selftest`. Release 1.2 is commit de9e423 (release-5, with revision `selftest`), release 1.1 is commit afd5735
+(release-2, the three speed revisions) and release 1.0 is commit ca39868 (release-1).
 
 The 1.05 GHz grade is one ECO round at each level on the 1.0 GHz revision's final layout (scripts in `eco/`). The
 bank meets 952.38 ps as routed and its round changes nothing. The top alone met it by 10 ps, but the flat design
@@ -52,12 +54,15 @@ groups on the top. Its whole sign-off (signoff-top-selftest-2, and again in rele
 bench flags all eight targets on the specification's cycle. The self-test covers the valid difference terms, the group and pair
 ORs, the extra register of the control compares, the sticky bit and the pin. It does not cover the payload
 difference bits and their OR trees, which the safety analysis has to cover by other means, and `make
-selftest-coverage` shows both sides with stuck faults. Two of its own checks miss and stand in `signoff/pending`,
-so **the revision is not signed off**: the touch count beyond the grade is 424 instances (2.56 %) against the specification's
-2 % (331), and the req_b0 port registers' clock spreads 30.3 ps from their mean at SS against 30 ps. Each was tried
-three ways (records selftest-layout-1 to -5 in `runs/`).
+selftest-coverage` shows both sides with stuck faults. Three of its own checks miss and stand in `signoff/pending`,
+so **the revision is not signed off**: the touch count beyond the grade is 424 instances (2.56 %) against the
+specification's 2 % (331), and the req_b0 port registers' clock spreads 30.3 ps from their mean at SS against 30 ps.
+Each was tried three ways (records selftest-layout-1 to -5 in `runs/`), and release 1.2 handed off the revision's
+best routed database with both misses listed. The third, found after release 1.2, is the window divergence that the
+revision loses (0 of 8 flagged), which revision `metal_fix` repairs; revision `selftest`'s RTL and layout stay as
+released.
 
-**Revision metal_fix** (after release 1.2, not yet released) is a metal-only stepping of revision `selftest`: it
+**Revision metal_fix** (in release 1.3) is a metal-only stepping of revision `selftest`: it
 changes only wires, vias and the connections of that revision's spare cells on its final routed top of release 1.2
 (see the specification, section Revision metal_fix). It closes a hole in the self-test's sequence. After a target
 passes, a real single-cycle difference between the controller's read of SELFTEST and its clear left no trace, since
@@ -80,16 +85,13 @@ differ (M2 to M7 and V1 to V6), and `make handoff` lists them. The port clock ch
 miss: 28.9 ps at SS on the req_b0 registers against 30 ps. Rerouting the rewired leaf net alone left 30.3 ps, because
 the self-test's routing made every top leaf of `core_clk` about 1.3 ps earlier, above the leaves (records
 metal-fix-layout-1 and -2). Its whole sign-off gives **SIGNOFF PASS** (signoff-top-metal-fix-2 at commit 4750976,
-31 checks, on the layout that the committed stage scripts rebuild, mutants 30 of 30 and 20 of 20 with seed 4), and
-its own checks pass (record metal-fix-checks-1). Release 1.3, the release run of all eight configurations from a
-clean clone, has not been run, so revision `metal_fix` is signed off by its own run but not yet released.
+31 checks, mutants 30 of 30 and 20 of 20 with seed 4, and again with the same figures in release-6), and its own
+checks pass (records metal-fix-checks-1 and release-6), so **the revision is signed off**.
 
-Every figure below comes from release-5 at commit de9e423 unless its row names another run. Its layouts and its
-figures equal those of release-2 (commit afd5735) for the three speed revisions and of signoff-top-selftest-2
-(commit 319d50b) for revision `selftest`, apart from the grade's mutant draws, which the survivors' cases raised.
-Revision `metal_fix`'s column comes from its whole sign-off signoff-top-metal-fix-2 (commit 4750976) and its own
-checks in record metal-fix-checks-1, and the self-test column's window divergence figure from window-divergence-1.
-The run records are in `runs/`.
+Every figure below comes from release-6 at commit 40e59f2 unless its row names another run. Its layouts and its
+figures equal those of release-5 (commit de9e423) for the three speed revisions and revision `selftest`, and of
+signoff-top-metal-fix-2 (commit 4750976) and metal-fix-checks-1 for revision `metal_fix`. The self-test column's
+window divergence figure also stands in window-divergence-1. The run records are in `runs/`.
 
 | Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade | Self-test revision, 1.05 GHz | Revision metal_fix, 1.05 GHz |
 |---|---|---|---|---|---|---|
@@ -111,47 +113,47 @@ The run records are in `runs/`.
 | Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw; 93.3 % / 100 % and 86.7 % / 90 % in release-2) | top 100 % / 100 % (patched RTL, a fourth draw) | top 100 % / 100 % (doubly patched RTL, seed 4) |
 | Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same | top 100 % / 99.6 % (patched RTL) | top 100 % / 99.6 % (doubly patched RTL) |
 | DRC, LVS | no error beyond a stock block's | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS; not signed off, two own checks miss | SIGNOFF PASS (signoff-top-metal-fix-2); not yet released |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS; not signed off, three own checks miss | SIGNOFF PASS; signed off in release 1.3 |
 
 The outline's utilization and 2:1 figures come from the floorplan check of top-13 (commit 9368567). The SLVT shares
 come from `make check-vt` on the final netlists of each revision.
 
 **Closed:** every target of the table in the three speed revisions, their six whole sign-offs with the release
-bars in release 1.1 and again in release 1.2, the ECO touch limit, flat timing across the levels, the port clock check and the hand-off of every revision.
+bars in releases 1.1, 1.2 and 1.3, the ECO touch limit, flat timing across the levels, the port clock check and the hand-off of every revision.
 The seven mutant survivors that the grade's draws had left now fail a bench case (five), or are proved unobservable
 by `make formal` (two), so the seed-2 draws catch 30 of 30 in the bank and 29 of 30 in the top (record survivors-1).
 For revision `selftest`: its whole sign-off, the bench's eight targets, the review findings S1 to S5 with their
 cases (see [doc/design_review.rst](doc/design_review.rst)), the stuck-fault coverage table (`make
 selftest-coverage`), equivalence of its final netlist with the patched synthesis, flat timing, SLVT, IR share, the
 scan shift through every chain, the four-state reset and the lockstep fault injection on it.
-For revision `metal_fix` (not yet released): the window divergence case (8 of 8), the meeting-table cases and the
+For revision `metal_fix` (release 1.3): the window divergence case (8 of 8), the meeting-table cases and the
 review findings M1 to M6 with their cases and runs (see [doc/design_review.rst](doc/design_review.rst)), the ID read
 and SELFTEST probe on three revisions, equivalence of its final netlist with the doubly patched synthesis, the frozen
 base layers, the port clock (28.9 ps), flat timing, SLVT, IR share, the scan shift, the four-state reset and the
-lockstep fault injection on it, the cases of the two bank mutants that survived its first whole run, and its whole
-sign-off.
+lockstep fault injection on it, the cases of the two bank mutants that survived its first whole run, its whole
+sign-off with the release bars and its hand-off with the list of mask layers that differ (12 of 38).
 **Open:** three rows in `signoff/pending`, all of revision `selftest`: `touch-count-selftest` (424 beyond the grade
 against 331, because the new logic alone is about 236 cells and the netlist update rebuilds part of the compares' OR
 trees), `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port registers, because every top leaf of
 `core_clk` arrives about 1.3 ps earlier than in the grade, above the leaves) and `window-divergence-selftest` (0 of
-8 window divergences flagged, the hole that revision `metal_fix` closes). Release 1.3 with revision `metal_fix` has
-not been run. DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would reopen the
+8 window divergences flagged, the hole that revision `metal_fix` closes). DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would reopen the
 window unseen. The lookup and miss groups are never planted alone, since no request at the ports makes a difference
 there without one in the port group. The sign-off's DRC drew 231 of the top's 1,152 windows for revision
 `metal_fix`: 104 of its 112 changed nets have wires in a drawn window (70 wholly inside), and the other eight, the
 DIVERGED logic's nets in spare group 10, lie in none, so the deck did not check their wires (`make
-drc-windows-metal-fix`). Each was tried three ways, and release 1.2 hands off the self-test
-revision's best routed database with both misses listed. Release 1.2's hand-off manifest gives the whole
-sign-off's PASS only. From the commit after the release on, every manifest also names the misses listed in
-`signoff/pending`.
+drc-windows-metal-fix`). Release 1.2's hand-off manifest gives the whole sign-off's PASS only; release 1.3's
+manifests also name the three misses listed in `signoff/pending`.
 
-The top's flat setup margin at 1.05 GHz is 12.2 ps in the grade and 6.5 ps in revision `selftest`, and the port
-clock check passes with 0.5 ps to spare in every released revision. The ECO routing can rewire clock nets next to the nets it routes, so every round now stops when a clock
+The top's flat setup margin at 1.05 GHz is 12.2 ps in the grade, 6.5 ps in revision `selftest` and 6.4 ps in
+revision `metal_fix`, and the port clock check passes with 0.5 ps to spare in the three speed revisions and 1.1 ps in
+revision `metal_fix`. The ECO routing can rewire clock nets next to the nets it routes, so every round now stops when a clock
 net above the leaves changes. The 1.05 GHz top changed one leaf net (records signoff-top-1050-1 to -3). The DRC deck
 of the sign-off draws a sample of 10 um windows in each run, each revision with a seed of its own. Over the
 revisions it has drawn 76 of the bank's 198 windows (the bank's layout is the same in all three) and 498 of the
 top's 1,152 over four runs (231 in each, on layouts that differ in at most 780 instances, the self-test revision's
-556 touched and 224 spare cells against the base), counted by `make drc-windows` on release-5. The rest was not
+556 touched and 224 spare cells against the base), counted by `make drc-windows` on release-5 and again on
+release-6. With revision `metal_fix`'s run, whose layout differs from revision `selftest`'s in wires only, the
+five top runs drew 571 of 1,152 (`scripts/drc_windows.py` on release-6's build, record release-6). The rest was not
 checked. The SRAMs have typical timing views only, and their power comes from the
 specification's figures, so the slack on SRAM paths, the power and the IR drop are estimates. The survivors of the
 base and 1.0 GHz draws (two in the bank, one and two in the tops) are among the four of the record bench-1, which

@@ -454,7 +454,7 @@ the run's name and report, or says that no run was found. The fourth names the m
 project's own checks that stand open in ``signoff/pending`` at that commit, or "none". Take a
 revision's views into the chip only once the third line reads PASS and the fourth names none of
 that revision's checks (the self-test revision's keys end in ``-selftest``). The manifests of
-release 1.2 have the first three lines only. Every other line gives the SHA-256 hash
+release 1.2 have the first three lines only; those of release 1.3 have all four. Every other line gives the SHA-256 hash
 and name of one file, and the Liberty and GDS lines add a note on what in them is an estimate or a
 black box. You can check a folder against its manifest with
 
@@ -558,7 +558,7 @@ order, outline and clock tree are revision ``selftest``'s, apart from one spare 
 The base layers of its GDS equal revision ``selftest``'s, and only metal and via layers differ.
 The layer listing of its hand-off (``tl1_top.mask_layers.txt``) names the layers that differ, and
 those are the masks that the stepping changes: M2 to M7 and V1 to V6, 12 of the 38 layers, in the
-hand-off of record metal-fix-checks-1. M1 and every layer below it are unchanged. The hand-off
+hand-off of record metal-fix-checks-1 and of release 1.3 (record release-6). M1 and every layer below it are unchanged. The hand-off
 also lists the spare cells that the revision uses and those it leaves. It keeps the grade's bank and takes the grade's
 constraints at 952.38 ps. You receive the same set of views as for revision ``selftest``, written
 from the revision's own layout. Drive it with the controller sequences of this guide, which suit
@@ -578,21 +578,26 @@ the rules that stock blocks also break. The windows that were not drawn were not
      - 1.0 GHz
      - 1.05 GHz
      - Self-test
+     - metal_fix
    * - ``tl1_bank``
      - 40 of 198
      - 40 of 198, with another seed
      - 40 of 198, with a third seed
+     - the 1.05 GHz bank
      - the 1.05 GHz bank
    * - ``tl1_top``
      - 231 of 1,152
      - 231 of 1,152, with another seed
      - 231 of 1,152, with a third seed
      - 231 of 1,152, with a fourth seed
+     - 231 of 1,152, with a fifth seed
 
-The bank's layout is the same in every revision, so the runs of release 1.2 together have drawn 76
+The bank's layout is the same in every revision, so the runs of release 1.3 together have drawn 76
 of its 198 windows. The top's layouts differ in at most 780 instances (the self-test revision's
-touched and spare cells against the base), and the four runs together have drawn 498 of its 1,152
-windows.
+touched and spare cells against the base), and the first four runs together have drawn 498 of its
+1,152 windows, 571 with revision ``metal_fix``'s run, whose layout differs from the self-test
+revision's in wires only. Of revision ``metal_fix``'s 112 changed nets, 104 have wires in a window
+that its own run drew; the other eight, the DIVERGED logic's nets in spare group 10, lie in none.
 
 The kit has no layout of the SRAMs, so DRC and LVS take them as black boxes with their LEF pins.
 The kit has no LVS deck either, so LVS traces the GDS's metal and vias to the cells' pins and

@@ -200,7 +200,7 @@ touch-count-bad:
 # run folder without its window cuts fails it.
 DRC_WINDOW_RUNS_tl1_bank := $(BUILD)/signoff/tl1_bank $(BUILD)/signoff/tl1_bank_eco $(BUILD)/signoff/tl1_bank_1050
 DRC_WINDOW_RUNS_tl1_top := $(BUILD)/signoff/tl1_top $(BUILD)/signoff/tl1_top_eco $(BUILD)/signoff/tl1_top_1050 \
-  $(BUILD)/signoff/tl1_top_selftest
+  $(BUILD)/signoff/tl1_top_selftest $(BUILD)/signoff/tl1_top_metal_fix
 PYTHON_EXE ?= python3
 .PHONY: drc-windows
 drc-windows:

@@ -596,7 +596,7 @@ The bank's layout is the same in every revision, so the runs of release 1.3 toge
 of its 198 windows. The top's layouts differ in at most 780 instances (the self-test revision's
 touched and spare cells against the base), and the first four runs together have drawn 498 of its
 1,152 windows, 571 with revision ``metal_fix``'s run, whose layout differs from the self-test
-revision's in wires only. Of revision ``metal_fix``'s 112 changed nets, 104 have wires in a window
+revision's in metal and via layers only. Of revision ``metal_fix``'s 112 changed nets, 104 have wires in a window
 that its own run drew; the other eight, the DIVERGED logic's nets in spare group 10, lie in none.
 
 The kit has no layout of the SRAMs, so DRC and LVS take them as black boxes with their LEF pins.

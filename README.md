@@ -152,8 +152,9 @@ of the sign-off draws a sample of 10 um windows in each run, each revision with 
 revisions it has drawn 76 of the bank's 198 windows (the bank's layout is the same in all three) and 498 of the
 top's 1,152 over four runs (231 in each, on layouts that differ in at most 780 instances, the self-test revision's
 556 touched and 224 spare cells against the base), counted by `make drc-windows` on release-5 and again on
-release-6. With revision `metal_fix`'s run, whose layout differs from revision `selftest`'s in wires only, the
-five top runs drew 571 of 1,152 (`scripts/drc_windows.py` on release-6's build, record release-6). The rest was not
+release-6. With revision `metal_fix`'s run, whose layout differs from revision `selftest`'s in metal and via layers
+only, the five top runs drew 571 of 1,152 (record release-6; `make drc-windows` counts all five from commit
+a075514 on). The rest was not
 checked. The SRAMs have typical timing views only, and their power comes from the
 specification's figures, so the slack on SRAM paths, the power and the IR drop are estimates. The survivors of the
 base and 1.0 GHz draws (two in the bank, one and two in the tops) are among the four of the record bench-1, which

@@ -601,7 +601,9 @@ that its own run drew; the other eight, the DIVERGED logic's nets in spare group
 
 The kit has no layout of the SRAMs, so DRC and LVS take them as black boxes with their LEF pins.
 The kit has no LVS deck either, so LVS traces the GDS's metal and vias to the cells' pins and
-extracts no device. The SRAMs have a typical timing view only, which is used at every corner with a
-10 % derate, and their power is the specification's figures. The Liberty views on paths through the
-SRAMs, the power and the IR drop are therefore estimates. The power comes from a simulation without
-cell delays, so it leaves out glitch power.
+extracts no device. The kit's technology and cell LEFs define no antenna rules, so the router's
+antenna check and the sign-off's have nothing to check, and antennas were not checked at either
+level in any revision. The SRAMs have a typical timing view only, which is used at every corner
+with a 10 % derate, and their power is the specification's figures. The Liberty views on paths
+through the SRAMs, the power and the IR drop are therefore estimates. The power comes from a
+simulation without cell delays, so it leaves out glitch power.

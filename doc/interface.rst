@@ -322,7 +322,9 @@ address or resource.
    * - A switch to lockstep while a request valid is high
      - The flush is completed, the switch is refused, the mode stays split and STATUS bit 2 is set.
        The valids two cycles before the first cycle of high ready after the flush decide, so a
-       valid held high throughout the flush always gives a refusal.
+       valid held high throughout the flush always gives a refusal. From the MODE write until MODE
+       bit 0 reads 1 (or STATUS bit 2 shows the refusal), both cores must keep their request valids
+       low, or drive identical requests on ``a0`` and ``b0`` and on ``a1`` and ``b1``.
    * - Return order
      - In request order on each port. There is no order between ports, including the two ports of
        one core.
@@ -338,9 +340,7 @@ address or resource.
      - The beat is dropped and ``fault_axi`` is set. Nothing else changes.
    * - A lockstep mismatch
      - ``fault_lockstep`` is set, and the block does not stop by itself. The returns of the
-       diverged pair can differ or stall until a flush or a core reset. Each fill still frees its
-       slot in both banks of the pair, also where the mirror bank's slot waits to be sent, so
-       misses sent after the divergence return on both ports.
+       diverged pair can differ or stall until a flush or a core reset.
 
 Register ring
 -------------
@@ -433,9 +433,10 @@ ignored.
 
 A command write is a write to MODE or FLUSH, a write to FAULT with bit 0 or 1 set, or, in revisions
 ``selftest`` and ``metal_fix``, a write to SELFTEST with bit 3 set. The core acknowledges a
-command as soon as it acts on it, so STATUS bit 0 is high for a few ring cycles and not for the
-whole flush, which STATUS bit 3 shows. A write to FAULT with both bits 0 is not a command and
-changes nothing.
+command as soon as it acts on it or, for a FLUSH, mode or INJECT command that reaches it while a
+flush runs, as soon as it keeps it. STATUS bit 0 is therefore high for a few ring cycles and not
+for the whole flush, which STATUS bit 3 shows. A write to FAULT with both bits 0 is not a command
+and changes nothing.
 
 In revisions ``selftest`` and ``metal_fix`` a SELFTEST command write is also refused, and STATUS
 bit 1 set, while FAULT bit 0 reads 1. The base, the 1.0 GHz revision and the 1.05 GHz grade have

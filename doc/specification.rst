@@ -168,7 +168,7 @@ order of priority:
 3. the head of the skid,
 4. the port register.
 
-The bank's ``req_ready`` is registered and is high in cycle n + 1 only when two conditions
+The bank's ``req_ready`` is registered and is high in cycle n + 1 exactly when two conditions
 hold. First, the requests in the port register, skid, S2, S3 and queue must number at most
 ``QUEUE_DEPTH`` when every request that may have been accepted up to the end of cycle n is
 counted (each cycle of high ready counts as one) together with one more at the end of cycle
@@ -881,9 +881,9 @@ Flag and INJECTED schedule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cycles are counted from the core cycle m in which INJECT acts. The marker is high in cycle m + 1,
-the injection cycle. A command acts in the core in the second ``core_clk`` cycle after the first
-``core_clk`` edge that follows the ``ring_clk`` edge at which the ring raises it (one cycle later
-when the first synchronizer stage samples late).
+the injection cycle. A command acts in the ``core_clk`` cycle that begins at the second
+``core_clk`` edge after the ``ring_clk`` edge at which the ring raises it (the third when the first
+synchronizer stage samples late).
 
 .. list-table::
    :header-rows: 1
@@ -926,10 +926,13 @@ lockstep mode, by an INJECT that acts, by CLEAR_LOCKSTEP or CLEAR_BOTH, and by a
 
 A real difference in the injected group and pair in the injection cycle itself cannot be told
 apart from the injection. A payload difference (both valid bits high, other data) is read as
-injected. A difference of the valid bits themselves is cancelled by the inversion, so the flag
-does not rise in that cycle. A divergence that lasts is caught by the compares that follow, which
-set the fault and clear INJECTED, but a real difference of that one cycle only is lost in the
-self-test's result, and a cancelled one makes the self-test read as failed.
+injected. A valid difference is cancelled by the inversion where the mirror bank is the valid one,
+or where the mirror's idle register holds the same payload. Otherwise it is read as injected too,
+because the payload is compared while the valid of bank 0 or 1 is high. A divergence that lasts is
+caught by the compares that follow. They set the fault where the difference was cancelled, and
+otherwise clear INJECTED in a later cycle and, in revision ``metal_fix``, set DIVERGED. A real
+difference of that one cycle only is lost in the self-test's result, and a cancelled one makes the
+self-test read as failed.
 
 The flush sequencer takes the lockstep fault as a divergence only while INJECTED is low, so a
 flush after a passing self-test drains and returns every request as on a healthy block. Between
@@ -954,9 +957,12 @@ INJECT meeting other events
      - The fault and INJECTED are cleared together in the cycle after the clear acts. A clear and
        an INJECT never act in the same cycle, because they share one handshake.
    * - A real difference on the same target in the injection cycle
-     - A payload difference is read as injected: the fault rises and INJECTED is set. A valid
-       difference cancels the injection in that cycle, so the fault rises only if the divergence
-       shows again later, which leaves INJECTED low.
+     - A payload difference, and a valid difference in which bank 0 or 1 is the valid one and the
+       mirror's idle register holds another payload, are read as injected: the fault rises and
+       INJECTED is set. A divergence that lasts clears INJECTED in a later cycle and, in revision
+       ``metal_fix``, sets DIVERGED. A valid difference in which the mirror bank is the valid one,
+       or in which the mirror's idle register holds the same payload, cancels the injection, so the
+       fault rises only if the divergence shows again later, which leaves INJECTED low.
    * - A real difference on another target or group in the same cycle
      - The fault rises and INJECTED stays low.
    * - A real difference in a later cycle
@@ -1311,5 +1317,111 @@ specification's 2 %, stays listed and holds for revision ``metal_fix`` too.
 Protocol models
 ---------------
 
-The findings of the protocol models of the miss path and of the bank pipeline, and the rules their
-writer had to decide, are listed in this section.
+Two Murphi models in ``model/`` check the ordering rules of the miss path at the smallest sizes at
+which its events collide. ``make model`` translates each with Rumur, compiles it and runs it with
+two threads under a limit of 300 s, and fails on an error, a crash or the limit. It is not part of
+CI. Both models check these properties in every reachable state.
+
+- Ownership: a fill slot belongs to one tracker entry, a pending way has exactly one live slot, and
+  a line is never in two ways.
+- Data: every return carries its own line (and, in the pipeline model, its own chunk), and the
+  error bit is set exactly when a beat of the line came back with an error response.
+- Order: each bank returns its requests in request order.
+- Progress: from every reachable state, a state can be reached in which every request has returned
+  or been discarded by a flush and no flush runs. This also catches every deadlock.
+
+A message that a state does not expect, such as a fill for a slot that did not ask or an R beat for
+an ID with no entry waiting, fails an assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 16 20
+
+   * - Model
+     - Follows
+     - Size
+     - Last run (Rumur 2025.02.02)
+     - Leaves out
+   * - ``messages.m``
+     - The messages between the banks, the miss tracker, the AXI read channel and the fill
+       crossbar, the flush with its drain and clear, the mode switch with its refusal, and a
+       lockstep fault, modelled as the mirror taking another request than its bank.
+     - Two banks (split, or one pair), two fill slots a bank, two tracker entries, one set of two
+       ways, two lines, a queue of three and at most three requests in the banks.
+     - 2,502,656 states, 10,301,696 rules fired, 210 s, no error
+     - The core reset, the ring, the command handshake, the lookup's timing and a second fill on
+       its way to a bank. No request follows a lockstep fault before the flush that recovers from
+       it, and the fault is cleared at the end of that flush. A flush in split mode with a stale
+       fault and a fault cleared from the ring while the pair is still out of step are therefore
+       not explored. A fill for a free slot, which only a diverged mirror sees, writes nothing in
+       the model, whereas the RTL writes the line into the slot's last set and way and updates
+       that way's valid and pending bits.
+   * - ``pipeline.m``
+     - One bank cycle by cycle: the port register, the skid, the credit ready, S2 with its five
+       hold conditions, S3, the tag write at e3, the fill input register and fill cycle, the slot
+       table with the miss offer, the queue, the return register and the data rotation. An SRAM
+       output is defined only in the cycle after its read.
+     - One set of two ways, two lines of two chunks, two fill slots, a queue of three and the
+       two-entry skid.
+     - 136,561 states, 477,469 rules fired, 13 s, no error, all ten covers reached
+     - The flush clear, a second set, and the rule that a grant follows an offer of the previous
+       cycle (any offer may be granted).
+
+Neither model found a counterexample against the rules of this specification. Each rule in the next
+table was undone in turn to show that a check catches its failing case, and each failing case
+became a directed case of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 33 25
+
+   * - Rule undone
+     - Model
+     - Failure
+     - Testbench case (run)
+   * - A fill has priority for the data SRAMs
+     - pipeline
+     - Progress fails: a fill waits behind a lookup held with all ways pending.
+     - overloaded set, tracker full (misses)
+   * - The fill serves the entry that S3 writes in the fill cycle
+     - pipeline
+     - That entry waits on a freed slot.
+     - fill race (fill_race)
+   * - S2 is held in the fill cycle
+     - pipeline
+     - A lookup that advances in the fill cycle waits on a freed slot.
+     - fill race (fill_race), and a request around a failing fill (axi_error)
+   * - S2 is held while its tag read is not fresh
+     - pipeline
+     - S2 uses a stale tag output.
+     - every set of every bank (misses), fill order (fill_race)
+   * - S2 is held while S3 allocates in its set
+     - pipeline
+     - S2 compares the old tag of the way being allocated.
+     - every set of every bank (misses), fill order (fill_race)
+   * - The offer register leaves out the slot being taken
+     - messages
+     - A slot taken in one cycle is offered and taken again in the next.
+     - random misses (misses), fill race (fill_race)
+   * - The line's error bit is the OR of both beats
+     - messages
+     - An error on beat 0 only reaches the waiting entry with the error bit clear.
+     - error on one or both beats (axi_error)
+   * - A failed fill frees its slot and clears the pending bit
+     - messages
+     - The slot stays sent with no owner, so the way stays pending.
+     - error on one or both beats, errors do not block a set (axi_error)
+   * - The line is filled whole in one cycle
+     - messages
+     - A fill after beat 0 frees the entry, and beat 1 arrives for an ID with no entry.
+     - fill race (fill_race)
+   * - The flush returns every bank register to its reset value
+     - messages
+     - After split traffic the pair enters lockstep with different pseudo-LRU bits.
+     - split to lockstep (flush)
+
+Where this specification leaves a choice, the models take these rules. A fill frees its slot
+whatever the slot's state, as the RTL does, so in a diverged pair a fill of bank 0's slot also
+frees the mirror's slot of that number, even one that waits to be sent. The command of a flush
+(FLUSH, SET_SPLIT or SET_LOCKSTEP) changes nothing before the clear, so the messages model chooses
+it there.

@@ -112,7 +112,7 @@ window divergence figure also stands in window-divergence-1. The run records are
 | Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the frozen check and the touch count | the same dies | the same die, by the frozen check | the same die, by the frozen check |
 | Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw; 93.3 % / 100 % and 86.7 % / 90 % in release-2) | top 100 % / 100 % (patched RTL, a fourth draw) | top 100 % / 100 % (doubly patched RTL, seed 4) |
 | Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same | top 100 % / 99.6 % (patched RTL) | top 100 % / 99.6 % (doubly patched RTL) |
-| DRC, LVS | no error beyond a stock block's | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
+| DRC, LVS | no error beyond a stock block's; antennas not checked, since the kit defines no antenna rules | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS; not signed off, three own checks miss | SIGNOFF PASS; signed off in release 1.3 |
 
 The outline's utilization and 2:1 figures come from the floorplan check of top-13 (commit 9368567). The SLVT shares
@@ -155,10 +155,11 @@ top's 1,152 over four runs (231 in each, on layouts that differ in at most 780 i
 release-6. With revision `metal_fix`'s run, whose layout differs from revision `selftest`'s in metal and via layers
 only, the five top runs drew 571 of 1,152 (record release-6; `make drc-windows` counts all five from commit
 a075514 on). The rest was not
-checked. The SRAMs have typical timing views only, and their power comes from the
-specification's figures, so the slack on SRAM paths, the power and the IR drop are estimates. The survivors of the
-base and 1.0 GHz draws (two in the bank, one and two in the tops) are among the four of the record bench-1, which
-change nothing visible at the ports or the ring.
+checked. The kit defines no antenna rules, so the router's antenna check and the sign-off's have nothing to check, and
+antennas were not checked at either level in any revision. The SRAMs have typical timing views only, and their power
+comes from the specification's figures, so the slack on SRAM paths, the power and the IR drop are estimates. The
+survivors of the base and 1.0 GHz draws (two in the bank, one and two in the tops) are among the four of the record
+bench-1, which change nothing visible at the ports or the ring.
 
 ## Building and testing
 

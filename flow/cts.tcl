@@ -149,6 +149,54 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Find the registers that drive an SRAM's inputs, through buffers and inverters
+proc driving_registers {sram} {
+  set registers [dict create]
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8} {incr depth} {
+      set driver NULL
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      if {[$driver findITerm CLK] ne "NULL"} {
+        dict set registers $driver 1
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc pin_arrival {inst pin} {
+  return [get_property [get_pins [string map {[ \\[ ] \\]} [$inst getName]]/$pin] arrival_max_rise]
+}
+
+# Time the tree before the top's staging SRAMs are fed
+# Their 256-bit write data comes straight from the R input register, whose leaves spread over the strip. The nearest
+# inner net once clocked both SRAMs 40 to 50 ps after that register, and hold repair then put about 1,000 buffers on the
+# write data at the centre of the strip, where detailed routing failed. The top therefore takes the inner net whose
+# arrival, with one leaf stage for each buffer of the chain, comes nearest to the mean arrival of the SRAM's driving
+# registers. The banks keep the nearest net.
+if {$level eq "tl1_top"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+  estimate_parasitics -placement
+}
+
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
 foreach pair $sram_clocks {
@@ -156,8 +204,36 @@ foreach pair $sram_clocks {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+  # Take the driving registers' mean arrival and the delay of their leaf stage
+  set target ""
+  if {$level eq "tl1_top"} {
+    set arrivals {}
+    set stages {}
+    foreach register [driving_registers [$iterm getInst]] {
+      set arrival [pin_arrival $register CLK]
+      lappend arrivals $arrival
+      foreach pin [[[$register findITerm CLK] getNet] getITerms] {
+        if {[$pin isOutputSignal]} {
+          set leaf_input [[[$pin getInst] findITerm A] getNet]
+          foreach upper [$leaf_input getITerms] {
+            if {[$upper isOutputSignal]} {
+              lappend stages [expr {$arrival - [pin_arrival [$upper getInst] Y]}]
+            }
+          }
+        }
+      }
+    }
+    if {[llength $arrivals] == 0 || [llength $stages] == 0} {
+      error "clock tree: no driving register found for [[$iterm getInst] getName]"
+    }
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set stage_delay [expr {[tcl::mathop::+ {*}$stages] / [llength $stages]}]
+  }
+
   set best ""
   set best_distance -1
+  set best_error -1
   foreach candidate $inner {
     lassign $candidate net driver driver_port
     if {$driver_port ne $port} {
@@ -165,11 +241,21 @@ foreach pair $sram_clocks {
     }
     lassign [$driver getLocation] x y
     set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
-    if {$best_distance < 0 || $distance < $best_distance} {
+    set error 0.0
+    if {$target ne ""} {
+      set buffers [expr {max(1, int(ceil($distance / ($sram_clock_reach * $dbu))))}]
+      set error [expr {abs([pin_arrival $driver Y] + $buffers * $stage_delay - $target)}]
+    }
+    if {$best_distance < 0 || $error < $best_error - 1.0 || (abs($error - $best_error) <= 1.0 && $distance < $best_distance)} {
       set best $net
       set best_distance $distance
+      set best_error $error
       lassign [$driver getLocation] start_x start_y
     }
+  }
+  if {$target ne ""} {
+    puts [format "%s: its driving registers arrive at %.1f ps on average, and the chosen net's estimate is %.1f ps off" \
+      [[$iterm getInst] getName] $target $best_error]
   }
   if {$best eq ""} {
     error "clock tree: no inner net of $port for [[$iterm getInst] getName]"

@@ -14,9 +14,13 @@ proc slow_clock_arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Chain buffers ahead of each partition's clock pin until its registers meet the strip's mean arrival
+# Chain buffers ahead of each partition's clock pin until its registers come within one buffer of the strip's mean
+# arrival, without passing it
 # The tree balances the pins against the latest sinks in the partitions' views, the SRAM clock pins, so the
-# partitions' registers would run well ahead of the strip's. Each buffer is kept while it brings them nearer.
+# partitions' registers would run well ahead of the strip's. A buffer is added only while the partition stays at or
+# before the strip's mean after it, because the partitions' scan outputs take about 500 ps of the partition's own
+# delay to the top's ports and have little slack at 1.05 GHz, so a partition that runs after the strip takes its
+# lateness from them.
 set target [mean_clock_arrival core_clk slow]
 set step $partition_delay_step
 foreach name $partition_order {
@@ -28,7 +32,7 @@ foreach name $partition_order {
   set first [slow_clock_arrival $pin]
   set arrival $first
   set count 0
-  while {$target - ($arrival + $partition_latency) > $step / 2.0} {
+  while {$target - ($arrival + $partition_latency) > $step} {
     if {$count >= $partition_delay_limit} {
       error "partition clock: $name still [format %.1f [expr {$target - $arrival - $partition_latency}]] ps early after $count buffers"
     }

@@ -37,19 +37,33 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 estimate_parasitics -global_routing
 write_summary $reports/repaired.rpt "global route, repaired" global
 
-# Route globally anew, without the layer reserves, where the incremental routes of the repairs overflow
-# Such overflow lies within the tracks that the reserves hold back, which detailed routing can use.
+# Route globally anew, without the layer reserves, where the incremental routes of the repairs overflow, and always
+# at the top
+# Such overflow lies within the tracks that the reserves hold back, which detailed routing can use. At the top the
+# repairs add about 2,000 cells, and the incremental session, which reports their nets as 0 rerouted, twice ended
+# with no overflow on routes that detailed routing could not follow (9,443 and 7,701 violations left, at the strip's
+# north edge). Every top that routed cleanly had been routed anew.
 set channel [open $reports/repaired.rpt]
 regexp -line {^overflow, tracks +([0-9]+)} [read $channel] -> overflow
 close $channel
-if {$overflow > 0} {
+if {$overflow > 0 || $level eq "tl1_top"} {
   puts "Incremental global routes overflow by $overflow tracks, routing globally anew without the layer reserves"
   foreach {layer adjustment} $route_adjustments($level) {
     set_global_routing_layer_adjustment $layer 0.0
   }
   global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/congestion_repaired.rpt
   estimate_parasitics -global_routing
-  write_summary $reports/repaired.rpt "global route, repaired and routed anew" global
+
+  # Repair again on the new routes, some of which run longer than the incremental ones
+  # A net that the new routes led round the strip's north edge took a rebuffered grant to bank 3 to 388 ps of slew.
+  global_route -start_incremental
+  repair_design
+  repair_against_raised_clock -global_routing 1
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+  estimate_parasitics -global_routing
+  write_summary $reports/repaired.rpt "global route, repaired, routed anew and repaired again" global
 }
 report_checks -path_delay max -scenes slow -group_path_count $report_path_count -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > $reports/setup_repaired.rpt

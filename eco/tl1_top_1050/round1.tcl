@@ -13,14 +13,13 @@ note_instances
 hold_clock_tree
 
 # Count the input budgets from the flat design's mean clock arrival
-# Flat timing of the 1.0 GHz layout at 952.38 ps misses by 4.8 ps on eight AXI inputs (axi_arready into
-# u_axi_read.ar_line_q, axi_rdata into beat_data), where the top alone keeps +16 ps. Flat timing counts the port
-# budgets from the mean arrival over the banks' registers too, which lies 20.7 ps after the top's own mean at SS. A
-# second input budget 21 ps later lets the repair see the same paths as flat timing. Output budgets gain from the later
-# mean, so they keep the top's own.
+# Flat timing counts the port budgets from the mean arrival over the banks' registers too, which lies later than the
+# top's own. On the base of the mended RTL at 1.0 GHz, flat timing gives -17.5 ps on axi_rdata into
+# u_axi_read.beat_data, where the top with the banks' views gives -0.3 ps. A second input budget 18 ps later lets the
+# repair see the paths as flat timing does. Output budgets gain from the later mean, so they keep the top's own.
 proc add_flat_input_budgets {} {
   global core_reference core_period request_inputs axi_inputs
-  set flat_offset 21.0
+  set flat_offset 18.0
   set_input_delay {*}$core_reference -max [expr {0.35 * $core_period + $flat_offset}] -add_delay $request_inputs
   set_input_delay {*}$core_reference -max [expr {0.55 * $core_period + $flat_offset}] -add_delay $axi_inputs
 }
@@ -28,19 +27,19 @@ add_flat_input_budgets
 report_checks -path_delay max -scenes slow -group_path_count 20 -format end -digits 1 > $reports/start_flat_inputs.rpt
 
 # Repair setup with a margin of 10 ps, with sizes and Vt swaps only
-# A first run with the top's own budgets and a margin of 45 ps stopped on scan_out[1] at +5.5 ps and left the AXI
-# inputs as they were. Margins of 10 and 20 ps against the flat budgets both left every input above +10 ps after
-# routing, and 10 ps touched 92 instances against 179. With buffers allowed the repair made the same changes under
-# other hold buffer names, and the router then rewired the trunk net clock_repeater_net_06808 near (260, 38) um,
-# which moved the port registers' clocks by up to 0.9 ps. Without buffers the names and the router's order differ,
-# and the trunk keeps its wires. route_round stops any round that rewires a trunk.
+# With buffers allowed, the routing of a trial round rewired a trunk net of the clock and moved the port registers'
+# clocks by up to 0.9 ps, and route_round stops any round that rewires a trunk.
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -setup_margin 10.0 -sequence {size vt_swap} -skip_last_gasp -skip_pin_swap \
   -skip_gate_cloning -max_utilization $max_utilization($level)
 
-# Repair hold at the fast corner
-repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization($level)
+# Repair hold at the fast corner where it misses the margin
+# The repair also pads endpoints that already meet the margin, and routing such buffers can rewire clock nets above
+# the leaves.
+if {[sta::worst_slack -min -scene fast] < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization($level)
+}
 
 # Legalize the changed cells with the tree held in place, then route them
 detailed_placement

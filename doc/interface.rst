@@ -309,9 +309,13 @@ address or resource.
    * - A flush with fills outstanding
      - Ready is low from the start of the flush until its release. The flush waits until every
        outstanding fill has landed and every accepted request has returned, then clears the banks.
-   * - A flush while the lockstep fault is set
+       This holds while the banks of each pair agree, also after a lockstep fault that was cleared
+       (a passed self-test, or a return difference that left the banks in step).
+   * - A flush while the lockstep fault is set, or after the miss offers of a pair differed in
+       lockstep since the last flush or core reset, whether or not the fault was cleared since
      - The block stops sending new misses, waits for the reads already made, and discards every
-       request still inside the banks. Those requests never return.
+       request still inside the banks. Those requests never return. The flush then clears the
+       banks and releases the ports as any other flush does.
    * - A command write (mode, flush or fault clear) while the command handshake is busy
      - The write is refused and sets STATUS bit 1. The running command goes on unchanged. Write
        again once STATUS bit 0 is low.
@@ -337,7 +341,11 @@ address or resource.
      - Every request served by that fill returns with ``ret_XP_err`` high. The line is not made
        valid, so the next request to it misses and reads it again. ``fault_axi`` is set.
    * - A beat whose ID has no read waiting for data
-     - The beat is dropped and ``fault_axi`` is set. Nothing else changes.
+     - The beat is dropped and ``fault_axi`` is set. Nothing else changes. A read waits for data
+       from the edge that takes its AR to the edge that takes its second beat, and each beat is
+       judged as of its handshake, also when it then waits in the R input register behind a
+       staging read. A beat in the cycle right after the AR handshake is therefore taken, and a
+       beat right behind the second beat of its ID is dropped.
    * - A lockstep mismatch
      - ``fault_lockstep`` is set, and the block does not stop by itself. The returns of the
        diverged pair can differ or stall until a flush or a core reset.

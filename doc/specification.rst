@@ -242,7 +242,7 @@ Miss tracker and grant
 ----------------------
 
 The miss tracker has 16 entries. An entry holds the bank (2 bits), slot (4 bits), line address
-(34 bits), its state, a flag for the first beat and the line's error bit. The entry number is
+(34 bits), its state, a flag for each beat taken and the line's error bit. The entry number is
 the AXI ID, so an ID is in use by at most one read at a time. An entry is free, waiting to send
 its read address, waiting for data, or staged, and it becomes free when its fill is driven to
 the bank.
@@ -252,7 +252,10 @@ in the previous cycle, and only while an entry will still be free after the take
 cycle. The tracker takes an offer in a cycle in which that bank's grant and ``miss_valid`` are
 both high, at most one a cycle. In lockstep mode only banks 0 and 1 are granted. The grant of
 bank ``b`` is also driven to bank ``b + 2``, so the mirror marks its own slot SENT in the same
-cycle, and the tracker takes the offer of bank ``b`` only.
+cycle, and the tracker takes the offer of bank ``b`` only. While the pair agrees, both offers name
+the same line and slot. A mirror whose offer differs marks a slot SENT for which no read is made,
+and its requests waiting on that slot never drain, which the flush allows for (section Mode-switch
+flush).
 
 AXI4 read master
 ----------------
@@ -267,6 +270,16 @@ The second beat of an ID ends its burst, and ``axi_rlast`` is not used. Beats of
 may interleave. A beat with ``axi_rresp`` other than OKAY marks its line failed and sets the
 sticky AXI fault at its handshake edge. A beat whose ID has no entry waiting for data is dropped
 and also sets the sticky AXI fault.
+
+An entry waits for data from the edge that takes its AR to the edge that takes its second beat.
+The tracker judges each beat in its first cycle in the R input register, whose state is still that
+of the handshake cycle, and keeps the verdict, and whether the beat is the first or the second of
+its ID, while a staging read holds the beat in the register. A beat taken in the cycle right after
+its AR handshake is therefore taken, and a beat that meets no waiting entry at its handshake is
+dropped even if its ID's AR is taken while the beat is held. Such a beat sets the sticky AXI fault
+at the end of its first cycle in the register, so ``fault_axi`` is high from cycle m + 2 after a
+handshake in cycle m. The beats of an entry are counted at their handshakes, so the entry and its
+ID stay in use until both of its own beats have arrived.
 
 Fill staging and crossbar
 -------------------------
@@ -340,6 +353,16 @@ tracker then stops taking misses, the drain waits only until the tracker is empt
 in flight, and the clear discards every request still inside the banks. Those requests are never
 returned. This also applies to a FLUSH in split mode while the lockstep fault is still set from
 earlier.
+
+A clear command can remove the fault while a mirror bank still holds requests that no fill will
+serve (section Miss tracker and grant). The compare therefore also keeps a note, ``offer_mismatch``,
+set in any lockstep cycle in which the miss offers of a pair differ, and cleared only by
+``flush_clear`` and a core reset. A flush that starts with the note set, or sees it set while it
+drains, drains as after a lockstep fault, whether or not the fault was cleared since. A flush
+whose banks still agree keeps the normal drain, in which every accepted request returns, also after
+a cleared fault (a passed self-test, or a return difference that left the banks in step). The
+injection of revisions ``selftest`` and ``metal_fix`` never sets the note, because it changes only
+the compare's own copy of the mirror's valid bit.
 
 A switch to split is always made. A switch to lockstep is refused when any of the four
 ``req_XP_valid`` pins is high in the cycle in which ``flush_clear`` is pulsed. The pins are
@@ -804,8 +827,29 @@ none of its reports called for another RTL change. Any later change to ``rtl/`` 
 from a sign-off report, a review finding or a failing test, and is listed in this section with
 that reason. The 1.0 GHz revision and the 1.05 GHz grade leave the RTL as it is. Revision
 ``selftest`` changes it only by a patch that make applies to a copy (section Revision selftest),
-and revision ``metal_fix`` by one more patch applied after it (section Revision metal_fix), so
-the frozen RTL still builds every released revision.
+and revision ``metal_fix`` by one more patch applied after it (section Revision metal_fix).
+
+Two changes to the top's RTL followed, each for a testbench case that failed on the frozen RTL, and
+every revision is built again from the changed RTL with both patches carried along.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Change
+     - Failing case
+     - Testbench case (run)
+   * - The miss tracker judges each R beat as of its handshake (section AXI4 read master).
+     - A beat on an ID whose AR waited was held in the R input register by two staging reads while
+       the AR was taken. It was then taken as the read's first beat, the line returned another
+       read's data with no error, and ``fault_axi`` rose nine cycles later.
+     - stray beat while its read address waits (axi_error)
+   * - The compare keeps the ``offer_mismatch`` note, and the flush drains as after a lockstep
+       fault while it is set (section Mode-switch flush).
+     - A request that one core alone sent left the mirror bank with a slot that no fill names. After
+       the fault was cleared, a FLUSH or a switch to split held the request ports low until a core
+       reset.
+     - flush after a cleared divergence (flush)
 
 Revision selftest
 -----------------

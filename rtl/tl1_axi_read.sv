@@ -29,10 +29,11 @@ module tl1_axi_read (
   input  logic         crossbar_select,
   input  logic         crossbar_read,
   output logic         beat_valid,
+  output logic         beat_fresh,
   output logic [3:0]   beat_id,
   output logic         beat_err,
   output logic [255:0] beat_data,
-  input  logic         beat_accept,
+  input  logic         beat_unexpected,
 
   // Sticky AXI fault
   input  logic         fault_clear,
@@ -109,12 +110,22 @@ module tl1_axi_read (
 
   assign beat_valid = r_valid_q & ~crossbar_read;
 
+  // Mark the first cycle of each beat in the register
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      beat_fresh <= 1'b0;
+    end else begin
+      beat_fresh <= r_take;
+    end
+  end
+
   // Set the fault on an error response or an unexpected beat
+  // The tracker judges a beat in the cycle after its handshake, whether or not the beat is held.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       fault_axi <= 1'b0;
     end else begin
-      fault_axi <= (fault_axi & ~fault_clear) | (r_take & r_error) | (beat_valid & ~beat_accept);
+      fault_axi <= (fault_axi & ~fault_clear) | (r_take & r_error) | beat_unexpected;
     end
   end
 

@@ -11,6 +11,7 @@ module tl1_flush_seq (
   // Block state
   input  logic [3:0] request_valid,
   input  logic       lockstep_fault,
+  input  logic       offer_mismatch,
   input  logic [3:0] bank_idle,
   input  logic       tracker_empty,
   input  logic       fill_busy,
@@ -79,11 +80,12 @@ module tl1_flush_seq (
   // Wait for the banks, the tracker and the fill path
   // A request accepted in the last cycle before the hold shows in the bank idle flag three cycles
   // later, so the flags are read only after five cycles of drain.
-  // After a lockstep fault the banks are not waited for, and misses stop a cycle before the tracker is read.
+  // After a lockstep fault, or a divergence of the miss offers whose fault was cleared, the banks are not waited for,
+  // and misses stop a cycle before the tracker is read.
   assign drained = (settle_count == SETTLE_CYCLES)
                  & tracker_empty
                  & ~fill_busy
-                 & (fault_drain_settled | (&bank_idle & ~fault_drain & ~lockstep_fault));
+                 & (fault_drain_settled | (&bank_idle & ~fault_drain & ~lockstep_fault & ~offer_mismatch));
 
   always_comb begin
     state_next = state;
@@ -146,7 +148,7 @@ module tl1_flush_seq (
         fault_drain <= 1'b0;
         fault_drain_settled <= 1'b0;
       end else begin
-        fault_drain <= fault_drain | lockstep_fault;
+        fault_drain <= fault_drain | lockstep_fault | offer_mismatch;
         fault_drain_settled <= fault_drain;
       end
 

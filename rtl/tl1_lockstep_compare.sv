@@ -4,6 +4,7 @@ module tl1_lockstep_compare (
   input  logic                  core_rst_n,
   input  logic                  lockstep,
   input  logic                  fault_clear,
+  input  logic                  flush_clear,
 
   // Port registers
   input  logic [3:0]            req_valid,
@@ -26,7 +27,8 @@ module tl1_lockstep_compare (
   input  logic [3:0][127:0]     ret_data,
   input  logic [3:0]            ret_err,
 
-  output logic                  fault_lockstep
+  output logic                  fault_lockstep,
+  output logic                  offer_mismatch
 );
 
   logic [1:0] request_differs;
@@ -73,6 +75,17 @@ module tl1_lockstep_compare (
       fault_lockstep <= 1'b0;
     end else begin
       fault_lockstep <= (fault_lockstep & ~fault_clear) | control_mismatch_q | return_mismatch;
+    end
+  end
+
+  // Note a difference of the miss offers until a flush clears the banks
+  // The tracker grants the mirror bank with its pair, so a mirror bank whose offer differs keeps a slot that no fill
+  // names, and its requests never drain. A fault clear leaves this note, so that the next flush still discards.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      offer_mismatch <= 1'b0;
+    end else begin
+      offer_mismatch <= (offer_mismatch | (lockstep & (|miss_differs))) & ~flush_clear;
     end
   end
 

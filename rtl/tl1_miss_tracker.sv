@@ -21,9 +21,10 @@ module tl1_miss_tracker (
 
   // R beats from the R input register
   input  logic             beat_valid,
+  input  logic             beat_fresh,
   input  logic [3:0]       beat_id,
   input  logic             beat_err,
-  output logic             beat_accept,
+  output logic             beat_unexpected,
   output logic             beat_write_first,
   output logic             beat_write_second,
   output logic [5:0]       beat_row,
@@ -55,8 +56,16 @@ module tl1_miss_tracker (
   logic [ENTRIES-1:0][3:0]  entry_slot;
   logic [ENTRIES-1:0][33:0] entry_line;
   logic [ENTRIES-1:0]       entry_beat_seen;
+  logic [ENTRIES-1:0]       entry_beats_done;
   logic [ENTRIES-1:0]       entry_err;
 
+  logic             beat_expected_now;
+  logic             beat_second_now;
+  logic             beat_expected_q;
+  logic             beat_second_q;
+  logic             beat_expected;
+  logic             beat_second;
+  logic             beat_accept;
   logic [3:0]       grant_q;
   logic [1:0]       last_grant;
   logic [3:0]       served_banks;
@@ -129,10 +138,31 @@ module tl1_miss_tracker (
   assign crossbar_select = select_found;
   assign empty = &entry_free;
 
-  // Look up the entry of the R beat
-  assign beat_accept = beat_valid & (entry_state[beat_id] == DATA);
-  assign beat_write_first = beat_accept & ~entry_beat_seen[beat_id];
-  assign beat_write_second = beat_accept & entry_beat_seen[beat_id];
+  // Judge each R beat as of its handshake
+  // The beat is judged in its first cycle in the R input register, where the state is still that of the handshake
+  // cycle: an AR taken at the edge before the beat's handshake has moved its entry to DATA, and one taken at the edge
+  // after it has not. A beat that waits behind a staging read keeps its verdict, so the entry can move meanwhile.
+  assign beat_expected_now = (entry_state[beat_id] == DATA) & ~entry_beats_done[beat_id];
+  assign beat_second_now = entry_beat_seen[beat_id];
+  assign beat_unexpected = beat_fresh & ~beat_expected_now;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      beat_expected_q <= 1'b0;
+      beat_second_q <= 1'b0;
+    end else if (beat_fresh) begin
+      beat_expected_q <= beat_expected_now;
+      beat_second_q <= beat_second_now;
+    end
+  end
+
+  assign beat_expected = beat_fresh ? beat_expected_now : beat_expected_q;
+  assign beat_second = beat_fresh ? beat_second_now : beat_second_q;
+
+  // Write an expected beat as it leaves the register
+  assign beat_accept = beat_valid & beat_expected;
+  assign beat_write_first = beat_accept & ~beat_second;
+  assign beat_write_second = beat_accept & beat_second;
   assign beat_row = {entry_bank[beat_id], entry_slot[beat_id]};
 
   // Step each entry
@@ -185,6 +215,7 @@ module tl1_miss_tracker (
       entry_slot <= '0;
       entry_line <= '0;
       entry_beat_seen <= '0;
+      entry_beats_done <= '0;
       entry_err <= '0;
     end else begin
       for (int entry = 0; entry < ENTRIES; entry++) begin
@@ -193,10 +224,17 @@ module tl1_miss_tracker (
           entry_slot[entry] <= take_slot;
           entry_line[entry] <= take_line;
           entry_beat_seen[entry] <= 1'b0;
+          entry_beats_done[entry] <= 1'b0;
           entry_err[entry] <= 1'b0;
-        end else if (beat_accept && beat_id == 4'(entry)) begin
-          entry_beat_seen[entry] <= 1'b1;
-          entry_err[entry] <= entry_err[entry] | beat_err;
+        end else begin
+          // Count the beats at their handshakes
+          if (beat_fresh && beat_expected_now && beat_id == 4'(entry)) begin
+            entry_beat_seen[entry] <= 1'b1;
+            entry_beats_done[entry] <= entry_beat_seen[entry];
+          end
+          if (beat_accept && beat_id == 4'(entry)) begin
+            entry_err[entry] <= entry_err[entry] | beat_err;
+          end
         end
       end
     end

@@ -122,6 +122,7 @@ module tl1_top (
   logic              switch_refused;
   logic              tracker_empty;
   logic              fill_busy;
+  logic              offer_mismatch;
   logic [5:0]        command_pulse;
 
   // Tracker, AXI and staging wires
@@ -132,10 +133,11 @@ module tl1_top (
   logic              ar_done;
   logic [3:0]        ar_done_id;
   logic              beat_valid;
+  logic              beat_fresh;
   logic [3:0]        beat_id;
   logic              beat_err;
   logic [255:0]      beat_data;
-  logic              beat_accept;
+  logic              beat_unexpected;
   logic              beat_write_first;
   logic              beat_write_second;
   logic [5:0]        beat_row;
@@ -393,6 +395,7 @@ module tl1_top (
     .core_rst_n     (core_rst_sync_n),
     .lockstep       (lockstep),
     .fault_clear    (command_pulse[CMD_CLEAR_LOCKSTEP] | command_pulse[CMD_CLEAR_BOTH]),
+    .flush_clear    (flush_clear),
     .req_valid      (bank_req_valid),
     .req_addr       (bank_req_addr),
     .req_id         (bank_req_id),
@@ -406,7 +409,8 @@ module tl1_top (
     .ret_id         (bank_ret_id),
     .ret_data       (bank_ret_data),
     .ret_err        (bank_ret_err),
-    .fault_lockstep (fault_lockstep)
+    .fault_lockstep (fault_lockstep),
+    .offer_mismatch (offer_mismatch)
   );
 
   // Miss tracker
@@ -426,9 +430,10 @@ module tl1_top (
     .ar_done           (ar_done),
     .ar_done_id        (ar_done_id),
     .beat_valid        (beat_valid),
+    .beat_fresh        (beat_fresh),
     .beat_id           (beat_id),
     .beat_err          (beat_err),
-    .beat_accept       (beat_accept),
+    .beat_unexpected   (beat_unexpected),
     .beat_write_first  (beat_write_first),
     .beat_write_second (beat_write_second),
     .beat_row          (beat_row),
@@ -467,10 +472,11 @@ module tl1_top (
     .crossbar_select (crossbar_select),
     .crossbar_read   (crossbar_read),
     .beat_valid      (beat_valid),
+    .beat_fresh      (beat_fresh),
     .beat_id         (beat_id),
     .beat_err        (beat_err),
     .beat_data       (beat_data),
-    .beat_accept     (beat_accept),
+    .beat_unexpected (beat_unexpected),
     .fault_clear     (command_pulse[CMD_CLEAR_AXI] | command_pulse[CMD_CLEAR_BOTH]),
     .fault_axi       (fault_axi)
   );
@@ -507,6 +513,7 @@ module tl1_top (
     .command_flush        (command_pulse[CMD_FLUSH]),
     .request_valid        ({req_b1_valid, req_b0_valid, req_a1_valid, req_a0_valid}),
     .lockstep_fault       (fault_lockstep),
+    .offer_mismatch       (offer_mismatch),
     .bank_idle            (bank_idle),
     .tracker_empty        (tracker_empty),
     .fill_busy            (fill_busy),

@@ -1,7 +1,7 @@
 diff -ruN a/rtl/tl1_lockstep_compare.sv b/rtl/tl1_lockstep_compare.sv
 --- a/rtl/tl1_lockstep_compare.sv
 +++ b/rtl/tl1_lockstep_compare.sv
-@@ -61,6 +61,9 @@
+@@ -64,6 +64,9 @@
    logic       quiet_q;
    logic       control_candidate;
    logic       injected_clear;
@@ -11,7 +11,7 @@ diff -ruN a/rtl/tl1_lockstep_compare.sv b/rtl/tl1_lockstep_compare.sv
  
    // Encode the one-hot INJECT command
    always_comb begin
-@@ -138,12 +141,13 @@
+@@ -145,12 +148,13 @@
    end
  
    // Hold the fault until cleared
@@ -27,7 +27,7 @@ diff -ruN a/rtl/tl1_lockstep_compare.sv b/rtl/tl1_lockstep_compare.sv
      end
    end
  
-@@ -165,6 +169,20 @@
+@@ -184,6 +188,20 @@
    assign marked_differs = |(difference_q & marker_q);
    assign other_differs = lockstep & (|(difference_q & ~marker_q));
  

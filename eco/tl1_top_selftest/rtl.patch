@@ -91,7 +91,7 @@ diff -ruN a/rtl/tl1_command_cdc.sv b/rtl/tl1_command_cdc.sv
 diff -ruN a/rtl/tl1_lockstep_compare.sv b/rtl/tl1_lockstep_compare.sv
 --- a/rtl/tl1_lockstep_compare.sv
 +++ b/rtl/tl1_lockstep_compare.sv
-@@ -1,10 +1,17 @@
+@@ -1,11 +1,18 @@
  // Lockstep comparators of the mirrored bank pairs
 -module tl1_lockstep_compare (
 +module tl1_lockstep_compare
@@ -101,6 +101,7 @@ diff -ruN a/rtl/tl1_lockstep_compare.sv b/rtl/tl1_lockstep_compare.sv
    input  logic                  core_rst_n,
    input  logic                  lockstep,
    input  logic                  fault_clear,
+   input  logic                  flush_clear,
  
 +  // Self-test
 +  input  logic [SELFTEST_TARGETS-1:0] inject_command,
@@ -110,7 +111,11 @@ diff -ruN a/rtl/tl1_lockstep_compare.sv b/rtl/tl1_lockstep_compare.sv
    // Port registers
    input  logic [3:0]            req_valid,
    input  logic [3:0][35:0]      req_addr,
-@@ -35,6 +42,70 @@
+@@ -34,9 +41,74 @@
+   logic [1:0] request_differs;
+   logic [1:0] lookup_differs;
+   logic [1:0] miss_differs;
++  logic [1:0] offer_differs;
    logic [1:0] return_differs;
    logic       control_mismatch_q;
    logic       return_mismatch;
@@ -181,7 +186,7 @@ diff -ruN a/rtl/tl1_lockstep_compare.sv b/rtl/tl1_lockstep_compare.sv
  
    // Compare bank p with bank p + 2
    // The payload counts only while valid, because an idle port register or offer holds stale bits.
-@@ -42,16 +113,16 @@
+@@ -44,16 +116,20 @@
      localparam int A = pair;
      localparam int B = pair + 2;
  
@@ -198,14 +203,30 @@ diff -ruN a/rtl/tl1_lockstep_compare.sv b/rtl/tl1_lockstep_compare.sv
                                | (miss_valid[A] & ({miss_line[A], miss_slot[A]} != {miss_line[B], miss_slot[B]}));
  
 -    assign return_differs[pair] = (ret_valid[A] != ret_valid[B])
++    // Compare the offers without the marker too, for the flush
++    assign offer_differs[pair] = (miss_valid[A] != miss_valid[B])
++                               | (miss_valid[A] & ({miss_line[A], miss_slot[A]} != {miss_line[B], miss_slot[B]}));
++
 +    assign return_differs[pair] = (ret_valid[A] != mirror_ret_valid[B])
                                  | (ret_valid[A] & ({ret_id[A], ret_data[A], ret_err[A]} != {ret_id[B], ret_data[B], ret_err[B]}));
    end
  
-@@ -76,4 +147,41 @@
-     end
-   end
+@@ -80,12 +156,50 @@
  
+   // Note a difference of the miss offers until a flush clears the banks
+   // The tracker grants the mirror bank with its pair, so a mirror bank whose offer differs keeps a slot that no fill
+-  // names, and its requests never drain. A fault clear leaves this note, so that the next flush still discards.
++  // names, and its requests never drain. A fault clear leaves this note, so that the next flush still discards. An
++  // injection never sets it, since the banks still agree.
+   always_ff @(posedge core_clk) begin
+     if (!core_rst_n) begin
+       offer_mismatch <= 1'b0;
+     end else begin
+-      offer_mismatch <= (offer_mismatch | (lockstep & (|miss_differs))) & ~flush_clear;
++      offer_mismatch <= (offer_mismatch | (lockstep & (|offer_differs))) & ~flush_clear;
++    end
++  end
++
 +  // Register each group and pair's difference, and the marker beside it
 +  // The difference flops load the OR trees' outputs with no gate, so the return compare into the sticky bit keeps its
 +  // depth.
@@ -240,10 +261,9 @@ diff -ruN a/rtl/tl1_lockstep_compare.sv b/rtl/tl1_lockstep_compare.sv
 +      end else if ((marked_differs && |marker_q[7:6] && quiet_q) || control_candidate) begin
 +        injected <= 1'b1;
 +      end
-+    end
-+  end
-+
- endmodule
+     end
+   end
+ 
 diff -ruN a/rtl/tl1_pkg.sv b/rtl/tl1_pkg.sv
 --- a/rtl/tl1_pkg.sv
 +++ b/rtl/tl1_pkg.sv
@@ -358,17 +378,17 @@ diff -ruN a/rtl/tl1_ring_node.sv b/rtl/tl1_ring_node.sv
 diff -ruN a/rtl/tl1_top.sv b/rtl/tl1_top.sv
 --- a/rtl/tl1_top.sv
 +++ b/rtl/tl1_top.sv
-@@ -122,7 +122,8 @@
-   logic              switch_refused;
+@@ -123,7 +123,8 @@
    logic              tracker_empty;
    logic              fill_busy;
+   logic              offer_mismatch;
 -  logic [5:0]        command_pulse;
 +  logic [COMMANDS-1:0] command_pulse;
 +  logic              selftest_injected;
  
    // Tracker, AXI and staging wires
    logic              ar_next_valid;
-@@ -149,13 +150,14 @@
+@@ -151,13 +152,14 @@
  
    // Ring side wires
    logic              command_send;
@@ -384,26 +404,26 @@ diff -ruN a/rtl/tl1_top.sv b/rtl/tl1_top.sv
  
    // Synchronize the resets
    tl1_reset_sync u_core_reset_sync (
-@@ -393,6 +395,9 @@
-     .core_rst_n     (core_rst_sync_n),
+@@ -396,6 +398,9 @@
      .lockstep       (lockstep),
      .fault_clear    (command_pulse[CMD_CLEAR_LOCKSTEP] | command_pulse[CMD_CLEAR_BOTH]),
+     .flush_clear    (flush_clear),
 +    .inject_command (command_pulse[CMD_INJECT +: SELFTEST_TARGETS]),
 +    .flushing       (flushing),
 +    .injected       (selftest_injected),
      .req_valid      (bank_req_valid),
      .req_addr       (bank_req_addr),
      .req_id         (bank_req_id),
-@@ -506,7 +511,7 @@
+@@ -512,7 +517,7 @@
      .command_set_lockstep (command_pulse[CMD_SET_LOCKSTEP]),
      .command_flush        (command_pulse[CMD_FLUSH]),
      .request_valid        ({req_b1_valid, req_b0_valid, req_a1_valid, req_a0_valid}),
 -    .lockstep_fault       (fault_lockstep),
 +    .lockstep_fault       (fault_lockstep & ~selftest_injected),
+     .offer_mismatch       (offer_mismatch),
      .bank_idle            (bank_idle),
      .tracker_empty        (tracker_empty),
-     .fill_busy            (fill_busy),
-@@ -532,12 +537,14 @@
+@@ -539,12 +544,14 @@
      .ring_switch_refused (ring_switch_refused),
      .ring_fault_lockstep (ring_fault_lockstep),
      .ring_fault_axi      (ring_fault_axi),
@@ -419,7 +439,7 @@ diff -ruN a/rtl/tl1_top.sv b/rtl/tl1_top.sv
    );
  
    // Register ring node
-@@ -555,7 +562,8 @@
+@@ -562,7 +569,8 @@
      .flushing       (ring_flushing),
      .switch_refused (ring_switch_refused),
      .fault_lockstep (ring_fault_lockstep),

@@ -31,6 +31,17 @@ module tl1_axi_l2 (
   bit [1:0] error_plan [logic [33:0]];
   int stray_id = -1;
   bit [1:0] stray_resp = 2'b00;
+  longint unsigned stray_due = 0;
+  bit ar_hold = 0;
+  longint unsigned ar_open_cycle = 0;
+
+  // Beats placed a fixed number of cycles after the read address is taken (manual mode)
+  typedef struct {
+    int unsigned first;
+    int unsigned second;
+  } beat_delay_t;
+
+  beat_delay_t beat_delay [logic [33:0]];
 
   // Record of every read
   typedef struct {
@@ -84,6 +95,14 @@ module tl1_axi_l2 (
       end
     end
     check(found, $sformatf("L2 model: no outstanding read of line %h to schedule", line));
+  endfunction
+
+  // Hand over a beat on an ID of choice in a given cycle, or as soon as the bus is free
+  // The beat leaves the read records alone, so it is a beat that no read is waiting for unless the design
+  // takes it as one.
+  function automatic void place_stray(int id, longint unsigned due_cycle);
+    stray_id = id;
+    stray_due = due_cycle;
   endfunction
 
   // Release every held read with the automatic latency
@@ -149,6 +168,7 @@ module tl1_axi_l2 (
       burst_owner = -1;
       current_stray = 0;
       stray_id = -1;
+      stray_due = 0;
       for (int i = 0; i < 16; i++) begin
         busy[i] = 0;
         beats_sent[i] = 0;
@@ -176,7 +196,9 @@ module tl1_axi_l2 (
         check(arlen == 8'd1 && arsize == 3'd5 && arburst == 2'b01,
               $sformatf("AXI: arlen %0d arsize %0d arburst %0d", arlen, arsize, arburst));
         check(araddr[5:0] == 6'b0, $sformatf("AXI: araddr %h not line aligned", araddr));
-        check(!busy[arid], $sformatf("AXI: ID %0d reused while outstanding", arid));
+        if (busy[arid])
+          fail($sformatf("AXI: ID %0d used again for line %h after %0d of the two beats of its read of line %h",
+                         arid, araddr[39:6], beats_sent[arid], reads[record_of[arid]].line));
         record.line = araddr[39:6];
         record.id = arid;
         record.ar_cycle = cycle;
@@ -191,7 +213,11 @@ module tl1_axi_l2 (
         busy[arid] = 1;
         record_of[arid] = reads.size() - 1;
         beats_sent[arid] = 0;
-        if (manual) begin
+        if (manual && beat_delay.exists(araddr[39:6])) begin
+          due[arid][0] = cycle + beat_delay[araddr[39:6]].first;
+          due[arid][1] = cycle + beat_delay[araddr[39:6]].second;
+          beat_delay.delete(araddr[39:6]);
+        end else if (manual) begin
           due[arid][0] = 64'hffff_ffff_ffff;
           due[arid][1] = 64'hffff_ffff_ffff;
         end else begin
@@ -223,7 +249,7 @@ module tl1_axi_l2 (
 
       // Present the next beat
       if (!presenting) begin
-        if (stray_id >= 0) begin
+        if (stray_id >= 0 && cycle + 1 >= stray_due) begin
           presenting = 1;
           current_stray = 1;
           rvalid <= 1'b1;
@@ -232,6 +258,7 @@ module tl1_axi_l2 (
           rresp <= stray_resp;
           rlast <= 1'b1;
           stray_id = -1;
+          stray_due = 0;
         end else if ($urandom_range(99) < r_valid_pct && choose(id, beat)) begin
           read_record_t record;
           record = reads[record_of[id]];
@@ -248,7 +275,10 @@ module tl1_axi_l2 (
         end
       end
 
-      arready <= ($urandom_range(99) < ar_ready_pct);
+      if (ar_hold)
+        arready <= cycle + 1 == ar_open_cycle;
+      else
+        arready <= ($urandom_range(99) < ar_ready_pct);
     end
   end
 

@@ -210,6 +210,7 @@ module tl1_top_tb;
   logic fault_axi_history [4096];
   logic [3:0] ready_history [4096];
   logic [3:0] valid_history [4096];
+  logic rready_history [4096];
 
   always @(posedge core_clk) begin
     bit gate [4];
@@ -223,6 +224,7 @@ module tl1_top_tb;
     fault_axi_history[cycle % 4096] <= fault_axi;
     ready_history[cycle % 4096] <= req_ready;
     valid_history[cycle % 4096] <= req_valid;
+    rready_history[cycle % 4096] <= axi_rready;
 
     if (!core_rst_n) begin
       // No transfer while the core is in reset
@@ -1550,6 +1552,206 @@ module tl1_top_tb;
     set_mode(1);
     reg_expect(REG_STATUS, 16'h4, 16'h0, "switch after a refusal");
     set_mode(0);
+
+    // Flushes after a cleared lockstep fault
+    flush_after_cleared_divergence(0);
+    flush_after_cleared_divergence(1);
+    flush_after_id_difference();
+  endtask
+
+  // Write FLUSH or MODE and wait for the hold of the request ports to start
+  task automatic start_hold(logic [7:0] register, logic [15:0] value, string what, output longint unsigned start);
+    int waited;
+    flush_written = 0;
+    fork
+      begin
+        ring.write(register, value);
+        flush_written = 1;
+      end
+    join_none
+    waited = 0;
+    while (req_ready === 4'b1111 && waited < 400) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(req_ready !== 4'b1111, $sformatf("%s: no hold within %0d cycles of the write", what, waited));
+    start = cycle;
+  endtask
+
+  // Cycles from the start of the hold until every port is ready again, or -1 after limit cycles
+  task automatic hold_length(longint unsigned start, int limit, output int length);
+    while (req_ready !== 4'b1111 && cycle - start < limit)
+      @(negedge core_clk);
+    length = req_ready === 4'b1111 ? int'(cycle - start) : -1;
+    wait (flush_written);
+  endtask
+
+  // A FLUSH, or a SET_SPLIT, after a divergence of pair 0's miss offers whose fault was cleared
+  // b0 alone misses on C while a0 is idle, and bank 2 keeps C in a slot that no fill names, so C never
+  // returns. The flush must discard it as it does while the lockstep fault is set.
+  task automatic flush_after_cleared_divergence(bit by_mode);
+    localparam int HOLD_LIMIT = 300;
+    string what;
+    logic [27:0] base;
+    logic [35:0] line_a;
+    logic [35:0] line_b;
+    logic [35:0] line_c;
+    logic [35:0] line_d;
+    int unsigned b0_returns;
+    longint unsigned start;
+    int hold;
+    int waited;
+    what = by_mode ? "SET_SPLIT after a cleared divergence" : "FLUSH after a cleared divergence";
+    $display("[%0d] flush: %s", cycle, what);
+    base = by_mode ? 28'h0d90 : 28'h0d80;
+    line_a = address(base, 20, 0);
+    line_b = address(base + 1, 21, 1);
+    line_c = address(base + 2, 22, 2);
+    line_d = address(base + 3, 23, 3);
+
+    // Give both ports of a pair the same next ID, since earlier steps sent on a0 alone
+    next_id[2] = next_id[0];
+    next_id[3] = next_id[1];
+    set_mode(1);
+    flush_quiet();
+    l2_settings(2, 8, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+
+    // Mirrored misses on A and B, held by L2
+    l2.manual = 1;
+    push_pair(0, line_a);
+    push_pair(0, line_b);
+    wait_outstanding(2, 100, what);
+
+    // b0 alone misses on C
+    lockstep_fault_allowed = 1;
+    push(2, line_c);
+    waited = 0;
+    while (fault_lockstep !== 1'b1 && waited < 30) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(fault_lockstep === 1'b1, $sformatf("%s: fault_lockstep not raised by b0's own miss", what));
+
+    // A returns on both ports, then a0 alone misses on D
+    l2.schedule(line_of(line_a), cycle + 2, cycle + 3);
+    waited = 0;
+    while ((expected_queue[0].size() > 1 || expected_queue[2].size() > 2) && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(expected_queue[0].size() == 1 && expected_queue[2].size() == 2, $sformatf("%s: A did not return on a0 and b0", what));
+    push(0, line_d);
+    wait_outstanding(2, 100, what);
+
+    // B returns on both ports and D on a0
+    l2.schedule(line_of(line_b), cycle + 2, cycle + 3);
+    l2.schedule(line_of(line_d), cycle + 4, cycle + 5);
+    port_drain(0, what, 200);
+    cycles(20);
+    l2.manual = 0;
+    check(expected_queue[2].size() == 1 && expected_queue[2][0].addr == line_c,
+          $sformatf("%s: b0 waits for %0d requests, expected C alone", what, expected_queue[2].size()));
+
+    // Clear the fault, then flush
+    clear_faults(2'b01);
+    reg_expect(REG_FAULT, 16'h1, 16'h0, what);
+    lockstep_fault_allowed = 0;
+    b0_returns = returned_count[2];
+    start_hold(by_mode ? REG_MODE : REG_FLUSH, by_mode ? 16'h0 : 16'h1, what, start);
+    hold_length(start, HOLD_LIMIT, hold);
+    if (hold < 0) begin
+      fail($sformatf("%s: request ports still held %0d cycles after the hold started (ready %b)", what, HOLD_LIMIT, req_ready));
+
+      // Leave the stuck hold with a core reset, so that the steps after it still run
+      core_reset(4);
+      discard_outstanding();
+      return;
+    end
+    $display("[%0d] %s: ports held for %0d cycles", cycle, what, hold);
+    if (by_mode)
+      lockstep_mode = 0;
+    wait_command_done(what);
+    reg_expect(REG_FLUSH, 16'h1, 16'h0, what);
+    reg_expect(REG_MODE, 16'h3, by_mode ? 16'h0 : 16'h3, what);
+    check(returned_count[2] == b0_returns, $sformatf("%s: C returned on b0", what));
+    discard_outstanding();
+    l2.version++;
+
+    // One request on each port
+    if (by_mode) begin
+      for (int p = 0; p < 4; p++)
+        push(p, address(base + 4 + p, 24 + p, p));
+    end else begin
+      push_pair(0, address(base + 4, 24, 0));
+      push_pair(1, address(base + 5, 25, 1));
+    end
+    drain(what, 500);
+  endtask
+
+  // A flush after returns that differed in ID only, whose fault was cleared, waits for every request taken
+  task automatic flush_after_id_difference();
+    string what;
+    logic [35:0] line;
+    longint unsigned start;
+    int hold;
+    int waited;
+    what = "FLUSH after an ID difference";
+    $display("[%0d] flush: %s", cycle, what);
+    next_id[2] = next_id[0];
+    next_id[3] = next_id[1];
+    set_mode(1);
+    flush_quiet();
+    l2_settings(2, 8, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+
+    // Same line on a0 and b0 under different IDs
+    lockstep_fault_allowed = 1;
+    line = address(28'h0da0, 26, 1);
+    next_id[2] = next_id[0] + 6'd9;
+    push(0, line);
+    push(2, line);
+    drain(what, 300);
+    check(fault_lockstep === 1'b1, $sformatf("%s: fault_lockstep not raised by requests with different IDs", what));
+    next_id[2] = next_id[0];
+    clear_faults(2'b01);
+    reg_expect(REG_FAULT, 16'h1, 16'h0, what);
+    lockstep_fault_allowed = 0;
+
+    // Mirrored misses held by L2, and hits behind them
+    mirror_check = 1;
+    pair_gate = 1;
+    l2.manual = 1;
+    for (int i = 0; i < 3; i++) begin
+      push_pair(0, address(28'h0da1 + i, 27 + i, i));
+      push_pair(1, address(28'h0da8 + i, 27 + i, i));
+    end
+    push_pair(0, {line[35:2], 2'd2});
+    push_pair(0, {line[35:2], 2'd3});
+    wait_outstanding(6, 200, what);
+    waited = 0;
+    while ((send_queue[0].size() + send_queue[1].size() + send_queue[2].size() + send_queue[3].size()) != 0 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+
+    // Flush with the reads held, then answer them
+    start_hold(REG_FLUSH, 16'h1, what, start);
+    cycles(30);
+    check(req_ready === 4'b0000, $sformatf("%s: ready %b while the reads are held", what, req_ready));
+    l2.manual = 0;
+    l2.release_all();
+    hold_length(start, 400, hold);
+    check(hold > 0, $sformatf("%s: request ports still held 400 cycles after the hold started", what));
+    check(quiet(), $sformatf("%s: %0d %0d %0d %0d requests not returned as the ports were released", what,
+                             expected_queue[0].size(), expected_queue[1].size(), expected_queue[2].size(), expected_queue[3].size()));
+    $display("[%0d] %s: ports held for %0d cycles", cycle, what, hold);
+    wait_command_done(what);
+    drain(what, 300);
+    mirror_check = 0;
+    pair_gate = 0;
+    l2.version++;
+    set_mode(0);
   endtask
 
   // A failing line on a0 and a second request for it a given number of cycles from the failing beat
@@ -1631,6 +1833,243 @@ module tl1_top_tb;
                                             served_count, rounds, last_served));
     clear_faults(2'b10);
     axi_fault_allowed = 0;
+  endtask
+
+  // Cycles from the handshake of a second beat to the low rready of its staging read
+  int staging_delay = -1;
+
+  task automatic measure_staging_delay();
+    logic [35:0] addr;
+    longint unsigned second;
+    int record;
+    addr = address(28'h0c80, 40, 0);
+    l2.manual = 1;
+    push(1, addr);
+    wait_outstanding(1, 100, "staging delay");
+    l2.schedule(line_of(addr), cycle + 2, cycle + 3);
+    drain("staging delay", 300);
+    l2.manual = 0;
+    record = l2.find_record(line_of(addr));
+    second = l2.reads[record].beat_cycle[1];
+    staging_delay = -1;
+    for (int d = 1; d <= 8 && staging_delay < 0; d++)
+      if (rready_history[(second + d) % 4096] === 1'b0)
+        staging_delay = d;
+    $display("[%0d] axi_error: rready low %0d cycles after a second beat", cycle, staging_delay);
+    check(staging_delay > 0, "staging delay: rready not low within 8 cycles of a second beat");
+  endtask
+
+  // Beats of three held reads that make the crossbar read the staging SRAMs in cycles m + 1 to m + staging
+  // The first beats go out interleaved ahead of the second beats. A second beat that must not stage in that
+  // window goes out after it, one a cycle.
+  function automatic void place_staging_reads(logic [35:0] lines [3], int staging, longint unsigned m);
+    int after;
+    after = 0;
+    for (int j = 0; j < 3; j++) begin
+      longint unsigned second;
+      if (j < staging) begin
+        second = m + 1 + j - staging_delay;
+      end else begin
+        second = m + staging + 1 + after;
+        after++;
+      end
+      l2.schedule(line_of(lines[j]), m - staging_delay - 4 + j, second);
+    end
+  endfunction
+
+  // Hold three reads on a1, b0 and b1, then wait for a0's read address with arready low
+  task automatic hold_reads_and_address(logic [27:0] tag_base, logic [35:0] waiting, string what,
+                                        output logic [35:0] others [3], output int id);
+    int waited;
+    l2.manual = 1;
+    for (int j = 0; j < 3; j++) begin
+      others[j] = address(tag_base + j, 41 + j, j);
+      push(j + 1, others[j]);
+    end
+    wait_outstanding(3, 100, what);
+    l2.ar_hold = 1;
+    push(0, waiting);
+    waited = 0;
+    while (axi_arvalid !== 1'b1 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(axi_arvalid === 1'b1, $sformatf("%s: no read address for a0's miss", what));
+    id = axi_arid;
+    check(!l2.busy[id], $sformatf("%s: read address on ID %0d, whose read is outstanding", what, id));
+  endtask
+
+  // Let everything go and wait for every return
+  task automatic release_reads(string what);
+    l2.ar_hold = 0;
+    l2.manual = 0;
+    l2.release_all();
+    drain(what, 2000);
+  endtask
+
+  // When fault_axi rose after cycle m, as far as it is recorded
+  function automatic string axi_fault_rise(longint unsigned m);
+    for (longint unsigned c = m; c < cycle && c < m + 4000; c++)
+      if (fault_axi_history[c % 4096] === 1'b1)
+        return $sformatf("high %0d cycles after", c - m);
+    return $sformatf("still low %0d cycles after", cycle - 1 - m);
+  endfunction
+
+  // Check the pin after an unexpected beat in cycle m
+  task automatic check_stray_fault(longint unsigned m, string what);
+    check(fault_axi_history[m % 4096] === 1'b0, $sformatf("%s: fault_axi already high in the cycle of the beat", what));
+    check(fault_axi_history[(m + 1) % 4096] === 1'b1 || fault_axi_history[(m + 2) % 4096] === 1'b1,
+          $sformatf("%s: fault_axi not high one or two cycles after the beat in cycle %0d (%s it)",
+                    what, m, axi_fault_rise(m)));
+  endtask
+
+  task automatic clear_axi_fault(string what);
+    clear_faults(2'b10);
+    reg_expect(REG_FAULT, 16'h2, 16'h0, what);
+  endtask
+
+  // A stray beat in cycle m on the ID of a0's waiting read address, the staging SRAMs read in the cycles
+  // right after it, and the read address taken at the end of m + 1
+  task automatic stray_beat_behind_address(int staging);
+    string what;
+    logic [35:0] others [3];
+    logic [35:0] stray_line;
+    logic [35:0] later [4];
+    longint unsigned m;
+    int id;
+    int record;
+    int waited;
+    what = $sformatf("stray beat with %0d staging reads behind it", staging);
+    $display("[%0d] axi_error: %s", cycle, what);
+    axi_fault_allowed = 1;
+    stray_line = address(28'h0ca0 + staging, 44, 0);
+    hold_reads_and_address(28'h0c90 + 4 * staging, stray_line, what, others, id);
+
+    // Place the stray beat, the staging reads and the address handshake
+    m = cycle + staging_delay + 12;
+    place_staging_reads(others, staging, m);
+    l2.stray_cycle = 0;
+    l2.place_stray(id, m);
+    l2.ar_open_cycle = m + 1;
+    while (cycle <= m + 3)
+      @(negedge core_clk);
+    l2.ar_hold = 0;
+    record = l2.find_record(line_of(stray_line));
+    if (record < 0 || l2.stray_cycle != m || l2.reads[record].ar_cycle != m + 1) begin
+      fail($sformatf("%s: stray beat taken in cycle %0d and read address in %0d, planned %0d and %0d", what,
+                     l2.stray_cycle, record < 0 ? 0 : l2.reads[record].ar_cycle, m, m + 1));
+      release_reads(what);
+      clear_axi_fault(what);
+      return;
+    end
+    $display("[%0d] %s: beat on ID %0d in cycle %0d, address taken in %0d, fault_axi %s the beat",
+             cycle, what, id, m, m + 1, axi_fault_rise(m));
+    for (int i = 1; i <= 2; i++)
+      check(rready_history[(m + i) % 4096] === (i > staging),
+            $sformatf("%s: rready %b in cycle m + %0d", what, rready_history[(m + i) % 4096], i));
+    check_stray_fault(m, what);
+
+    // Send the first beat of a0's line and hold its second
+    l2.schedule(line_of(stray_line), m + 6, 64'hffff_ffff_ffff);
+    waited = 0;
+    while (l2.reads[record].beat_cycle[0] == 0 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(l2.reads[record].beat_cycle[0] != 0, $sformatf("%s: first beat of a0's line not taken", what));
+    for (int p = 1; p < 4; p++)
+      port_drain(p, what, 200);
+
+    // Misses made while a0's line waits for its second beat may not take its ID
+    for (int j = 0; j < 4; j++) begin
+      later[j] = address(28'h0cb0 + 4 * staging + j, 48 + j, j);
+      push(1 + j % 3, later[j]);
+    end
+    wait_outstanding(5, 200, what);
+
+    // Send the second beat and the new reads
+    l2.schedule(line_of(stray_line), cycle + 2, cycle + 2);
+    release_reads(what);
+    for (int r = record + 1; r < l2.reads.size(); r++)
+      check(l2.reads[r].id != id || (l2.reads[record].beat_cycle[1] != 0 && l2.reads[r].ar_cycle > l2.reads[record].beat_cycle[1]),
+            $sformatf("%s: ID %0d used again in cycle %0d, before the second beat of line %h (cycle %0d)", what, id,
+                      l2.reads[r].ar_cycle, line_of(stray_line), l2.reads[record].beat_cycle[1]));
+    clear_axi_fault(what);
+  endtask
+
+  // a0's first beat in the cycle after its read address is taken, with 0 or 2 staging reads behind it
+  task automatic beat_after_address(int staging);
+    string what;
+    logic [35:0] others [3];
+    logic [35:0] line;
+    longint unsigned m;
+    int id;
+    int record;
+    what = $sformatf("first beat right after its read address, %0d staging reads behind it", staging);
+    $display("[%0d] axi_error: %s", cycle, what);
+    axi_fault_allowed = 0;
+    line = address(28'h0cd0 + staging, 45, 1);
+    hold_reads_and_address(28'h0cc0 + 4 * staging, line, what, others, id);
+    m = cycle + staging_delay + 12;
+    place_staging_reads(others, staging, m);
+    l2.beat_delay[line_of(line)] = '{first: 1, second: 8};
+    l2.ar_open_cycle = m - 1;
+    while (cycle <= m + 3)
+      @(negedge core_clk);
+    l2.ar_hold = 0;
+    record = l2.find_record(line_of(line));
+    check(record >= 0 && l2.reads[record].ar_cycle == m - 1 && l2.reads[record].beat_cycle[0] == m,
+          $sformatf("%s: read address and first beat not taken in cycles %0d and %0d", what, m - 1, m));
+    for (int i = 1; i <= staging; i++)
+      check(rready_history[(m + i) % 4096] === 1'b0, $sformatf("%s: rready high in cycle m + %0d", what, i));
+    release_reads(what);
+  endtask
+
+  // A beat on an ID in the cycle after the second beat of its read
+  task automatic beat_behind_second_beat();
+    string what;
+    logic [35:0] line;
+    longint unsigned second;
+    int record;
+    what = "beat right behind the second beat of its ID";
+    $display("[%0d] axi_error: %s", cycle, what);
+    axi_fault_allowed = 1;
+    line = address(28'h0ce0, 46, 2);
+    l2.manual = 1;
+    push(3, line);
+    wait_outstanding(1, 100, what);
+    record = l2.find_record(line_of(line));
+    second = cycle + 5;
+    l2.schedule(line_of(line), second - 1, second);
+    l2.stray_cycle = 0;
+    l2.place_stray(l2.reads[record].id, second + 1);
+    while (cycle <= second + 3)
+      @(negedge core_clk);
+    release_reads(what);
+    check(l2.reads[record].beat_cycle[1] == second && l2.stray_cycle == second + 1,
+          $sformatf("%s: second beat in cycle %0d and the beat behind it in %0d, planned %0d and %0d", what,
+                    l2.reads[record].beat_cycle[1], l2.stray_cycle, second, second + 1));
+    $display("[%0d] %s: second beat in cycle %0d, fault_axi %s the beat behind it", cycle, what,
+             second, axi_fault_rise(second + 1));
+    check_stray_fault(second + 1, what);
+    clear_axi_fault(what);
+  endtask
+
+  // Beats that meet a read address, a second beat or the staging reads
+  task automatic stray_beats();
+    bit fault_allowed;
+    fault_allowed = axi_fault_allowed;
+    l2_settings(2, 8, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+    measure_staging_delay();
+    if (staging_delay <= 0)
+      return;
+    for (int staging = 2; staging >= 0; staging--)
+      stray_beat_behind_address(staging);
+    beat_after_address(0);
+    beat_after_address(2);
+    beat_behind_second_beat();
+    axi_fault_allowed = fault_allowed;
   endtask
 
   // Error responses on each beat, the line retried, and the fault pin timing
@@ -1740,12 +2179,15 @@ module tl1_top_tb;
     l2.stray_id = 9;
     cycles(10);
     check(l2.stray_cycle != 0, "unknown-ID beat not taken");
-    check(fault_axi_history[(l2.stray_cycle + 1) % 4096] === 1'b1 || fault_axi_history[(l2.stray_cycle + 2) % 4096] === 1'b1
-          || fault_axi_history[(l2.stray_cycle + 3) % 4096] === 1'b1, "fault_axi not raised by a beat with an unknown ID");
+    check(fault_axi_history[(l2.stray_cycle + 1) % 4096] === 1'b1 || fault_axi_history[(l2.stray_cycle + 2) % 4096] === 1'b1,
+          "fault_axi not high one or two cycles after a beat with an unknown ID");
     ring_settle();
     reg_expect(REG_FAULT, 16'h3, 16'h2, "unknown ID");
     clear_faults(2'b10);
     model_access(3, address(28'h0e50, 32, 0), 2'b00, "after an unknown ID");
+
+    // Stray beats
+    stray_beats();
 
     // Random errors under load: only requests to a failing line may carry the error bit
     $display("[%0d] axi_error: random errors under load", cycle);

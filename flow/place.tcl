@@ -48,41 +48,6 @@ if {$level eq "tl1_bank"} {
   }
 } else {
   buffer_ports -inputs -outputs
-
-  # Take the port buffer off each port that only a partition's pin uses
-  # A partition's scan ports lie right above its pins, on the north edge, where the top has no rows. Their port buffers
-  # went to the nearest channel, up to 81 um away, and the scan outputs, which also take about 500 ps of the
-  # partition's own delay, had the least slack of the top at 1.05 GHz. The partition buffers its own pins.
-  set unbuffered 0
-  foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
-      continue
-    }
-    set buffer [[lindex [$net getITerms] 0] getInst]
-    if {[[$buffer getMaster] isBlock] || [$buffer findITerm A] eq "NULL" || [$buffer findITerm Y] eq "NULL"} {
-      continue
-    }
-    set other [expr {[$bterm getIoType] eq "OUTPUT" ? [[$buffer findITerm A] getNet] : [[$buffer findITerm Y] getNet]}]
-    if {$other eq "NULL" || [llength [$other getBTerms]] > 0 || [llength [$other getITerms]] != 2} {
-      continue
-    }
-    set partition_pin 0
-    foreach iterm [$other getITerms] {
-      if {[[[$iterm getInst] getMaster] isBlock]} {
-        set partition_pin 1
-      }
-    }
-    if {!$partition_pin} {
-      continue
-    }
-    $bterm disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
-    $bterm connect $other
-    incr unbuffered
-  }
-  puts "Took the port buffer off $unbuffered ports that only a partition's pin uses"
 }
 
 # Buffer the scan enable and repair slew, load and fanout

@@ -53,17 +53,7 @@ if {$overflow > 0 || $level eq "tl1_top"} {
   }
   global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/congestion_repaired.rpt
   estimate_parasitics -global_routing
-
-  # Repair again on the new routes, some of which run longer than the incremental ones
-  # A net that the new routes led round the strip's north edge took a rebuffered grant to bank 3 to 388 ps of slew.
-  global_route -start_incremental
-  repair_design
-  repair_against_raised_clock -global_routing 1
-  detailed_placement
-  check_placement
-  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
-  estimate_parasitics -global_routing
-  write_summary $reports/repaired.rpt "global route, repaired, routed anew and repaired again" global
+  write_summary $reports/repaired.rpt "global route, repaired and routed anew" global
 }
 report_checks -path_delay max -scenes slow -group_path_count $report_path_count -sort_by_slack -fields {slew cap fanout} \
   -digits 1 > $reports/setup_repaired.rpt

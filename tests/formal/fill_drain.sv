@@ -11,6 +11,7 @@ module fill_drain (
   input  logic             ar_done,
   input  logic [3:0]       ar_done_id,
   input  logic             beat_valid,
+  input  logic             beat_fresh,
   input  logic [3:0]       beat_id,
   input  logic             beat_err,
   input  logic [3:0]       fill_valid
@@ -22,7 +23,7 @@ module fill_drain (
   logic        ar_next_valid;
   logic [3:0]  ar_next_id;
   logic [33:0] ar_next_line;
-  logic        beat_accept;
+  logic        beat_unexpected;
   logic        beat_write_first;
   logic        beat_write_second;
   logic [5:0]  beat_row;

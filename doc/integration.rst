@@ -270,6 +270,11 @@ that follows a passed self-test also keeps ``fault_lockstep`` high through the f
 (section Lockstep self-test). Their timing is given in the interface specification, section Fault
 pin timing.
 
+After a lockstep divergence, recover the pair with a FLUSH or a mode switch, or with a core reset.
+A flush after a divergence of the pair's miss offers discards the requests still inside the banks,
+also where the fault was cleared before it, and the cores must treat those requests as lost (the
+interface specification, section Requests that meet).
+
 Lockstep self-test
 ------------------
 

@@ -728,15 +728,12 @@ revision's period, which make takes from the revision's sign-off configuration, 
 on the router's extraction before and after its changes.
 
 The bank's round changes nothing. The base flow repaired setup against 1.0 GHz, so the routed
-bank meets it with 60 ps to spare (78 ps in the sign-off's own extraction), and hold is the base's.
-The top's round starts from 16.3 ps of setup slack at 1.0 GHz. Timed flat, the path from
-``axi_arready`` into ``u_miss_tracker.order_count[0]`` missed by 1.4 ps, because that register is
-clocked 58 ps before the top's mean arrival and the port budgets count from the mean over all the
-registers of the block, which lies about 18 ps later than the top's alone. The round holds every
-cell that drives a clock net in place and untouched, removes the fillers, repairs setup to a margin
-of 40 ps with sizes, Vt swaps and buffers only, repairs hold to 5 ps, legalizes the changed cells,
-routes their nets and fills the rows again. The margin covers the 18 ps offset and leaves room for
-extraction, and it reaches only the nine endpoints that lie under it.
+bank meets it with 60 ps to spare, and hold is the base's. The top's round changes nothing either.
+The top meets 1.0 GHz by 19.6 ps in the router's extraction and by 22.5 ps in flat timing across
+the levels, which counts the port budgets from the mean clock arrival over the banks' registers as
+well, and hold by 8.2 ps. A repair to a 40 ps setup margin changed no cell but took the wires off
+162 nets, and routing them again rewired clock nets above the leaves, which a round may not do, so
+the round keeps the routed base as the revision's layout.
 
 .. list-table::
    :header-rows: 1
@@ -746,77 +743,48 @@ extraction, and it reaches only the nine endpoints that lie under it.
      - Touched
      - Share of the 4 %
      - SLVT share
-     - Setup at 1.0 GHz, before and after
-     - Hold at FF, before and after
+     - Setup at 1.0 GHz
+     - Hold at FF
    * - bank
      - 26,180
      - 0
      - 0 of 1,047
      - 0.24 %
-     - +60.1 ps, unchanged
-     - +7.1 ps, unchanged
+     - +60.1 ps
+     - +7.1 ps
    * - top
-     - 16,572
-     - 43 (24 hold buffers added, 8 resized, 7 Vt-swapped, 4 resized and Vt-swapped, 1 moved)
-     - 43 of 662
-     - 6.54 % to 6.55 %
-     - +16.3 ps to +27.9 ps
-     - +6.8 ps to +7.6 ps
+     - 16,648
+     - 0
+     - 0 of 665
+     - 8.68 %
+     - +19.6 ps
+     - +8.2 ps
 
 The slack figures in the table are the router's, at SS for setup and FF for hold. The touch count
 compares the base's and the last round's databases (``make touch-count``), and leaves out taps and
-fillers. The RTL, macro places, pins, power grid and clock tree are those of the base. The touch
-count's own comparison shows this at both levels, and the sign-off's frozen check at the top. The
-bank's layout equals the base's byte for byte, and the frozen check refuses to compare a layout
-with itself, so at the bank it compares the logic, ports and clock tree of the base's routed
-netlist, and the touch count holds the pins, outline, macros and grid. Every round is proved equal to
-the base's routed netlist, register by register, and at the top with the partitions' netlists
-included.
+fillers. The RTL, macro places, pins, power grid and clock tree are those of the base, which the
+touch count's own comparison shows at both levels. The layouts of both levels equal the base's byte
+for byte, and the frozen check refuses to compare a layout with itself, so it compares the logic,
+ports and clock tree of the base's routed netlist, and the touch count holds the pins, outline,
+macros and grid. Every round is proved equal to the base's routed netlist, register by register,
+and at the top with the partitions' netlists included.
 
 **The 1.05 GHz grade.** The grade runs ``core_clk`` at 952.38 ps with the same limits, and is built by one more
 round at each level on the 1.0 GHz revision's final layout. Its rounds obey the rules above, and the 4 % counts
-the rounds of both revisions together, compared with the routed base after every round. Timed at 952.38 ps on
-the 1.0 GHz sign-off runs' own netlists and parasitics, the bank keeps +32.0 ps (the credit count into
-``req_ready``) and the top alone +10.1 ps, but the flat design misses by 4.8 ps on eight AXI inputs, from
-``axi_arready`` into ``u_axi_read.ar_line_q`` and from ``axi_rdata`` into ``beat_data``. The registers of
-``u_axi_read`` are clocked about 80 ps before the mean arrival, and flat timing counts the port budgets from the
-mean over the banks' registers as well, which lies 20.7 ps later than the top's own. The way rotation after the
-data SRAM read keeps more than 45 ps in the bank and is not among the worst paths.
+the rounds of both revisions together, compared with the routed base after every round. The bank keeps +13.9 ps
+at 952.38 ps and its round changes nothing. Flat timing of the top at 952.38 ps gives +2.5 ps on ``axi_arready``
+into ``u_axi_read.ar_line_q``, where the top with the banks' views gives +8.1 ps, so the top's round adds to every
+input budget a second one 6 ps later, so that the repair sees the paths as flat timing does, and repairs setup to a
+margin of 10 ps with sizes and Vt swaps only, then hold where an endpoint lies under its margin. It holds every cell
+that drives a clock net in place and untouched, and its routing stops on a changed clock net that feeds another
+clock buffer.
 
-The bank's round changes nothing. The top's round adds to every input budget a second one 21 ps later, so that
-the repair sees the paths as flat timing does, and repairs setup to a margin of 10 ps with sizes and Vt swaps,
-then hold, as the 1.0 GHz round does. A first version with the top's own budgets and a 45 ps margin stopped on
-``scan_out[1]`` and left the AXI inputs as they were. A second, with buffer moves allowed as well, made the same
-changes, but its routing rewired the clock trunk net ``clock_repeater_net_06808`` and moved the port registers'
-clocks by up to 0.9 ps, which failed the port clock check by 0.3 ps. Every round's routing now compares the wires
-of each clock net with the round's start and stops on a changed net that feeds another clock buffer. A changed
-leaf net moves only its own registers, and the timing and port clock checks judge that.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Level
-     - Touched in the grade's round
-     - Touched since the base, of the 4 %
-     - Setup at 1.05 GHz, before and after
-     - Setup with the flat input budgets, before and after
-     - Hold at FF, before and after
-   * - bank
-     - 0
-     - 0 of 1,047
-     - +13.9 ps, unchanged
-     - (no input budget changed)
-     - +7.1 ps, unchanged
-   * - top
-     - 92 (10 hold buffers added, 10 resized, 69 Vt-swapped, 3 both, 2 moved)
-     - 133 of 662
-     - +5.5 ps, unchanged
-     - -7.6 ps to +5.5 ps
-     - +7.6 ps, unchanged
-
-The figures in this table are the router's, at SS for setup and FF for hold. The top's worst endpoint is
-``scan_out[1]`` in both columns after the round, and every AXI input lies above +10 ps against the flat budgets. The
-sign-off figures of the grade are in the README and in the run records.
+The round changes nothing, and the grade misses by 2.8 ps in the router's extraction on ``scan_out[16]``, the
+output of scan chain 1 of bank 3. That path runs from the bank's pin to the port buffer, which sits in the channel
+between banks 1 and 3, 81 um from both the pin and the port, because the top has no rows above the partitions, and
+no size or Vt swap shortens it. The bank's registers run 5.7 ps before the strip's mean arrival, the most that the
+partition's clock delay buffers, about 25 ps each, allow without passing the mean. The sign-off figures of the grade
+and the miss are in the README and in the run records.
 
 RTL freeze
 ----------

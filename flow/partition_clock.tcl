@@ -23,6 +23,8 @@ proc slow_clock_arrival {pin} {
 # lateness from them.
 set target [mean_clock_arrival core_clk slow]
 set step $partition_delay_step
+set clock_lead 8.0
+set trim_buffer BUFx4_ASAP7_75t_SL
 foreach name $partition_order {
   set inst [$block findInst $name]
   set box [[$inst findITerm core_clk] getBBox]
@@ -49,8 +51,27 @@ foreach name $partition_order {
     set arrival [slow_clock_arrival $pin]
     set step [expr {max($arrival - $previous, 1.0)}]
   }
-  puts [format "Delayed the clock pin of %s by %d buffers, from %.1f to %.1f ps: its registers at %.1f ps against the strip's %.1f ps" \
-    $name $count $first $arrival [expr {$arrival + $partition_latency}] $target]
+  # Trim the chain with faster buffers, from its last, until the partition's registers lead the strip's mean by
+  # the scan ports' margin
+  # The partitions' scan outputs need their registers well before the strip's mean at 1.05 GHz: bank 3's, at 5.7 ps
+  # before it, missed by 2.8 ps. One step of the chain is about 25 ps, so the chain alone can leave almost no lead.
+  set trimmed 0
+  set input [$inst findITerm core_clk]
+  while {$trimmed < $count && $target - ($arrival + $partition_latency) < $clock_lead} {
+    set buffer NULL
+    foreach iterm [[$input getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set buffer [$iterm getInst]
+      }
+    }
+    replace_cell [get_cells [$buffer getName]] $trim_buffer
+    estimate_parasitics -placement
+    set arrival [slow_clock_arrival $pin]
+    set input [$buffer findITerm A]
+    incr trimmed
+  }
+  puts [format "Delayed the clock pin of %s by %d buffers, %d of them trimmed, from %.1f to %.1f ps: its registers at %.1f ps against the strip's %.1f ps" \
+    $name $count $trimmed $first $arrival [expr {$arrival + $partition_latency}] $target]
 }
 detailed_placement
 estimate_parasitics -placement

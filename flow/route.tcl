@@ -53,6 +53,17 @@ if {$overflow > 0 || $level eq "tl1_top"} {
   }
   global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $reports/congestion_repaired.rpt
   estimate_parasitics -global_routing
+
+  # Repair slew and load on the new routes, some of which run longer than the incremental ones
+  # A fresh route once stretched a flop's net on the fill bus to 439 ps of slew. Timing and hold are left to the
+  # repair after detailed routing, since a second timing repair here, with its hold buffers, overfilled the strip's
+  # north edge.
+  global_route -start_incremental
+  repair_design
+  detailed_placement
+  check_placement
+  global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+  estimate_parasitics -global_routing
   write_summary $reports/repaired.rpt "global route, repaired and routed anew" global
 }
 report_checks -path_delay max -scenes slow -group_path_count $report_path_count -sort_by_slack -fields {slew cap fanout} \

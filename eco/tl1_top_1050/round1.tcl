@@ -14,8 +14,8 @@ hold_clock_tree
 
 # Count the input budgets from the flat design's mean clock arrival
 # Flat timing counts the port budgets from the mean arrival over the banks' registers too. On the 1.0 GHz layout,
-# timed at 952.38 ps before the round, flat timing gives +2.5 ps on axi_arready into u_axi_read.ar_line_q, where the
-# top with the banks' views gives +8.1 ps. A second input budget 6 ps later lets the repair see the paths as flat
+# timed at 952.38 ps before the round, flat timing gives +0.7 ps on axi_rdata into u_axi_read.beat_data, where the
+# top with the banks' views gives +5.3 ps. A second input budget 6 ps later lets the repair see the paths as flat
 # timing does. Output budgets gain from the later mean, so they keep the top's own.
 proc add_flat_input_budgets {} {
   global core_reference core_period request_inputs axi_inputs

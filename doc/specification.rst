@@ -505,10 +505,14 @@ Setup uncertainty is 3 % of the period (31.25 ps at 960 MHz, 30 ps at 1.0 GHz, 3
 SRAMs have only a typical view, so they carry 10 %.
 
 ``core_clk`` enters at the centre of the north edge. Its trunk runs down the central channel into
-the south strip, which feeds the strip's registers and each partition's clock pin. The top's tree
-is balanced against the insertion delay given by the partitions' timing views. The SRAM clock
-pins hang on the register tree, with no separate macro tree. Clock gates gate the queue entries
-and the other wide enabled registers.
+the south strip, which feeds the strip's registers and each partition's clock pin. Delay buffers
+ahead of each partition's clock pin bring the partition's registers, at the mean latency that its
+timing view gives, to between 8 ps and one buffer before the strip's mean arrival, because the
+partitions' scan outputs need that lead at 1.05 GHz. The SRAM clock pins hang on the register tree,
+with no separate macro tree. A bank's SRAMs are fed from the nearest inner net above the register
+leaves, and each staging SRAM from the inner net whose arrival is nearest the mean arrival of its
+write registers, so that hold on its write data needs few buffers. Clock gates gate the queue
+entries and the other wide enabled registers.
 
 Floorplan
 ---------
@@ -729,11 +733,11 @@ on the router's extraction before and after its changes.
 
 The bank's round changes nothing. The base flow repaired setup against 1.0 GHz, so the routed
 bank meets it with 60 ps to spare, and hold is the base's. The top's round changes nothing either.
-The top meets 1.0 GHz by 19.6 ps in the router's extraction and by 22.5 ps in flat timing across
+The top meets 1.0 GHz by 23.7 ps in the router's extraction and by 20.8 ps in flat timing across
 the levels, which counts the port budgets from the mean clock arrival over the banks' registers as
-well, and hold by 8.2 ps. A repair to a 40 ps setup margin changed no cell but took the wires off
-162 nets, and routing them again rewired clock nets above the leaves, which a round may not do, so
-the round keeps the routed base as the revision's layout.
+well, and hold by 8.3 ps. A repair to a 40 ps setup margin changed no cell on an earlier layout but
+took the wires off 162 nets, and routing them again rewired clock nets above the leaves, which a
+round may not do, so the round keeps the routed base as the revision's layout.
 
 .. list-table::
    :header-rows: 1
@@ -753,12 +757,12 @@ the round keeps the routed base as the revision's layout.
      - +60.1 ps
      - +7.1 ps
    * - top
-     - 16,648
+     - 17,324
      - 0
-     - 0 of 665
-     - 8.68 %
-     - +19.6 ps
-     - +8.2 ps
+     - 0 of 692
+     - 11.54 %
+     - +23.7 ps
+     - +8.3 ps
 
 The slack figures in the table are the router's, at SS for setup and FF for hold. The touch count
 compares the base's and the last round's databases (``make touch-count``), and leaves out taps and
@@ -772,19 +776,41 @@ and at the top with the partitions' netlists included.
 **The 1.05 GHz grade.** The grade runs ``core_clk`` at 952.38 ps with the same limits, and is built by one more
 round at each level on the 1.0 GHz revision's final layout. Its rounds obey the rules above, and the 4 % counts
 the rounds of both revisions together, compared with the routed base after every round. The bank keeps +13.9 ps
-at 952.38 ps and its round changes nothing. Flat timing of the top at 952.38 ps gives +2.5 ps on ``axi_arready``
-into ``u_axi_read.ar_line_q``, where the top with the banks' views gives +8.1 ps, so the top's round adds to every
-input budget a second one 6 ps later, so that the repair sees the paths as flat timing does, and repairs setup to a
-margin of 10 ps with sizes and Vt swaps only, then hold where an endpoint lies under its margin. It holds every cell
-that drives a clock net in place and untouched, and its routing stops on a changed clock net that feeds another
-clock buffer.
+at 952.38 ps and its round changes nothing. The top starts at +1.3 ps alone, and flat timing gives +0.7 ps on
+``axi_rdata`` into ``u_axi_read.beat_data`` where the top with the banks' views gives +5.3 ps. The top's round
+adds to every input budget a second one 6 ps later, so that the repair sees the paths as flat timing does, and
+repairs setup to a margin of 10 ps with sizes and Vt swaps only, then hold where an endpoint lies under its margin.
+It holds every cell that drives a clock net in place and untouched, and its routing stops on a changed clock net
+that feeds another clock buffer. Buffers are left out, because in a trial their routing rewired clock nets above
+the leaves.
 
-The round changes nothing, and the grade misses by 2.8 ps in the router's extraction on ``scan_out[16]``, the
-output of scan chain 1 of bank 3. That path runs from the bank's pin to the port buffer, which sits in the channel
-between banks 1 and 3, 81 um from both the pin and the port, because the top has no rows above the partitions, and
-no size or Vt swap shortens it. The bank's registers run 5.7 ps before the strip's mean arrival, the most that the
-partition's clock delay buffers, about 25 ps each, allow without passing the mean. The sign-off figures of the grade
-and the miss are in the README and in the run records.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Touched since the base, of the 4 %
+     - SLVT share
+     - Setup at 1.05 GHz, before and after
+     - Setup with the flat input budgets, after
+     - Hold at FF, before and after
+   * - bank
+     - 0 of 1,047
+     - 0.24 %
+     - +13.9 ps, unchanged
+     - (no input budget changed)
+     - +7.1 ps, unchanged
+   * - top
+     - 70 of 692 (61 Vt-swapped, 6 resized, 3 resized and Vt-swapped; 3 of them also moved)
+     - 11.56 %
+     - +1.3 ps to +7.8 ps
+     - +4.0 ps
+     - +8.3 ps, unchanged
+
+The figures in this table are the router's, at SS for setup and FF for hold. The top's worst endpoint after the
+round is ``scan_out[16]``, the output of scan chain 1 of bank 3, whose port buffer sits in the channel between
+banks 1 and 3, 81 um from both the bank's pin and the port, because the top has no rows above the partitions. The
+round's routing changed the wires of one leaf net of the clock. The sign-off figures of the grade are in the README
+and in the run records.
 
 RTL freeze
 ----------
@@ -829,6 +855,12 @@ it should catch. With the self-test, the safety controller plants a difference i
 group of one pair and watches ``fault_lockstep`` rise. The banks, the frozen RTL and the released
 revisions are unchanged. The RTL and testbench changes are patches that make applies to a copy of
 the sources, and the layout change is a functional ECO on the grade's routed database.
+
+The layout figures of this section and of section Revision metal_fix are those of release 1.3
+(commit 40e59f2), whose RTL precedes the two changes listed in section RTL freeze. Both revisions'
+patches apply to the changed RTL and their benches pass on it, but their layouts have not been made
+again from it: on the grade of the changed RTL the ECO's routing of the changed nets stopped with
+router markers at the strip's north edge (run records).
 
 Register and command
 ~~~~~~~~~~~~~~~~~~~~

@@ -486,13 +486,13 @@ power grid and the clock tree are the same in every revision.
      - 1000 ps in place of 1041.666 ps
      - 952.38 ps in place of 1000 ps
    * - netlist and SPEF
-     - the top's differ, the bank's are the same files
+     - the same as the base's at both levels
      - the top's differ, the bank's are the same files
    * - Liberty
      - written again from the 1.0 GHz constraints at both levels
      - written again from the 1.05 GHz constraints at both levels
    * - GDS
-     - the top's differs, the bank's is written again from the same layout
+     - written again from the same layouts
      - the top's differs, the bank's is written again from the same layout
    * - LEF, pins, outline, clock tree, power grid
      - the same
@@ -507,23 +507,23 @@ power grid and the clock tree are the same in every revision.
      - ``tl1_top``, 1.05 GHz
    * - buffers added
      - 0
-     - 24
-     - 34
+     - 0
+     - 0
    * - resized
      - 0
-     - 8
-     - 18
+     - 0
+     - 6
    * - Vt-swapped
      - 0
-     - 7
-     - 75
+     - 0
+     - 61
    * - resized and Vt-swapped
      - 0
-     - 4
-     - 6
-   * - moved
      - 0
-     - 1
+     - 3
+   * - moved (also resized or Vt-swapped)
+     - 0
+     - 0
      - 3
    * - removed
      - 0
@@ -531,18 +531,23 @@ power grid and the clock tree are the same in every revision.
      - 0
    * - touched, of the base's instances
      - 0 of 26,180
-     - 43 of 16,572 (0.26 %)
-     - 133 of 16,572 (0.80 %)
+     - 0 of 17,324
+     - 70 of 17,324 (0.40 %)
    * - limit (4 %)
      - 1,047
-     - 662
-     - 662
+     - 692
+     - 692
 
 Each level had one round in each ECO revision. The bank meets 1.05 GHz as routed, so both of its
-rounds changed nothing. The top's 1.05 GHz round gives the AXI inputs about 20 ps more than the top
-alone asks for, because flat timing counts the port budgets from the mean clock arrival over the
-banks' registers as well (see the specification, section Timing and Vt plan). If your chip counts
-the budgets from the top's own registers, the AXI inputs keep that time to spare.
+rounds changed nothing, and the top meets 1.0 GHz as routed, so its 1.0 GHz round changed nothing.
+The top's 1.05 GHz round gives the inputs about 6 ps more than the top alone asks for, because flat
+timing counts the port budgets from the mean clock arrival over the banks' registers as well (see
+the specification, section Timing and Vt plan). If your chip counts the budgets from the top's own
+registers, the inputs keep that time to spare.
+
+The figures above are those of the layouts made from the RTL with the two changes of the
+specification's section RTL freeze. Revisions ``selftest`` and ``metal_fix`` below are described as
+release 1.3 delivered them, from the RTL before those changes.
 
 Revision ``selftest`` is the 1.05 GHz grade's top with the comparator self-test and the spare cells added by a
 functional ECO, with the grade's bank. Its pins, outline, macros, power grid and clock tree above the leaves are the

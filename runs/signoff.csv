@@ -43,49 +43,49 @@ tl1_bank_eco,timed_endpoints,22150
 tl1_bank_eco,wire_length_um,282054
 tl1_top,bench_hit_latency_cycles,5
 tl1_top,bench_split_hit_chunks_per_cycle,4
-tl1_top,cell_area_um2,2060.47
+tl1_top,cell_area_um2,2091.52
 tl1_top,core_area_um2,107093
 tl1_top,die_area_um2,114737
-tl1_top,excepted_endpoints,5026
+tl1_top,excepted_endpoints,5066
 tl1_top,exceptions,17
-tl1_top,hold_slack_ns,0.006568
+tl1_top,hold_slack_ns,0.008143
 tl1_top,max_delays_ns,11.0417
 tl1_top,period_ns,1.04167
-tl1_top,power_mw,241.254
-tl1_top,setup_slack_ns,0.03633
-tl1_top,synth_cells,9153
-tl1_top,timed_endpoints,16772
-tl1_top,wire_length_um,522773
+tl1_top,power_mw,241.192
+tl1_top,setup_slack_ns,0.043346
+tl1_top,synth_cells,9217
+tl1_top,timed_endpoints,16852
+tl1_top,wire_length_um,504292
 tl1_top_1050,bench_hit_latency_cycles,5
 tl1_top_1050,bench_split_hit_chunks_per_cycle,4
-tl1_top_1050,cell_area_um2,2062.25
+tl1_top_1050,cell_area_um2,2091.78
 tl1_top_1050,core_area_um2,107093
 tl1_top_1050,die_area_um2,114737
-tl1_top_1050,excepted_endpoints,5026
+tl1_top_1050,excepted_endpoints,5066
 tl1_top_1050,exceptions,17
-tl1_top_1050,hold_slack_ns,0.007513
+tl1_top_1050,hold_slack_ns,0.008143
 tl1_top_1050,max_delays_ns,10.9524
 tl1_top_1050,period_ns,0.95238
-tl1_top_1050,power_mw,257.902
-tl1_top_1050,setup_slack_ns,0.010075
-tl1_top_1050,synth_cells,16566
-tl1_top_1050,timed_endpoints,16772
-tl1_top_1050,wire_length_um,522454
+tl1_top_1050,power_mw,257.881
+tl1_top_1050,setup_slack_ns,0.013214
+tl1_top_1050,synth_cells,17318
+tl1_top_1050,timed_endpoints,16852
+tl1_top_1050,wire_length_um,504300
 tl1_top_eco,bench_hit_latency_cycles,5
 tl1_top_eco,bench_split_hit_chunks_per_cycle,4
-tl1_top_eco,cell_area_um2,2061.8
+tl1_top_eco,cell_area_um2,2091.52
 tl1_top_eco,core_area_um2,107093
 tl1_top_eco,die_area_um2,114737
-tl1_top_eco,excepted_endpoints,5026
+tl1_top_eco,excepted_endpoints,5066
 tl1_top_eco,exceptions,17
-tl1_top_eco,hold_slack_ns,0.007513
+tl1_top_eco,hold_slack_ns,0.008143
 tl1_top_eco,max_delays_ns,11
 tl1_top_eco,period_ns,1
-tl1_top_eco,power_mw,245.842
-tl1_top_eco,setup_slack_ns,0.03564
-tl1_top_eco,synth_cells,16566
-tl1_top_eco,timed_endpoints,16772
-tl1_top_eco,wire_length_um,522427
+tl1_top_eco,power_mw,245.824
+tl1_top_eco,setup_slack_ns,0.025847
+tl1_top_eco,synth_cells,17318
+tl1_top_eco,timed_endpoints,16852
+tl1_top_eco,wire_length_um,504292
 tl1_top_metal_fix,bench_hit_latency_cycles,5
 tl1_top_metal_fix,bench_selftest_targets_flagged,8
 tl1_top_metal_fix,bench_split_hit_chunks_per_cycle,4

@@ -66,7 +66,7 @@ $(FORMAL_BUILD)/broken/tl1_miss_tracker.sv: rtl/tl1_miss_tracker.sv tests/formal
 	sed "s/read_valid && read_entry == 4'(entry)/crossbar_read \&\& crossbar_entry == 4'(entry)/" $< > $@
 	$(call formal_edit_check,$<,$@,2)
 
-# Copy the top with the flush's fill term cut to the fill register, as the mutant of its line 499 has it
+# Copy the top with the flush's fill term cut to the fill register, as the mutant of its line 505 has it
 $(FORMAL_BUILD)/broken/tl1_top.sv: rtl/tl1_top.sv tests/formal/formal.mk
 	@mkdir -p $(@D)
 	sed 's/assign fill_busy = crossbar_read | read_valid | (|fill_valid);/assign fill_busy = |fill_valid;/' $< > $@
@@ -129,12 +129,12 @@ formal-bad: $(FORMAL_MUTANT) $(FORMAL_OBSERVABLE) $(FORMAL_BROKEN) $(FORMAL_STAT
 	  tests/formal/status_sync_miter.sby observable $(FORMAL_BUILD)/bad/status_observable FAIL ring_out_data_equal \
 	  || failed=$$((failed + 1))
 
-	echo "fill drain lines, top with the mutant of its line 499: checking"
+	echo "fill drain lines, top with the mutant of its line 505: checking"
 	if $(call formal_drain_lines,$(FORMAL_BUILD)/broken/tl1_top.sv,rtl/tl1_flush_seq.sv); then
-	  echo "fill drain lines, top with the mutant of its line 499: FAIL, taken as unchanged"
+	  echo "fill drain lines, top with the mutant of its line 505: FAIL, taken as unchanged"
 	  failed=$$((failed + 1))
 	else
-	  echo "fill drain lines, top with the mutant of its line 499: pass, refused as it should"
+	  echo "fill drain lines, top with the mutant of its line 505: pass, refused as it should"
 	fi
 
 	seconds=$$(( $$(date +%s) - start ))

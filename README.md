@@ -13,8 +13,9 @@ functional ECO. Revision `metal_fix` is a metal-only stepping of revision `selft
 
 ![Routed top level](doc/layout.png)
 
-The routed top of run top-13: the four partitions along the north in the order 0, 2, 1, 3, and the south strip
-with the two staging SRAMs at its centre. The picture is drawn by `flow/picture.tcl` (`make tl1_top-layout-picture`).
+The routed top of run mend-top-10, the base of the mended RTL: the four partitions along the north in the order 0, 2,
+1, 3, and the south strip with the two staging SRAMs at its centre. The picture is drawn by `flow/picture.tcl`
+(`make tl1_top-layout-picture`).
 
 The specification is [doc/specification.rst](doc/specification.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the chip integrator's notes in [doc/integration.rst](doc/integration.rst)
@@ -22,26 +23,42 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**Release 1.3 is commit 40e59f2: the base, the 1.0 GHz revision and the 1.05 GHz grade, each signed off at
-both levels, revision `metal_fix` of the top, signed off, and revision `selftest` of the top, whose whole sign-off
-passes but which misses three of its own checks and so is not signed off.** The release run (release-6 in `runs/`)
-rebuilt every level of the five revisions from a clean clone with an empty build folder and ran `make signoff
-SIGNOFF_FLAGS=--release` in 221 minutes. All eight whole sign-offs gave SIGNOFF PASS with the release bars, 80 own
-checks passed, and the three misses listed in `signoff/pending`, all of revision `selftest`, failed as listed.
-Every layout came out the same as the one signed off before (DEF, netlists and parasitics byte-equal, GDS equal
-apart from its time stamps). `make handoff` there wrote the views of both levels for every revision, with their
-manifests, the spare-cell lists and revision `metal_fix`'s list of mask layers that differ from revision
-`selftest`. Release 1.2 is commit de9e423 (release-5, with revision `selftest`), release 1.1 is commit afd5735
-(release-2, the three speed revisions) and release 1.0 is commit ca39868 (release-1).
+**The RTL of the top now mends two design bugs that every released revision carries, and the three speed
+revisions are laid out again from it; revisions `selftest` and `metal_fix` are not, so no release has been made from
+the mended RTL yet, and `make signoff` stops at revision `selftest`'s ECO routing.** Release 1.3 (commit 40e59f2,
+record release-6) remains the latest release. Release 1.2 is commit de9e423 (release-5), release 1.1 is commit
+afd5735 (release-2) and release 1.0 is commit ca39868 (release-1).
 
-The 1.05 GHz grade is one ECO round at each level on the 1.0 GHz revision's final layout (scripts in `eco/`). The
-bank meets 952.38 ps as routed and its round changes nothing. The top alone met it by 10 ps, but the flat design
-missed by 4.8 ps on eight AXI inputs, because flat timing counts the port budgets from the mean clock arrival over
-the banks' registers too. The top's round repairs setup against input budgets counted that way, with sizes and Vt
-swaps only, and touched 92 instances, 133 of 16,572 (0.80 %) since the base against the 4 %. Every round is proved
-equal to the base's routed netlists, register by register, and `make formal` proves the queue pointers' range and
-the two mutant judgements that record bench-1 rests on. The RTL is frozen at commit a3149f2 (see the
-specification, section RTL freeze).
+The two mends (commit 6ac6537; see the specification, section RTL freeze):
+
+- An R beat was judged when it left the R input register. A stray beat on an ID whose AR was then taken while a
+  staging read held the beat became that read's first beat, so the request returned another line's data with no
+  error. The tracker now judges each beat as of its handshake, `fault_axi` rises two cycles after such a beat, and
+  an ID stays in use until both of its read's beats have arrived.
+- A request that one core alone sent in lockstep left the mirror bank with a slot that no fill names. Once the
+  lockstep fault had been cleared, a FLUSH or a mode switch waited for that bank for ever. The compare now keeps an
+  `offer_mismatch` note until the next flush clears the banks, and a flush with the note set drains as after a
+  lockstep fault, discarding the requests in the banks. A flush whose banks agree keeps the normal drain.
+
+The testbench has a case for each (commit a54059f): both fail on the RTL of release 1.3 and pass on the mended RTL,
+which also passes every other run, and so do the patched copies of revisions `selftest` and `metal_fix`.
+
+The bank's RTL is unchanged and its three layouts rebuilt byte for byte; its whole sign-offs with the new bench
+give SIGNOFF PASS (signoff-mend-bank-1 and the grade's bank). The top's new layout (run mend-top-10) needed three
+changes to the flow, each from a failing run's reports (records mend-top-1 to -10 in `runs/`): the staging SRAMs'
+clock is fed from the inner net whose arrival matches their write registers (their write data had failed hold by
+up to 46 ps, and the clock tree stage's hold buffers fell from 988 to 670); the top is always routed globally anew
+after the repairs, with slew repaired on the fresh routes; and each partition's clock delay chain leads the strip's
+mean arrival by at least 8 ps, which the partitions' scan outputs need at 1.05 GHz. The 1.0 GHz round now changes nothing, because the base
+meets 1.0 GHz as routed, and the grade's round touches 70 of the top's 17,324 instances. The whole sign-offs of the
+three tops passed every check but `record`, whose figures had moved with the new layout, and run again with
+`--record` they give SIGNOFF PASS (records signoff-mend-top-1b to -4). Of the project's own checks, the port clock
+check misses by 1.5 ps on the AXI port registers of all three (listed in `signoff/pending`).
+
+Revisions `selftest` and `metal_fix` stay as release 1.3 delivered them, from the RTL before the mends. On the new
+grade, revision `selftest`'s ECO stages stop at the repair stage with 111 router markers in one spot above staging
+SRAM 0 (record mend-selftest-2), and revision `metal_fix`'s map names cells of the released synthesis, so both
+still have to be laid out from the mended RTL. Their patches apply to it and their benches pass on it.
 
 **Revision selftest** (in release 1.2) lets the safety controller plant a difference in one compared group of one
 mirrored pair through the new SELFTEST register and watch `fault_lockstep` and INJECTED rise (see the
@@ -88,78 +105,64 @@ metal-fix-layout-1 and -2). Its whole sign-off gives **SIGNOFF PASS** (signoff-t
 31 checks, mutants 30 of 30 and 20 of 20 with seed 4, and again with the same figures in release-6), and its own
 checks pass (records metal-fix-checks-1 and release-6), so **the revision is signed off**.
 
-Every figure below comes from release-6 at commit 40e59f2 unless its row names another run. Its layouts and its
-figures equal those of release-5 (commit de9e423) for the three speed revisions and revision `selftest`, and of
-signoff-top-metal-fix-2 (commit 4750976) and metal-fix-checks-1 for revision `metal_fix`. The self-test column's
-window divergence figure also stands in window-divergence-1. The run records are in `runs/`.
+The three speed revisions' figures come from the layouts of commit f6aeb06 on the mended RTL (run mend-top-10;
+later commits change none of their inputs), their whole sign-offs signoff-mend-bank-1 and signoff-mend-top-2 to -4
+(the tops with `--record`), and the own checks run on them (record mend-checks-1). The self-test revision's and revision `metal_fix`'s
+figures are release 1.3's (release-6 at commit 40e59f2, equal to release-5 and signoff-top-metal-fix-2), from the RTL
+before the mends. The run records are in `runs/`.
 
-| Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade | Self-test revision, 1.05 GHz | Revision metal_fix, 1.05 GHz |
+| Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade | Self-test revision, 1.05 GHz (release 1.3) | Revision metal_fix, 1.05 GHz (release 1.3) |
 |---|---|---|---|---|---|---|
 | Split-mode hit throughput | at least 3.96 chunks a cycle | 4.00 | 4.00 | 4.00 | 4.00 | 4.00 |
 | Hit latency, request port to return port | at most 6 cycles | 5 | 5 | 5 | 5 | 5 |
-| Window divergences flagged after the clear | at least 8 of 8 (revision metal_fix's goal) | | | | **0 of 8** (`make window-divergence-selftest`), the listed weakness that revision `metal_fix` repairs | 8 of 8 |
+| Window divergences flagged after the clear | at least 8 of 8 (revision metal_fix's goal) |  |  |  | **0 of 8** (`make window-divergence-selftest`), the listed weakness that revision `metal_fix` repairs | 8 of 8 |
 | Bank cells | about 21,000; at most 42,000 | 20,871 synthesized (depth 20) | 26,172 in the routed netlist that the round starts from | the same | the grade's bank | the grade's bank |
-| Top cells, banks apart | about 15,000; at most 30,000 | 9,153 synthesized | 16,566 in the routed netlist that the round starts from | the same | 9,489 in the patched synthesis, by the sign-off's count; 17,123 cells in the routed top's netlist, 224 spare and 29 tie cells among them | 9,637 in the synthesis of the doubly patched RTL, by the sign-off's count; the routed top keeps revision `selftest`'s 17,123 cells, 13 of the spares now in use |
+| Top cells, banks apart | about 15,000; at most 30,000 | 9,217 synthesized, by the sign-off's count | 17,318 in the routed netlist that the round starts from | the same | 9,489 in the patched synthesis, by the sign-off's count; 17,123 cells in the routed top's netlist, 224 spare and 29 tie cells among them | 9,637 in the synthesis of the doubly patched RTL, by the sign-off's count; the routed top keeps revision `selftest`'s 17,123 cells, 13 of the spares now in use |
 | Bank setup / hold, routed and extracted | 0 ps or more | +115.4 ps at SS, +6.3 ps at FF | +78.2 ps at SS, +6.3 ps at FF | +32.0 ps at SS, +6.3 ps at FF | the grade's bank | the grade's bank |
-| Top setup / hold, routed and extracted | 0 ps or more | +36.3 ps at SS, +6.6 ps at FF | +35.6 ps at SS, +7.5 ps at FF | +10.1 ps at SS, +7.5 ps at FF | +11.1 ps at SS, +7.5 ps at FF | +11.1 ps at SS, +7.5 ps at FF |
-| Top clock skew / port skew / clock slew | within the sign-off's bars | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | 31.8 ps / 15.0 ps / 30.9 ps | port skew 18.9 ps at SS (bar 47.6 ps), clock slew 43.8 ps at TT (bar 60 ps) | port skew 18.9 ps at SS, clock slew 43.8 ps at TT |
-| Flat setup / hold across the levels, both modes | 0 ps or more | +15.8 ps at SS, +6.6 ps at FF | +15.2 ps at SS, +7.5 ps at FF | +12.2 ps at SS, +7.5 ps at FF | +6.5 ps at SS, +7.5 ps at FF | +6.4 ps at SS, +7.5 ps at FF |
-| Clock at the port registers (own script) | within 30 ps of the group's mean | 29.5 ps at SS | 29.5 ps at SS | 29.5 ps at SS | **30.3 ps at SS on the req_b0 registers: miss**, pending | 28.9 ps at SS on the req_b0 registers, with four of them moved to a later leaf |
+| Top setup / hold, routed and extracted | 0 ps or more | +43.3 ps at SS, +8.1 ps at FF | +25.8 ps at SS, +8.1 ps at FF | +13.2 ps at SS, +8.1 ps at FF | +11.1 ps at SS, +7.5 ps at FF | +11.1 ps at SS, +7.5 ps at FF |
+| Top clock skew / port skew / clock slew | within the sign-off's bars | port skew 26.6 ps at SS (bar 52.1 ps), clock slew 40.3 ps at TT (bar 60 ps) | port skew 26.6 ps (bar 50.0 ps), clock slew 40.3 ps | port skew 26.6 ps (bar 47.6 ps), clock slew 40.3 ps | port skew 18.9 ps at SS (bar 47.6 ps), clock slew 43.8 ps at TT (bar 60 ps) | port skew 18.9 ps at SS, clock slew 43.8 ps at TT |
+| Flat setup / hold across the levels, both modes | 0 ps or more | +41.7 ps at SS, +8.1 ps at FF | +24.2 ps at SS, +8.1 ps at FF | +11.5 ps at SS, +8.1 ps at FF | +6.5 ps at SS, +7.5 ps at FF | +6.4 ps at SS, +7.5 ps at FF |
+| Clock at the port registers (own script) | within 30 ps of the group's mean | **31.5 ps at SS on the AXI registers: miss**, pending | **31.5 ps: miss**, pending (the base's tree) | **31.5 ps: miss**, pending (the base's tree) | **30.3 ps at SS on the req_b0 registers: miss**, pending | 28.9 ps at SS on the req_b0 registers, with four of them moved to a later leaf |
 | Static IR drop, bank / top | 1.0 % / 2.0 % | 0.74 % / 0.73 % | 0.76 % / 0.74 % | 0.80 % / 0.78 % | the grade's bank / 0.78 % | the grade's bank / 0.78 % |
-| Power on the workload (estimate) | | bank 53.4 mW, top with banks 241.3 mW | bank 54.4 mW, top with banks 245.8 mW | bank 57.1 mW, top with banks 257.9 mW | top with banks 258.0 mW | top with banks 258.0 mW |
-| SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 6.54 % / 1.10 % | 0.24 % / 6.55 % / 1.10 % | 0.24 % / 6.62 % / 1.11 % | 0.24 % / 6.65 % / 1.14 % | 0.24 % / 6.65 % / 1.14 % |
-| ECO touch count, since the base | at most 4 % of a level's instances | | bank 0 of 26,180, top 43 of 16,572 (0.26 %) | bank 0, top 133 of 16,572 (0.80 %) | top 556 of 16,572 (3.36 %); beyond the grade **424 (2.56 %) against 2 % (331): miss**, pending | no touch budget: a metal-only stepping, 0 cells added, removed, resized or moved and 112 nets rerouted against revision `selftest` (frozen check) |
-| Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the frozen check and the touch count | the same dies | the same die, by the frozen check | the same die, by the frozen check |
-| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw; 93.3 % / 100 % and 86.7 % / 90 % in release-2) | top 100 % / 100 % (patched RTL, a fourth draw) | top 100 % / 100 % (doubly patched RTL, seed 4) |
+| Power on the workload (estimate) |  | bank 53.4 mW, top with banks 241.2 mW | bank 54.4 mW, top with banks 245.8 mW | bank 57.1 mW, top with banks 257.9 mW | top with banks 258.0 mW | top with banks 258.0 mW |
+| SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 11.54 % / 1.84 % | 0.24 % / 11.54 % / 1.84 % | 0.24 % / 11.56 % / 1.84 % | 0.24 % / 6.65 % / 1.14 % | 0.24 % / 6.65 % / 1.14 % |
+| ECO touch count, since the base | at most 4 % of a level's instances |  | bank 0 of 26,180, top 0 of 17,324 (the round keeps the base) | bank 0, top 70 of 17,324 (0.40 %) | top 556 of 16,572 (3.36 %); beyond the grade **424 (2.56 %) against 2 % (331): miss**, pending | no touch budget: a metal-only stepping, 0 cells added, removed, resized or moved and 112 nets rerouted against revision `selftest` (frozen check) |
+| Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the touch count | the same dies, by the frozen check and the touch count | the same die, by the frozen check | the same die, by the frozen check |
+| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 93.3 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw) | top 100 % / 100 % (patched RTL, a fourth draw) | top 100 % / 100 % (doubly patched RTL, seed 4) |
 | Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same | top 100 % / 99.6 % (patched RTL) | top 100 % / 99.6 % (doubly patched RTL) |
 | DRC, LVS | no error beyond a stock block's; antennas not checked, since the kit defines no antenna rules | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | SIGNOFF PASS; not signed off, three own checks miss | SIGNOFF PASS; signed off in release 1.3 |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels; one own check misses | SIGNOFF PASS at both levels; one own check misses | SIGNOFF PASS at both levels; one own check misses | SIGNOFF PASS; not signed off, three own checks miss | SIGNOFF PASS; signed off in release 1.3 |
 
 The outline's utilization and 2:1 figures come from the floorplan check of top-13 (commit 9368567). The SLVT shares
 come from `make check-vt` on the final netlists of each revision.
 
-**Closed:** every target of the table in the three speed revisions, their six whole sign-offs with the release
-bars in releases 1.1, 1.2 and 1.3, the ECO touch limit, flat timing across the levels, the port clock check and the hand-off of every revision.
-The seven mutant survivors that the grade's draws had left now fail a bench case (five), or are proved unobservable
-by `make formal` (two), so the seed-2 draws catch 30 of 30 in the bank and 29 of 30 in the top (record survivors-1).
-For revision `selftest`: its whole sign-off, the bench's eight targets, the review findings S1 to S5 with their
-cases (see [doc/design_review.rst](doc/design_review.rst)), the stuck-fault coverage table (`make
-selftest-coverage`), equivalence of its final netlist with the patched synthesis, flat timing, SLVT, IR share, the
-scan shift through every chain, the four-state reset and the lockstep fault injection on it.
-For revision `metal_fix` (release 1.3): the window divergence case (8 of 8), the meeting-table cases and the
-review findings M1 to M6 with their cases and runs (see [doc/design_review.rst](doc/design_review.rst)), the ID read
-and SELFTEST probe on three revisions, equivalence of its final netlist with the doubly patched synthesis, the frozen
-base layers, the port clock (28.9 ps), flat timing, SLVT, IR share, the scan shift, the four-state reset and the
-lockstep fault injection on it, the cases of the two bank mutants that survived its first whole run, its whole
-sign-off with the release bars and its hand-off with the list of mask layers that differ (12 of 38).
-**Open:** three rows in `signoff/pending`, all of revision `selftest`: `touch-count-selftest` (424 beyond the grade
-against 331, because the new logic alone is about 236 cells and the netlist update rebuilds part of the compares' OR
-trees), `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port registers, because every top leaf of
-`core_clk` arrives about 1.3 ps earlier than in the grade, above the leaves) and `window-divergence-selftest` (0 of
-8 window divergences flagged, the hole that revision `metal_fix` closes). DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would reopen the
-window unseen. The lookup and miss groups are never planted alone, since no request at the ports makes a difference
-there without one in the port group. The sign-off's DRC drew 231 of the top's 1,152 windows for revision
-`metal_fix`: 104 of its 112 changed nets have wires in a drawn window (70 wholly inside), and the other eight, the
-DIVERGED logic's nets in spare group 10, lie in none, so the deck did not check their wires (`make
-drc-windows-metal-fix`). Release 1.2's hand-off manifest gives the whole sign-off's PASS only; release 1.3's
-manifests also name the three misses listed in `signoff/pending`.
+**Closed on the mended RTL:** the testbench cases of both mends, with all twelve runs passing, also on both
+revisions' patched copies; the formal proofs; the six whole sign-offs of the three speed revisions (SIGNOFF PASS);
+flat timing, IR share, SLVT, the touch count and the equivalence of both rounds, the floorplan check, the scan
+shift, the four-state reset and the fault injection on them; the window divergence case (8 of 8), the ID probe, the
+DIVERGED and bank mutant sets and the stuck-fault coverage table on the patched copies.
+**Open on the mended RTL:** the port clock check of the three speed revisions (31.5 ps against 30 ps on the AXI port
+registers at SS, rows `port-clock`, `port-clock-eco` and `port-clock-1050` of `signoff/pending`); revisions `selftest`
+and `metal_fix`, which are not laid out from it (record mend-selftest-2), so `make signoff` stops there, and their
+sign-offs, own checks and hand-off; one survivor of the 1.0 GHz top's mutant draw in the new tracker logic (beat_id
+bit 2 stuck in the compare that adds a beat's error to its entry), which wants a case with five reads outstanding;
+and the release run and hand-off of the mended RTL.
+**Still listed from release 1.3:** three rows in `signoff/pending`, all of revision `selftest`: `touch-count-selftest`
+(424 beyond the grade against 331), `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port registers) and
+`window-divergence-selftest` (0 of 8 window divergences flagged, the hole that revision `metal_fix` closes). DIVERGED
+itself is outside the self-test and the scan chains, so a stuck DIVERGED would reopen the window unseen. The lookup
+and miss groups are never planted alone, since no request at the ports makes a difference there without one in the
+port group. In release 1.3 the sign-off's DRC drew 231 of the top's 1,152 windows for revision `metal_fix`, and the
+eight nets of the DIVERGED logic in spare group 10 lie in none of them (`make drc-windows-metal-fix`).
 
-The top's flat setup margin at 1.05 GHz is 12.2 ps in the grade, 6.5 ps in revision `selftest` and 6.4 ps in
-revision `metal_fix`, and the port clock check passes with 0.5 ps to spare in the three speed revisions and 1.1 ps in
-revision `metal_fix`. The ECO routing can rewire clock nets next to the nets it routes, so every round now stops when a clock
-net above the leaves changes. The 1.05 GHz top changed one leaf net (records signoff-top-1050-1 to -3). The DRC deck
-of the sign-off draws a sample of 10 um windows in each run, each revision with a seed of its own. Over the
-revisions it has drawn 76 of the bank's 198 windows (the bank's layout is the same in all three) and 498 of the
-top's 1,152 over four runs (231 in each, on layouts that differ in at most 780 instances, the self-test revision's
-556 touched and 224 spare cells against the base), counted by `make drc-windows` on release-5 and again on
-release-6. With revision `metal_fix`'s run, whose layout differs from revision `selftest`'s in metal and via layers
-only, the five top runs drew 571 of 1,152 (record release-6; `make drc-windows` counts all five from commit
-a075514 on). The rest was not
-checked. The kit defines no antenna rules, so the router's antenna check and the sign-off's have nothing to check, and
+The top's flat setup margin at 1.05 GHz is 11.5 ps in the grade of the mended RTL (6.5 ps in revision `selftest`
+and 6.4 ps in revision `metal_fix` of release 1.3). The ECO routing can rewire clock nets next to the nets it
+routes, so every round stops when a clock net above the leaves changes; the grade's round changed one leaf net. The
+DRC deck of the sign-off draws a sample of 10 um windows in each run, each revision with a seed of its own, so most
+of each die's windows were not checked in any one run; `make drc-windows` counts the windows drawn over the runs.
+The kit defines no antenna rules, so the router's antenna check and the sign-off's have nothing to check, and
 antennas were not checked at either level in any revision. The SRAMs have typical timing views only, and their power
-comes from the specification's figures, so the slack on SRAM paths, the power and the IR drop are estimates. The
-survivors of the base and 1.0 GHz draws (two in the bank, one and two in the tops) are among the four of the record
-bench-1, which change nothing visible at the ports or the ring.
+comes from the specification's figures, so the slack on SRAM paths, the power and the IR drop are estimates.
 
 ## Building and testing
 

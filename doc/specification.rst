@@ -823,8 +823,10 @@ that reason. The 1.0 GHz revision and the 1.05 GHz grade leave the RTL as it is.
 ``selftest`` changes it only by a patch that make applies to a copy (section Revision selftest),
 and revision ``metal_fix`` by one more patch applied after it (section Revision metal_fix).
 
-Two changes to the top's RTL followed, each for a testbench case that failed on the frozen RTL, and
-every revision is built again from the changed RTL with both patches carried along.
+Two changes to the top's RTL followed, each for a testbench case that failed on the frozen RTL. The
+three speed revisions are built again from the changed RTL. The patches of revisions ``selftest``
+and ``metal_fix`` apply to it, but those two revisions are not yet laid out again from it (section
+Revision selftest).
 
 .. list-table::
    :header-rows: 1

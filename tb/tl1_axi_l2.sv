@@ -97,6 +97,20 @@ module tl1_axi_l2 (
     check(found, $sformatf("L2 model: no outstanding read of line %h to schedule", line));
   endfunction
 
+  // Make a held read answer with an error on the given beats (manual mode)
+  function automatic void fail_held(logic [33:0] line, bit [1:0] error);
+    bit found;
+    found = 0;
+    for (int i = 0; i < 16; i++) begin
+      if (busy[i] && beats_sent[i] == 0 && !(presenting && !current_stray && current_id == i) &&
+          reads[record_of[i]].line == line) begin
+        reads[record_of[i]].error = error;
+        found = 1;
+      end
+    end
+    check(found, $sformatf("L2 model: no held read of line %h to fail", line));
+  endfunction
+
   // Hand over a beat on an ID of choice in a given cycle, or as soon as the bus is free
   // The beat leaves the read records alone, so it is a beat that no read is waiting for unless the design
   // takes it as one.

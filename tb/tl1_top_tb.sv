@@ -2072,6 +2072,95 @@ module tl1_top_tb;
     axi_fault_allowed = fault_allowed;
   endtask
 
+  // Expect the error bit on every request of a line that has not returned yet
+  function automatic void expect_line_error(logic [33:0] line);
+    for (int p = 0; p < 4; p++) begin
+      foreach (send_queue[p][i])
+        if (line_of(send_queue[p][i].addr) == line)
+          send_queue[p][i].error_expected = 1;
+      foreach (expected_queue[p][i])
+        if (line_of(expected_queue[p][i].addr) == line)
+          expected_queue[p][i].error_expected = 1;
+    end
+  endfunction
+
+  // An error on the read of an ID with bit 2 set while the read on that ID minus 4 waits for its data
+  // The specification leaves the entry of a miss free, so misses are held one at a time until two of their
+  // IDs form such a pair, and only then is the line to fail chosen. Sixteen held reads use every ID, so the
+  // search ends by then.
+  task automatic error_above_waiting_id(bit [1:0] plan);
+    string what;
+    logic [35:0] lines [16];
+    int ids [16];
+    int count;
+    int failing;
+    int waiting;
+    int record;
+    int waiting_record;
+    int waited;
+    bit fault_allowed;
+    what = $sformatf("error on beats %b of an ID with bit 2 set", plan);
+    $display("[%0d] axi_error: %s", cycle, what);
+    fault_allowed = axi_fault_allowed;
+    axi_fault_allowed = 1;
+    l2.manual = 1;
+
+    // Hold misses, two requests a line, until a pair of IDs is outstanding
+    count = 0;
+    failing = -1;
+    waiting = -1;
+    while (failing < 0 && count < 16) begin
+      lines[count] = address(28'h0d40 + 16 * plan + count, 48 + count, 0);
+      push(count % 4, lines[count]);
+      push(count % 4, {lines[count][35:2], 2'd3});
+      wait_outstanding(count + 1, 100, what);
+      record = l2.find_record(line_of(lines[count]));
+      ids[count] = record < 0 ? -1 : l2.reads[record].id;
+      count++;
+      for (int j = 0; j < count; j++)
+        for (int k = 0; k < count; k++)
+          if (failing < 0 && ids[j] >= 0 && ids[j][2] && ids[k] == ids[j] - 4) begin
+            failing = j;
+            waiting = k;
+          end
+    end
+    if (failing < 0) begin
+      fail($sformatf("%s: no ID with bit 2 set beside that ID minus 4 among %0d held reads", what, count));
+      release_reads(what);
+      clear_axi_fault(what);
+      axi_fault_allowed = fault_allowed;
+      return;
+    end
+    $display("[%0d] %s: line %h on ID %0d fails, line %h on ID %0d waits, %0d reads held", cycle, what,
+             line_of(lines[failing]), ids[failing], line_of(lines[waiting]), ids[waiting], count);
+
+    // Answer the failing line first, then the others
+    l2.fail_held(line_of(lines[failing]), plan);
+    expect_line_error(line_of(lines[failing]));
+    record = l2.find_record(line_of(lines[failing]));
+    l2.schedule(line_of(lines[failing]), cycle + 2, cycle + 3);
+    waited = 0;
+    while (l2.reads[record].beat_cycle[1] == 0 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(l2.reads[record].beat_cycle[1] != 0, $sformatf("%s: second beat of the failing line not taken", what));
+    release_reads(what);
+
+    // Check the order of the beats and one read a line
+    waiting_record = l2.find_record(line_of(lines[waiting]));
+    check(l2.reads[waiting_record].beat_cycle[0] > l2.reads[record].beat_cycle[1],
+          $sformatf("%s: line on ID %0d answered in cycle %0d, before the failing line was done in %0d", what,
+                    ids[waiting], l2.reads[waiting_record].beat_cycle[0], l2.reads[record].beat_cycle[1]));
+    for (int j = 0; j < count; j++)
+      check(l2.count_reads(line_of(lines[j])) == 1,
+            $sformatf("%s: line %h read %0d times", what, line_of(lines[j]), l2.count_reads(line_of(lines[j]))));
+    ring_settle();
+    reg_expect(REG_FAULT, 16'h2, 16'h2, what);
+    clear_axi_fault(what);
+    axi_fault_allowed = fault_allowed;
+  endtask
+
   // Error responses on each beat, the line retried, and the fault pin timing
   task automatic test_axi_error();
     bit [1:0] plans [3] = '{2'b01, 2'b10, 2'b11};
@@ -2185,6 +2274,10 @@ module tl1_top_tb;
     reg_expect(REG_FAULT, 16'h3, 16'h2, "unknown ID");
     clear_faults(2'b10);
     model_access(3, address(28'h0e50, 32, 0), 2'b00, "after an unknown ID");
+
+    // Errors on an ID with bit 2 set beside a waiting read
+    error_above_waiting_id(2'b01);
+    error_above_waiting_id(2'b10);
 
     // Stray beats
     stray_beats();

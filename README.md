@@ -144,9 +144,10 @@ DIVERGED and bank mutant sets and the stuck-fault coverage table on the patched 
 **Open on the mended RTL:** the port clock check of the three speed revisions (31.5 ps against 30 ps on the AXI port
 registers at SS, rows `port-clock`, `port-clock-eco` and `port-clock-1050` of `signoff/pending`); revisions `selftest`
 and `metal_fix`, which are not laid out from it (record mend-selftest-2), so `make signoff` stops there, and their
-sign-offs, own checks and hand-off; one survivor of the 1.0 GHz top's mutant draw in the new tracker logic (beat_id
-bit 2 stuck in the compare that adds a beat's error to its entry), which wants a case with five reads outstanding;
-and the release run and hand-off of the mended RTL.
+sign-offs, own checks and hand-off; and the release run and hand-off of the mended RTL. The 1.0 GHz top's mutant
+draw left one survivor in the new tracker logic (beat_id bit 2 stuck in the compare that adds a beat's error to its
+entry); a case with an error on an ID with bit 2 set now fails on a copy with that mutation (commit f3d1033), but was
+added after the whole sign-offs above, whose bench, coverage and mutant figures come from the bench before it.
 **Still listed from release 1.3:** three rows in `signoff/pending`, all of revision `selftest`: `touch-count-selftest`
 (424 beyond the grade against 331), `port-clock-selftest` (30.3 ps against 30 ps on the req_b0 port registers) and
 `window-divergence-selftest` (0 of 8 window divergences flagged, the hole that revision `metal_fix` closes). DIVERGED

@@ -824,9 +824,9 @@ that reason. The 1.0 GHz revision and the 1.05 GHz grade leave the RTL as it is.
 and revision ``metal_fix`` by one more patch applied after it (section Revision metal_fix).
 
 Two changes to the top's RTL followed, each for a testbench case that failed on the frozen RTL. The
-three speed revisions are built again from the changed RTL. The patches of revisions ``selftest``
-and ``metal_fix`` apply to it, but those two revisions are not yet laid out again from it (section
-Revision selftest).
+three speed revisions and revision ``selftest`` are built again from the changed RTL. The patches
+of revisions ``selftest`` and ``metal_fix`` apply to it, and revision ``metal_fix`` is not yet laid
+out again from it (section Revision selftest).
 
 .. list-table::
    :header-rows: 1
@@ -860,9 +860,11 @@ the sources, and the layout change is a functional ECO on the grade's routed dat
 
 The layout figures of this section and of section Revision metal_fix are those of release 1.3
 (commit 40e59f2), whose RTL precedes the two changes listed in section RTL freeze. Both revisions'
-patches apply to the changed RTL and their benches pass on it, but their layouts have not been made
-again from it: on the grade of the changed RTL the ECO's routing of the changed nets stopped with
-router markers at the strip's north edge (run records).
+patches apply to the changed RTL and their benches pass on it. Revision ``selftest`` is laid out
+again on the grade of the changed RTL, with its new cells kept out of the corner above staging SRAM
+0 while they are legalized, where the grade's routing is full; that layout touches 662 instances
+beyond the grade and 732 since the base, over both touch limits. Revision ``metal_fix`` is not laid
+out again (run records).
 
 Register and command
 ~~~~~~~~~~~~~~~~~~~~

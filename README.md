@@ -24,8 +24,8 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 ## Status
 
 **The RTL of the top now mends two design bugs that every released revision carries, and the three speed
-revisions are laid out again from it; revisions `selftest` and `metal_fix` are not, so no release has been made from
-the mended RTL yet, and `make signoff` stops at revision `selftest`'s ECO routing.** Release 1.3 (commit 40e59f2,
+revisions and revision `selftest` are laid out again from it; revision `metal_fix` is not, so no release has been
+made from the mended RTL yet, and `make signoff` stops at revision `metal_fix`'s map.** Release 1.3 (commit 40e59f2,
 record release-6) remains the latest release. Release 1.2 is commit de9e423 (release-5), release 1.1 is commit
 afd5735 (release-2) and release 1.0 is commit ca39868 (release-1).
 
@@ -55,10 +55,14 @@ three tops passed every check but `record`, whose figures had moved with the new
 `--record` they give SIGNOFF PASS (records signoff-mend-top-1b to -4). Of the project's own checks, the port clock
 check misses by 1.5 ps on the AXI port registers of all three (listed in `signoff/pending`).
 
-Revisions `selftest` and `metal_fix` stay as release 1.3 delivered them, from the RTL before the mends. On the new
-grade, revision `selftest`'s ECO stages stop at the repair stage with 111 router markers in one spot above staging
-SRAM 0 (record mend-selftest-2), and revision `metal_fix`'s map names cells of the released synthesis, so both
-still have to be laid out from the mended RTL. Their patches apply to it and their benches pass on it.
+Revisions `selftest` and `metal_fix` of release 1.3 are built from the RTL before the mends. On the new grade,
+revision `selftest`'s ECO stages first stopped with 111 router markers in one spot above staging SRAM 0 (record
+mend-selftest-2); with its new cells kept out of that spot while they are legalized, they route with no marker to
+GDS and timing views (mend-selftest-3, setup +7.8 ps and hold +7.0 ps at 952.38 ps in the router's extraction). That
+layout touches 662 instances beyond the grade (3.82 %, against 2 %) and 732 since the base (4.23 %, against 4 %), so
+it misses both touch limits, and its other own checks and whole sign-off are in the records. Revision `metal_fix`'s
+map still names cells of the released synthesis, so it is not laid out from the mended RTL, and `make signoff`
+stops there. Both revisions' patches apply to the mended RTL and their benches pass on it.
 
 **Revision selftest** (in release 1.2) lets the safety controller plant a difference in one compared group of one
 mirrored pair through the new SELFTEST register and watch `fault_lockstep` and INJECTED rise (see the
@@ -142,9 +146,10 @@ flat timing, IR share, SLVT, the touch count and the equivalence of both rounds,
 shift, the four-state reset and the fault injection on them; the window divergence case (8 of 8), the ID probe, the
 DIVERGED and bank mutant sets and the stuck-fault coverage table on the patched copies.
 **Open on the mended RTL:** the port clock check of the three speed revisions (31.5 ps against 30 ps on the AXI port
-registers at SS, rows `port-clock`, `port-clock-eco` and `port-clock-1050` of `signoff/pending`); revisions `selftest`
-and `metal_fix`, which are not laid out from it (record mend-selftest-2), so `make signoff` stops there, and their
-sign-offs, own checks and hand-off; and the release run and hand-off of the mended RTL. The 1.0 GHz top's mutant
+registers at SS, rows `port-clock`, `port-clock-eco` and `port-clock-1050` of `signoff/pending`); revision `selftest`'s
+touch count, now over both its 2 % and the 4 % since the base (row `touch-count-selftest`), and the rest of its own
+checks and sign-off as the records give them; revision `metal_fix`, not laid out from it, so `make signoff` stops
+there; and the release run and hand-off of the mended RTL. The 1.0 GHz top's mutant
 draw left one survivor in the new tracker logic (beat_id bit 2 stuck in the compare that adds a beat's error to its
 entry); a case with an error on an ID with bit 2 set now fails on a copy with that mutation (commit f3d1033), but was
 added after the whole sign-offs above, whose bench, coverage and mutant figures come from the bench before it.

@@ -47,7 +47,7 @@ set channel [open $reports/repaired.rpt]
 regexp -line {^overflow, tracks +([0-9]+)} [read $channel] -> overflow
 close $channel
 if {$overflow > 0 || $level eq "tl1_top"} {
-  puts "Incremental global routes overflow by $overflow tracks, routing globally anew without the layer reserves"
+  puts "Routing globally anew without the layer reserves, after $overflow tracks of overflow in the incremental routes"
   foreach {layer adjustment} $route_adjustments($level) {
     set_global_routing_layer_adjustment $layer 0.0
   }

@@ -129,7 +129,6 @@ foreach inst [$block getInsts] {
 # The grade's wires fill the band between that SRAM and the partitions, where the fill buses leave for banks 2 and 0.
 # New cells legalized there left 111 router markers after the repair stage's routing of the changed nets, all within
 # x = 200 to 220 um and y = 40 to 60 um (run mend-selftest-2); the box below holds that spot and the gap's west side.
-set dbu [$block getDbUnitsPerMicron]
 set keep_out [odb::dbBlockage_create $block [expr {195 * $dbu}] [expr {36 * $dbu}] [expr {228 * $dbu}] [expr {58 * $dbu}]]
 if {[llength $new_cells] > 0} {
   legalize_only $new_cells

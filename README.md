@@ -110,7 +110,7 @@ metal-fix-layout-1 and -2). Its whole sign-off gives **SIGNOFF PASS** (signoff-t
 checks pass (records metal-fix-checks-1 and release-6), so **the revision is signed off**.
 
 The three speed revisions' figures come from the layouts of commit f6aeb06 on the mended RTL (run mend-top-10;
-later commits change none of their inputs), their whole sign-offs signoff-mend-bank-1 and signoff-mend-top-2 to -4
+later commits change only a comment and a message in the scripts that made them), their whole sign-offs signoff-mend-bank-1 and signoff-mend-top-2 to -4
 (the tops with `--record`), and the own checks run on them (record mend-checks-1). The self-test revision's and revision `metal_fix`'s
 figures are release 1.3's (release-6 at commit 40e59f2, equal to release-5 and signoff-top-metal-fix-2), from the RTL
 before the mends. The run records are in `runs/`.

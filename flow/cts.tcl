@@ -197,6 +197,11 @@ if {$level eq "tl1_top"} {
   estimate_parasitics -placement
 }
 
+# Even out the clock of each port group's registers
+if {$level eq "tl1_top"} {
+  source $::env(FLOW_DIR)/port_registers.tcl
+}
+
 set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set index 0
 foreach pair $sram_clocks {

@@ -68,7 +68,7 @@ $(call stamp,$(1),place): $(call stamp,$(1),floorplan) $(PLACE_SCRIPTS) force
 
 # Clock tree, with setup and hold repaired on it
 $(call stamp,$(1),cts): $(call stamp,$(1),place) $(CTS_SCRIPTS) force
-	$(call stage_begin,$(call stamp,$(1),cts),$(BUILD)/$(1)/place/$(1).odb $(CTS_SCRIPTS) $(if $(filter tl1_top,$(1)),$(FLOW_DIR)/trunk.tcl $(FLOW_DIR)/partition_clock.tcl $(BANK_VIEWS)/tl1_bank_SS.latency) $(SDC_DIR)/$(1).func.sdc,,$(BUILD)/$(1)/cts/$(1).odb,clock tree of $(1))
+	$(call stage_begin,$(call stamp,$(1),cts),$(BUILD)/$(1)/place/$(1).odb $(CTS_SCRIPTS) $(if $(filter tl1_top,$(1)),$(FLOW_DIR)/trunk.tcl $(FLOW_DIR)/port_registers.tcl $(FLOW_DIR)/partition_clock.tcl $(BANK_VIEWS)/tl1_bank_SS.latency) $(SDC_DIR)/$(1).func.sdc,,$(BUILD)/$(1)/cts/$(1).odb,clock tree of $(1))
 	$(call router_env,$(1),$(BUILD)/$(1)/cts) INPUT_DB=$(abspath $(BUILD)/$(1)/place/$(1).odb) \
 	  SDC_FILE=$(abspath $(SDC_DIR)/$(1).func.sdc) $(ROUTER) $(FLOW_DIR)/cts.tcl 2>&1 | tee $(BUILD)/$(1)/cts/cts.log
 	$(call stage_end,$(call stamp,$(1),cts))

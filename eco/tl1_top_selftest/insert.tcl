@@ -31,6 +31,41 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "insert: $pushed_total new gates take their inputs inverted, $folded_total new inverters folded"
 
+# Move new loads of an input port behind the port's buffer
+# The new netlist reads the ports straight, so the update hangs new gates on a port's own net, ahead of the buffer that
+# the grade gives every port.
+set moved_loads 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set port_buffer NULL
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[new_cell $inst]} {
+      lappend new_loads $iterm
+    } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+      set port_buffer $inst
+    }
+  }
+  if {$port_buffer eq "NULL" || [llength $new_loads] == 0} {
+    continue
+  }
+  set buffered [[$port_buffer findITerm Y] getNet]
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $buffered
+    incr moved_loads
+  }
+  puts "insert: [llength $new_loads] new loads of port [$bterm getName] moved behind [$port_buffer getName]"
+}
+puts "insert: $moved_loads new loads moved behind port buffers"
+
 # Share the new tie cells
 # The update gives every constant input of the new logic a tie cell of its own. Each new tie cell within 50 um of one
 # kept before it hands its loads over and goes.

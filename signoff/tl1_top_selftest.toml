@@ -37,22 +37,24 @@ except = [
   "u_ring_node.selftest_target*",
   # Spare cells, placed in the grade's free sites and tied off, with their spare scan flops off the clock
   "spare_*",
-  # Removed: the control compares' OR tree and its gates, which the netlist update rebuilt from the patched synthesis
-  # with a tap for each group and pair's difference flop
-  "_16099_", "_16131_", "_16140_", "_16149_", "_16158_", "_16167_", "_16188_", "_16218_", "_16227_", "_16230_",
-  "_16277_", "remap6702", "remap6726", "remap6727", "remap6728", "remap6729", "remap6756", "remap6768",
+  # Removed: the OR trees of the compares into the sticky lockstep fault and the registered control mismatch, which
+  # the netlist update rebuilt from the patched synthesis with a tap for each group and pair's difference flop
+  "_11967_", "_11976_", "_11985_", "_15950_", "_15955_", "_15960_", "_15965_", "_15970_", "_15975_", "_15986_",
+  "_15987_", "_16089_", "_16106_", "_16111_", "_16121_", "_16122_", "_16123_", "_16128_", "_16138_", "_16148_",
+  "_16153_", "_16173_", "_16184_", "_16190_", "_16195_", "_16203_", "_16205_", "_16207_", "_16212_", "_16217_",
+  "_16221_", "_16226_", "_16231_", "_16236_", "_16237_", "_16242_", "_16247_", "_16252_", "_16273_", "_16278_",
+  "_16281_", "_16286_", "_16291_", "_16295_", "_16296_", "_16301_", "_16302_", "_16304_", "_16306_", "_16307_",
+  "remap6932", "remap6934", "remap6935", "remap6936", "remap6944", "remap6945", "remap6960", "remap7176", "remap7177",
   # Removed: buffers of the grade's repairs on the replaced compare nets
-  "load_slew7879", "load_slew8115", "load_slew8208", "rebuffer3296", "rebuffer8416", "rebuffer8417",
-  # Removed: the ring node's command decode and read mux, and the command crossing's acknowledge term, which the
-  # SELFTEST register and the INJECT bits change
-  "_12047_", "_12053_", "_13499_", "_13505_", "_13510_", "_13512_", "_13513_", "_13517_", "_15658_", "_15670_",
-  "remap6753",
-  # Removed: the flush sequencer's fault term, which INJECTED now masks
-  "_12004_",
-  # Moved: a gate of the control compare that the update rebuilt as an OR4 next to the new logic, an XNOR of the
-  # compare and a buffer that the repair upsized and shifted to legalize, and three cells that the slew and load repair
-  # resized and the legalizer shifted
-  "_16209_", "remap6698", "load_slew6548", "_16229_", "rebuffer459", "rebuffer9294",
+  "load_slew8235", "load_slew8244", "max_length5692", "rebuffer3739", "rebuffer551", "rebuffer9591", "rebuffer9592",
+  # Removed: the ring node's command decode and read mux, and the command crossing's request and acknowledge terms,
+  # which the SELFTEST register and the INJECT bits change
+  "_13453_", "_13466_", "_13473_", "_13474_", "_13475_", "_13476_", "_13478_", "_13479_", "_13483_", "_15615_",
+  "_15616_", "_15622_", "_15623_", "_15938_", "_15939_", "_16317_",
+  # Moved: gates of the compares' OR trees and two buffers that the update gave another size, which the legalizer then
+  # shifted (one buffer drives the command crossing's request synchronizers)
+  "_16074_", "_16079_", "_16084_", "_16098_", "_16101_", "_16116_", "_16133_", "_16143_", "_16158_", "_16163_",
+  "_16168_", "_16443_", "load_slew5702", "rebuffer3610",
 ]
 reason = "the self-test adds its logic and flops on the grade's routed top, with the ports, pins, outline and clock tree above the leaves kept and the grade's cells in place"
 

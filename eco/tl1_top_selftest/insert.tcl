@@ -160,15 +160,54 @@ foreach inst [$block getInsts] {
     lappend new_cells $name
   }
 }
-# Keep the new cells out of the corner above staging SRAM 0 while they are legalized
-# The grade's wires fill the band between that SRAM and the partitions, where the fill buses leave for banks 2 and 0.
-# New cells legalized there left 111 router markers after the repair stage's routing of the changed nets, all within
-# x = 200 to 220 um and y = 40 to 60 um (run mend-selftest-2); the box below holds that spot and the gap's west side.
-set keep_out [odb::dbBlockage_create $block [expr {195 * $dbu}] [expr {36 * $dbu}] [expr {228 * $dbu}] [expr {58 * $dbu}]]
+# Keep the new cells out of the corners beside the staging SRAMs' pin edges while they are legalized
+# The grade's wires fill the band between each staging SRAM and the partitions, where the fill buses leave its pin
+# edge for the banks. New cells legalized there left 111 router markers after the repair stage's routing of the
+# changed nets, all within x = 200 to 220 um and y = 40 to 60 um beside SRAM 0 (run mend-selftest-2), and 61 within
+# x = 261 to 265 um and y = 47 to 58 um beside SRAM 1 (run mend-selftest-4). Each box reaches 23 um inside the pin
+# edge and 10 um out into the gap between the SRAMs, and from 16 um below the SRAM's top up to the partitions.
+set staging_rams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_fill_stage.* [$inst getName]]} {
+    lappend staging_rams $inst
+  }
+}
+if {[llength $staging_rams] != 2} {
+  error "insert: [llength $staging_rams] staging SRAMs found, 2 expected"
+}
+set partition_bottom {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "tl1_bank"} {
+    lappend partition_bottom [[$inst getBBox] yMin]
+  }
+}
+set partition_bottom [tcl::mathfunc::min {*}$partition_bottom]
+set gap_centre 0
+foreach ram $staging_rams {
+  set box [$ram getBBox]
+  set gap_centre [expr {$gap_centre + ([$box xMin] + [$box xMax]) / 4}]
+}
+set keep_outs {}
+foreach ram $staging_rams {
+  set box [$ram getBBox]
+  if {([$box xMin] + [$box xMax]) / 2 < $gap_centre} {
+    set x_low [expr {[$box xMax] - round(23 * $dbu)}]
+    set x_high [expr {[$box xMax] + round(10 * $dbu)}]
+  } else {
+    set x_low [expr {[$box xMin] - round(10 * $dbu)}]
+    set x_high [expr {[$box xMin] + round(23 * $dbu)}]
+  }
+  set y_low [expr {[$box yMax] - round(16 * $dbu)}]
+  lappend keep_outs [odb::dbBlockage_create $block $x_low $y_low $x_high $partition_bottom]
+  puts [format "insert: new cells kept out of (%.1f, %.1f) to (%.1f, %.1f) um beside %s" [expr {$x_low / double($dbu)}] \
+    [expr {$y_low / double($dbu)}] [expr {$x_high / double($dbu)}] [expr {$partition_bottom / double($dbu)}] [$ram getName]]
+}
 if {[llength $new_cells] > 0} {
   legalize_only $new_cells
 }
-odb::dbBlockage_destroy $keep_out
+foreach keep_out $keep_outs {
+  odb::dbBlockage_destroy $keep_out
+}
 
 # List the changes, drop the changed wires and time the stage
 set changes [list_changes $reports/changes.txt]

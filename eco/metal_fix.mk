@@ -1,11 +1,11 @@
 # Revision metal_fix of the top, a metal-only stepping of the self-test revision
 
 # The revision takes the self-test revision's final routed top and changes only wires, vias and the connections of its
-# spare cells. Its stages run in order, each from the layout of the stage before: map (the new logic onto spares),
-# route (the changed nets), clock (the req_b0 leaf nets that the self-test's routing rewired), then final and GDS as
-# for the self-test revision. Every stage runs at the thread count of the self-test's stages, so that it repeats.
+# spare cells. Its stages run in order, each from the layout of the stage before: map (the new logic onto spares) and
+# route (the changed nets), then final and GDS as for the self-test revision. Every stage runs at the thread count of
+# the self-test's stages, so that it repeats.
 METAL_FIX := tl1_top_metal_fix
-METAL_FIX_STAGES := map route clock
+METAL_FIX_STAGES := map route
 
 # Inputs: the self-test revision's final top, and the grade's bank
 METAL_FIX_START ?= $(SELFTEST_BUILD)/final/tl1_top.odb
@@ -27,14 +27,9 @@ metal_fix_env = $(call router_env,tl1_top,$(METAL_FIX_BUILD)/$(1)) CORE_PERIOD=$
 # Layout each stage starts from, and the stage before it
 metal_fix_input_map = $(METAL_FIX_START)
 metal_fix_input_route = $(METAL_FIX_BUILD)/map/tl1_top.odb
-metal_fix_input_clock = $(METAL_FIX_BUILD)/route/tl1_top.odb
 metal_fix_before_route := map
 metal_fix_after_map := $(call selftest_stamp,final)
-metal_fix_before_clock := route
 metal_fix_env_route = CHANGED_NETS=$(abspath $(METAL_FIX_BUILD)/map/changed_nets.txt)
-metal_fix_inputs_clock = $(BUILD)/tl1_top_1050/final/final.def $(SELFTEST_BUILD)/final/final.def
-metal_fix_env_clock = GRADE_DEF=$(abspath $(BUILD)/tl1_top_1050/final/final.def) \
-  SELFTEST_DEF=$(abspath $(SELFTEST_BUILD)/final/final.def)
 
 # Stop when the period is no plain number
 define metal_fix_period_check
@@ -62,11 +57,11 @@ endef
 $(foreach stage,$(METAL_FIX_STAGES),$(eval $(call metal_fix_stage_rule,$(stage))))
 
 # Final layout, netlist, constraints and one SPEF a corner from the last stage, by the base's final stage
-$(call metal_fix_stamp,final): $(call metal_fix_stamp,clock) $(FINAL_SCRIPTS) force
+$(call metal_fix_stamp,final): $(call metal_fix_stamp,route) $(FINAL_SCRIPTS) force
 	$(metal_fix_period_check)
-	$(call stage_begin,$(call metal_fix_stamp,final),$(METAL_FIX_BUILD)/clock/tl1_top.odb $(FINAL_SCRIPTS) $(METAL_FIX_SDC) \
+	$(call stage_begin,$(call metal_fix_stamp,final),$(METAL_FIX_BUILD)/route/tl1_top.odb $(FINAL_SCRIPTS) $(METAL_FIX_SDC) \
 	  $(METAL_FIX_BANK_FILES),period=$(METAL_FIX_LAYOUT_PERIOD),$(METAL_FIX_BUILD)/final/final.def,final views of revision metal_fix of tl1_top)
-	$(call metal_fix_env,final) INPUT_DB=$(abspath $(METAL_FIX_BUILD)/clock/tl1_top.odb) $(SELFTEST_ROUTER) $(FLOW_DIR)/final.tcl 2>&1 \
+	$(call metal_fix_env,final) INPUT_DB=$(abspath $(METAL_FIX_BUILD)/route/tl1_top.odb) $(SELFTEST_ROUTER) $(FLOW_DIR)/final.tcl 2>&1 \
 	  | tee $(METAL_FIX_BUILD)/final/final.log
 	$(call port_clock_stage,$(METAL_FIX_BUILD)/final,final,$(METAL_FIX_BUILD)/final/final.v,$(METAL_FIX_BUILD)/final/tl1_top_SS.spef,$(METAL_FIX_BUILD)/final/tl1_top_FF.spef,$(METAL_FIX_LAYOUT_PERIOD))
 	$(call stage_end,$(call metal_fix_stamp,final))
@@ -100,10 +95,9 @@ tl1_top-metal-fix-views: $(call metal_fix_stamp,views)
 tl1_top-metal-fix: tl1_top-metal-fix-gds
 .PHONY: tl1_top-metal-fix-final tl1_top-metal-fix-gds tl1_top-metal-fix-views tl1_top-metal-fix
 
-# Picture of the revision, with its used spare cells and moved registers marked over the spare groups
+# Picture of the revision, with its used spare cells marked over the spare groups
 tl1_top-metal-fix-picture: $(call metal_fix_stamp,final) eco/tl1_top_selftest/picture.py
-	@cat $(METAL_FIX_BUILD)/map/spares_used.txt $(METAL_FIX_BUILD)/clock/moved_registers.txt > $(METAL_FIX_BUILD)/final/marked.txt
-	$(PYTHON_EXE) eco/tl1_top_selftest/picture.py --def $(METAL_FIX_BUILD)/final/final.def \
-	  --grade $(SELFTEST_BUILD)/final/final.def --mark $(METAL_FIX_BUILD)/final/marked.txt \
+	@$(PYTHON_EXE) eco/tl1_top_selftest/picture.py --def $(METAL_FIX_BUILD)/final/final.def \
+	  --grade $(SELFTEST_BUILD)/final/final.def --mark $(METAL_FIX_BUILD)/map/spares_used.txt \
 	  $(foreach lef,$(SELFTEST_PICTURE_LEFS),--lef $(lef)) --out $(METAL_FIX_BUILD)/final/tl1_top_metal_fix.png
 .PHONY: tl1_top-metal-fix-picture

@@ -283,10 +283,7 @@ $(FLAT_METAL_FIX_TARGETS): flat_period_name = FLAT_METAL_FIX_PERIOD
 
 # The timing, summary and bad-input rules are scripts/flat.mk's, which list these targets too.
 
-# Measure the clock at the port registers at both corners, and set req_b0 at SS beside the self-test revision's miss
-# The self-test revision's req_b0 registers spread 30.3 ps from their mean at SS against the 30 ps limit, which the
-# stepping is meant to close. The group's line must be in the report whatever its verdict.
-PORT_CLOCK_START_SPREAD := 30.3
+# Measure the clock at the port registers at both corners
 port-clock-metal-fix:
 	@$(call flat_check_inputs,$(flat_inputs))
 	$(port_clock_session)
@@ -297,13 +294,6 @@ port-clock-metal-fix:
 	    failed=$$((failed + 1))
 	  fi
 	done
-	line=$$(grep -E '^(pass|FAIL)  port_clock/SS/top_req_b0: ' $(flat_build)/port_clock_SS.rpt || true)
-	if [ -z "$$line" ]; then
-	  echo "FAIL  no line of the req_b0 group at SS in $(flat_build)/port_clock_SS.rpt"
-	  exit 1
-	fi
-	spread=$$(sed -nE 's/.* within ([0-9.]+) ps of their mean.*/\1/p' <<< "$$line")
-	echo "req_b0 at SS: $$spread ps from the group's mean, $(PORT_CLOCK_START_SPREAD) ps in the self-test revision, limit 30 ps"
 	if [ $$failed -gt 0 ]; then
 	  echo "$@: $$failed of 2 corners failed"
 	  exit 1

@@ -15,18 +15,12 @@ gds = "build/tl1_top_metal_fix/final/final.gds"
 start = "build/tl1_top_selftest/final/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
-  # The spare scan flop that holds DIVERGED: its clock pin moves from its group's tie net to clknet_leaf_46, a leaf
-  # net of core_clk with no clock gate above it, which adds it to that leaf's sinks
-  "spare_10_sdfhx1_0",
-  # The four earliest req_b0 port registers, whose clock pins move from clknet_leaf_38 and clknet_leaf_39 to
-  # clknet_leaf_37, the leaf of the group's latest registers: the self-test's routing made every top leaf about 1.3 ps
-  # earlier against the partitions, above the leaves, and rerouting the leaf nets did not close the port clock
-  "u_port_b0.bank_req_addr*30*_SDFF_PP0_",
-  "u_port_b0.bank_req_addr*24*_SDFF_PP0_",
-  "u_port_b0.bank_req_addr*28*_SDFF_PP0_",
-  "u_port_b0.bank_req_addr*14*_SDFF_PP0_",
+  # The spare scan flop that holds DIVERGED: its clock pin moves from its group's tie net to
+  # clknet_leaf_16_clock_trunk_net_3, a leaf net of core_clk with no clock gate above it, which adds it to that leaf's
+  # sinks
+  "spare_03_sdfhx1_0",
 ]
-reason = "the stepping connects spare cells of the self-test revision in metal alone; the one spare flop that it uses becomes a sink of a core_clk leaf net, and four req_b0 port registers move to a later leaf net of their own group to bring its clock spread within 30 ps; no cell is added, removed, resized or moved"
+reason = "the stepping connects spare cells of the self-test revision in metal alone, and the one spare flop that it uses becomes a sink of a core_clk leaf net; no cell is added, removed, resized or moved"
 
 # Fault flags, read by the safety controller through its own synchronizers
 [[timing.port]]

@@ -42,20 +42,20 @@ proc pin_net {name pin pattern} {
 # the sticky fault's clear term, which is the fault held by a clear that did not act, or the registered control compare.
 set lockstep {u_lockstep_compare}
 set nets(injected_n) [pin_net "$lockstep.injected\$_SDFFE_PP0P_" QN SDFH*]
-set nets(other_differs_n) [pin_net _16897_ B AND4*]
-set nets(clear_n) [pin_net _16897_ A AND4*]
-set nets(core_reset_n) [pin_net _16897_ C AND4*]
-set nets(inject_acts) [pin_net _16896_ B NOR2*]
+set nets(other_differs_n) [pin_net _17102_ C AND4*]
+set nets(clear_n) [pin_net _17102_ A AND4*]
+set nets(core_reset_n) [pin_net _17102_ B AND4*]
+set nets(inject_acts) [pin_net _17101_ B NOR2*]
 set nets(fault_n) [pin_net "$lockstep.fault_lockstep\$_SDFF_PP0_" QN SDFH*]
-set nets(fault_kept_n) [pin_net remap6777 A INV*]
-set nets(fault_kept) [pin_net remap6777 Y INV*]
-set sinks(fault_kept) [list remap6778 A2 AO22*]
+set nets(fault_kept_n) [pin_net _16308_ A INV*]
+set nets(fault_kept) [pin_net _16308_ Y INV*]
+set sinks(fault_kept) [list _16309_ B2 AO32*]
 
 # ID: the ring node's local access (inverted), a register address other than 0, the ring reset (inverted), and the
 # next state of the answer's bits 0 and 1
-set nets(remote) [pin_net _13506_ A2 AO221*]
-set nets(address_nonzero) [pin_net _13502_ C OA211*]
-set nets(ring_reset) [pin_net _13506_ C AO221*]
+set nets(remote) [pin_net _13468_ A2 AO221*]
+set nets(address_nonzero) [pin_net _13458_ C OA211*]
+set nets(ring_reset) [pin_net _13468_ C AO221*]
 set nets(answer0) [pin_net "u_ring_node.ring_out_data\\\[0\\\]\$_SDFF_PP0_" D SDFH*]
 set nets(answer1) [pin_net "u_ring_node.ring_out_data\\\[1\\\]\$_SDFF_PP0_" D SDFH*]
 set sinks(answer0) [list "u_ring_node.ring_out_data\\\[0\\\]\$_SDFF_PP0_" D SDFH*]
@@ -65,7 +65,7 @@ set sinks(answer1) [list "u_ring_node.ring_out_data\\\[1\\\]\$_SDFF_PP0_" D SDFH
 # A name in nets() is an existing net, any other a new one. The spare flop has an inverted output only, so DIVERGED is
 # read as diverged_n. The flop's clock pin is connected apart, to a leaf net of core_clk.
 #   hold       = diverged | injected & other_differs
-#   fault_next = reset & (control compare | fault & ~clear | fault & hold | return compare), on the AO22's clear input
+#   fault_next = reset & (control compare | fault & ~clear | fault & hold | return compare), on the AO32's clear input
 #   diverged   = reset & ~clear & ~inject_acts & hold
 set core_logic {
   hold       OAI22* {A1 injected_n A2 other_differs_n B1 diverged_n}  Y hold

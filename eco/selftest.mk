@@ -185,8 +185,15 @@ tl1_top-selftest-bad: $(call selftest_stamp,route)
 	status=pass
 
 	echo "stitch stage with chain 22's last flop taken as a synchronizer"
+	last=$$(sed -nE 's/^stitch: chain 22 ends on (.*)$$/\1/p' $(SELFTEST_BUILD)/stitch/stitch.log)
+	if [ -z "$$last" ]; then
+	  echo "no last flop of chain 22 in $(SELFTEST_BUILD)/stitch/stitch.log"
+	  exit 1
+	fi
+	pattern=$$(sed 's/[][\\*?]/?/g' <<< "$$last")
+	echo "chain 22 ends on $$last in the revision's run, matched as $$pattern"
 	if $(call selftest_env,bad/stitch) INPUT_DB=$(abspath $(SELFTEST_BUILD)/spares/tl1_top.odb) \
-	    SYNCHRONIZER_PATTERN='*u_request_sync.q*' $(ROUTER) $(SELFTEST_DIR)/stitch.tcl > $(SELFTEST_BAD)/stitch.log 2>&1; then
+	    SYNCHRONIZER_PATTERN="$$pattern" $(ROUTER) $(SELFTEST_DIR)/stitch.tcl > $(SELFTEST_BAD)/stitch.log 2>&1; then
 	  echo "the stitch stage passed a chain that ends on a synchronizer"
 	  status=FAIL
 	elif ! grep -q 'stitch: chain 22 ends on the synchronizer stage' $(SELFTEST_BAD)/stitch.log; then

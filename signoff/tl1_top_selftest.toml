@@ -51,10 +51,10 @@ except = [
   # which the SELFTEST register and the INJECT bits change
   "_13453_", "_13466_", "_13473_", "_13474_", "_13475_", "_13476_", "_13478_", "_13479_", "_13483_", "_15615_",
   "_15616_", "_15622_", "_15623_", "_15938_", "_15939_", "_16317_",
-  # Moved: gates of the compares' OR trees and two buffers that the update gave another size, which the legalizer then
-  # shifted (one buffer drives the command crossing's request synchronizers)
+  # Moved: gates of the compares' OR trees and a buffer of the command crossing's request synchronizers that the
+  # update gave another size, which the legalizer then shifted
   "_16074_", "_16079_", "_16084_", "_16098_", "_16101_", "_16116_", "_16133_", "_16143_", "_16158_", "_16163_",
-  "_16168_", "_16443_", "load_slew5702", "rebuffer3610",
+  "_16168_", "_16443_", "rebuffer3610",
 ]
 reason = "the self-test adds its logic and flops on the grade's routed top, with the ports, pins, outline and clock tree above the leaves kept and the grade's cells in place"
 

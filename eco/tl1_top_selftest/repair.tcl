@@ -108,8 +108,10 @@ for {set pass 1} {$pass <= $repair_passes} {incr pass} {
   # Repair slew and load on the new nets first
   # The update hangs some new gates on nets of the grade whose drivers are small, such as an XOR2xp5 of the control
   # compare that now also drives a far AND2 of the new logic. The first whole sign-off found 16 such pins over the
-  # 320 ps slew limit at SS, with routes that the repair of timing alone had left as they were.
-  repair_design -max_utilization $max_utilization($level)
+  # 320 ps slew limit at SS, with routes that the repair of timing alone had left as they were. The sign-off's
+  # extraction later read 332 ps on two inverters' nets in the central channel that the router's own had kept under
+  # the limit (run mend-selftest-5), so the repair aims 10 % below the limits.
+  repair_design -slew_margin 10 -cap_margin 10 -max_utilization $max_utilization($level)
   puts [format "repair: setup after the slew and load repair %.1f ps" [sta::worst_slack -max -scene slow]]
 
   # Repair setup with sizes and Vt swaps first, and buffer only where they left a miss

@@ -16,9 +16,9 @@ start = "build/tl1_top_selftest/final/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 except = [
   # The spare scan flop that holds DIVERGED: its clock pin moves from its group's tie net to
-  # clknet_leaf_16_clock_trunk_net_3, a leaf net of core_clk with no clock gate above it, which adds it to that leaf's
+  # clknet_leaf_75_clock_trunk_net_3, a leaf net of core_clk with no clock gate above it, which adds it to that leaf's
   # sinks
-  "spare_03_sdfhx1_0",
+  "spare_10_sdfhx1_0",
 ]
 reason = "the stepping connects spare cells of the self-test revision in metal alone, and the one spare flop that it uses becomes a sink of a core_clk leaf net; no cell is added, removed, resized or moved"
 

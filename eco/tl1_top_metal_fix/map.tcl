@@ -230,7 +230,7 @@ proc nearest_leaf {point} {
   return [list $best $best_distance]
 }
 
-# Score each group for a block of logic: the wire to the cells it joins, and for the flop the wire to a leaf
+# Rank the groups for a block of logic by the wire to the cells it joins, and for the flop the wire to a leaf
 # A group must hold a free spare of each cell the logic needs. A micron of clock wire counts twice, since the leaf
 # net's slew and the tree's balance both take it.
 proc spare_of {group pattern taken} {
@@ -246,11 +246,10 @@ proc spare_of {group pattern taken} {
   return ""
 }
 
-proc choose_group {label logic moves exclude} {
+proc rank_groups {label logic moves exclude} {
   global group_cells reports
   set points [anchors $logic $moves]
-  set best ""
-  set best_score 1e9
+  set ranked {}
   set table [open $reports/groups_$label.txt w]
   puts $table "# Groups scored for the $label logic, written by eco/tl1_top_metal_fix/map.tcl"
   puts $table [format "%-5s %10s %10s %8s %s" group logic_um leaf_um score leaf]
@@ -284,23 +283,17 @@ proc choose_group {label logic moves exclude} {
     }
     set score [expr {$wire + 2.0 * $leaf_wire}]
     puts $table [format "%-5s %10.1f %10.1f %8.1f %s" $group $wire $leaf_wire $score $leaf]
-    if {$score < $best_score} {
-      set best_score $score
-      set best $group
-    }
+    lappend ranked [list $group $score]
   }
   close $table
-  if {$best eq ""} {
+  if {[llength $ranked] == 0} {
     error "map: no spare group holds the cells of the $label logic"
   }
-  puts "map: the $label logic goes to group $best (score [format %.1f $best_score])"
-  return $best
+  return [lsort -real -index 1 $ranked]
 }
 
 set reports $::env(STAGE_DIR)/reports
 file mkdir $reports
-set core_group [choose_group core $core_logic $core_moves {}]
-set ring_group [choose_group ring $ring_logic $ring_moves [list $core_group]]
 
 # Connect the spares of a block of logic
 # Each input leaves the group's tie net, each output gets its net, and the cells that the logic now feeds leave their
@@ -325,14 +318,33 @@ proc net_of {name} {
 }
 
 proc reconnect {iterm net} {
+  global undo
   set inst [$iterm getInst]
   set held [$inst isDoNotTouch]
   $inst setDoNotTouch 0
+  lappend undo [list $iterm [$iterm getNet]]
   mark_changed [$iterm getNet]
   $iterm disconnect
   $iterm connect $net
   mark_changed $net
   $inst setDoNotTouch $held
+}
+
+# Put every pin that reconnect moved since the list was emptied back on its old net
+proc undo_connections {} {
+  global undo
+  foreach entry [lreverse $undo] {
+    lassign $entry iterm net
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    if {$net ne "NULL"} {
+      $iterm connect $net
+    }
+    $inst setDoNotTouch $held
+  }
+  set undo {}
 }
 
 proc connect_logic {label group logic moves} {
@@ -354,15 +366,83 @@ proc connect_logic {label group logic moves} {
   }
 }
 
-connect_logic core $core_group $core_logic $core_moves
-connect_logic ring $ring_group $ring_logic $ring_moves
+# Give the worst setup slack at SS through the driver of each net that the core logic reads, in ps
+proc tap_slacks {} {
+  global block nets core_logic
+  set slacks [dict create]
+  foreach {role pattern inputs pin output} $core_logic {
+    foreach {input_pin name} $inputs {
+      if {![info exists nets($name)] || [dict exists $slacks $name]} {
+        continue
+      }
+      foreach iterm [[$block findNet $nets($name)] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          dict set slacks $name [get_property $driver slack_max]
+        }
+      }
+    }
+  }
+  return $slacks
+}
 
-# Put the spare flop on the nearest ungated leaf of core_clk
-set flop $spares_of(diverged)
-lassign [nearest_leaf [center $flop]] leaf leaf_distance
-reconnect [$flop findITerm CLK] $leaf
+# Time the taps of the start layout from its cells' places, as each candidate below is timed
+estimate_parasitics -placement
+set slacks_before [tap_slacks]
+
+# Put the core logic in the group whose taps cost the paths through them least at SS
+# The core logic taps nets of the self-test's paths from the INJECT synchronizers to the marker flops. The group
+# nearest by wire alone, in the south strip, hung 50 um of wire on the AND3 that drives the acting INJECT, and the
+# route stage then read -40.2 ps at SS (run metal-fix-layout-3). Each group is connected, timed from the cells'
+# places and disconnected again. A path may lose slack down to 50 ps, and anything it loses below that counts.
+proc connect_core {group} {
+  global core_logic core_moves spares_of flop leaf leaf_distance
+  connect_logic core $group $core_logic $core_moves
+  set flop $spares_of(diverged)
+  lassign [nearest_leaf [center $flop]] leaf leaf_distance
+  reconnect [$flop findITerm CLK] $leaf
+}
+
+set core_group ""
+set core_cost 1e9
+set changed_before [array get changed]
+set used_before $used
+foreach entry [rank_groups core $core_logic $core_moves {}] {
+  lassign $entry group score
+  set undo {}
+  connect_core $group
+  estimate_parasitics -placement
+  set cost 0.0
+  set costliest ""
+  dict for {name slack} [tap_slacks] {
+    set loss [expr {min([dict get $slacks_before $name], 50.0) - $slack}]
+    if {$loss > $cost} {
+      set cost $loss
+      set costliest $name
+    }
+  }
+  puts [format "map: core logic in group %s (score %.1f) costs %.1f ps at SS on the paths through %s" $group $score \
+    $cost [expr {$costliest eq "" ? "no tapped net" : $costliest}]]
+  if {$cost < $core_cost} {
+    set core_cost $cost
+    set core_group $group
+  }
+  undo_connections
+  array unset changed
+  array set changed $changed_before
+  set used $used_before
+}
+set undo {}
+connect_core $core_group
+puts [format "map: the core logic goes to group %s, at a cost of %.1f ps" $core_group $core_cost]
 puts [format "map: %s takes its clock from %s, %.1f um from the leaf's nearest pin" [$flop getName] [$leaf getName] \
   $leaf_distance]
+
+# Put the ring logic in the nearest other group
+# Its paths run on ring_clk, with ten times the core's period.
+set ring_group [lindex [rank_groups ring $ring_logic $ring_moves [list $core_group]] 0 0]
+connect_logic ring $ring_group $ring_logic $ring_moves
+puts "map: the ring logic goes to group $ring_group"
 
 # Check that each new net has one driver and a load
 foreach name [array names changed] {

@@ -191,7 +191,7 @@ SIGNOFF_CHECKS := tl1_bank-signoff+tl1_bank-eco-signoff+tl1_bank-1050-signoff \
   check-floorplan scan-sim xprop fault-inject formal formal-bad eco-equiv eco-equiv-1050 touch-count touch-count-bad \
   scan-sim-selftest scan-sim-bad-selftest xprop-selftest xprop-bad-selftest fault-inject-selftest fault-inject-bad-selftest \
   selftest-coverage selftest-coverage-bad window-divergence-selftest window-divergence-metal-fix id-probe id-probe-bad \
-  diverged-mutants diverged-mutants-bad bank-mutants bank-mutants-bad tl1_top-selftest-equiv tl1_top-selftest-equiv-bad tl1_top-selftest-bad \
+  diverged-mutants diverged-mutants-bad bank-mutants bank-mutants-bad flush-mutants tl1_top-selftest-equiv tl1_top-selftest-equiv-bad tl1_top-selftest-bad \
   touch-count-selftest flat-timing+flat-timing-eco+flat-timing-1050+flat-timing-selftest flat-timing-bad \
   flat-timing-bad-selftest port-clock+port-clock-eco+port-clock-1050+port-clock-selftest port-clock-bad \
   port-clock-bad-selftest check-vt check-vt-eco check-vt-1050 check-vt-selftest check-vt-bad check-vt-bad-selftest \

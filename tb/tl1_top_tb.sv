@@ -1557,6 +1557,7 @@ module tl1_top_tb;
     flush_after_cleared_divergence(0);
     flush_after_cleared_divergence(1);
     flush_after_id_difference();
+    flush_with_fault_set();
   endtask
 
   // Write FLUSH or MODE and wait for the hold of the request ports to start
@@ -1750,6 +1751,63 @@ module tl1_top_tb;
     drain(what, 300);
     mirror_check = 0;
     pair_gate = 0;
+    l2.version++;
+    set_mode(0);
+  endtask
+
+  // A FLUSH while the fault of an ID difference is set discards the requests in the banks, although their offers agree
+  task automatic flush_with_fault_set();
+    string what;
+    logic [35:0] line;
+    int unsigned a0_returns;
+    int unsigned b0_returns;
+    longint unsigned start;
+    int hold;
+    int waited;
+    what = "FLUSH with the fault of an ID difference set";
+    $display("[%0d] flush: %s", cycle, what);
+    next_id[2] = next_id[0];
+    next_id[3] = next_id[1];
+    set_mode(1);
+    flush_quiet();
+    l2_settings(2, 8, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+
+    // Same missing line on a0 and b0 under different IDs, its read held by L2
+    lockstep_fault_allowed = 1;
+    line = address(28'h0db0, 30, 2);
+    l2.manual = 1;
+    next_id[2] = next_id[0] + 6'd9;
+    push(0, line);
+    push(2, line);
+    wait_outstanding(1, 100, what);
+    waited = 0;
+    while (fault_lockstep !== 1'b1 && waited < 30) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(fault_lockstep === 1'b1, $sformatf("%s: fault_lockstep not raised by requests with different IDs", what));
+    next_id[2] = next_id[0];
+    a0_returns = returned_count[0];
+    b0_returns = returned_count[2];
+
+    // Flush with the fault set, then answer the read
+    start_hold(REG_FLUSH, 16'h1, what, start);
+    cycles(30);
+    check(req_ready === 4'b0000, $sformatf("%s: ready %b while the read is held", what, req_ready));
+    l2.manual = 0;
+    l2.release_all();
+    hold_length(start, 400, hold);
+    check(hold > 0, $sformatf("%s: request ports still held 400 cycles after the hold started", what));
+    $display("[%0d] %s: ports held for %0d cycles", cycle, what, hold);
+    wait_command_done(what);
+    check(returned_count[0] == a0_returns && returned_count[2] == b0_returns,
+          $sformatf("%s: %0d returns on a0 and %0d on b0 of the requests that the flush discards", what,
+                    returned_count[0] - a0_returns, returned_count[2] - b0_returns));
+    discard_outstanding();
+    clear_faults(2'b01);
+    reg_expect(REG_FAULT, 16'h1, 16'h0, what);
+    lockstep_fault_allowed = 0;
     l2.version++;
     set_mode(0);
   endtask

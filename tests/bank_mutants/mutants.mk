@@ -4,7 +4,8 @@ BANK_MUTANTS_BUILD := $(BUILD)/bank_mutants
 BANK_MUTANTS_DIR := tests/bank_mutants
 BANK_MUTANTS := $(addprefix $(BANK_MUTANTS_DIR)/,plru_set34.patch slot15_way2.patch)
 BANK_MUTANTS_BAD := $(BANK_MUTANTS_DIR)/bad_reordered_or.patch
-.PHONY: bank-mutants bank-mutants-bad
+FLUSH_MUTANTS := $(BANK_MUTANTS_DIR)/flush_fault_term.patch
+.PHONY: bank-mutants bank-mutants-bad flush-mutants
 
 # The cases that catch these mutants join the fill race run, so only that run is repeated. The DIVERGED check's runner
 # reads its run list when the recipe expands, which a target-specific value sets.
@@ -35,3 +36,10 @@ bank-mutants: tl1_top-metal-fix-src $(BANK_MUTANTS)
 bank-mutants-bad: tl1_top-metal-fix-src $(BANK_MUTANTS_BAD)
 	@$(call bank_mutant_rows,$(BANK_MUTANTS_BAD),$(BANK_MUTANTS_BUILD)/bad)
 	$(call mutant_verdict,$(BANK_MUTANTS_BAD),unchanged)
+
+# The flush's lockstep fault term of revision metal_fix's whole sign-off, copied by hand, against the flush run
+# The case that catches it flushes while the fault of an ID difference is set, with the pair's offers in step.
+flush-mutants: DIVERGED_RUNS := flush
+flush-mutants: tl1_top-metal-fix-src $(FLUSH_MUTANTS)
+	@$(call bank_mutant_rows,$(FLUSH_MUTANTS),$(BANK_MUTANTS_BUILD)/flush)
+	$(call mutant_verdict,$(FLUSH_MUTANTS),caught)

@@ -461,7 +461,8 @@ handoff-tl1_top-metal-fix: $(METAL_FIX_HANDOFF_INPUTS)
 	cp $(foreach mode,$(MODES),$(BUILD)/tl1_top_metal_fix/sdc/tl1_top.$(mode).sdc) $$folder/
 	cp $(METAL_FIX_FINAL)/tl1_top.sdc $$folder/tl1_top.func.written.sdc
 	cp eco/tl1_top_selftest/*.patch $$folder/eco/selftest/
-	cp $(wildcard eco/tl1_top_metal_fix/*.patch eco/tl1_top_metal_fix/*.tcl) $$folder/eco/metal_fix/
+	cp $(wildcard eco/tl1_top_metal_fix/*.patch) $(addprefix eco/tl1_top_metal_fix/,$(addsuffix .tcl,$(METAL_FIX_STAGES) base_layers)) \
+	  $$folder/eco/metal_fix/
 
 	echo "spare cells used and left"
 	python3 scripts/spare_lists.py --spares $(METAL_FIX_START_SPARES) --used $(METAL_FIX_SPARES_USED) \

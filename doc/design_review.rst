@@ -190,7 +190,7 @@ Revision selftest
      - minor
      - At most one INJECT is kept during a flush. The new logic is counted from a synthesis of the
        patched RTL first, and the touch limit is 2 % beyond the grade, within 4 % since the base.
-     - touch count of the revision (``make touch-count-selftest``), run selftest-layout-4. It misses the 2 % and stands in ``signoff/pending``.
+     - touch count of the revision (``make touch-count-selftest``), runs selftest-layout-4 and mend-selftest-6. It misses the 2 % and stands in ``signoff/pending``.
 
 Revision metal_fix
 ------------------
@@ -211,8 +211,8 @@ Revision metal_fix
      - serious
      - Leaf nets that the router rewires are routed again with their sinks unchanged. A register
        moves to another leaf net only as an exception named in the frozen check with its reason.
-     - the revision's whole sign-off (its frozen check of the clock tree, with the four moved
-       registers named), and the port clock after each layout stage and in ``make port-clock-metal-fix``
+     - the revision's whole sign-off (its frozen check of the clock tree, with the spare flop as its
+       one named exception), and the port clock after each layout stage and in ``make port-clock-metal-fix``
        (records metal-fix-layout-1 and -2)
    * - M2
      - The spare flop of DIVERGED hangs on a gated leaf net. In a cycle in which that gate is

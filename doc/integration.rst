@@ -512,31 +512,31 @@ power grid and the clock tree are the same in every revision.
    * - resized
      - 0
      - 0
-     - 6
+     - 2
    * - Vt-swapped
      - 0
      - 0
-     - 61
+     - 2
    * - resized and Vt-swapped
      - 0
      - 0
-     - 3
+     - 0
    * - moved (also resized or Vt-swapped)
      - 0
      - 0
-     - 3
+     - 1
    * - removed
      - 0
      - 0
      - 0
    * - touched, of the base's instances
      - 0 of 26,180
-     - 0 of 17,324
-     - 70 of 17,324 (0.40 %)
+     - 0 of 17,556
+     - 4 of 17,556 (0.02 %)
    * - limit (4 %)
      - 1,047
-     - 692
-     - 692
+     - 702
+     - 702
 
 Each level had one round in each ECO revision. The bank meets 1.05 GHz as routed, so both of its
 rounds changed nothing, and the top meets 1.0 GHz as routed, so its 1.0 GHz round changed nothing.
@@ -545,18 +545,13 @@ timing counts the port budgets from the mean clock arrival over the banks' regis
 the specification, section Timing and Vt plan). If your chip counts the budgets from the top's own
 registers, the inputs keep that time to spare.
 
-The figures above are those of the layouts made from the RTL with the two changes of the
-specification's section RTL freeze. Revisions ``selftest`` and ``metal_fix`` below are described as
-release 1.3 delivered them, from the RTL before those changes.
-
 Revision ``selftest`` is the 1.05 GHz grade's top with the comparator self-test and the spare cells added by a
 functional ECO, with the grade's bank. Its pins, outline, macros, power grid and clock tree above the leaves are the
-grade's, its LEF is the same file as the grade's (compared on the views of selftest-layout-4), and it takes the
+grade's, its LEF is the same file as the grade's (compared on the views of mend-selftest-6), and it takes the
 grade's constraints at 952.38 ps. Its netlist, SPEF, Liberty and GDS differ from the grade's, and its hand-off folder also holds the list
 of spare cells with their cell, place and group (``tl1_top.spares.txt``), the ECO's stage scripts and patches, and
-each stage's changes and figures. The revision is not signed off: two of the project's own checks miss (see the
-README), and you should read its port clock spread on the req_b0 registers (30.3 ps at SS) against your own skew
-budget for the request ports.
+each stage's changes and figures. The revision is not signed off: two of the project's own checks miss, the touch
+count beyond the grade and the window divergence that revision ``metal_fix`` repairs (see the README).
 
 Revision ``metal_fix`` is revision ``selftest`` with DIVERGED, which keeps a real divergence that
 follows a passed self-test visible through the clear, and with the revision code 2 in the ID
@@ -564,11 +559,11 @@ register (see the specification, section Revision metal_fix). It is made in the 
 alone. Every cell of revision ``selftest``'s layout keeps its place, master and orientation, fill
 included, and the new logic is made of revision ``selftest``'s spare cells. Its ports, pins, pin
 order, outline and clock tree are revision ``selftest``'s, apart from one spare flop that joins a
-``core_clk`` leaf net and four req_b0 port registers that move to a later leaf net of their group.
+``core_clk`` leaf net.
 The base layers of its GDS equal revision ``selftest``'s, and only metal and via layers differ.
 The layer listing of its hand-off (``tl1_top.mask_layers.txt``) names the layers that differ, and
 those are the masks that the stepping changes: M2 to M7 and V1 to V6, 12 of the 38 layers, in the
-hand-off of record metal-fix-checks-1 and of release 1.3 (record release-6). M1 and every layer below it are unchanged. The hand-off
+comparison of record mend-checks-2, as in the hand-off of release 1.3. M1 and every layer below it are unchanged. The hand-off
 also lists the spare cells that the revision uses and those it leaves. It keeps the grade's bank and takes the grade's
 constraints at 952.38 ps. You receive the same set of views as for revision ``selftest``, written
 from the revision's own layout. Drive it with the controller sequences of this guide, which suit
@@ -602,12 +597,11 @@ the rules that stock blocks also break. The windows that were not drawn were not
      - 231 of 1,152, with a fourth seed
      - 231 of 1,152, with a fifth seed
 
-The bank's layout is the same in every revision, so the runs of release 1.3 together have drawn 76
-of its 198 windows. The top's layouts differ in at most 780 instances (the self-test revision's
-touched and spare cells against the base), and the first four runs together have drawn 498 of its
-1,152 windows, 571 with revision ``metal_fix``'s run, whose layout differs from the self-test
-revision's in metal and via layers only. Of revision ``metal_fix``'s 112 changed nets, 104 have wires in a window
-that its own run drew; the other eight, the DIVERGED logic's nets in spare group 10, lie in none.
+The bank's layout is the same in every revision, so its three whole sign-offs of record signoff-mend-bank-2
+together have drawn 76 of its 198 windows. The top's layouts differ in at most 869 instances (the self-test
+revision's 645 touched and 224 spare cells against the base), and its five whole sign-offs together have drawn 579
+of its 1,152 windows. Of the 245 nets that revision ``metal_fix`` changes, 228 have wires in a window that its own
+run drew; the other 17, the DIVERGED logic's own nets and tie nets of spare groups among them, lie in none.
 
 The kit has no layout of the SRAMs, so DRC and LVS take them as black boxes with their LEF pins.
 The kit has no LVS deck either, so LVS traces the GDS's metal and vias to the cells' pins and

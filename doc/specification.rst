@@ -511,8 +511,13 @@ timing view gives, to between 8 ps and one buffer before the strip's mean arriva
 partitions' scan outputs need that lead at 1.05 GHz. The SRAM clock pins hang on the register tree,
 with no separate macro tree. A bank's SRAMs are fed from the nearest inner net above the register
 leaves, and each staging SRAM from the inner net whose arrival is nearest the mean arrival of its
-write registers, so that hold on its write data needs few buffers. Clock gates gate the queue
-entries and the other wide enabled registers.
+write registers, so that hold on its write data needs few buffers. The port skew check judges the
+registers behind each port group (each request port, each return port and the AXI ports) against
+the group's own mean arrival. After the tree is built, the clock tree stage upsizes the buffers
+above a group's latest top register, one size at a time from the buffer above its leaf, until every
+top register of the group arrives within 20 ps of their mean at the slow corner. The remaining
+10 ps of the 30 ps limit is left for the routed wires. Clock gates gate the queue entries and the
+other wide enabled registers.
 
 Floorplan
 ---------
@@ -824,9 +829,8 @@ that reason. The 1.0 GHz revision and the 1.05 GHz grade leave the RTL as it is.
 and revision ``metal_fix`` by one more patch applied after it (section Revision metal_fix).
 
 Two changes to the top's RTL followed, each for a testbench case that failed on the frozen RTL. The
-three speed revisions and revision ``selftest`` are built again from the changed RTL. The patches
-of revisions ``selftest`` and ``metal_fix`` apply to it, and revision ``metal_fix`` is not yet laid
-out again from it (section Revision selftest).
+three speed revisions and revisions ``selftest`` and ``metal_fix`` are built again from the changed
+RTL, to which the patches of revisions ``selftest`` and ``metal_fix`` apply.
 
 .. list-table::
    :header-rows: 1
@@ -858,13 +862,10 @@ group of one pair and watches ``fault_lockstep`` rise. The banks, the frozen RTL
 revisions are unchanged. The RTL and testbench changes are patches that make applies to a copy of
 the sources, and the layout change is a functional ECO on the grade's routed database.
 
-The layout figures of this section and of section Revision metal_fix are those of release 1.3
-(commit 40e59f2), whose RTL precedes the two changes listed in section RTL freeze. Both revisions'
-patches apply to the changed RTL and their benches pass on it. Revision ``selftest`` is laid out
-again on the grade of the changed RTL, with its new cells kept out of the corner above staging SRAM
-0 while they are legalized, where the grade's routing is full; that layout touches 662 instances
-beyond the grade and 732 since the base, over both touch limits. Revision ``metal_fix`` is not laid
-out again (run records).
+The grade's routing fills the band between each staging SRAM and the partitions, where the fill
+buses leave the SRAMs' pin edges. The netlist update's new cells are therefore kept out of the
+corners beside both pin edges while they are legalized, and the update's new loads of an input
+port are moved behind the port's buffer.
 
 Register and command
 ~~~~~~~~~~~~~~~~~~~~
@@ -1102,9 +1103,8 @@ in all.
 .. figure:: selftest_layout.png
 
    The revision's top: partitions and staging SRAMs in grey, the grade's cells in dark grey, the
-   335 added cells (blue) and the 16 spare groups (red) drawn as 2.4 um markers. The picture is
-   made by ``make tl1_top-selftest-picture`` from the final layout of signoff-top-selftest-2, which
-   release-5 rebuilt byte for byte.
+   492 new cells (blue) and the 16 spare groups (red) drawn as 2.4 um markers. The picture is
+   made by ``make tl1_top-selftest-picture`` from the final layout of run mend-selftest-6.
 
 The 224 cells take about 21 um2, 0.1 % of the free area. Their names begin with ``spare_``, their
 outputs are open, and the gates and tie cells are dont-touch. The flops are not, because a
@@ -1117,8 +1117,8 @@ ECO rules
 
 The change keeps the ports, pins, pin order, outline, macros, power grid and the clock tree above
 the leaves. New flops hang on existing leaf nets of their clock. The new logic and its timing
-repair touch at most 2 % of the top's instances (331 of 16,572) beyond the grade, spare cells
-counted apart, and the top stays within 4 % (662) since the base with the timing rounds included.
+repair touch at most 2 % of the top's instances (351 of 17,556) beyond the grade, spare cells
+counted apart, and the top stays within 4 % (702) since the base with the timing rounds included.
 The SLVT cap, the port clock check, flat timing, the IR share and the equivalence of the final
 netlist to the synthesis of the patched RTL hold as for the speed revisions.
 
@@ -1321,9 +1321,9 @@ Layout
 
 DIVERGED is held in one of revision ``selftest``'s spare ``SDFHx1`` flops. Its clock pin moves
 from its group's tie net to an ungated ``core_clk`` leaf net. A flop on a gated leaf net would miss
-the edge at which a difference arrives whenever its gate is closed. The flop is chosen by its
-distance to an ungated leaf net, and the clock slew at its pin must meet the sign-off's limit at
-every corner before routing. Its scan input and scan enable stay tied low, so it stands on no
+the edge at which a difference arrives whenever its gate is closed. The flop joins the ungated leaf
+net nearest to it, and the clock slew at its pin must meet the sign-off's limit at every corner
+before routing. Its scan input and scan enable stay tied low, so it stands on no
 scan chain and loads its functional input at every clock edge, shift clocks included. Apart from
 the reset synchronizers' flops, which no revision scans, it is the one flop of the revision's
 logic outside the chains.
@@ -1331,26 +1331,22 @@ logic outside the chains.
 The logic of DIVERGED, of the held clear and of the new revision code is built from the cells of
 revision ``selftest``'s spare groups, joined by new wires and vias. No cell is added,
 removed, resized or moved, fill included, so the base layers equal revision ``selftest``'s. The
-clock tree keeps its buffers and its wires above the leaves. The spare flop joins
-``clknet_leaf_46``, 3.3 um from its nearest pin. The req_b0 leaf net that revision ``selftest``'s
-routing rewired, ``clknet_leaf_41``, is routed again with its sinks unchanged. That leaves the
-req_b0 port registers' clock 30.3 ps from their group's mean at SS, as in revision ``selftest``,
-because the change lies above the leaves: every top leaf of ``core_clk`` arrives about 1.3 ps
-earlier than in the grade, against 0.3 ps for the partitions' registers, and the group's latest
-register is a partition's. The layout therefore moves the four earliest req_b0 port registers to
-``clknet_leaf_37``, the leaf of the group's latest registers, 10 um away, which brings the
-group to 28.9 ps. The sign-off's frozen check names the spare flop and the four moved registers as
-the clock tree's exceptions, each with its reason. The port clock is measured after each layout
-stage, and the final netlist must prove equal to the synthesis of the RTL with both revisions'
-patches.
+clock tree keeps its buffers and its wires above the leaves. The core logic taps nets on the
+self-test's paths from the INJECT synchronizers to the marker flops, which have little slack at
+1.05 GHz. Its group is therefore the one whose taps cost those paths least at SS, each group being
+connected, timed from the cells' places and disconnected in turn, and the ring logic takes the
+nearest other group. The spare flop joins ``clknet_leaf_75_clock_trunk_net_3``, 12.2 um from its
+nearest pin, and its clock slew at every corner lies within 0.4 ps of the worst of the leaf's
+other sinks. The sign-off's frozen check names the spare flop as the clock tree's one exception,
+with its reason. The port clock is measured after each layout stage, and the final netlist must
+prove equal to the synthesis of the RTL with both revisions' patches.
 
 .. figure:: metal_fix_layout.png
 
-   Revision ``metal_fix``'s top: the 13 spare cells that it uses and the four moved req_b0 port
-   registers (green) over revision ``selftest``'s spare groups (red), drawn as 2.4 um markers. The
-   core logic is in group 10 and the ID logic in group 12, both in the channel between partitions 2
-   and 1, and the moved registers lie at the south strip's west side. The picture is made by ``make
-   tl1_top-metal-fix-picture`` from the final layout of signoff-top-metal-fix-2.
+   Revision ``metal_fix``'s top: the 13 spare cells that it uses (green) over revision
+   ``selftest``'s spare groups (red), drawn as 2.4 um markers. The core logic is in group 10 and the
+   ID logic in group 12, both in the channel between partitions 2 and 1. The picture is made by
+   ``make tl1_top-metal-fix-picture`` from the final layout of run metal-fix-layout-4.
 
 What stays
 ~~~~~~~~~~

@@ -26,6 +26,9 @@ selftest_stamp = $(call stamp,$(SELFTEST),$(1))
 selftest_env = $(call router_env,tl1_top,$(SELFTEST_BUILD)/$(1)) CORE_PERIOD=$(SELFTEST_PERIOD) \
   BANK_VIEWS=$(abspath $(SELFTEST_BANK_VIEWS)) ECO_DIR=$(abspath $(ECO_DIR)) SDC_FILE=$(abspath $(SELFTEST_SDC))
 
+# The insert stage takes the patched synthesis's netlist
+$(SELFTEST_BUILD)/synth/netlist.v: $(call selftest_stamp,synth)
+
 # Layout each stage starts from, and the stage before it
 selftest_input_insert = $(SELFTEST_START)
 selftest_input_spares = $(SELFTEST_BUILD)/insert/tl1_top.odb
@@ -116,7 +119,7 @@ endef
 
 # One stage from the layout of the stage before
 define selftest_stage_rule
-$(call selftest_stamp,$(1)): $(if $(selftest_before_$(1)),$(call selftest_stamp,$(selftest_before_$(1)))) force
+$(call selftest_stamp,$(1)): $(if $(selftest_before_$(1)),$(call selftest_stamp,$(selftest_before_$(1))),$(SELFTEST_NETLIST)) force
 	$$(selftest_period_check)
 	$$(call stage_begin,$$(call selftest_stamp,$(1)),$(selftest_input_$(1)) $(SELFTEST_COMMON) $(SELFTEST_DIR)/$(1).tcl \
 	  $(SELFTEST_SDC) $(SELFTEST_BANK_FILES) $(selftest_inputs_$(1)),period=$(SELFTEST_PERIOD) $(selftest_settings_$(1)),\

@@ -6,6 +6,8 @@ FORMAL_BUILD := $(BUILD)/formal
 FORMAL_RUN := tests/formal/run_proof.sh
 FORMAL_MUTANT := $(FORMAL_BUILD)/survivor/tl1_bank_lookup_mutant.sv
 FORMAL_OBSERVABLE := $(FORMAL_BUILD)/observable/tl1_bank_lookup_mutant.sv
+FORMAL_SKID := $(FORMAL_BUILD)/skid_survivor/tl1_bank_lookup_mutant.sv
+FORMAL_SKID_OBSERVABLE := $(FORMAL_BUILD)/skid_observable/tl1_bank_lookup_mutant.sv
 FORMAL_BROKEN := $(addprefix $(FORMAL_BUILD)/broken/,tl1_bank_queue.sv tl1_miss_tracker.sv tl1_top.sv)
 FORMAL_STATUS := $(addprefix $(FORMAL_BUILD)/status_survivor/,tl1_sync_status.sv tl1_command_cdc_mutant.sv)
 FORMAL_STATUS_OBSERVABLE := $(addprefix $(FORMAL_BUILD)/status_observable/,tl1_sync_status.sv tl1_command_cdc_mutant.sv)
@@ -32,6 +34,22 @@ $(FORMAL_OBSERVABLE): rtl/tl1_bank_lookup.sv tests/formal/formal.mk
 	@mkdir -p $(@D)
 	sed -e 's/^module tl1_bank_lookup$$/module tl1_bank_lookup_mutant/' -e '/^        s3_hit <= hit;$$/d' $< > $@
 	$(call formal_edit_check,$<,$@,3)
+
+# Copy the lookup with a push into an empty skid also writing entry 1's address, as the surviving mutant of revision
+# metal_fix's draw has it
+$(FORMAL_SKID): rtl/tl1_bank_lookup.sv tests/formal/formal.mk
+	@mkdir -p $(@D)
+	sed -e 's/^module tl1_bank_lookup$$/module tl1_bank_lookup_mutant/' \
+	  -e 's/^        skid_addr_next\[0\] = req_addr;$$/&\n        skid_addr_next[1] = req_addr;/' $< > $@
+	$(call formal_edit_check,$<,$@,3)
+
+# Copy the lookup with a push into an empty skid writing entry 1's address instead of entry 0's, a mutant that the
+# ports show
+$(FORMAL_SKID_OBSERVABLE): rtl/tl1_bank_lookup.sv tests/formal/formal.mk
+	@mkdir -p $(@D)
+	sed -e 's/^module tl1_bank_lookup$$/module tl1_bank_lookup_mutant/' \
+	  -e 's/^        skid_addr_next\[0\] = req_addr;$$/        skid_addr_next[1] = req_addr;/' $< > $@
+	$(call formal_edit_check,$<,$@,4)
 
 # Copy the synchronizer with its second flop loading the first during reset too, as the surviving mutant of the
 # status crossing has it
@@ -81,13 +99,15 @@ formal_drain_lines = grep -qF 'assign fill_busy = crossbar_read | read_valid | (
 # Prove the queue pointers, the lookup and the status crossing against their surviving mutants and the fill drain
 # terms
 # The fill drain proof restates the top's fill term, so it runs only while the lines it stands for are unchanged.
-formal: $(FORMAL_MUTANT) $(FORMAL_STATUS)
+formal: $(FORMAL_MUTANT) $(FORMAL_SKID) $(FORMAL_STATUS)
 	@start=$$(date +%s)
 	failed=0
 	$(FORMAL_RUN) "queue pointers" tests/formal/queue_pointers.sby rtl $(FORMAL_BUILD)/queue_pointers PASS \
 	  || failed=$$((failed + 1))
 	FORMAL_COPY=$(dir $(FORMAL_MUTANT)) $(FORMAL_RUN) "lookup against its surviving mutant" \
 	  tests/formal/lookup_miter.sby survivor $(FORMAL_BUILD)/lookup_miter PASS || failed=$$((failed + 1))
+	FORMAL_COPY=$(dir $(FORMAL_SKID)) $(FORMAL_RUN) "lookup against its surviving skid mutant, every output in every cycle" \
+	  tests/formal/lookup_miter.sby survivor_skid $(FORMAL_BUILD)/lookup_skid PASS || failed=$$((failed + 1))
 	FORMAL_COPY=$(FORMAL_BUILD)/status_survivor $(FORMAL_RUN) "status crossing against its surviving mutant" \
 	  tests/formal/status_sync_miter.sby survivor $(FORMAL_BUILD)/status_sync_miter PASS || failed=$$((failed + 1))
 
@@ -102,15 +122,15 @@ formal: $(FORMAL_MUTANT) $(FORMAL_STATUS)
 
 	seconds=$$(( $$(date +%s) - start ))
 	if [ $$failed -eq 0 ]; then
-	  echo "formal: pass, 4 of 4 proved in $$seconds s"
+	  echo "formal: pass, 5 of 5 proved in $$seconds s"
 	else
-	  echo "formal: FAIL, $$failed of 4 not proved, in $$seconds s"
+	  echo "formal: FAIL, $$failed of 5 not proved, in $$seconds s"
 	  exit 1
 	fi
 
 # Show each proof failing on a broken or observable copy, the mutant's hit bit differing when every cycle is compared,
 # and the line check refusing the top's mutant
-formal-bad: $(FORMAL_MUTANT) $(FORMAL_OBSERVABLE) $(FORMAL_BROKEN) $(FORMAL_STATUS_OBSERVABLE)
+formal-bad: $(FORMAL_MUTANT) $(FORMAL_OBSERVABLE) $(FORMAL_SKID_OBSERVABLE) $(FORMAL_BROKEN) $(FORMAL_STATUS_OBSERVABLE)
 	@start=$$(date +%s)
 	failed=0
 	FORMAL_COPY=$(FORMAL_BUILD)/broken $(FORMAL_RUN) "queue pointers, head wrapping at 31" \
@@ -118,6 +138,9 @@ formal-bad: $(FORMAL_MUTANT) $(FORMAL_OBSERVABLE) $(FORMAL_BROKEN) $(FORMAL_STAT
 	  || failed=$$((failed + 1))
 	FORMAL_COPY=$(dir $(FORMAL_OBSERVABLE)) $(FORMAL_RUN) "lookup against an observable mutant" \
 	  tests/formal/lookup_miter.sby observable $(FORMAL_BUILD)/bad/lookup_observable FAIL hit_equal \
+	  || failed=$$((failed + 1))
+	FORMAL_COPY=$(dir $(FORMAL_SKID_OBSERVABLE)) $(FORMAL_RUN) "lookup against an observable skid mutant" \
+	  tests/formal/lookup_miter.sby survivor_every_cycle $(FORMAL_BUILD)/bad/lookup_skid_observable FAIL skid_equal \
 	  || failed=$$((failed + 1))
 	FORMAL_COPY=$(dir $(FORMAL_MUTANT)) $(FORMAL_RUN) "surviving mutant, hit compared in every cycle" \
 	  tests/formal/lookup_miter.sby survivor_every_cycle $(FORMAL_BUILD)/bad/lookup_every_cycle FAIL hit_equal \
@@ -139,8 +162,8 @@ formal-bad: $(FORMAL_MUTANT) $(FORMAL_OBSERVABLE) $(FORMAL_BROKEN) $(FORMAL_STAT
 
 	seconds=$$(( $$(date +%s) - start ))
 	if [ $$failed -eq 0 ]; then
-	  echo "formal-bad: pass, 6 of 6 bad inputs refused, in $$seconds s"
+	  echo "formal-bad: pass, 7 of 7 bad inputs refused, in $$seconds s"
 	else
-	  echo "formal-bad: FAIL, $$failed of 6 bad inputs taken, in $$seconds s"
+	  echo "formal-bad: FAIL, $$failed of 7 bad inputs taken, in $$seconds s"
 	  exit 1
 	fi

@@ -86,12 +86,18 @@ module lookup_miter
   end
 
   // Hold every other register equal too, which makes the comparison inductive
+  // A skid entry is compared only while it is valid, since nothing reads the address or ID of an empty entry, and
+  // entry 1 is valid only behind entry 0.
   always_comb begin
     if (started) begin
       line_state_equal: assert (u_original.valid == u_mutant.valid && u_original.pending == u_mutant.pending
                                 && u_original.plru == u_mutant.plru);
-      skid_equal: assert (u_original.skid_valid == u_mutant.skid_valid && u_original.skid_addr == u_mutant.skid_addr
-                          && u_original.skid_id == u_mutant.skid_id);
+      skid_equal: assert (u_original.skid_valid == u_mutant.skid_valid
+                          && (!u_original.skid_valid[1] || u_original.skid_valid[0])
+                          && (!u_original.skid_valid[0] || u_original.skid_addr[0] == u_mutant.skid_addr[0]
+                              && u_original.skid_id[0] == u_mutant.skid_id[0])
+                          && (!u_original.skid_valid[1] || u_original.skid_addr[1] == u_mutant.skid_addr[1]
+                              && u_original.skid_id[1] == u_mutant.skid_id[1]));
       s2_equal: assert (u_original.s2_valid == u_mutant.s2_valid && u_original.s2_fresh == u_mutant.s2_fresh
                         && u_original.s2_addr == u_mutant.s2_addr && u_original.s2_id == u_mutant.s2_id);
       s3_equal: assert (u_original.s3_allocate == u_mutant.s3_allocate && u_original.s3_set == u_mutant.s3_set

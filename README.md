@@ -146,9 +146,9 @@ working build; `make signoff` from a clean checkout has not yet run on the mende
 closes); the release run and hand-off of the mended RTL, which no session has made yet. The flush case that catches
 revision `metal_fix`'s surviving flush mutant was added after the whole sign-offs had started, so their bench,
 coverage and mutant figures come from the bench before it; a bench-only sign-off of the base and of revision
-`selftest` passes with it. The survivor of revision `metal_fix`'s draw in bank 0's lookup skid has no case: a
-hand-made copy of the sign-off's description of it is caught by 10 of 11 runs, so the sign-off's mutant differs from
-that reading, and it was not analysed further. DIVERGED itself is outside the self-test and the scan chains, so a
+`selftest` passes with it. The other survivor of revision `metal_fix`'s draw, in bank 0's lookup skid, writes the
+address of an empty skid entry, which nothing reads, and `make formal` proves that a copy of the lookup with it gives
+every output unchanged in every cycle. DIVERGED itself is outside the self-test and the scan chains, so a
 stuck DIVERGED would reopen the window unseen. The lookup and miss groups are never planted alone, since no request
 at the ports makes a difference there without one in the port group. The sign-off's DRC drew 231 of the top's 1,152
 windows for revision `metal_fix`, and 17 of the 245 nets that the stepping changes, the DIVERGED logic's own among
@@ -191,7 +191,7 @@ failed checks. Other targets
 | `make tl1_bank-<rev>-gds`, `make tl1_top-<rev>-gds` | an ECO revision: its rounds, final views and GDS, into `build/<level>_<rev>/` |
 | `make eco-equiv`, `make eco-equiv-1050` | proves each ECO round equal to the base's routed netlist |
 | `make touch-count` | counts the instances that every ECO round touched since the base, against 4 %, and compares the frozen outline, pins, macros, grid and clock tree |
-| `make formal`, `make formal-bad` | proves the queue pointers' range and the two kept mutant judgements, and shows each proof failing on a broken copy |
+| `make formal`, `make formal-bad` | proves the queue pointers' range and that four surviving mutants change no output (the lookup's hit register and its skid, the status synchronizer's reset, the flush's fill term), and shows each proof failing on a broken copy |
 | `make model` | checks the two protocol models in `model/` (outside CI) |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make flat-timing`, `make flat-timing-<rev>` | times the top with the four banks' routed netlists linked in, from the sign-off runs' netlists and parasitics, both modes at SS and FF |

@@ -104,10 +104,10 @@ spare flop as its one named exception, and counts 0 cells added, removed, resize
 mended RTL gives **SIGNOFF PASS** (signoff-mend-metal-fix-1, 30 checks), and its own checks pass (record
 mend-checks-2), on the working build; no release holds this layout yet.
 
-Every figure below comes from the layouts that make built on commit c7deaf9 from an empty build folder (runs
-mend-top-12, mend-selftest-6 and metal-fix-layout-4), their whole sign-offs (signoff-mend-bank-2 and
-signoff-mend-top-5 to -7, signoff-mend-selftest-2 and signoff-mend-metal-fix-1, the tops with `--record`) and the own checks run on them (record mend-checks-2). The run
-records are in `runs/`.
+Every figure below comes from the layouts that make built from an empty build folder with the layout scripts as
+they stand from commit c7deaf9 on (runs mend-top-12, mend-selftest-6 and metal-fix-layout-4), their whole
+sign-offs (signoff-mend-bank-2, signoff-mend-top-5 to -7, signoff-mend-selftest-2 and signoff-mend-metal-fix-1, the
+tops with `--record`) and the own checks run on them (record mend-checks-2). The run records are in `runs/`.
 
 | Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade | Self-test revision, 1.05 GHz | Revision metal_fix, 1.05 GHz |
 |---|---|---|---|---|---|---|
@@ -139,17 +139,17 @@ patched copies; the formal proofs; the eight whole sign-offs of the three speed 
 revisions `selftest` and `metal_fix` (SIGNOFF PASS); flat timing, the port clock, IR share, SLVT, the touch count and
 the equivalence of both rounds, the floorplan check, the scan shift, the four-state reset and the fault injection on
 them; the window divergence case (8 of 8), the ID probe, the DIVERGED, bank and flush mutant sets and the stuck-fault
-coverage table on the patched copies. Revision `metal_fix` passes its whole sign-off and every own check on the
+coverage table on the patched copies. The survivor of revision `metal_fix`'s draw in bank 0's lookup skid writes
+the address of an empty skid entry, which nothing reads, and `make formal` proves that a copy of the lookup with it
+gives every output unchanged in every cycle. Revision `metal_fix` passes its whole sign-off and every own check on the
 working build; `make signoff` from a clean checkout has not yet run on the mended RTL.
 **Open:** revision `selftest`'s touch count beyond the grade (641 against 351, row `touch-count-selftest` of
 `signoff/pending`) and its window divergence (row `window-divergence-selftest`, the hole that revision `metal_fix`
 closes); the release run and hand-off of the mended RTL, which no session has made yet. The flush case that catches
 revision `metal_fix`'s surviving flush mutant was added after the whole sign-offs had started, so their bench,
 coverage and mutant figures come from the bench before it; a bench-only sign-off of the base and of revision
-`selftest` passes with it. The other survivor of revision `metal_fix`'s draw, in bank 0's lookup skid, writes the
-address of an empty skid entry, which nothing reads, and `make formal` proves that a copy of the lookup with it gives
-every output unchanged in every cycle. DIVERGED itself is outside the self-test and the scan chains, so a
-stuck DIVERGED would reopen the window unseen. The lookup and miss groups are never planted alone, since no request
+`selftest` passes with it. DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would
+reopen the window unseen. The lookup and miss groups are never planted alone, since no request
 at the ports makes a difference there without one in the port group. The sign-off's DRC drew 231 of the top's 1,152
 windows for revision `metal_fix`, and 17 of the 245 nets that the stepping changes, the DIVERGED logic's own among
 them, lie in none of them (`make drc-windows-metal-fix`).

@@ -126,7 +126,7 @@ tops with `--record`) and the own checks run on them (record mend-checks-2). The
 | SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 8.07 % / 1.36 % | 0.24 % / 8.07 % / 1.36 % | 0.24 % / 8.08 % / 1.36 % | 0.24 % / 7.81 % / 1.36 % | 0.24 % / 7.81 % / 1.36 % |
 | ECO touch count, since the base | at most 4 % of a level's instances |  | bank 0 of 26,180, top 0 of 17,556 (the round keeps the base) | bank 0, top 4 of 17,556 (0.02 %) | top 645 of 17,556 (3.67 %); beyond the grade **641 (3.65 %) against 2 % (351): miss**, pending | no touch budget: a metal-only stepping, 0 cells added, removed, resized or moved and 231 nets rerouted against revision `selftest` (frozen check) |
 | Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the touch count | the same dies, by the frozen check and the touch count | the same die, by the frozen check | the same die, by the frozen check |
-| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw) | top 100 % / 100 % (patched RTL, a fourth draw) | top 96.7 % / 95 % (doubly patched RTL, seed 4) |
+| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw) | top 100 % / 100 % (patched RTL, a fourth draw) | top 96.7 % / 95 % (doubly patched RTL, seed 4); 100 % / 95 % with the flush case (mutants-mend-metal-fix-1) |
 | Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same | top 100 % / 99.6 % (patched RTL) | top 100 % / 99.6 % (doubly patched RTL) |
 | DRC, LVS | no error beyond a stock block's; antennas not checked, since the kit defines no antenna rules | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels; own checks pass | SIGNOFF PASS at both levels; own checks pass | SIGNOFF PASS at both levels; own checks pass | SIGNOFF PASS; not signed off, two own checks miss | SIGNOFF PASS; own checks pass |
@@ -148,7 +148,8 @@ working build; `make signoff` from a clean checkout has not yet run on the mende
 closes); the release run and hand-off of the mended RTL, which no session has made yet. The flush case that catches
 revision `metal_fix`'s surviving flush mutant was added after the whole sign-offs had started, so their bench,
 coverage and mutant figures come from the bench before it; a bench-only sign-off of the base and of revision
-`selftest` passes with it. DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would
+`selftest` passes with it, and revision `metal_fix`'s draw run again with it catches 30 of 30 and 19 of 20, the skid
+survivor the one left. DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would
 reopen the window unseen. The lookup and miss groups are never planted alone, since no request
 at the ports makes a difference there without one in the port group. The sign-off's DRC drew 231 of the top's 1,152
 windows for revision `metal_fix`, and 17 of the 245 nets that the stepping changes, the DIVERGED logic's own among

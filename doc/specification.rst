@@ -738,9 +738,9 @@ on the router's extraction before and after its changes.
 
 The bank's round changes nothing. The base flow repaired setup against 1.0 GHz, so the routed
 bank meets it with 60 ps to spare, and hold is the base's. The top's round changes nothing either.
-The top meets 1.0 GHz by 23.7 ps in the router's extraction and by 20.8 ps in flat timing across
+The top meets 1.0 GHz by 24.6 ps in the router's extraction and by 23.7 ps in flat timing across
 the levels, which counts the port budgets from the mean clock arrival over the banks' registers as
-well, and hold by 8.3 ps. A repair to a 40 ps setup margin changed no cell on an earlier layout but
+well, and hold by 6.4 ps. A repair to a 40 ps setup margin changed no cell on an earlier layout but
 took the wires off 162 nets, and routing them again rewired clock nets above the leaves, which a
 round may not do, so the round keeps the routed base as the revision's layout.
 
@@ -762,12 +762,12 @@ round may not do, so the round keeps the routed base as the revision's layout.
      - +60.1 ps
      - +7.1 ps
    * - top
-     - 17,324
+     - 17,556
      - 0
-     - 0 of 692
-     - 11.54 %
-     - +23.7 ps
-     - +8.3 ps
+     - 0 of 702
+     - 8.07 %
+     - +24.6 ps
+     - +6.4 ps
 
 The slack figures in the table are the router's, at SS for setup and FF for hold. The touch count
 compares the base's and the last round's databases (``make touch-count``), and leaves out taps and
@@ -781,9 +781,9 @@ and at the top with the partitions' netlists included.
 **The 1.05 GHz grade.** The grade runs ``core_clk`` at 952.38 ps with the same limits, and is built by one more
 round at each level on the 1.0 GHz revision's final layout. Its rounds obey the rules above, and the 4 % counts
 the rounds of both revisions together, compared with the routed base after every round. The bank keeps +13.9 ps
-at 952.38 ps and its round changes nothing. The top starts at +1.3 ps alone, and flat timing gives +0.7 ps on
-``axi_rdata`` into ``u_axi_read.beat_data`` where the top with the banks' views gives +5.3 ps. The top's round
-adds to every input budget a second one 6 ps later, so that the repair sees the paths as flat timing does, and
+at 952.38 ps and its round changes nothing. The top starts at +2.2 ps alone. On the 1.0 GHz layout of run
+mend-top-10, flat timing gave +0.7 ps on ``axi_rdata`` into ``u_axi_read.beat_data`` where the top with the banks'
+views gave +5.3 ps, so the top's round adds to every input budget a second one 6 ps later, so that the repair sees the paths as flat timing does, and
 repairs setup to a margin of 10 ps with sizes and Vt swaps only, then hold where an endpoint lies under its margin.
 It holds every cell that drives a clock net in place and untouched, and its routing stops on a changed clock net
 that feeds another clock buffer. Buffers are left out, because in a trial their routing rewired clock nets above
@@ -805,16 +805,16 @@ the leaves.
      - (no input budget changed)
      - +7.1 ps, unchanged
    * - top
-     - 70 of 692 (61 Vt-swapped, 6 resized, 3 resized and Vt-swapped; 3 of them also moved)
-     - 11.56 %
-     - +1.3 ps to +7.8 ps
-     - +4.0 ps
-     - +8.3 ps, unchanged
+     - 4 of 702 (2 Vt-swapped, 2 resized; 1 of them also moved)
+     - 8.08 %
+     - +2.2 ps to +10.7 ps
+     - +10.7 ps
+     - +6.4 ps, unchanged
 
 The figures in this table are the router's, at SS for setup and FF for hold. The top's worst endpoint after the
 round is ``scan_out[16]``, the output of scan chain 1 of bank 3, whose port buffer sits in the channel between
 banks 1 and 3, 81 um from both the bank's pin and the port, because the top has no rows above the partitions. The
-round's routing changed the wires of one leaf net of the clock. The sign-off figures of the grade are in the README
+round's routing changed no clock wire. The sign-off figures of the grade are in the README
 and in the run records.
 
 RTL freeze

@@ -13,10 +13,10 @@ note_instances
 hold_clock_tree
 
 # Count the input budgets from the flat design's mean clock arrival
-# Flat timing counts the port budgets from the mean arrival over the banks' registers too. On the 1.0 GHz layout,
-# timed at 952.38 ps before the round, flat timing gives +0.7 ps on axi_rdata into u_axi_read.beat_data, where the
-# top with the banks' views gives +5.3 ps. A second input budget 6 ps later lets the repair see the paths as flat
-# timing does. Output budgets gain from the later mean, so they keep the top's own.
+# Flat timing counts the port budgets from the mean arrival over the banks' registers too. On the 1.0 GHz layout of
+# run mend-top-10, timed at 952.38 ps before the round, flat timing gave +0.7 ps on axi_rdata into
+# u_axi_read.beat_data, where the top with the banks' views gave +5.3 ps. A second input budget 6 ps later lets the
+# repair see the paths as flat timing does. Output budgets gain from the later mean, so they keep the top's own.
 proc add_flat_input_budgets {} {
   global core_reference core_period request_inputs axi_inputs
   set flat_offset 6.0

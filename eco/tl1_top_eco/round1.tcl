@@ -7,8 +7,8 @@ source $::env(FLOW_DIR)/read.tcl
 source $::env(ECO_DIR)/eco.tcl
 
 # Time the routed base at 1.0 GHz
-# The base flow repaired setup against 1.0 GHz. The top meets it by 23.7 ps alone and by 20.8 ps in flat timing
-# across the partitions, and hold by 8.3 ps, so this round changes nothing and keeps the routed base as the
+# The base flow repaired setup against 1.0 GHz. The top meets it by 24.6 ps alone and by 23.7 ps in flat timing
+# across the partitions, and hold by 6.4 ps, so this round changes nothing and keeps the routed base as the
 # revision's layout. On an earlier layout of the same RTL a repair to a 40 ps setup margin changed no cell but took the
 # wires off 162 nets, and routing them again rewired clock nets above the leaves, which a round may not do.
 time_round base

@@ -1587,6 +1587,40 @@ module tl1_top_tb;
     wait (flush_written);
   endtask
 
+  // Switch to lockstep with both ports of a pair on the same next ID, quiet and with L2 answering at once
+  // Earlier steps sent on a0 alone, so b0's and b1's next IDs are aligned to a0's and a1's first.
+  task automatic lockstep_flush_start();
+    next_id[2] = next_id[0];
+    next_id[3] = next_id[1];
+    set_mode(1);
+    flush_quiet();
+    l2_settings(2, 8, 100, 100, 1, 1);
+    set_gaps(0, 0, 0, 0);
+  endtask
+
+  // Wait up to 30 cycles for fault_lockstep, which cause should raise
+  task automatic wait_lockstep_fault(string what, string cause);
+    int waited;
+    waited = 0;
+    while (fault_lockstep !== 1'b1 && waited < 30) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    check(fault_lockstep === 1'b1, $sformatf("%s: fault_lockstep not raised by %s", what, cause));
+  endtask
+
+  // Write FLUSH while L2 holds the reads, check the ports held, then let L2 answer and wait for the release
+  task automatic flush_held_reads(string what, output int hold);
+    longint unsigned start;
+    start_hold(REG_FLUSH, 16'h1, what, start);
+    cycles(30);
+    check(req_ready === 4'b0000, $sformatf("%s: ready %b while the reads are held", what, req_ready));
+    l2.manual = 0;
+    l2.release_all();
+    hold_length(start, 400, hold);
+    check(hold > 0, $sformatf("%s: request ports still held 400 cycles after the hold started", what));
+  endtask
+
   // A FLUSH, or a SET_SPLIT, after a divergence of pair 0's miss offers whose fault was cleared
   // b0 alone misses on C while a0 is idle, and bank 2 keeps C in a slot that no fill names, so C never
   // returns. The flush must discard it as it does while the lockstep fault is set.
@@ -1610,13 +1644,7 @@ module tl1_top_tb;
     line_c = address(base + 2, 22, 2);
     line_d = address(base + 3, 23, 3);
 
-    // Give both ports of a pair the same next ID, since earlier steps sent on a0 alone
-    next_id[2] = next_id[0];
-    next_id[3] = next_id[1];
-    set_mode(1);
-    flush_quiet();
-    l2_settings(2, 8, 100, 100, 1, 1);
-    set_gaps(0, 0, 0, 0);
+    lockstep_flush_start();
 
     // Mirrored misses on A and B, held by L2
     l2.manual = 1;
@@ -1627,12 +1655,7 @@ module tl1_top_tb;
     // b0 alone misses on C
     lockstep_fault_allowed = 1;
     push(2, line_c);
-    waited = 0;
-    while (fault_lockstep !== 1'b1 && waited < 30) begin
-      @(negedge core_clk);
-      waited++;
-    end
-    check(fault_lockstep === 1'b1, $sformatf("%s: fault_lockstep not raised by b0's own miss", what));
+    wait_lockstep_fault(what, "b0's own miss");
 
     // A returns on both ports, then a0 alone misses on D
     l2.schedule(line_of(line_a), cycle + 2, cycle + 3);
@@ -1694,17 +1717,11 @@ module tl1_top_tb;
   task automatic flush_after_id_difference();
     string what;
     logic [35:0] line;
-    longint unsigned start;
     int hold;
     int waited;
     what = "FLUSH after an ID difference";
     $display("[%0d] flush: %s", cycle, what);
-    next_id[2] = next_id[0];
-    next_id[3] = next_id[1];
-    set_mode(1);
-    flush_quiet();
-    l2_settings(2, 8, 100, 100, 1, 1);
-    set_gaps(0, 0, 0, 0);
+    lockstep_flush_start();
 
     // Same line on a0 and b0 under different IDs
     lockstep_fault_allowed = 1;
@@ -1737,13 +1754,7 @@ module tl1_top_tb;
     end
 
     // Flush with the reads held, then answer them
-    start_hold(REG_FLUSH, 16'h1, what, start);
-    cycles(30);
-    check(req_ready === 4'b0000, $sformatf("%s: ready %b while the reads are held", what, req_ready));
-    l2.manual = 0;
-    l2.release_all();
-    hold_length(start, 400, hold);
-    check(hold > 0, $sformatf("%s: request ports still held 400 cycles after the hold started", what));
+    flush_held_reads(what, hold);
     check(quiet(), $sformatf("%s: %0d %0d %0d %0d requests not returned as the ports were released", what,
                              expected_queue[0].size(), expected_queue[1].size(), expected_queue[2].size(), expected_queue[3].size()));
     $display("[%0d] %s: ports held for %0d cycles", cycle, what, hold);
@@ -1761,17 +1772,10 @@ module tl1_top_tb;
     logic [35:0] line;
     int unsigned a0_returns;
     int unsigned b0_returns;
-    longint unsigned start;
     int hold;
-    int waited;
     what = "FLUSH with the fault of an ID difference set";
     $display("[%0d] flush: %s", cycle, what);
-    next_id[2] = next_id[0];
-    next_id[3] = next_id[1];
-    set_mode(1);
-    flush_quiet();
-    l2_settings(2, 8, 100, 100, 1, 1);
-    set_gaps(0, 0, 0, 0);
+    lockstep_flush_start();
 
     // Same missing line on a0 and b0 under different IDs, its read held by L2
     lockstep_fault_allowed = 1;
@@ -1781,24 +1785,13 @@ module tl1_top_tb;
     push(0, line);
     push(2, line);
     wait_outstanding(1, 100, what);
-    waited = 0;
-    while (fault_lockstep !== 1'b1 && waited < 30) begin
-      @(negedge core_clk);
-      waited++;
-    end
-    check(fault_lockstep === 1'b1, $sformatf("%s: fault_lockstep not raised by requests with different IDs", what));
+    wait_lockstep_fault(what, "requests with different IDs");
     next_id[2] = next_id[0];
     a0_returns = returned_count[0];
     b0_returns = returned_count[2];
 
     // Flush with the fault set, then answer the read
-    start_hold(REG_FLUSH, 16'h1, what, start);
-    cycles(30);
-    check(req_ready === 4'b0000, $sformatf("%s: ready %b while the read is held", what, req_ready));
-    l2.manual = 0;
-    l2.release_all();
-    hold_length(start, 400, hold);
-    check(hold > 0, $sformatf("%s: request ports still held 400 cycles after the hold started", what));
+    flush_held_reads(what, hold);
     $display("[%0d] %s: ports held for %0d cycles", cycle, what, hold);
     wait_command_done(what);
     check(returned_count[0] == a0_returns && returned_count[2] == b0_returns,

@@ -459,7 +459,7 @@ the run's name and report, or says that no run was found. The fourth names the m
 project's own checks that stand open in ``signoff/pending`` at that commit, or "none". Take a
 revision's views into the chip only once the third line reads PASS and the fourth names none of
 that revision's checks (the self-test revision's keys end in ``-selftest``). The manifests of
-release 1.2 have the first three lines only; those of release 1.3 have all four. Every other line gives the SHA-256 hash
+release 1.2 have the first three lines only; those of releases 1.3 and 1.4 have all four. Every other line gives the SHA-256 hash
 and name of one file, and the Liberty and GDS lines add a note on what in them is an estimate or a
 black box. You can check a folder against its manifest with
 
@@ -563,7 +563,7 @@ order, outline and clock tree are revision ``selftest``'s, apart from one spare 
 The base layers of its GDS equal revision ``selftest``'s, and only metal and via layers differ.
 The layer listing of its hand-off (``tl1_top.mask_layers.txt``) names the layers that differ, and
 those are the masks that the stepping changes: M2 to M7 and V1 to V6, 12 of the 38 layers, in the
-comparison of record mend-checks-2, as in the hand-off of release 1.3. M1 and every layer below it are unchanged. The hand-off
+hand-off of release 1.4 (record release-7), as in that of release 1.3. M1 and every layer below it are unchanged. The hand-off
 also lists the spare cells that the revision uses and those it leaves. It keeps the grade's bank and takes the grade's
 constraints at 952.38 ps. You receive the same set of views as for revision ``selftest``, written
 from the revision's own layout. Drive it with the controller sequences of this guide, which suit

@@ -23,11 +23,12 @@ and the review of the plan in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-**The RTL of the top mends two design bugs that release 1.3 carries, and every revision is laid out again from it:
-the three speed revisions, revision `selftest` and revision `metal_fix`. Every whole sign-off gives SIGNOFF PASS,
-and every own check passes but two of revision `selftest`'s, which stand in `signoff/pending`. No release has been
-made from the mended RTL yet.** Release 1.3 (commit 40e59f2, record release-6) remains the latest release. Release 1.2 is commit
-de9e423 (release-5), release 1.1 is commit afd5735 (release-2) and release 1.0 is commit ca39868 (release-1).
+**Release 1.4 is commit 2a5c28d (record release-7 in `runs/`).** Its top RTL mends two design bugs that release
+1.3 carries, and every revision is laid out again from it: the three speed revisions, revision `selftest` and
+revision `metal_fix`. `make signoff SIGNOFF_FLAGS=--release` from a clean clone gives SIGNOFF PASS with the release
+bars at all eight whole sign-offs, and every own check passes but two of revision `selftest`'s, which stand in
+`signoff/pending`. Release 1.3 is commit 40e59f2 (release-6), release 1.2 is commit de9e423 (release-5), release 1.1
+is commit afd5735 (release-2) and release 1.0 is commit ca39868 (release-1).
 
 The two mends (commit 6ac6537; see the specification, section RTL freeze):
 
@@ -101,13 +102,15 @@ final netlist is proved equal to the synthesis of the RTL with both patches. Aga
 layout the sign-off's frozen check keeps the base layers, ports, pins, pin order, outline and clock tree, with the
 spare flop as its one named exception, and counts 0 cells added, removed, resized or moved and 231 nets rerouted.
 12 of the GDS's 38 layers differ (M2 to M7 and V1 to V6), and `make handoff` lists them. Its whole sign-off on the
-mended RTL gives **SIGNOFF PASS** (signoff-mend-metal-fix-1, 30 checks), and its own checks pass (record
-mend-checks-2), on the working build; no release holds this layout yet.
+mended RTL gives **SIGNOFF PASS** (signoff-mend-metal-fix-1, and with the release bars in release-7), and its own
+checks pass (records mend-checks-2 and release-7).
 
-Every figure below comes from the layouts that make built from an empty build folder with the layout scripts as
-they stand from commit c7deaf9 on (runs mend-top-12, mend-selftest-6 and metal-fix-layout-4), their whole
-sign-offs (signoff-mend-bank-2, signoff-mend-top-5 to -7, signoff-mend-selftest-2 and signoff-mend-metal-fix-1, the
-tops with `--record`) and the own checks run on them (record mend-checks-2). The run records are in `runs/`.
+Every figure below comes from the release run of commit 2a5c28d (record release-7): the layouts that make built
+from an empty build folder in a clean clone, their eight whole sign-offs with the release bars, and the own checks
+run on them. Those layouts are byte-equal to the ones of runs mend-top-12, mend-selftest-6 and metal-fix-layout-4,
+and the figures equal those of their earlier sign-offs (signoff-mend-bank-2, signoff-mend-top-5 to -7,
+signoff-mend-selftest-2 and signoff-mend-metal-fix-1) and own checks (mend-checks-2). The run records are in
+`runs/`.
 
 | Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade | Self-test revision, 1.05 GHz | Revision metal_fix, 1.05 GHz |
 |---|---|---|---|---|---|---|
@@ -126,7 +129,7 @@ tops with `--record`) and the own checks run on them (record mend-checks-2). The
 | SLVT share, bank / top / block | at most 32 % of cells | 0.24 % / 8.07 % / 1.36 % | 0.24 % / 8.07 % / 1.36 % | 0.24 % / 8.08 % / 1.36 % | 0.24 % / 7.81 % / 1.36 % | 0.24 % / 7.81 % / 1.36 % |
 | ECO touch count, since the base | at most 4 % of a level's instances |  | bank 0 of 26,180, top 0 of 17,556 (the round keeps the base) | bank 0, top 4 of 17,556 (0.02 %) | top 645 of 17,556 (3.67 %); beyond the grade **641 (3.65 %) against 2 % (351): miss**, pending | no touch budget: a metal-only stepping, 0 cells added, removed, resized or moved and 231 nets rerouted against revision `selftest` (frozen check) |
 | Outline | bank 52 % utilization, at most 19,320 um2; top 2:1, channels at most 12 um, at most 114,740 um2 | 19,318 um2 (51.9 % at the floorplan); 114,737 um2, 2.000, channels 10.0 um | the same dies, by the touch count | the same dies, by the frozen check and the touch count | the same die, by the frozen check | the same die, by the frozen check |
-| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw) | top 100 % / 100 % (patched RTL, a fourth draw) | top 96.7 % / 95 % (doubly patched RTL, seed 4); 100 % / 95 % with the flush case (mutants-mend-metal-fix-1) |
+| Mutants caught, all / control | 85 % / 70 % | bank 96.7 % / 95 %, top 96.7 % / 100 % | bank 100 % / 100 %, top 96.7 % / 95 % (another draw) | bank 100 % / 100 %, top 96.7 % / 95 % (a third draw) | top 100 % / 100 % (patched RTL, a fourth draw) | top 100 % / 95 % (doubly patched RTL, seed 4) |
 | Coverage, lines / branches | 90 % | bank 100 % / 100 %, top 100 % / 99.6 % | the same | the same | top 100 % / 99.6 % (patched RTL) | top 100 % / 99.6 % (doubly patched RTL) |
 | DRC, LVS | no error beyond a stock block's; antennas not checked, since the kit defines no antenna rules | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass | none beyond the stock markers; LVS pass |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS at both levels; own checks pass | SIGNOFF PASS at both levels; own checks pass | SIGNOFF PASS at both levels; own checks pass | SIGNOFF PASS; not signed off, two own checks miss | SIGNOFF PASS; own checks pass |
@@ -136,20 +139,16 @@ come from `make check-vt` on the final netlists of each revision.
 
 **Closed on the mended RTL:** the testbench cases of both mends, with every run passing, also on both revisions'
 patched copies; the formal proofs; the eight whole sign-offs of the three speed revisions of both levels and of
-revisions `selftest` and `metal_fix` (SIGNOFF PASS); flat timing, the port clock, IR share, SLVT, the touch count and
+revisions `selftest` and `metal_fix` (SIGNOFF PASS, with the release bars in release-7); flat timing, the port clock, IR share, SLVT, the touch count and
 the equivalence of both rounds, the floorplan check, the scan shift, the four-state reset and the fault injection on
 them; the window divergence case (8 of 8), the ID probe, the DIVERGED, bank and flush mutant sets and the stuck-fault
 coverage table on the patched copies. The survivor of revision `metal_fix`'s draw in bank 0's lookup skid writes
 the address of an empty skid entry, which nothing reads, and `make formal` proves that a copy of the lookup with it
-gives every output unchanged in every cycle. Revision `metal_fix` passes its whole sign-off and every own check on the
-working build; `make signoff` from a clean checkout has not yet run on the mended RTL.
+gives every output unchanged in every cycle. The release run of release 1.4 passed from a clean clone, and its
+hand-off was written with a manifest for each revision (release-7).
 **Open:** revision `selftest`'s touch count beyond the grade (641 against 351, row `touch-count-selftest` of
 `signoff/pending`) and its window divergence (row `window-divergence-selftest`, the hole that revision `metal_fix`
-closes); the release run and hand-off of the mended RTL, which no session has made yet. The flush case that catches
-revision `metal_fix`'s surviving flush mutant was added after the whole sign-offs had started, so their bench,
-coverage and mutant figures come from the bench before it; a bench-only sign-off of the base and of revision
-`selftest` passes with it, and revision `metal_fix`'s draw run again with it catches 30 of 30 and 19 of 20, the skid
-survivor the one left. DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would
+closes). DIVERGED itself is outside the self-test and the scan chains, so a stuck DIVERGED would
 reopen the window unseen. The lookup and miss groups are never planted alone, since no request
 at the ports makes a difference there without one in the port group. The sign-off's DRC drew 231 of the top's 1,152
 windows for revision `metal_fix`, and 17 of the 245 nets that the stepping changes, the DIVERGED logic's own among

@@ -109,8 +109,9 @@ Every figure below comes from the release run of commit 2a5c28d (record release-
 from an empty build folder in a clean clone, their eight whole sign-offs with the release bars, and the own checks
 run on them. Those layouts are byte-equal to the ones of runs mend-top-12, mend-selftest-6 and metal-fix-layout-4,
 and the figures equal those of their earlier sign-offs (signoff-mend-bank-2, signoff-mend-top-5 to -7,
-signoff-mend-selftest-2 and signoff-mend-metal-fix-1) and own checks (mend-checks-2). The run records are in
-`runs/`.
+signoff-mend-selftest-2 and signoff-mend-metal-fix-1) and own checks (mend-checks-2), but for revision
+`metal_fix`'s mutant draw: with the flush cases now in the bench it catches 30 of 30 where it caught 29. The run
+records are in `runs/`.
 
 | Target | Limit | Base, 960 MHz | 1.0 GHz revision | 1.05 GHz grade | Self-test revision, 1.05 GHz | Revision metal_fix, 1.05 GHz |
 |---|---|---|---|---|---|---|
